@@ -1,0 +1,309 @@
+==============================
+Karajo-ACQ interface
+==============================
+
+This is what the block shows at its ports and registers. The function behind it
+is in the block plan (``plan.rst``).
+
+Ports
+=====
+
+All ports are active high unless the name ends in ``_n``. Each port belongs to
+the clock in the table and is timed against it.
+
+==================  =====  ===========  ============  ====================================
+port                dir    clock        edge          use
+==================  =====  ===========  ============  ====================================
+``core_clk``        in                  south         core clock, 120 MHz
+``core_rst_n``      in     async        south         core reset
+``l1_clk``          in                  west          L1 sample clock, 16.368 MHz
+``l1_rst_n``        in     async        west          L1 reset
+``l1_i[1:0]``       in     ``l1_clk``   west          L1 I sample, sign in bit 1
+``l1_q[1:0]``       in     ``l1_clk``   west          L1 Q sample
+``l5_clk``          in                  notch         L5 sample clock, 20.46 MHz
+``l5_rst_n``        in     async        notch         L5 reset
+``l5_i[1:0]``       in     ``l5_clk``   notch         L5 I sample
+``l5_q[1:0]``       in     ``l5_clk``   notch         L5 Q sample
+``ring_clk``        in                  south         register ring clock, 25 MHz
+``ring_rst_n``      in     async        south         ring reset
+``ring_in[7:0]``    in     ``ring_clk`` south         ring byte from the previous node
+``ring_in_valid``   in     ``ring_clk`` south         ``ring_in`` holds a byte
+``ring_out[7:0]``   out    ``ring_clk`` south         ring byte to the next node
+``ring_out_valid``  out    ``ring_clk`` south         ``ring_out`` holds a byte
+``rpt_data[31:0]``  out    ``core_clk`` east          report
+``rpt_valid``       out    ``core_clk`` east          report offered
+``rpt_ready``       in     ``core_clk`` east          report taken when both are high
+``stop_core_req``   in     ``core_clk`` east          core stop request
+``stop_core_ack``   out    ``core_clk`` east          core stop acknowledge
+``stop_l1_req``     in     ``l1_clk``   east          L1 stop request
+``stop_l1_ack``     out    ``l1_clk``   east          L1 stop acknowledge
+``stop_l5_req``     in     ``l5_clk``   east          L5 stop request
+``stop_l5_ack``     out    ``l5_clk``   east          L5 stop acknowledge
+``stop_ring_req``   in     ``ring_clk`` east          ring stop request
+``stop_ring_ack``   out    ``ring_clk`` east          ring stop acknowledge
+``scan_clk``        in                  south         scan shift clock, 25 MHz
+``scan_mode``       in     static       south         selects ``scan_clk`` on every tree
+``scan_en``         in     ``scan_clk`` south         shift enable
+``scan_in[7:0]``    in     ``scan_clk`` south         chain inputs
+``scan_out[7:0]``   out    ``scan_clk`` south         chain outputs
+==================  =====  ===========  ============  ====================================
+
+In functional use ``scan_mode`` and ``scan_en`` are held low. The chains are
+stitched after placement, so in the RTL ``scan_out`` is tied low and ``scan_in``
+is unread.
+
+Port timing
+-----------
+
+Input delays and output budgets count from the mean clock arrival at the port
+registers. L5 inputs arrive 17 ns and L1 inputs 30 ns after their clock edge.
+Ring inputs arrive after 18 ns and ring outputs must be valid 18 ns before the
+next edge. Reports and stop handshakes have 3.8 ns in each direction. Scan ports
+have 10 ns in shift mode. Every input is driven by an ``sg13g2_buf_4`` and every
+output loaded with 20 fF.
+
+Samples
+=======
+
+The L1 and L5 domains register their sample pins on every rising edge of their
+clock. The sample present at edge ``t`` is taken when the domain was out of
+reset and ``stop_X_ack`` was low in the cycle that ends at edge ``t``. After the
+reset input rises between two edges, the first sample taken is the one at the
+third rising edge that follows. Taken samples are numbered from 0 after each
+reset of the domain, and the L1 epochs and the L5 sample index in the status
+registers count taken samples only.
+
+The L1 domain toggles its millisecond level at the rising edge of ``l1_clk``
+that follows the edge at which the first sample of an epoch is taken. The L5
+capture start then follows the rule in the block plan.
+
+Reports
+=======
+
+A report is transferred on a rising edge of ``core_clk`` at which ``rpt_valid``
+and ``rpt_ready`` are both high. Once raised, ``rpt_valid`` stays high and
+``rpt_data`` stays stable until the transfer. ``rpt_ready`` may change at any
+time and may stay low for any length of time; the queue then fills, and further
+accepted cells stay undecided until a later dwell finds room (see the test rules
+in the plan). Nothing is dropped. While the core is in reset ``rpt_valid`` is
+low. The report format is in the block plan.
+
+Register ring
+=============
+
+The ring carries frames of six bytes: a header, an address and four data bytes,
+least significant first.
+
+======  ===============================================================
+byte    content
+======  ===============================================================
+0       header: bits [7:6] type, bits [5:0] node
+1       register address
+2 to 5  data bits [7:0], [15:8], [23:16], [31:24]
+======  ===============================================================
+
+======  ====================
+type    meaning
+======  ====================
+0       read request
+1       write request
+2       read response
+3       write response
+======  ====================
+
+This block is node ``0x2B``. Every byte taken on ``ring_in`` leaves on
+``ring_out`` exactly two ``ring_clk`` cycles later, so ``ring_out_valid`` is
+``ring_in_valid`` delayed by two cycles. Bytes of a frame may be separated by
+idle cycles. A frame for another node, and any response, passes unchanged. A
+read request for this node leaves as a read response carrying the register's
+value, sampled in the cycle after its address byte arrives. A write request for
+this node leaves as a write response with its data unchanged, and the write
+takes effect in the cycle after its last byte arrives. Frames may follow each
+other without gaps. The byte position is counted from the first byte after the
+ring reset.
+
+No byte is taken while the ring domain is in reset or stopped, and
+``ring_out_valid`` is then low. The ring master sends nothing in those states.
+
+Registers
+=========
+
+Reads of unused addresses return 0 and writes to them are ignored. The
+configuration registers (0x03 to 0x08) are held while an acquisition runs: a
+write to one of them while ``BUSY`` is set is dropped and sets
+``CFG_DROPPED``. ``BUSY`` is set by the write of ``START`` itself, so a
+configuration write in the same frame sequence after a start is dropped too.
+
+Control and status
+------------------
+
+=======  ==============  ====  ===========================================================
+addr     name            acc   bits
+=======  ==============  ====  ===========================================================
+0x00     ``ID``          R     0x4B41_5101
+0x01     ``CONTROL``     W     [0] ``START``, [1] ``ABORT``, [2] ``CLEAR``; reads 0
+0x02     ``STATUS``      R     [0] ``BUSY``, [1] ``DONE``, [2] ``ABORTED``,
+                               [3] ``L1_RESET_ABORT``, [4] ``CFG_DROPPED``,
+                               [5] ``START_DROPPED``, [6] ``ABORT_DROPPED``,
+                               [7] ``LIST_MODE``, [15:8] dwell number,
+                               [25:16] list length
+=======  ==============  ====  ===========================================================
+
+``START`` while idle latches the configuration and starts an acquisition.
+``START`` while ``BUSY`` is set is dropped and sets ``START_DROPPED``.
+``ABORT`` while ``BUSY`` is set ends the acquisition and sets ``ABORTED``.
+Compaction and waiting stop at once, while a pass and a test already running
+finish first, so their reports may still leave. An ``ABORT`` while idle is dropped and sets
+``ABORT_DROPPED``. ``START`` and ``ABORT`` in one write act as ``ABORT``.
+The dwell number counts the dwells completed since the start, saturating at
+255, so during a dwell it is that dwell's index, as carried in its reports.
+``CLEAR`` clears bits [6:1]. ``DONE``, ``ABORTED`` and ``L1_RESET_ABORT`` are
+also cleared by the next start. ``BUSY`` falls when the core has released both
+capture buffers and stopped every unit.
+
+Configuration
+-------------
+
+=======  ==============  ====  =====================================================  ===========
+addr     name            acc   bits                                                   reset
+=======  ==============  ====  =====================================================  ===========
+0x03     ``WINDOW``      RW    [10:0] ``WIN_START`` (0 to 2,045),                     0x0400_0000
+                               [26:16] ``WIN_LEN`` (1 to 1,024)
+0x04     ``DOPPLER``     RW    L1 NCO word, two's complement                          0
+0x05     ``CODE``        RW    [9:0] ``CA_G2_INIT``, [28:16] ``L5_XB_INIT``           0x0000_03FF
+0x06     ``TEST``        RW    [7:0] ``ACCEPT_TH``, [15:8] ``DISMISS_TH`` (signed),   0x0224_E040
+                               [19:16] ``L5_PASSES`` (0 to 11), [22:20]
+                               ``PSUM_SHIFT_L1``, [26:24] ``PSUM_SHIFT_L5``
+0x07     ``CAPTURE``     RW    [9:0] ``CAP_WORDS`` (64 to 512, a multiple of 16),     0x0800_0200
+                               [23:16] ``L5_START_DELAY``, [31:24] ``MAX_DWELLS``
+0x08     ``L5``          RW    [14:0] ``L5_PHASE_ADJ`` (0 to 20,459),                 0x0001_0000
+                               [16] ``L5_ENABLE``
+=======  ==============  ====  =====================================================  ===========
+
+Values outside a field's range are taken as follows: ``WIN_START`` modulo
+2,046, ``WIN_LEN`` of 0 or above 1,024 as 1,024, ``L5_PASSES`` above 11 as 11,
+``CAP_WORDS`` rounded down to a multiple of 16 and limited to 64 to 512,
+``L5_PHASE_ADJ`` modulo 20,460, and ``MAX_DWELLS`` of 0 as 1.
+
+Capture and core status
+-----------------------
+
+These registers are copies taken in their own domains and refreshed in the ring
+domain at least once every 32 ``ring_clk`` cycles while the source clock runs.
+While a source clock is stopped, its registers keep their last copy.
+
+=======  =====================  ============================================================
+addr     name                   bits
+=======  =====================  ============================================================
+0x10     ``L1_CAPTURE``         [7:0] captures completed since the L1 reset (mod 256),
+                                [8] last capture flagged, [9] a capture waits for the core,
+                                [25:16] words in the last capture
+0x11     ``L1_CHECKSUM``        checksum of the last capture
+0x12     ``L1_EPOCH``           [23:0] epoch of the last capture (mod 2^24)
+0x13     ``L1_MONITOR``         [15:0] set magnitude bits of I and Q in the last 16,368
+                                samples, [23:16] stops since the L1 reset (mod 256)
+0x14     ``L5_CAPTURE``         as 0x10, for L5
+0x15     ``L5_CHECKSUM``        checksum of the last L5 capture
+0x16     ``L5_START``           [23:0] index of the last capture's first sample (mod 2^24)
+0x17     ``L5_MONITOR``         [15:0] set magnitude bits in the last 20,460 samples,
+                                [23:16] stops since the L5 reset, [24] L5 stopped
+0x20     ``CORE_STATE``         [0] busy, [1] list mode, [7:4] sequencer state,
+                                [15:8] dwell number, [25:16] list length
+0x21     ``CORE_CAPTURES``      [7:0] L1 captures used, [15:8] captures released unread,
+                                [23:16] flagged captures, [31:24] L5 evidence skipped
+0x22     ``CORE_L1_READ``       [9:0] words read in the last L1 pass,
+                                [31:16] bits [15:0] of that capture's epoch
+0x23     ``CORE_L1_CHECKSUM``   checksum of the words read in the last L1 pass
+0x24     ``CORE_L5_READ``       [10:0] words read in the last L5 pass,
+                                [31:16] bits [15:0] of that capture's first sample
+0x25     ``CORE_L5_CHECKSUM``   checksum of the words read in the last L5 pass
+0x26     ``CORE_CYCLES``        [15:0] cycles of the last L1 pass, start to start,
+                                [31:16] cycles of the last compaction
+0x27     ``CORE_REPORTS``       [15:0] reports transferred, [31:16] accepts deferred
+                                for a full queue
+0x28     ``CORE_PASSES``        [15:0] L1 passes, [31:16] L5 passes, since the start
+=======  =====================  ============================================================
+
+Stop handshake
+==============
+
+Each functional clock can be stopped by the chip clock controller. The request
+and acknowledge of a domain are synchronous to its own clock.
+
+1. The controller raises ``stop_X_req`` and keeps the clock running.
+2. The domain raises ``stop_X_ack`` at a safe point: the core and ring within
+   two cycles, L1 after the current word of a capture is written (at most 34
+   cycles), L5 likewise (at most 18 cycles). From the cycle in which the
+   acknowledge is high the domain takes no sample and no ring byte.
+3. The controller may then stop the clock for any time, and restarts it.
+4. The controller lowers ``stop_X_req``. The domain lowers ``stop_X_ack`` at the
+   second rising edge after it sees the request low, and takes data again in
+   that same cycle, within four of its own cycles of the restart.
+
+A domain holds all of its state while stopped. A capture during which its own
+domain stopped is flagged: it is replayed in full, so no word is lost, but it
+makes no test update. The L1 and L5 stop counts record front-end stops, because
+the code phase of every satellite moves by the length of the stop. While the L5
+domain is stopped the core skips L5 evidence that has no complete capture.
+
+Resets
+======
+
+Each domain has its own active-low reset. Assertion is asynchronous and release
+is synchronized to the domain's own clock. Every reset must be held low for at
+least 125 ns, two periods of the slowest functional clock. A reset of a domain
+clears all of its own state and the state of every crossing it shares, on both
+sides: each other domain receives the reset through its own synchronizer, uses
+it as a synchronous clear of its side, and keeps its side idle until the
+crossing has been cleared on both sides. A transfer sent after both sides are
+clear is never lost: a receiver starts from the cleared value 0, not from the
+first level it sees. Only the L1 millisecond level seen by the L5 domain is
+taken as a reference after release.
+
+=================  =================================================================
+reset              effect
+=================  =================================================================
+``core_rst_n``     ends any acquisition (``BUSY`` falls, no status bit is set),
+                   clears the core status, the report queue and the list, and
+                   releases both capture buffers; the L1 and L5 domains drop a
+                   capture in progress or waiting and capture again at the next
+                   boundary once armed
+``l1_rst_n``       clears the L1 domain, its epoch count and its status;
+                   an acquisition in progress is aborted with ``L1_RESET_ABORT``
+                   because the epochs restart
+``l5_rst_n``       clears the L5 domain and its status; the core gives up the L5
+                   buffers and skips the L5 evidence of the current dwell; the
+                   next L5 capture waits for a new millisecond boundary
+``ring_rst_n``     clears the ring node, the configuration and the sticky status
+                   bits; a start or abort in flight is dropped; an acquisition
+                   in progress continues with the configuration it latched
+=================  =================================================================
+
+No port accepts a transfer while the logic behind it is in reset: no sample is
+taken, no ring byte is taken and ``rpt_valid`` is low. A request made while the
+receiving domain is still in reset, for example a start while the core is held
+in reset with its clock stopped, takes effect when that domain leaves reset.
+
+Requests that meet
+==================
+
+=========================================  ===================================================
+case                                       outcome
+=========================================  ===================================================
+configuration write while busy             dropped, ``CFG_DROPPED`` set
+start while busy                           dropped, ``START_DROPPED`` set
+abort while idle                           dropped, ``ABORT_DROPPED`` set
+abort during compaction                    compaction stops, the acquisition ends
+start and abort in one write               abort
+two reads or writes in consecutive frames  served in order, each in its own frame
+full report queue                          cell stays undecided, deferral counted
+capture complete while the core replays    held until the core releases the buffer
+the previous one
+boundary while the buffer is in use        no capture; the next free boundary is used
+list at 512 entries                        complete list; at 513 or more the dwell stays
+                                           a full-window dwell
+update of a decided cell                   ignored; the cell keeps ``0x80``
+L5 off during a capture                    the capture is flagged when it completes after
+                                           the restart; the dwell skips L5 evidence if it
+                                           needs the capture while L5 is stopped
+=========================================  ===================================================

@@ -1,0 +1,448 @@
+=====================
+Karajo-ACQ block plan
+=====================
+
+Karajo-ACQ is the acquisition engine of the tracker chip. While an acquisition
+runs, it captures alternate milliseconds of L1 samples and, while the L5 front
+end is on, milliseconds of L5 sign bits. It replays each capture through
+``LANES`` correlator lanes, turns the partial sums into Doppler power with a
+16-point DFT, and runs a sequential test on every cell of an aided window of up
+to 1,024 half-chip code phases by 16 Doppler bins of 1 kHz. Cells that pass the
+test leave the block as 32-bit reports. The level is ``karajo_acq``, one flat
+block on IHP SG13G2 with ten SRAM macros and about 31,000 placed cells.
+
+This document is the specification of the function, the clocking and the
+floorplan. The ports, registers and the behaviour seen from outside, including
+resets, stops and colliding requests, are in the interface specification
+(``interface.rst``). Both are the reference for the RTL, the bit-exact model in
+``model/`` and the testbench.
+
+Numbers used throughout
+=======================
+
+=========================  ==============================  ==========================
+quantity                   value                           derivation
+=========================  ==============================  ==========================
+core clock                 120 MHz, 8.333 ns
+L1 decimated rate          4.092 Msps                      16.368 Msps / 4
+L1 samples per millisecond 4,092                           2 per half-chip of C/A
+L5 samples per millisecond 20,460                          1 per L5 half-chip
+capture length ``N``       512 words (64 to 512, step 16)  register ``CAP_WORDS``
+L1 samples per capture     8N - 4 (4,092)                  8 samples per word
+L5 samples per capture     40N - 20 (20,460)               5 times the L1 count
+L5 words per capture       ceil((40N - 20)/16) (1,279)     16 samples per word
+L1 pass                    4N - 2 cycles (2,046) + at most 54     2 samples a cycle
+L5 pass                    20N - 10 cycles (10,230) + overhead
+window                     up to 1,024 phases x 16 bins    register ``WIN_LEN``
+full-window dwell          ceil(WIN_LEN/LANES) L1 passes   32 at 32 lanes
+L5 phases per pass         G = floor(LANES/10)             3 at 32 lanes
+L5 passes per dwell        at most 11                      113,300 cycles, inside 1 ms
+=========================  ==============================  ==========================
+
+A dwell uses one L1 capture and, in a list dwell with L5 on, one L5 capture. In
+the steady state an acquisition repeats every two milliseconds: L1 is captured in
+the even millisecond and replayed in the odd one, L5 is captured in the odd
+millisecond and replayed in the following even one. Both buffers are released as
+soon as their passes end, and a capture starts at the first millisecond boundary
+at which its buffer is free, so the block settles into this rhythm by itself.
+
+Samples
+=======
+
+Both front ends deliver 2-bit sign-magnitude samples on I and Q. Bit 1 is the
+sign (1 for negative) and bit 0 the magnitude (1 for 3), so a sample is one of
+-3, -1, +1, +3.
+
+L1 capture
+----------
+
+The L1 domain counts the samples it takes. A sample is taken on every rising
+edge of ``l1_clk`` while the domain is out of reset and not stopped (see the
+stop handshake in the interface specification). The taken samples are split into
+epochs of ``E1 = 32N - 16`` samples, numbered from 0 after the L1 reset, and an
+epoch is the block's L1 millisecond (16,368 samples at ``N`` = 512).
+
+Decimated sample ``j`` of an epoch is the sum ``S`` of taken samples ``4j`` to
+``4j+3``, done separately for I and Q. ``S`` is even and lies in -12 to +12. Its
+sign bit is ``S < 0`` and its magnitude bit is ``|S| >= 6``. A word holds eight
+decimated samples. Sample ``k`` of the word (k = 0 to 7) takes bits ``4k+3``
+(I sign), ``4k+2`` (I magnitude), ``4k+1`` (Q sign) and ``4k`` (Q magnitude).
+Word ``N-1`` holds only four samples, and its upper 16 bits are written as 0.
+
+A capture writes words 0 to ``N-1`` of one epoch into ``u_l1_buf`` at addresses
+0 to ``N-1``. It starts at the first epoch boundary at which the acquisition is
+armed and the buffer is free, and it is complete when word ``N-1`` is written.
+
+L5 capture
+----------
+
+The L5 domain counts the samples it takes in the same way, from 0 after the L5
+reset. A capture keeps only the sign bits. Sample ``k`` of a word (k = 0 to 15)
+takes bits ``2k+1`` (I sign) and ``2k`` (Q sign). A capture holds ``40N - 20``
+samples in ``W5 = ceil((40N-20)/16)`` words. Word ``i`` goes to buffer
+``u_l5_buf[i/512]`` at address ``i mod 512``, and unused slots of the last word
+are 0.
+
+An L5 capture starts at an L1 epoch boundary. The L1 domain toggles a level at
+each boundary and the L5 domain synchronizes it with two flip-flops. Let ``e1``
+be the first rising edge of ``l5_clk`` after the ``l1_clk`` edge that takes the
+first sample of the new epoch. The boundary is seen at edge ``e1+2``, and the
+first sample of the capture is the one taken ``L5_START_DELAY`` samples later
+(the sample taken at edge ``e1+2`` itself when the delay is 0). A capture starts
+only at a boundary seen while the L5 buffer is free and the acquisition is armed
+for L5. The index of its first sample is kept for the status registers.
+
+After an L5 reset, and after every restart of ``l5_clk`` from a stop, the L5
+domain takes the synchronized level as a new reference and sees a boundary only
+at the next change. An odd number of boundaries during a stop is therefore never
+taken as a boundary. A capture in progress when ``l5_clk`` stopped resumes at
+once and is flagged.
+
+Checksums
+---------
+
+Each capture keeps a word count and a 32-bit checksum of the words written,
+and the core keeps the same pair for the words it reads in each pass. The
+checksum starts at 0, and each word ``w`` in address order updates it to
+``rotl1(c) ^ w``, where ``rotl1`` rotates left by one bit.
+
+Replay and carrier
+==================
+
+A pass reads its capture from address 0 and delivers two samples a cycle, in
+order: ``8N - 4`` samples for L1 and ``40N - 20`` for L5. Sample ``n`` of the
+pass counts from 0.
+
+The carrier NCO holds a 32-bit phase that is 0 at sample 0 and advances by the
+Doppler word once a sample, wrapping modulo 2^32. For L1 the word is the
+register ``DOPPLER`` (two's complement, ``round(f / 4.092 MHz * 2^32)``). For L5
+it is ``W5 = floor(DOPPLER * 39151 / 2^18)``, which is ``DOPPLER * 23/154`` to
+within 2 parts in a million: the L5 Doppler is 115/154 of the L1 Doppler and the
+L5 sample rate is five times the decimated L1 rate.
+
+The octant ``k`` = phase bits [31:29] selects a rotation with
+
+=====  ==  ==  ==  ==  ==  ==  ==  ==
+k      0   1   2   3   4   5   6   7
+=====  ==  ==  ==  ==  ==  ==  ==  ==
+cos    2   1   -1  -2  -2  -1  1   2
+sin    1   2   2   1   -1  -2  -2  -1
+=====  ==  ==  ==  ==  ==  ==  ==  ==
+
+and the wiped sample is ``I' = I*cos + Q*sin`` and ``Q' = Q*cos - I*sin``, each
+in -9 to +9. An L5 sample has only its sign, so its I and Q are -1 or +1 and
+``I'``, ``Q'`` lie in -3 to +3. ``sample_broadcast`` carries the two wiped
+samples of a cycle to every lane through two register stages.
+
+Codes and lanes
+===============
+
+Code generators
+---------------
+
+The C/A code uses two 10-stage registers, with stage 1 in bit 0 and the output
+taken from stage 10 (bit 9). Each step shifts toward stage 10 and loads stage 1
+with the feedback, ``s3 ^ s10`` for G1 and ``s2 ^ s3 ^ s6 ^ s8 ^ s9 ^ s10`` for
+G2. At chip 0, G1 is all ones and G2 holds the register ``CA_G2_INIT``, which
+selects the satellite. Chip ``c`` is ``g1[9] ^ g2[9]`` after ``c`` steps, and
+the code repeats every 1,023 chips.
+
+The L5 pilot code uses two 13-stage registers in the same layout. XA feeds back
+``s9 ^ s10 ^ s12 ^ s13`` and XB ``s1 ^ s3 ^ s4 ^ s6 ^ s7 ^ s8 ^ s12 ^ s13``. At
+chip 0, XA is all ones and XB holds ``L5_XB_INIT``. XA is set to all ones again
+at chip 8,190, and both registers restart at chip 10,230, the code period. Chip
+``c`` is ``xa[12] ^ xb[12]``. A chip bit of 0 multiplies by +1 and a chip bit of
+1 by -1.
+
+Lane phases
+-----------
+
+A lane at L1 code phase ``p`` (0 to 2,045 half-chips) multiplies sample ``n``
+by C/A chip ``floor((floor(n/2) + p) / 2) mod 1023``. A lane at L5 code phase
+``q`` (0 to 20,459 L5 half-chips) multiplies sample ``n`` by L5 chip
+``floor((n + q) / 2) mod 10230``. Both samples of a cycle use the same chip in
+L1 passes. A window index ``w`` (0 to ``WIN_LEN - 1``) is the phase
+``p = (WIN_START + w) mod 2046``.
+
+In pass ``k`` of a full-window dwell, lane ``l`` takes window index
+``k*LANES + l``, and is valid when that index is below ``WIN_LEN``. In pass
+``k`` of a list dwell, lane ``l`` takes list entry ``k*LANES + l``, valid when
+below the list length. Invalid lanes run but take no part in the noise
+estimate, the test, the list or the L5 selection, so every window length from 1
+to 1,024 is searched exactly.
+
+In an L5 pass, group ``g`` (0 to ``G - 1``) takes one selected L1 phase ``p_g``
+and lanes ``10g`` to ``10g+9``. Lane ``10g + j`` is at
+``q = (10*p_g + L5_PHASE_ADJ + j - 5) mod 20460``, so the ten lanes cover the
+L1 half-chip around ``p_g``. Lanes from ``10G`` upward, and the groups of a
+last pass with fewer phases, are invalid.
+
+The code walker loads every lane's start state for the next pass while the
+current pass runs, so that each lane starts the pass at its own chip and half.
+A pass starts only when the walker has finished.
+
+Partial sums
+------------
+
+Each lane accumulates ``chip * I'`` and ``chip * Q'`` over an interval of
+``N/2`` samples for L1 and ``5N/2`` samples for L5. There are 16 intervals a
+pass; the last one ends with the capture, so it is 4 (L1) or 20 (L5) samples
+short. At the end of interval ``i`` the sum becomes an 8-bit partial sum
+``sat8(acc >>> shift)``, an arithmetic shift by ``PSUM_SHIFT_L1`` or
+``PSUM_SHIFT_L5`` followed by saturation to -128 to +127.
+
+The partial sums go to ``u_psum_buf``, whose two halves of 256 words swap at
+each pass boundary. Partial sum ``i`` of lanes ``2m`` and ``2m+1`` is word
+``half*256 + i*16 + m``, with lane ``2m`` in bits [15:0] (I in [7:0], Q in
+[15:8]) and lane ``2m+1`` in bits [31:16] in the same order.
+
+In an L5 pass each lane also records its epoch index ``e``, the interval that
+contains the first sample of L5 chip 0. A lane whose chip 0 does not start in
+the capture has ``e`` = 15.
+
+Doppler power
+=============
+
+The DFT of the 16 partial sums ``x[n]`` of a lane is computed exactly in
+integers:
+
+``X[k] = sum over n of x[n] * (C[(n*k) mod 16] - j*S[(n*k) mod 16])``
+
+with ``C[m] = round(64*cos(2*pi*m/16))`` and ``S[m] = round(64*sin(2*pi*m/16))``:
+
+==  ==  ==  ==  ==  ==  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+m   0   1   2   3   4   5    6    7    8    9    10   11   12   13   14   15
+==  ==  ==  ==  ==  ==  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+C   64  59  45  24  0   -24  -45  -59  -64  -59  -45  -24  0    24   45   59
+S   0   24  45  59  64  59   45   24   0    -24  -45  -59  -64  -59  -45  -24
+==  ==  ==  ==  ==  ==  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+
+The table is symmetric under a quarter turn, so a radix-4 structure with exact
+arithmetic gives the same result as the direct sum. The power of bin ``k`` is
+``P = (Re X >>> 6)^2 + (Im X >>> 6)^2``, a 26-bit unsigned number. Bin ``k`` is a
+residual Doppler of ``k`` kHz for ``k < 8`` and ``k - 16`` kHz otherwise.
+
+``doppler_fft`` reads the half of ``u_psum_buf`` that the lanes are not writing
+and makes two sweeps over the valid lanes of the pass. The first gives the noise
+estimate, the second the powers for the test. In an L5 pass the second sweep
+computes each lane twice, once as read and once with partial sums ``e+1`` to 15
+negated, because the pilot's secondary code can change sign at the epoch.
+
+Noise estimate and increments
+=============================
+
+From the first sweep, ``S`` is the sum of ``P`` over all 16 bins of the ``V``
+valid lanes (for L5, of the partial sums as read). The scale of the pass is
+
+``M = min(65535, floor(V * 2^26 / max(S, 1)))``
+
+and a power maps to the table index ``idx = min(63, floor(P * M / 2^20))``,
+which is four times the power over the mean noise power of a bin. Each pass is
+normalized by its own estimate, so the first pass of an acquisition and the
+passes after a reset are scaled like any other.
+
+The increment is a signed byte from one of two tables. The L1 table is
+``8 * ln(p1/p0)`` over each index interval, for a noise power with an
+exponential distribution of mean 1 and a signal at a normalized power of 4,
+rounded. The L5 table is the same ratio for the largest of 40 such powers (ten
+lanes, two bins, two sweeps), so that its mean under noise is negative.
+
+========  ====================================================================
+table     increments for idx = 0 to 63
+========  ====================================================================
+L1        -28 -23 -18 -14 -11 -8 -5 -2 0 3 5 7 10 12 14 15 17 19 21 23 24 26
+          28 29 31 32 34 35 37 38 39 41 42 44 45 46 47 49 50 51 52 54 55 56
+          57 58 59 60 62 63 64 65 66 67 68 69 70 71 72 73 74 75 76 82
+L5        -28 -25 -23 -21 -19 -17 -15 -14 -12 -11 -10 -9 -8 -6 -5 -4 -3 -2
+          -1 0 1 2 3 4 5 6 7 8 9 10 12 13 14 15 16 17 19 20 21 22 23 24 26
+          27 28 29 30 31 32 33 34 35 37 38 39 40 41 42 43 44 45 46 47 52
+========  ====================================================================
+
+Under noise the L1 increments average -14.7 and the L5 increments -2.6 a dwell,
+and with the design signal +20.6 and +4.4. The tables are generated by
+``model/tables.py``.
+
+Sequential test
+===============
+
+Cell store
+----------
+
+Each cell of the window keeps a signed 8-bit log-likelihood in ``u_llr_bank0``
+to ``u_llr_bank3``. Window index ``w`` lives in bank ``w mod 4``. Bins 0 to 7
+are word ``2*(w/4)`` and bins 8 to 15 word ``2*(w/4) + 1``, with bin ``k`` in
+byte ``k mod 8`` (bits ``8*(k mod 8) + 7`` down to ``8*(k mod 8)``). The value
+``0x80`` marks a decided cell, and a live cell lies in -127 to +127. A start
+clears all four banks to 0 in 512 cycles.
+
+Update
+------
+
+``llr_update`` takes one cell a cycle, lanes in order and bins 0 to 15 within a
+lane. For a cell that is not decided, the new value is
+``v = clamp(old + inc, -127, 127)`` and then
+
+* ``v >= ACCEPT_TH``: when the report queue has a free entry, a report is
+  queued and the cell becomes ``0x80``; otherwise the cell keeps ``v`` and is
+  tested again at its next update;
+* ``v <= DISMISS_TH``: the cell becomes ``0x80``;
+* otherwise the cell keeps ``v``.
+
+A read, add, compare and write-back of a word takes five cycles. The eight cells
+of a word arrive in consecutive cycles, so the word is read once, each cell
+takes the bytes updated before it by forwarding, and the word is written once
+after its last cell. The four banks let the read of the next word overlap the
+write of the last one. A decided cell is never changed again.
+
+A pass whose capture is flagged reads the cells and computes the survivor masks
+but writes nothing and queues no report.
+
+Reports
+-------
+
+======  ===================================================================
+bits    field
+======  ===================================================================
+31      band: 0 decided in an L1 pass, 1 in an L5 pass
+30:20   code phase ``p`` in half-chips (0 to 2,045)
+19:16   Doppler bin ``k``
+15:8    the value ``v`` that met ``ACCEPT_TH``
+7:0     dwell number since the start, saturating at 255
+======  ===================================================================
+
+Reports leave in the order their cells were tested, through an eight-entry
+queue to the valid/ready link.
+
+Survivor list
+=============
+
+A phase survives while at least one of its bins is undecided, and its mask has
+bit ``k`` set for each undecided bin. A list entry is a 32-bit word with the
+window index in bits [9:0] and the mask in bits [25:10]; bits [31:26] are 0.
+
+During a full-window dwell the masks of the valid lanes are appended to
+``u_list_buf`` in test order. When the dwell ends with at most 512 surviving
+phases, the list is complete and the following dwells are list dwells. With
+more, the entries are dropped and the next dwell covers the whole window again.
+
+In a list dwell the lanes take the entries in order, and each entry's new mask
+is written back in place after its L1 update and again after an L5 update.
+Between dwells, compaction reads the entries in order, one a cycle, and writes
+each entry with a nonzero mask to the next free place below the read address,
+so order is kept. 512 entries are compacted within 520 cycles. An acquisition
+ends when the list is empty after compaction or after ``MAX_DWELLS`` dwells.
+
+L5 evidence
+===========
+
+In a list dwell with ``L5_ENABLE`` set and ``L5_PASSES`` above 0, the L5
+passes follow the L1 passes. The candidates are the listed phases with a nonzero
+mask after the L1 update, ranked by their largest undecided log-likelihood, and
+on a tie by list order. The first ``G * L5_PASSES`` of them are taken, and L5
+pass ``j`` takes ranks ``j*G`` to ``j*G + G - 1``. ``L5_PASSES`` is limited to
+11, so the L5 passes of a dwell fit into the millisecond in which the next L1
+capture is taken.
+
+For L1 bin ``b`` with residual Doppler ``d`` kHz (``d = b`` or ``b - 16``) the
+scaled L5 Doppler is ``115*d/154`` kHz. Its two neighbouring L5 bins are
+``lo = floor(115*d/154) mod 16`` and ``lo + 1 mod 16``:
+
+=====  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+b      0   1   2   3   4   5   6   7   8   9   10  11  12  13  14  15
+=====  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+lo     0   0   1   2   2   3   4   5   10  10  11  12  13  13  14  15
+=====  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+
+For each group, ``z5`` of bin ``b`` is the largest power over the ten lanes, both
+sweeps and bins ``lo`` and ``lo+1``. Its index, with the pass's own ``M`` from
+the first sweep, selects an L5 increment, and cell ``(w, b)`` is updated and
+tested as above, with band 1 on its report. A flagged L5 capture makes no
+update. When no complete L5 capture is available and the L5 front end is
+stopped, the dwell's L5 evidence is skipped and counted.
+
+Sequencer
+=========
+
+A start clears the cell store and the list, sets the dwell number to 0 and arms
+both captures. A capture that was completed before the start carries the old
+arming generation and is released unread, so the first dwell uses a millisecond
+that began after the start. Each dwell then
+
+1. waits for an L1 capture of the current generation,
+2. runs its L1 passes, overlapping the DFT and test of pass ``k`` with pass
+   ``k+1``, and releases ``u_l1_buf`` after the last one,
+3. in a list dwell with L5 on, waits for an L5 capture (or skips, see above),
+   runs the L5 passes and releases the L5 buffers,
+4. in a dwell without L5 passes, releases a complete L5 capture unread at the
+   end of its L1 passes, so that L5 evidence never uses a stale millisecond,
+5. compacts the list, or after a full-window dwell decides whether the list is
+   complete,
+6. ends the acquisition when the list is empty or ``MAX_DWELLS`` is reached.
+
+An abort ends the acquisition after the SRAM accesses in flight, and an L1
+reset during an acquisition aborts it with its own status bit, because it moves
+the L1 epochs and so the code-phase origin of every cell.
+
+Clocking
+========
+
+=============  ==========  ===============================  ===============================
+clock          period      source                           drives
+=============  ==========  ===============================  ===============================
+``core_clk``   8.333 ns    chip clock controller            replay to reports, sequencer
+``l1_clk``     61.095 ns   L1 front end                     L1 capture, L1 level monitor
+``l5_clk``     48.876 ns   L5 front end, off when unused    L5 capture, L5 level monitor
+``ring_clk``   40.0 ns     always-on domain                 ring node, registers
+``scan_clk``   40.0 ns     tester, shift mode only          every chain
+=============  ==========  ===============================  ===============================
+
+The functional clocks are asynchronous to each other. Each enters through a
+``clock_mux`` that selects ``scan_clk`` when ``scan_mode`` is high. Every
+crossing is synchronized with ``sync_2ff`` or qualified by a synchronized
+handshake, and is bounded in the constraints by a maximum delay of the smaller
+period with clock latency ignored. Each domain's reset asserts asynchronously
+and releases through its own ``reset_sync``. The core reset feeds one release
+stage in each floorplan region, all of equal depth, so every core flop leaves
+reset in the same cycle and each stage has a whole cycle of recovery margin.
+The release stages are forced inactive by ``scan_mode`` and are kept off the
+scan chains.
+
+Every functional tree is built to at most 2.4 ns from its mux and within 0.5 ns
+of the others. ``core_clk`` then meets its 3.0 ns insertion and 0.6 ns skew
+limits, and ``scan_clk``, which reaches every flop through the four trees, meets
+2.7 ns and 0.8 ns.
+
+Floorplan
+=========
+
+The outline is an L, with the northeast quarter left to the L5 front end's ADC
+and synthesizer. The core area is sized for 52% utilization of cells and
+macros at the first synthesis, and fixed at RTL freeze.
+
+===========================  ================================================
+region                       contents
+===========================  ================================================
+northwest, capture leg       ``u_l1_buf`` and ``u_l5_buf0..2`` against the west
+                             edge in two face-to-face pairs (``u_l1_buf``
+                             lowest), capture logic in their channels, the L5
+                             capture logic toward the notch
+southwest, corner            lane groups, NCO, broadcast and code generator;
+                             ``u_psum_buf`` toward the back-end leg,
+                             ``u_list_buf`` on the south edge, sequencer and ring
+                             node beside it
+southeast, back-end leg      the four LLR banks in two face-to-face pairs in the
+                             southeast corner; DFT, normalization and test
+                             between the corner and the banks; report queue at
+                             the east edge above the banks
+===========================  ================================================
+
+L1 pins are on the west edge near ``u_l1_buf`` and L5 pins on both notch edges
+near the inner corner. Ring, scan and clock pins are on the south edge, with
+``core_clk`` and ``scan_clk`` below the corner region. Reports and stop
+handshakes are on the east edge; the stop controllers sit in their own domains'
+regions and only their port wires run east.
+
+The power grid uses Metal5 horizontally and TopMetal1 vertically, with Metal1
+rails. Metal5 straps cross the macros' Metal4 supply pins, and the block's supply
+pins are the TopMetal1 straps. Signals route on Metal2 to Metal5. The static drop
+limit is 3% of 1.2 V, 36 mV on each rail.
