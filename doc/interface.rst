@@ -171,7 +171,7 @@ addr     name            acc   bits                                             
                                [26:16] ``WIN_LEN`` (1 to 1,024)
 0x04     ``DOPPLER``     RW    L1 NCO word, two's complement                          0
 0x05     ``CODE``        RW    [9:0] ``CA_G2_INIT``, [28:16] ``L5_XB_INIT``           0x0000_03FF
-0x06     ``TEST``        RW    [7:0] ``ACCEPT_TH``, [15:8] ``DISMISS_TH`` (signed),   0x0224_E040
+0x06     ``TEST``        RW    [7:0] ``ACCEPT_TH``, [15:8] ``DISMISS_TH`` (signed),   0x0224_E064
                                [19:16] ``L5_PASSES`` (0 to 11), [22:20]
                                ``PSUM_SHIFT_L1``, [26:24] ``PSUM_SHIFT_L5``
 0x07     ``CAPTURE``     RW    [9:0] ``CAP_WORDS`` (64 to 512, a multiple of 16),     0x0800_0200
@@ -180,7 +180,8 @@ addr     name            acc   bits                                             
                                [16] ``L5_ENABLE``
 =======  ==============  ====  =====================================================  ===========
 
-Values outside a field's range are taken as follows: ``WIN_START`` modulo
+The reset ``ACCEPT_TH`` of 100 lies above the largest L1 increment, so no cell
+is accepted on the evidence of one dwell. Values outside a field's range are taken as follows: ``WIN_START`` modulo
 2,046, ``WIN_LEN`` of 0 or above 1,024 as 1,024, ``L5_PASSES`` above 11 as 11,
 ``CAP_WORDS`` rounded down to a multiple of 16 and limited to 64 to 512,
 ``L5_PHASE_ADJ`` modulo 20,460, and ``MAX_DWELLS`` of 0 as 1.

@@ -197,8 +197,9 @@ each pass boundary. Partial sum ``i`` of lanes ``2m`` and ``2m+1`` is word
 [15:8]) and lane ``2m+1`` in bits [31:16] in the same order.
 
 In an L5 pass each lane also records its epoch index ``e``, the interval that
-contains the first sample of L5 chip 0. A lane whose chip 0 does not start in
-the capture has ``e`` = 15.
+contains sample ``(-q) mod 20460``, where L5 chip 0 starts. A lane whose chip 0
+does not start inside the capture has ``e`` = 15; for an odd ``q`` sample 0 is
+the second half of chip 0 and does not count as a start.
 
 Doppler power
 =============
@@ -226,13 +227,14 @@ residual Doppler of ``k`` kHz for ``k < 8`` and ``k - 16`` kHz otherwise.
 and makes two sweeps over the valid lanes of the pass. The first gives the noise
 estimate, the second the powers for the test. In an L5 pass the second sweep
 computes each lane twice, once as read and once with partial sums ``e+1`` to 15
-negated, because the pilot's secondary code can change sign at the epoch.
+negated, because the pilot's secondary code can change sign at the epoch. The
+negation is exact, so -128 becomes +128.
 
 Noise estimate and increments
 =============================
 
 From the first sweep, ``S`` is the sum of ``P`` over all 16 bins of the ``V``
-valid lanes (for L5, of the partial sums as read). The scale of the pass is
+valid lanes, whatever their masks (for L5, of the partial sums as read). The scale of the pass is
 
 ``M = min(65535, floor(V * 2^26 / max(S, 1)))``
 
@@ -323,7 +325,9 @@ window index in bits [9:0] and the mask in bits [25:10]; bits [31:26] are 0.
 During a full-window dwell the masks of the valid lanes are appended to
 ``u_list_buf`` in test order. When the dwell ends with at most 512 surviving
 phases, the list is complete and the following dwells are list dwells. With
-more, the entries are dropped and the next dwell covers the whole window again.
+more, the entries are dropped, the list length reads 0, and the next dwell
+covers the whole window again. Compaction also follows the last list dwell, so
+the list length at the end is the compacted one.
 
 In a list dwell the lanes take the entries in order, and each entry's new mask
 is written back in place after its L1 update and again after an L5 update.
@@ -338,7 +342,8 @@ L5 evidence
 In a list dwell with ``L5_ENABLE`` set and ``L5_PASSES`` above 0, the L5
 passes follow the L1 passes. The candidates are the listed phases with a nonzero
 mask after the L1 update, ranked by their largest undecided log-likelihood, and
-on a tie by list order. The first ``G * L5_PASSES`` of them are taken, and L5
+on a tie by list order, once after the dwell's L1 passes. The first
+``G * L5_PASSES`` of them are taken, only passes with at least one group run, and L5
 pass ``j`` takes ranks ``j*G`` to ``j*G + G - 1``. ``L5_PASSES`` is limited to
 11, so the L5 passes of a dwell fit into the millisecond in which the next L1
 capture is taken.

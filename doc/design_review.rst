@@ -1,0 +1,80 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and again later on the same terms. Each row below is
+a fault they showed with a concrete case, the fix now in the specification, and
+the bench run or flow step that covers it. Runs are the ``+test=`` names of the
+top-level bench (see the verification plan).
+
+First review
+============
+
+====  =====================================================  ========  ===================================================  ======================================
+id    failing case                                           severity  fix                                                  covered by
+====  =====================================================  ========  ===================================================  ======================================
+R1    A core reset cleared only the core's side of the       high      A reset of either domain clears both sides of the    ``reset_alone``, ``reset_cross``:
+      L1 crossing, so the core took the half-written                   crossing; each side waits until both are clear       resets in mid-capture, mid-replay and
+      ``u_l1_buf`` as full and replayed it.                            before using it again.                               in each cycle of a crossing, with word
+                                                                                                                            counts and checksums checked
+R2    The restart test could not see a sample word or a      high      Capture and window length are registers; each        ``restart``
+      report within 50,000 core cycles.                                capture keeps word counts and checksums on both
+                                                                       sides, readable over the ring.
+R3    Per-region reset release flops sat on scan chains,     high      ``scan_mode`` forces every release stage inactive,   scan shift simulation through every
+      so shifting reset a whole region.                                and the stage flops are kept off the chains.         chain (alternating ones and zeros)
+R4    The first pass had no noise estimate.                  medium    Every pass is normalized by its own first sweep.     ``workload`` (satellite in the first
+                                                                                                                            pass), ``noise``
+R5    A front-end stop during a capture spliced the          medium    Such a capture is flagged, replayed in full and      ``restart``
+      millisecond and fed misaligned evidence.                         makes no test update; stops are counted.
+R6    The L5 NCO word ignored the five times higher L5       high      The L5 word is the L1 word times 23/154.             ``workload`` (nonzero Doppler centre,
+      sample rate.                                                                                                          L5 evidence against the model)
+R7    The largest of ten L5 powers pushed every listed       high      A separate L5 table with a negative mean under        ``noise`` (L5 on, no accept)
+      noise phase toward accept.                                       noise.
+R8    The first dwell could replay a millisecond captured    high      Capture runs only while armed, and a capture of an   ``stale``
+      long before the start.                                           older arming generation is released unread.
+R9    The L5 pass needed 30 lanes at any ``LANES``, the L1   high      floor(``LANES``/10) phases an L5 pass, L1 passes     ``workload``; a build at ``LANES`` = 24
+      window was misread and a full list needed 1.8                    within the replay window, L5 passes limited per      elaborated and simulated once
+      million cycles of L5 passes.                                     dwell.
+R10   The nearest L5 bin loses up to 16.5 dB between bins.   medium    The larger of the two L5 bins around the scaled      ``list`` (satellite between bins)
+                                                                       Doppler.
+R11   ``scan_clk`` over all four trees could not meet        high      Every functional tree at most 2.4 ns from its mux    clock-tree script, insertion and skew
+      2.7 ns with a 3.4 mm core branch.                                and within 0.5 ns of the others; clock pins below    by clock including ``scan_clk`` in
+                                                                       the corner region.                                   shift
+R12   Stop controllers at the east edge stretched the        medium    Stop controllers sit in their own domains'           as R11
+      slow clock trees across the die.                                 regions; only their port wires run east.
+R13   The back-end leg could not hold ``u_psum_buf`` and     medium    ``u_psum_buf`` moves to the corner.                  floorplan, and the floorplan check in
+      four LLR banks with halos.                                                                                            CI
+R14   The level monitors had no path to the ring while       medium    L1-to-ring and L5-to-ring qualified crossings.       ``ring`` (monitors read with
+      ``core_clk`` is stopped.                                                                                              ``core_clk`` stopped)
+R15   The L5 secondary code changes sign inside about half   medium    The L5 DFT is swept with and without the partial     ``workload`` (sign change inside the
+      of the captures.                                                 sums after each lane's epoch negated.                L5 capture)
+R16   Sizing ``LANES`` on synthesis alone missed the placed  medium    ``LANES`` is set from the first placement's count.   first placement's cell count, in the
+      cell count.                                                                                                           run records
+====  =====================================================  ========  ===================================================  ======================================
+
+Second review
+=============
+
+====  =====================================================  ========  ===================================================  ======================================
+id    failing case                                           severity  fix                                                  covered by
+====  =====================================================  ========  ===================================================  ======================================
+S1    After an ``l5_clk`` restart the synchronized           high      The L5 domain takes the synchronized level as a new  ``l5off``
+      millisecond level could differ from the last one                 reference after every restart and every L1 or L5
+      seen, and a capture started 0.4 ms off a boundary.               reset, and starts only at the next change.
+S2    One L5 buffer could not serve 16 L5 passes in every    high      L5 passes are limited to 11 a dwell, and a dwell     ``workload`` (capture schedule checked
+      dwell, since capture and passes need 284,800 of                  without L5 passes releases a waiting L5 capture,     by L1_EPOCH and L5_START)
+      240,000 cycles.                                                  so L5 is captured in one millisecond and replayed
+                                                                       in the next.
+S3    A start written while the core was held in reset       high      Receivers start from the cleared value 0; only the   ``reset_cross`` (core reset with the
+      with its clock stopped was taken as the reference                millisecond level uses a first-level reference.      clock stopped, then START)
+      level and lost, and the ring side hung.
+S4    A reset of one domain asynchronously cleared flops     high      The live domain receives the foreign reset through   ``reset_cross``; crossings check on the
+      that running logic of another domain sampled.                    ``reset_sync`` and ``sync_2ff`` and uses it only as  netlist
+                                                                       a synchronous clear.
+S5    After an L1 reset the acquisition continued with       medium    An L1 reset during an acquisition aborts it with     ``reset_alone``
+      evidence from another code-phase origin.                         ``L1_RESET_ABORT``.
+S6    Window lengths had to be multiples of ``LANES``, so    high      Any window length up to 1,024; lanes beyond the      ``window`` (1,000 phases at 32 lanes)
+      at 26 lanes 1,014 phases were searched, or 1,040                 window are left out of the noise estimate, the
+      with phases beyond 10 bits.                                      test, the list and the L5 selection.
+====  =====================================================  ========  ===================================================  ======================================
