@@ -168,7 +168,7 @@ def noise_case():
 
 
 def window_case():
-    cap_words, win_start = 64, 1500
+    cap_words, win_start = 192, 1500
     doppler = doppler_word(-4000.0)
     g2_init = ca_g2_init_for_taps(4, 8)
     sats = []
@@ -179,7 +179,7 @@ def window_case():
                               cn0_l1=54.0, cn0_l5=54.0, carrier_phase_l1=phase,
                               carrier_phase_l5=phase))
     regs = registers(win_start=win_start, win_len=1000, doppler=doppler,
-                     ca_g2_init=g2_init, l5_xb_init=0x0777, accept_th=70,
+                     ca_g2_init=g2_init, l5_xb_init=0x0777, accept_th=80,
                      shift_l1=0, cap_words=cap_words, max_dwells=2)
     return Case("window", regs, [Target(995, 2, sats[0])], echoes=sats[1:], seed=3,
                 reason="satellite at window index 995 (last pass), the same code again at 1012 "

@@ -1,0 +1,121 @@
+// Core side of a capture buffer crossing
+//
+// The buffer is a one-entry queue between a capture domain and the core. The
+// capture side toggles its pointer when a capture is complete and the core
+// toggles its release pointer when it gives the buffer back; the capture
+// description crosses as data held stable between the two. Arming and the
+// capture length cross as levels and data that are frozen while armed.
+module capture_link
+  import karajo_pkg::*;
+#(
+  parameter int CONFIG_BITS = 10
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_mode,
+
+  // capture domain
+  input  logic                   capture_rst_n,
+  input  logic [1:0]             capture_state,
+  output logic [1:0]             link_state,
+  input  logic                   capture_pointer,
+  input  cap_info_t              capture_info,
+  output logic                   release_pointer,
+  output logic                   arm_level,
+  output logic                   arm_gen_level,
+  output logic [CONFIG_BITS-1:0] arm_config,
+
+  // sequencer
+  input  logic                   arm,
+  input  logic                   arm_gen,
+  input  logic [CONFIG_BITS-1:0] config_in,
+  output logic                   full,
+  output cap_info_t              info,
+  input  logic                   release_buffer,
+  output logic                   lost,
+  input  logic                   in_use
+);
+
+  logic clear;
+  logic clear_seen;
+  logic linked;
+  logic capture_pointer_sync;
+  logic capture_pointer_seen;
+
+  link_handshake u_link (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_mode     (scan_mode),
+    .partner_rst_n (capture_rst_n),
+    .partner_state (capture_state),
+    .hold_down     (in_use),
+    .state         (link_state),
+    .clear         (clear),
+    .linked        (linked)
+  );
+
+  sync_2ff u_capture_pointer_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (capture_pointer),
+    .q     (capture_pointer_sync)
+  );
+
+  // capture domain reset seen
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_seen <= 1'b1;
+      lost <= 1'b0;
+    end else begin
+      clear_seen <= clear;
+      lost <= clear & ~clear_seen;
+    end
+  end
+
+  // one-entry queue
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_pointer_seen <= 1'b0;
+      release_pointer <= 1'b0;
+      full <= 1'b0;
+    end else begin
+      capture_pointer_seen <= capture_pointer_sync;
+      if (!linked) begin
+        release_pointer <= 1'b0;
+        full <= 1'b0;
+      end else if (full) begin
+        if (release_buffer) begin
+          release_pointer <= ~release_pointer;
+          full <= 1'b0;
+        end
+      end else if (capture_pointer_seen != release_pointer) begin
+        full <= 1'b1;
+      end
+    end
+  end
+
+  // capture description, stable on the capture side until the release is seen
+  always_ff @(posedge clk) begin
+    if (linked && !full && capture_pointer_seen != release_pointer) begin
+      info <= capture_info;
+    end
+  end
+
+  // Arming data is loaded only while disarmed, so it is frozen while the
+  // capture domain may sample it, and a core reset never changes it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arm_level <= 1'b0;
+    end else begin
+      arm_level <= arm;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!arm_level) begin
+      arm_gen_level <= arm_gen;
+      arm_config <= config_in;
+    end
+  end
+
+endmodule
