@@ -184,7 +184,9 @@ module l5_capture
   end
 
   assign boundary = l1_out_of_reset & taken & (toggle_late != reference);
-  assign start_ok = armed & free & ~arm_start & ~capturing & ~pending;
+  // A 512-word capture ends exactly at the next boundary, and its last word is
+  // written before its pointer turns, so a completing capture blocks the start.
+  assign start_ok = armed & free & ~arm_start & ~capturing & ~pending & ~complete;
 
   // capture start, L5_START_DELAY taken samples after the boundary sample
   assign start_now = taken & ((boundary & start_ok & (delay == 8'd0)) |

@@ -1,0 +1,246 @@
+============================
+Karajo-ACQ verification
+============================
+
+The top-level testbench drives ``karajo_acq`` only through its ports, the way
+the chip does: four clock sources that can be stopped, four reset inputs, the
+two front ends, the register ring and the report link. It was written from the
+block plan and the interface specification, not from the RTL, and it checks
+the block against them and against the bit-exact model in ``model/``.
+
+Testbench structure
+===================
+
+``tb/karajo_tb.sv`` holds the top ``karajo_tb`` and every run. The design is
+instantiated once as ``dut`` with its default parameters. ``tb/tb_clock.sv`` is
+a clock source that stops only after a falling edge and can come back at any
+phase. The bench uses no DPI, writes no file and reads the model's cases with
+``$readmemh``.
+
+The bench is built from these parts:
+
+==================  ========================================================================
+part                job
+==================  ========================================================================
+clock sources       the schedule of the test conventions (``core_clk`` rising at
+                    4.166 + 8.333k ns and so on), stoppable for the stop handshake
+sample drivers      present taken sample ``s`` until the design takes it, then ``s+1``
+ring master         one server process sends six-byte frames, one at a time, and pairs
+                    each with the frame that comes back
+ring monitor        every byte must leave exactly two ``ring_clk`` cycles after it was
+                    taken, unchanged unless it belongs to a request for node ``0x2B``
+report monitor      takes reports, checks that ``rpt_valid`` and ``rpt_data`` hold until
+                    the transfer and that ``rpt_valid`` is low in core reset
+stop servers        one per domain, run the four-step handshake and time it
+register poller     reads the capture and core registers every few microseconds and
+                    checks each new capture and each replay
+watchdog            ends a run that has not finished after 20 ms of simulated time
+==================  ========================================================================
+
+A run passes when its last line is ``BENCH PASS``. Every failed check prints a
+line starting with ``ERROR`` and the run then ends with ``BENCH FAIL``.
+
+Samples and captures
+--------------------
+
+The bench follows the sampling rule of the interface specification. The sample
+on the pins at a rising edge is taken when the domain was out of reset for
+three edges and ``stop_X_ack`` was low in the cycle that ends at that edge, so
+the bench always knows the index of the next taken sample. The samples come
+from the case files or, in the runs that have no case, from a hash of the index.
+Two runs add to the hash a synthetic L1 satellite whose C/A code restarts with
+every epoch, so that it stays at one code phase for any capture length.
+
+From the samples it delivered the bench computes what every capture must hold:
+the decimated L1 words of an epoch and the packed L5 sign words from a first
+sample, folded into the checksum ``rotl1(c) ^ w``. The poller checks each new
+capture (``L1_CAPTURE``, ``L1_CHECKSUM``, ``L1_EPOCH`` and the L5 set) and each
+replay (``CORE_L1_READ``, ``CORE_L1_CHECKSUM`` and the L5 pair) against these
+values, so a lost, repeated or overwritten word shows up as a wrong checksum.
+It also checks the word count and the flag of each capture. A capture is
+expected to be flagged when a stop of its own domain began inside it, and
+either flag is accepted when the stop began within a few samples of its ends.
+
+The bench also tracks the millisecond boundaries on the way to the L5 domain.
+For each L1 epoch it notes the ``l1_clk`` edge that toggles the level, counts
+three ``l5_clk`` edges after it and adds ``L5_START_DELAY``, which gives the
+first sample of a capture started by that boundary. A boundary that toggles
+while ``l5_clk`` is halted or the L5 domain is in reset gives no capture. Every
+``L5_START`` must be one of these values.
+
+Idle core clock
+---------------
+
+In the three model cases on 512-word captures the core has nothing to do for
+most of each two milliseconds: until the first capture is complete, and from
+the end of a dwell's passes to the next capture. The bench stops ``core_clk``
+there through the handshake, from 24 us after START to 24 us before the first
+capture ends, and from 0.7 ms after each dwell's capture to 24 us before the
+next one. The plan's pass budget puts the end of every L1 and L5 pass well
+inside that 0.7 ms, so the stops change nothing the core computes, and they
+cut the wall time of these runs by half.
+
+Runs
+====
+
+Each run is selected with ``+test=NAME``. ``+verbose`` prints every capture and
+replay that the poller checks, and ``+poll_ns=N`` sets the poll interval.
+Captures are 64 words in every run that has no model case, so an epoch lasts
+124 us and a whole acquisition fits in about a millisecond.
+
+==============  ==========================================================================  ==========
+run             what it does and checks                                                     findings
+==============  ==========================================================================  ==========
+workload        The model's ``workload`` case: a satellite on both bands at a +2 kHz        R4, R6,
+                centre, with an L5 secondary-code sign change inside the L5 capture.        R9, R10,
+                Checks every report in order, the final dwell number, list length,          R15
+                ``LIST_MODE`` and ``DONE``, that dwell ``d`` replays L1 epoch ``1+2d``,
+                every capture and replay, and that an L1 pass takes at most
+                ``4N + 52`` cycles.
+restart         Short captures, a 64-phase window and ``ACCEPT_TH`` 12. Each functional     R2, R5
+                clock is stopped 50 times at random phases within 50,000 core cycles
+                of the first stop. The core stops crowd around the replay of epoch 1
+                so that they meet reports, and the L1 stops fall in epochs 2 and 3 so
+                that the capture of epoch 3 is flagged. Checks every capture and replay,
+                the acknowledge time (two cycles, 34 for L1, 18 for L5), the return of
+                data within four cycles, the stop counts in the level monitors, no
+                report from a dwell whose capture was flagged, no repeated cell, and
+                the report count against ``CORE_REPORTS``.
+list            The model's ``list`` case: a satellite halfway between two bins and a       R10
+                list built after dwell 0. Checks as ``workload``.
+noise           The model's ``noise`` case with L5 on. The model expects no report, and     R4, R7
+                its final list length only comes out when every pass, the first one
+                included, is normalized by its own estimate.
+reset_each      Each reset alone at 125 ns: L5 reset in the capture a list dwell needs      R1
+                (the count restarts and the dwell skips its L5 evidence), core reset in
+                a replay (``BUSY`` falls with no status bit, the report count clears,
+                and after a new start the first boundary is captured), ring reset in
+                the middle of a frame (the configuration returns to its reset values,
+                the acquisition goes on, and a frame sent to the third ``ring_clk``
+                edge after release is served), L1 reset in a capture and in a replay
+                (abort with ``L1_RESET_ABORT``, epochs restart at 0).
+reset_cross     Core reset while ``core_clk`` is stopped with START written before the     R1
+                clock returns (the start must take effect). A ring reset swept over ten
+                ``ring_clk`` cycles behind a START write (dropped, then taken, never
+                taken and then dropped again) and a core reset swept over sixteen
+                ``core_clk`` cycles of the same transfer (no hang, no dropped start).
+                A core reset swept in 50 ns steps over the hand-over of a finished L1
+                capture, each followed by a new START, and the capture after the
+                last one must be replayed whole. All four resets together at a
+                random point of an acquisition, then a new acquisition from epoch 1.
+backpressure    ``rpt_ready`` low from the start, so the eight-entry queue fills in dwell
+                0, then ready at random. Checks that accepts were deferred and counted,
+                that the first eight reports are those of dwell 0, no repeated cell,
+                and the report count.
+ring            Reset values, ``ID``, unused addresses, frames for other nodes and
+                responses passing unchanged, idle cycles inside a frame, five frames
+                without gaps, abort while idle, start and abort in one write,
+                configuration write right after START and while busy, start while
+                busy, CLEAR. Then an abort in the middle of the compaction after dwell
+                2 (all 512 phases stay listed, so every dwell runs 16 passes and the
+                abort is timed from the compaction after dwell 1), and the level
+                monitors read after 2.1 ms with ``core_clk`` stopped while the
+                samples have a known share of magnitude bits.                               R14
+l5off           ``l5_clk`` stopped across boundary 1 while the L5 buffer is free (the      R5
+                next capture must start at boundary 2), stopped in the middle of a
+                capture (flagged), and stopped while a list dwell needs its capture
+                (L5 evidence skipped). The last stop follows the design's progress
+                in ``CORE_PASSES``. Checks ``L5_MONITOR`` bit 24 and the stop count.
+window          The model's ``window`` case: a 1,000-phase window with the satellite in
+                the last pass and an echo of it where only lanes beyond the window
+                look.
+stale           A first acquisition finds a satellite at phase 20. After more than two      R8
+                idle epochs the satellite moves to phase 90 at the epoch after the new
+                START. The first dwell must replay that epoch and report phase 90 and
+                nothing near phase 20.
+==============  ==========================================================================  ==========
+
+The review findings R3, R11, R12, R13 and R16 concern scan, clock trees, the
+floorplan and the cell count and are covered outside this bench.
+
+Figures
+=======
+
+==================  ==================================================================
+figure              how it is measured
+==================  ==================================================================
+``pass_cycles``     the largest ``CORE_CYCLES[15:0]`` read during dwell 0 of
+                    ``workload`` once two passes are done (start to start)
+``compaction_       the largest ``CORE_CYCLES[31:16]`` read during ``list``
+cycles``
+``restart_cycles``  core periods from the first stop request to the end of the last
+                    restart in ``restart``
+``resume_cycles``   the worst count, over all 200 restarts, of the domain's own rising
+                    edges from the first edge after the restart to the edge at which
+                    ``stop_X_ack`` falls, the request being lowered after that first edge
+==================  ==================================================================
+
+Build and wall time
+===================
+
+The bench is built from the repository root with the kit's SRAM models and the
+two standard cells that the wrappers use::
+
+  verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+    --top-module karajo_tb -Mdir build/tb/obj_dir tb/tb_clock.sv tb/karajo_tb.sv \
+    rtl/karajo_pkg.sv $(ls rtl/*.sv | grep -v karajo_pkg) \
+    $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+    $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+    $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+    $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+    $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+``FUNCTIONAL`` selects the behavioural body of the SRAM models. Without it the
+models route every pin through the delayed copies of their timing checks.
+Verilator ignores the cells' ``specify`` blocks with a warning and assigns the
+delayed pins of ``$setuphold`` directly, so the clock gate works. The package
+must come first in the file list, and the warnings (ignored ``specify`` blocks
+among them) must not stop the build. Each run is then
+``build/tb/obj_dir/Vkarajo_tb +test=NAME`` from the repository root.
+
+The sign-off build adds ``--x-initial unique --x-assign unique``, so the bench
+judges no output before the first reset has acted (500 ns). The three runs on
+512-word captures take most of the budget, even with the idle stops:
+
+==============  ============  ==============
+run             wall time     simulated time
+==============  ============  ==============
+workload        5.6 s         8 ms
+restart         0.8 s         0.6 ms
+list            4.1 s         6 ms
+noise           4.4 s         7 ms
+reset_each      1.7 s         1.5 ms
+reset_cross     3.1 s         2.5 ms
+backpressure    0.6 s         0.5 ms
+ring            2.3 s         3 ms
+l5off           0.9 s         0.8 ms
+window          2.2 s         2 ms
+stale           1.0 s         0.8 ms
+total           26.5 s
+==============  ============  ==============
+
+The times are for one run after another on a shared machine, with the build
+above. They vary by about a fifth from one pass to the next.
+
+Not checked
+===========
+
+* Report contents in the runs without a model case. There we check structure
+  only: no repeated cell, inside the window, at or above ``ACCEPT_TH``, the
+  count against ``CORE_REPORTS``, and no report from a flagged capture.
+* Which boundary a capture uses when the buffer frees late, outside the model
+  cases. Every capture must start at some boundary and hold the right samples.
+* The hand-over of a finished capture is swept with the core reset only, in
+  50 ns steps rather than every ``core_clk`` cycle, and the L5 hand-over and
+  the millisecond toggle to the L5 domain are not swept at all. The L1 and L5
+  resets meet them only at the points of ``reset_each``.
+* A report taken in the first cycle after a core reset. ``rpt_ready`` is high
+  throughout, so a report is taken in the first cycle it is offered, but no
+  report can be offered that early.
+* The L5 word count in ``L5_CAPTURE[25:16]`` is ten bits wide, so 1,279 words
+  read as 255. We compare modulo 1,024.
+* Read-back of out-of-range configuration values, scan shift, and the build at
+  ``LANES`` = 24, which would need a parameter override.
+* Unknown values. Verilator has two states, so the output check for X only
+  means something in a four-state simulator.
