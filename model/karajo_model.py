@@ -5,7 +5,7 @@ import numpy as np
 
 from tables import L1_TABLE, L5_TABLE
 
-LANES = 32
+LANES = 24
 L5_LANES_PER_GROUP = 10
 L5_GROUPS = LANES // L5_LANES_PER_GROUP
 L1_PHASES = 2046

@@ -2,7 +2,7 @@
 module karajo_acq
   import karajo_pkg::*;
 #(
-  parameter int LANES = 32
+  parameter int LANES = 24
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

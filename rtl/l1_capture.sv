@@ -194,8 +194,12 @@ module l1_capture
 
   always_comb begin
     word_next = word;
-    if (position[1:0] == 2'd3) begin
-      word_next[4*position[4:2] +: 4] = nibble;
+    // Constant slots, because Yosys misreads a part-select with a variable
+    // base on the left-hand side.
+    for (int slot = 0; slot < 8; slot++) begin
+      if (position[1:0] == 2'd3 && position[4:2] == 3'(slot)) begin
+        word_next[4*slot +: 4] = nibble;
+      end
     end
   end
 

@@ -254,7 +254,13 @@ module l5_capture
   // sign bits, sixteen samples a word
   always_comb begin
     word_next = word;
-    word_next[2*sample_position[3:0] +: 2] = {sample_i[1], sample_q[1]};
+    // Constant slots, because Yosys misreads a part-select with a variable
+    // base on the left-hand side.
+    for (int slot = 0; slot < 16; slot++) begin
+      if (sample_position[3:0] == 4'(slot)) begin
+        word_next[2*slot +: 2] = {sample_i[1], sample_q[1]};
+      end
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

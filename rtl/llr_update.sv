@@ -286,7 +286,12 @@ module llr_update
     s4_bank      <= unit_w[1:0];
     s4_addr      <= {unit_w[9:2], s3_bin[3]};
     if (s3_valid) begin
-      word[8*s3_bin[2:0] +: 8] <= new_value;
+      // constant byte lanes: Yosys misreads a variable part-select on the left
+      for (int slot = 0; slot < 8; slot++) begin
+        if (s3_bin[2:0] == 3'(slot)) begin
+          word[8*slot +: 8] <= new_value;
+        end
+      end
       lane_done_mask[s3_bin]   <= undecided;
       score                    <= score_next;
     end

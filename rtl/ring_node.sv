@@ -92,6 +92,7 @@ module ring_node
   logic        aborted;
   logic        l1_reset_abort;
   logic        cfg_dropped;
+  acq_cfg_t    live;
   logic        start_dropped;
   logic        abort_dropped;
   logic        end_pending;
@@ -315,21 +316,30 @@ module ring_node
     end
   end
 
-  assign cfg.win_start = win_start;
-  assign cfg.win_len = win_len;
-  assign cfg.doppler = doppler;
-  assign cfg.ca_g2_init = ca_g2_init;
-  assign cfg.l5_xb_init = l5_xb_init;
-  assign cfg.accept_th = accept_th;
-  assign cfg.dismiss_th = dismiss_th;
-  assign cfg.l5_passes = l5_passes;
-  assign cfg.psum_shift_l1 = psum_shift_l1;
-  assign cfg.psum_shift_l5 = psum_shift_l5;
-  assign cfg.cap_words = cap_words;
-  assign cfg.l5_start_delay = l5_start_delay;
-  assign cfg.max_dwells = max_dwells;
-  assign cfg.l5_phase_adj = l5_phase_adj;
-  assign cfg.l5_enable = l5_enable;
+  // Launch copy of the configuration, taken by the START write. It has no
+  // reset so that a ring reset right after a START cannot change what the core
+  // latches when the request reaches it.
+  always_ff @(posedge clk) begin
+    if (write_now && address == 8'h01 && write_data[0] && !write_data[1] && !busy) begin
+      cfg <= live;
+    end
+  end
+
+  assign live.win_start = win_start;
+  assign live.win_len = win_len;
+  assign live.doppler = doppler;
+  assign live.ca_g2_init = ca_g2_init;
+  assign live.l5_xb_init = l5_xb_init;
+  assign live.accept_th = accept_th;
+  assign live.dismiss_th = dismiss_th;
+  assign live.l5_passes = l5_passes;
+  assign live.psum_shift_l1 = psum_shift_l1;
+  assign live.psum_shift_l5 = psum_shift_l5;
+  assign live.cap_words = cap_words;
+  assign live.l5_start_delay = l5_start_delay;
+  assign live.max_dwells = max_dwells;
+  assign live.l5_phase_adj = l5_phase_adj;
+  assign live.l5_enable = l5_enable;
 
   // core crossing
   link_handshake u_link (

@@ -455,6 +455,14 @@ module sequencer
     end
   end
 
+  // Latched configuration. It has no reset, so a core reset never changes the
+  // capture length that a capture domain may be sampling with a late arm level.
+  always_ff @(posedge clk) begin
+    if (state == S_IDLE && start && !abort_req) begin
+      cfg <= cfg_in;
+    end
+  end
+
   // dwell sequence
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -462,7 +470,6 @@ module sequencer
       busy          <= 1'b0;
       stopped       <= 1'b0;
       stop_l1       <= 1'b0;
-      cfg           <= '0;
       arm_gen       <= 1'b0;
       arm_l5        <= 1'b0;
       dwell         <= '0;
@@ -527,7 +534,6 @@ module sequencer
         case (state)
           S_IDLE: begin
             if (start && !abort_req) begin
-              cfg          <= cfg_in;
               busy         <= 1'b1;
               stopped      <= 1'b0;
               stop_l1      <= 1'b0;

@@ -1739,6 +1739,7 @@ module karajo_tb;
     realtime abort_at;
     real middle;
     int length;
+    int dwell_passes;
     release_resets();
 
     // Identity, reset values and unused addresses
@@ -1832,8 +1833,17 @@ module karajo_tb;
     polling = 1'b1;
 
     // Time the compaction after dwell 1 from its last pass, then abort in the
-    // middle of the compaction after dwell 2. Every dwell runs 16 L1 passes.
-    wait_passes(32, end_of_epoch);
+    // middle of the compaction after dwell 2. Every dwell runs the same number
+    // of L1 passes, which the bench reads after dwell 0 rather than derive from
+    // the lane count.
+    reg_read(REG_STATUS, status);
+    while (status[15:8] == 8'd0 && $realtime < 5.0e6) begin
+      #(2000.0);
+      reg_read(REG_STATUS, status);
+    end
+    reg_read(REG_CORE_PASSES, value);
+    dwell_passes = value[15:0];
+    wait_passes(2 * dwell_passes, end_of_epoch);
     poll_pause();
     reg_read(REG_CORE_CYCLES, value);
     length = value[31:16];
@@ -1848,7 +1858,7 @@ module karajo_tb;
     compaction_figure = length;
     middle = compaction_end - length * CORE_PERIOD / 2.0 - end_of_epoch;
     poll_resume();
-    wait_passes(48, end_of_epoch);
+    wait_passes(3 * dwell_passes, end_of_epoch);
     poll_pause();
     if ($realtime < end_of_epoch + middle - 7.0 * RING_PERIOD) begin
       #(end_of_epoch + middle - 7.0 * RING_PERIOD - $realtime);
@@ -1870,8 +1880,9 @@ module karajo_tb;
       $display("ring: compaction counter after the abort %0d, dwell 1 took %0d", value[31:16], length);
     end
     reg_read(REG_CORE_PASSES, value);
-    if (value[15:0] != 48) begin
-      fail($sformatf("abort came after %0d L1 passes, not within the compaction after pass 48", value[15:0]));
+    if (value[15:0] != 3 * dwell_passes) begin
+      fail($sformatf("abort came after %0d L1 passes, not within the compaction after pass %0d",
+                     value[15:0], 3 * dwell_passes));
     end
     poll_once();
 
