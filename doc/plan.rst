@@ -17,6 +17,16 @@ resets, stops and colliding requests, are in the interface specification
 (``interface.rst``). Both are the reference for the RTL, the bit-exact model in
 ``model/`` and the testbench.
 
+Lane count
+==========
+
+``LANES`` is the parameter of the top level, accepted from 24 to 32, and it is
+set to the value whose placed cell count comes nearest the planned 31,000. The
+first placement at 32 lanes held about 61,700 placed cells (the run records
+give the breakdown), so the block is built with 24 lanes, the smallest
+accepted count. A full 1,024-phase window then takes 43 passes, about 90,300
+cycles, which still fits the 120,000 cycles between two L1 captures.
+
 Numbers used throughout
 =======================
 
@@ -34,8 +44,8 @@ L5 words per capture       ceil((40N - 20)/16) (1,279)     16 samples per word
 L1 pass                    4N - 2 cycles (2,046) + at most 54     2 samples a cycle
 L5 pass                    20N - 10 cycles (10,230) + overhead
 window                     up to 1,024 phases x 16 bins    register ``WIN_LEN``
-full-window dwell          ceil(WIN_LEN/LANES) L1 passes   32 at 32 lanes
-L5 phases per pass         G = floor(LANES/10)             3 at 32 lanes
+full-window dwell          ceil(WIN_LEN/LANES) L1 passes   43 at 24 lanes
+L5 phases per pass         G = floor(LANES/10)             2 at 24 lanes
 L5 passes per dwell        at most 11                      113,300 cycles, inside 1 ms
 =========================  ==============================  ==========================
 
