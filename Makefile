@@ -1,0 +1,147 @@
+# Karajo-ACQ build
+
+THREADS ?= 4
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD ?= openroad
+
+FLOW_BUILD := $(BUILD)/flow
+ORFS_WORK := $(abspath $(FLOW_BUILD))/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/karajo_acq/base
+
+RTL := rtl/karajo_pkg.sv $(filter-out rtl/karajo_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+SETUP := flow/scripts/setup.tcl
+
+RUN_STAGE = cd $(CURDIR) && FLOW_BUILD=$(FLOW_BUILD) SYNTH_NETLIST=$(FLOW_BUILD)/synth.v $(OPENROAD) -exit -no_init -threads $(THREADS) \
+  -log $(FLOW_BUILD)/$(1).log flow/scripts/$(1).tcl
+
+.PHONY: all synth floorplan place cts route gds views clock-report checks ci-flow clean-flow FORCE
+all: place
+
+# The CI machine has no build link, so the output root is made here.
+$(BUILD)/.exists:
+	test -d $(BUILD) || mkdir -p $(BUILD)
+	mkdir -p $(FLOW_BUILD)
+	touch $@
+
+# Content stamps: a stage reruns only when the bytes of its inputs change,
+# not when a checkout merely touches them.
+$(FLOW_BUILD)/%.inputs: FORCE | $(BUILD)/.exists
+	@cat $(filter-out FORCE,$^) | md5sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
+
+# The SDC is copied by synthesis but not read: ABC takes its period from config.mk.
+$(FLOW_BUILD)/synth.inputs: $(RTL) flow/config.mk
+$(FLOW_BUILD)/floorplan.inputs: $(SETUP) flow/scripts/floorplan.tcl $(CONSTRAINTS)
+$(FLOW_BUILD)/macros.inputs: $(SETUP) flow/scripts/macros.tcl
+$(FLOW_BUILD)/io.inputs: $(SETUP) flow/scripts/io.tcl
+$(FLOW_BUILD)/scan.inputs: $(SETUP) flow/scripts/scan.tcl $(CONSTRAINTS)
+$(FLOW_BUILD)/pdn.inputs: $(SETUP) flow/scripts/pdn.tcl
+$(FLOW_BUILD)/place.inputs: $(SETUP) flow/scripts/place.tcl flow/scripts/scan_chains.tcl $(CONSTRAINTS)
+$(FLOW_BUILD)/cts.inputs: $(SETUP) flow/scripts/cts.tcl flow/scripts/clock_balance.tcl \
+  flow/scripts/scan_clock.tcl $(CONSTRAINTS)
+$(FLOW_BUILD)/grt.inputs: $(SETUP) flow/scripts/grt.tcl $(CONSTRAINTS)
+$(FLOW_BUILD)/drt.inputs: $(SETUP) flow/scripts/drt.tcl
+$(FLOW_BUILD)/checks.inputs: $(SETUP) flow/scripts/checks.tcl flow/scripts/timing.tcl \
+  scripts/check_floorplan.tcl $(CONSTRAINTS)
+
+# synthesis
+$(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.inputs
+	rm -rf $(ORFS_WORK)
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	  WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) synth
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	cp $(ORFS_WORK)/reports/ihp-sg13g2/karajo_acq/base/synth_stat.txt $(FLOW_BUILD)/synth_stat.txt
+
+synth: $(FLOW_BUILD)/synth.v
+
+# physical stages, each from the database of the one before
+$(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/synth.v $(FLOW_BUILD)/floorplan.inputs
+	$(call RUN_STAGE,floorplan)
+
+$(FLOW_BUILD)/macros.odb: $(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/macros.inputs
+	$(call RUN_STAGE,macros)
+
+$(FLOW_BUILD)/io.odb: $(FLOW_BUILD)/macros.odb $(FLOW_BUILD)/io.inputs
+	$(call RUN_STAGE,io)
+
+$(FLOW_BUILD)/scan.odb: $(FLOW_BUILD)/io.odb $(FLOW_BUILD)/scan.inputs
+	$(call RUN_STAGE,scan)
+
+$(FLOW_BUILD)/pdn.odb: $(FLOW_BUILD)/scan.odb $(FLOW_BUILD)/pdn.inputs
+	$(call RUN_STAGE,pdn)
+
+$(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/pdn.odb $(FLOW_BUILD)/place.inputs
+	$(call RUN_STAGE,place)
+
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/cts.inputs
+	$(call RUN_STAGE,cts)
+
+$(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/grt.inputs
+	$(call RUN_STAGE,grt)
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/grt.odb $(FLOW_BUILD)/drt.inputs
+	$(call RUN_STAGE,drt)
+
+# GDS streamed by KLayout from the final DEF with the SRAM and cell layouts.
+# The technology's LEF paths are written absolute, since KLayout reads them
+# relative to the DEF otherwise and drops the vias with only a warning.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+GDS_INPUTS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+
+# The SRAM views place a few empty bit-cell corners.
+SRAM_EMPTY_CELLS := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+$(FLOW_BUILD)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt | $(BUILD)/.exists
+	sed -e 's|<lef-files></lef-files>|$(foreach lef,$(GDS_LEFS),<lef-files>$(lef)</lef-files>)|' \
+	  -e 's|<map-file>sg13g2.map</map-file>|<map-file>$(PLATFORM_DIR)/sg13g2.map</map-file>|' $< > $@
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/klayout.lyt
+	cd $(CURDIR) && GDS_ALLOW_EMPTY='$(SRAM_EMPTY_CELLS)' klayout -zz -rd design_name=karajo_acq \
+	  -rd in_def=$(FLOW_BUILD)/final.def -rd in_files="$(GDS_INPUTS)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(FLOW_BUILD)/klayout.lyt \
+	  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/stream.log 2>&1
+
+# hand-off views: abstract, parasitics and constraints, then one timing
+# view a session for each corner
+$(FLOW_BUILD)/views/karajo_acq.spef: $(FLOW_BUILD)/final.odb flow/scripts/views.tcl
+	cd $(CURDIR) && FLOW_BUILD=$(FLOW_BUILD) $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	  -log $(FLOW_BUILD)/views.log flow/scripts/views.tcl
+
+$(FLOW_BUILD)/views/karajo_acq_%.lib: $(FLOW_BUILD)/views/karajo_acq.spef
+	cd $(CURDIR) && FLOW_BUILD=$(FLOW_BUILD) FLOW_CORNERS=$* VIEW_CORNER=$* $(OPENROAD) -exit -no_init \
+	  -threads $(THREADS) -log $(FLOW_BUILD)/views_$*.log flow/scripts/views.tcl
+
+views: $(FLOW_BUILD)/final.gds $(foreach corner,slow typ fast,$(FLOW_BUILD)/views/karajo_acq_$(corner).lib)
+	cp $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v $(FLOW_BUILD)/views/
+
+floorplan: $(FLOW_BUILD)/pdn.odb
+place: $(FLOW_BUILD)/place.odb
+cts: $(FLOW_BUILD)/cts.odb
+route: $(FLOW_BUILD)/final.odb
+gds: $(FLOW_BUILD)/final.gds
+
+# insertion and skew of every tree; fails on a miss
+clock-report: $(FLOW_BUILD)/cts.odb
+	cd $(CURDIR) && FLOW_BUILD=$(FLOW_BUILD) $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	  -log $(FLOW_BUILD)/clock_report.log scripts/clock_report.tcl
+
+# checks on the placed design; any failure stops CI
+$(FLOW_BUILD)/checks.ok: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/checks.inputs
+	rm -f $@
+	$(call RUN_STAGE,checks)
+	cd $(CURDIR) && FLOW_BUILD=$(FLOW_BUILD) $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	  -log $(FLOW_BUILD)/check_floorplan.log scripts/check_floorplan.tcl
+	$(call RUN_STAGE,timing)
+	touch $@
+
+checks: $(FLOW_BUILD)/checks.ok
+ci-flow: checks
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)

@@ -1,0 +1,150 @@
+=====================
+Karajo-ACQ block flow
+=====================
+
+Karajo-ACQ is built from RTL to GDS by the project's own Tcl stages on
+OpenROAD, after synthesis in OpenROAD-flow-scripts. Each stage reads the
+database of the one before from ``build/flow/`` and writes its own, and
+``make`` reruns a stage only when the bytes of its inputs change.
+
+=========  =====================  ==========================================
+target     script                 result
+=========  =====================  ==========================================
+synth      ORFS, ``config.mk``    ``synth.v``, flat, ABC for area
+floorplan  ``floorplan.tcl``      L-shaped die and core, tracks
+           ``macros.tcl``         ten SRAMs by region, row halos
+           ``io.tcl``             pins by interface and edge
+           ``scan.tcl``           scan flops, ``scan_en`` on every SCE
+           ``pdn.tcl``            power grid
+place      ``place.tcl``          placement, chains, ties, repair
+cts        ``cts.tcl``            clock trees, balance, timing repair
+route      ``grt.tcl``            global route, repair, antennas, fill
+           ``drt.tcl``            detailed route, ``final.odb``, DEF, netlist
+gds        KLayout                ``final.gds``
+views      ``views.tcl``          LEF, SPEF, SDC, Liberty by corner
+=========  =====================  ==========================================
+
+``make clock-report`` runs ``scripts/clock_report.tcl`` on the tree stage's
+database and fails when a tree misses its limits. Every stage uses the slow
+and fast corners together, except the clock report (slow only) and the
+timing views (one corner a session).
+
+Floorplan
+=========
+
+The die is a square of side S without its northeast quarter, which is left to
+the L5 front end. With a core margin m of about 20 um, the L core holds the
+synthesized cells and macros at 52% when
+
+   (S - 2m)^2 - (S/2)^2 = (cell area + macro area) / 0.52
+
+and each leg must still hold its stack of four capture SRAMs with two 100 um
+channels and a 40 um back gap. The larger of the two sides is taken, rounded up
+to whole sites (0.96 um) in x and pairs of rows (7.56 um) in y, so that the
+notch corner lies on the site grid. On the current netlist (786,085 um2 of
+cells, 1,504,310 um2 of SRAMs) the area gives S = 2477.3 um and the legs
+2278.5 um, so the die is 2477.76 by 2479.68 um.
+
+The routing tracks follow the cells' own grid (0.48 um across and 0.42 um
+along the rows on Metal1 to Metal5), which the platform's tracks miss.
+
+SRAMs face their channels in pairs, with their pins on the channel side: the
+L1 and L5 capture buffers against the west edge, the list buffer on the south
+edge, the partial-sum buffer toward the back-end leg and the four LLR banks in
+the southeast corner. No row lies within 40 um of an SRAM.
+
+Power grid
+==========
+
+Metal1 rails follow the rows and reach TopMetal1 straps (3.6 um wide, every
+75.6 um) through via stacks. The TopMetal1 straps are the block's supply pins.
+The SRAMs' own supplies run upright on Metal4 over each macro, so a macro grid
+crosses them with Metal5 straps (2 um every 20 um), tied to Metal4 below and
+TopMetal1 above.
+
+Placement
+=========
+
+Global placement is timing driven at a density of 0.60 with one site of
+padding on each side of a cell. The scan chains are then stitched by location
+(``scan_chains.tcl``): five in the core domain and one each in l1, l5 and
+ring, in rows that alternate direction, none ending on a synchronizer's first
+stage. ``scan_en`` and ``scan_mode`` are left free in the flow, so that repair
+buffers them like any other net, although both modes hold them constant.
+
+Every flop without a reset has its reset pin tied high, and every SRAM test
+pin is tied low. ``repair_tie_fanout`` gives each pin its own tie, so the ties
+are then merged in 40 um squares, eight pins to a tie, which leaves about
+2,000 ties where there were 9,731.
+
+Clock trees
+===========
+
+Each clock enters through a ``clock_mux``, and each functional tree is built
+from its mux output by OpenROAD's tree builder with repeaters every 300 um
+(``sg13g2_buf_8`` and ``sg13g2_buf_16``) and leaf clusters of at most eight
+sinks and 100 um. The cluster size is Liberty's fanout limit of 8, which holds
+on clock nets too. The builder times each tree alone, and the core tree comes
+out about 0.6 ns deeper than the others, so ``clock_balance.tcl`` adds
+repeaters at the root of the l1, l5 and ring trees until they lie within
+0.35 ns of the core tree's latest flop (from the mux).
+
+``scan_clk`` is held low in func, so the builder leaves it alone.
+``scan_clock.tcl`` gives each mux its own chain of repeaters (one per 250 um
+of the longest path, eight on this floorplan) from the
+port, all chains with the same number of stages spread along their paths, so
+that the four arrivals differ only by their wire.
+
+The limits of the plan and the figures of the tree stage, at the slow corner,
+as the mean of early and late arrival at the flops' clock pins:
+
+=============  ============  ========  ===========  ========
+clock          insertion     skew      from mux     result
+=============  ============  ========  ===========  ========
+``core_clk``   3.503 (3.0)   0.911     2.553 (2.4)  missed
+``l1_clk``     2.253 (2.7)   0.073     1.823        met
+``l5_clk``     2.598 (2.7)   0.105     1.944        met
+``ring_clk``   2.534 (2.7)   0.052     1.807        met
+``scan_clk``   4.021 (2.7)   0.911     \-           missed
+=============  ============  ========  ===========  ========
+
+Limits are in parentheses. The spread of the trees from their muxes is
+0.746 ns against 0.5. The core tree misses because the mux sits in the middle
+of the L, 1.2 mm of wire from the ``core_clk`` pin, the tree is 14 to 15
+repeaters deep, and the builder leaves some clock-gate branches 0.3 ns early
+or late. ``scan_clk`` adds its 2 mm route to the farthest mux. The SRAMs are
+clocked with the flops, not ahead of them.
+
+Timing repair
+=============
+
+After the trees, the constraints are read again with ``clock_tree_built`` set,
+so port budgets count from the mean clock arrival. Hold is repaired first in
+shift, where every flop hangs on ``scan_clk`` and paths between trees and
+along the chains are timed, with port paths left to func. Setup and hold are
+then repaired in func at both corners with a hold margin of 0.03 ns. The func
+constraints leave the scan flops' SCD pins untimed, so the flow's own session
+re-enables those arcs for hold only.
+
+Routing
+=======
+
+Signals and clocks route on Metal2 to Metal5, and TopMetal1 is left to the
+grid. Global routing reduces Metal2 by 65%, Metal3 by 50% and Metal4 and
+Metal5 by 15%, because the cell pins crowd Metal2 and a lighter Metal2 halves
+detailed routing. After global routing the design is repaired again on routed
+parasitics, antennas are fixed with ``sg13g2_antennanp`` diodes, and filler
+cells (``sg13g2_fill_1`` and ``sg13g2_fill_2``, no decap, whose Metal1 breaks
+M1.b) are placed before detailed routing.
+
+GDS and views
+=============
+
+KLayout streams the final DEF with the cell and SRAM layouts. Its technology
+file is written with absolute LEF paths, because KLayout reads them relative
+to the DEF otherwise and drops the vias with only a warning. Pins are on the
+kit's pin datatype (2), with their labels on the text datatype (25).
+
+``make views`` writes the LEF abstract, the SPEF from the kit's extraction
+rules, the constraints of both modes and one Liberty view per corner, each in
+a session of its own, with the ports' driving cells taken off.

@@ -1,0 +1,56 @@
+# Global route, antenna repair, timing repair on routed parasitics, fill
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $build_dir/cts.odb
+set ::clock_tree_built 1
+read_constraints func
+
+# Shift hold through the SCD pins, as in the tree stage
+unset_disable_timing -from CLK -to SCD [get_lib_cells */sg13g2_sdfrbpq_*]
+set_false_path -setup -to [get_pins */SCD]
+
+# routing resources
+# Metal2 is crowded by the cell pins, so the router is kept further off it;
+# this halved detailed routing against a flat adjustment.
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# global route
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $build_dir/grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+# timing repair on routed parasitics
+# GRT_REPAIR=0 skips it, for a quick layout when time is short: hold repair
+# here took over a quarter of an hour.
+if {![info exists ::env(GRT_REPAIR)] || $::env(GRT_REPAIR)} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -repair_tns 100 -setup_margin 0.0
+  repair_timing -hold -hold_margin 0.03
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build_dir/grt_congestion_repair.rpt
+}
+
+# antennas
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+check_placement -verbose
+check_antennas -report_file $build_dir/grt_antennas.rpt
+
+# Fill has no decap cells, whose Metal1 breaks M1.b. It is placed before
+# detailed routing so that the router sees it.
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_tns -digits 3
+report_wns -digits 3
+report_worst_slack -min -digits 3
+save_stage grt

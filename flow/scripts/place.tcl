@@ -1,0 +1,70 @@
+# Global placement, electrical repair and detailed placement
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $build_dir/pdn.odb
+read_constraints func
+# The flow leaves the test controls free, so that repair buffers scan_en to
+# its 10,000 scan flops and scan_mode to the muxes; the modes hold them.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+
+# global placement
+global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+save_stage global_place
+
+# scan chains
+source [file join [file dirname [info script]] scan_chains.tcl]
+
+# tie cells
+# Every flop without a reset and every SRAM test pin is tied, and
+# repair_tie_fanout gives each pin a tie of its own (its -max_fanout changes
+# nothing). The ties are then merged in 40 um squares, eight pins to a tie,
+# the Liberty fanout limit.
+repair_tie_fanout sg13g2_tielo/L_LO
+repair_tie_fanout sg13g2_tiehi/L_HI
+
+proc share_ties {master port} {
+  set block [ord::get_db_block]
+  set squares {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master} continue
+    lassign [$inst getLocation] x y
+    dict lappend squares [list [expr {$x / 40000}] [expr {$y / 40000}]] $inst
+  }
+  set kept 0
+  dict for {square ties} $squares {
+    for {set i 0} {$i < [llength $ties]} {incr i 8} {
+      set group [lrange $ties $i [expr {$i + 7}]]
+      set net [[[lindex $group 0] findITerm $port] getNet]
+      foreach tie [lrange $group 1 end] {
+        set old_net [[$tie findITerm $port] getNet]
+        foreach iterm [$old_net getITerms] {
+          if {[$iterm getInst] ne $tie} {
+            $iterm disconnect
+            $iterm connect $net
+          }
+        }
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $old_net
+      }
+      incr kept
+    }
+  }
+  puts "ties: $kept $master cells"
+}
+share_ties sg13g2_tielo L_LO
+share_ties sg13g2_tiehi L_HI
+
+# electrical repair
+estimate_parasitics -placement
+repair_design
+save_stage resize
+
+# detailed placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# supplies of the cells added since the grid
+global_connect
+save_stage place
