@@ -203,7 +203,7 @@ addr     name                   bits
 0x12     ``L1_EPOCH``           [23:0] epoch of the last capture (mod 2^24)
 0x13     ``L1_MONITOR``         [15:0] set magnitude bits of I and Q in the last 16,368
                                 samples, [23:16] stops since the L1 reset (mod 256)
-0x14     ``L5_CAPTURE``         as 0x10, for L5
+0x14     ``L5_CAPTURE``         as 0x10, for L5, with the word count in [26:16]
 0x15     ``L5_CHECKSUM``        checksum of the last L5 capture
 0x16     ``L5_START``           [23:0] index of the last capture's first sample (mod 2^24)
 0x17     ``L5_MONITOR``         [15:0] set magnitude bits in the last 20,460 samples,
@@ -241,7 +241,9 @@ and acknowledge of a domain are synchronous to its own clock.
    second rising edge after it sees the request low, and takes data again in
    that same cycle, within four of its own cycles of the restart.
 
-A domain holds all of its state while stopped. A capture during which its own
+A domain holds all of its state while stopped. After an acquisition ends,
+``core_clk`` must keep running until ``BUSY`` reads low, because the last status
+copies reach the ring domain only then (about 12 ``ring_clk`` cycles). A capture during which its own
 domain stopped is flagged: it is replayed in full, so no word is lost, but it
 makes no test update. The L1 and L5 stop counts record front-end stops, because
 the code phase of every satellite moves by the length of the stop. While the L5
