@@ -65,12 +65,8 @@ foreach {bits clock} {{0 1 2 3 4} core_clk {5} l1_clk {6} l5_clk {7} ring_clk} {
 # setup and hold checks are disabled in this mode only, and shift times them.
 set_disable_timing -from CLK -to SCD [get_lib_cells */sg13g2_sdfrbpq_*]
 
-# The core chains' scan_out ports follow a core flop, and the tester reads
-# them only in shift. Their 10 ns budget exceeds the core period, so setup
-# is checked at the second core edge in func.
-set_multicycle_path 2 -setup -to [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
-# hold stays at the launching edge
-set_multicycle_path 1 -hold -to [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
+# Each scan_out is gated by scan_mode, which is held low above, so the chain
+# outputs carry no path in func.
 
 # resets
 set_input_delay {*}[at_mean_arrival core_clk] 0.0 [get_ports core_rst_n]

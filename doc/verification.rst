@@ -104,8 +104,9 @@ restart         Short captures, a 64-phase window and ``ACCEPT_TH`` 12. Each fun
                 that the capture of epoch 3 is flagged. Checks every capture and replay,
                 the acknowledge time (two cycles, 34 for L1, 18 for L5), the return of
                 data within four cycles, the stop counts in the level monitors, no
-                report from a dwell whose capture was flagged, no repeated cell, and
-                the report count against ``CORE_REPORTS``.
+                report from a dwell whose capture was flagged, no repeated cell,
+                the report count against ``CORE_REPORTS``, and the flagged count in
+                ``CORE_CAPTURES[23:16]`` against the flagged captures the core read.
 list            The model's ``list`` case: a satellite halfway between two bins and a       R10
                 list built after dwell 0. Checks as ``workload``.
 noise           The model's ``noise`` case with L5 on. The model expects no report, and     R4, R7
@@ -118,7 +119,10 @@ reset_each      Each reset alone at 125 ns: L5 reset in the capture a list dwell
                 the middle of a frame (the configuration returns to its reset values,
                 the acquisition goes on, and a frame sent to the third ``ring_clk``
                 edge after release is served), L1 reset in a capture and in a replay
-                (abort with ``L1_RESET_ABORT``, epochs restart at 0).
+                (abort with ``L1_RESET_ABORT``, epochs restart at 0). Then an L1
+                reset while the ring is held in reset for 22 us. The end of the
+                acquisition must show as ``L1_RESET_ABORT`` alone within 10 us of
+                the ring's release.
 reset_cross     Core reset while ``core_clk`` is stopped with START written before the     R1
                 clock returns (the start must take effect). A ring reset swept over ten
                 ``ring_clk`` cycles behind a START write (dropped, then taken, never
@@ -131,16 +135,22 @@ reset_cross     Core reset while ``core_clk`` is stopped with START written befo
 backpressure    ``rpt_ready`` low from the start, so the eight-entry queue fills in dwell
                 0, then ready at random. Checks that accepts were deferred and counted,
                 that the first eight reports are those of dwell 0, no repeated cell,
-                and the report count.
+                and the report count. Then ``ACCEPT_TH`` 1, ``DISMISS_TH`` 0 and L5
+                on with 11 passes, ``rpt_ready`` low in dwell 0 only. The deferred
+                accepts keep their phases listed, the L1 update of dwell 1 decides
+                every cell, so no L5 pass may run (``CORE_PASSES[31:16]`` is 0).
 ring            Reset values, ``ID``, unused addresses, frames for other nodes and
                 responses passing unchanged, idle cycles inside a frame, five frames
                 without gaps, abort while idle, start and abort in one write,
                 configuration write right after START and while busy, start while
                 busy, CLEAR. Then an abort in the middle of the compaction after dwell
                 2 (all 512 phases stay listed, so every dwell runs 16 passes and the
-                abort is timed from the compaction after dwell 1), and the level
-                monitors read after 2.1 ms with ``core_clk`` stopped while the
-                samples have a known share of magnitude bits.                               R14
+                abort is timed from the compaction after dwell 1). Twelve STARTs
+                sent right behind another ABORT must all be dropped, so ``BUSY``
+                and ``ABORTED`` are never read together (a START that lands after
+                ``BUSY`` fell starts an acquisition, which is aborted again). Last,
+                the level monitors are read after 2.1 ms with ``core_clk`` stopped
+                while the samples have a known share of magnitude bits.                     R14
 l5off           ``l5_clk`` stopped across boundary 1 while the L5 buffer is free (the      R5
                 next capture must start at boundary 2), stopped in the middle of a
                 capture (flagged), and stopped while a list dwell needs its capture
@@ -206,18 +216,18 @@ judges no output before the first reset has acted (500 ns). The three runs on
 ==============  ============  ==============
 run             wall time     simulated time
 ==============  ============  ==============
-workload        5.6 s         8 ms
-restart         0.8 s         0.6 ms
-list            4.1 s         6 ms
-noise           4.4 s         7 ms
-reset_each      1.7 s         1.5 ms
-reset_cross     3.1 s         2.5 ms
-backpressure    0.6 s         0.5 ms
+workload        4.7 s         8 ms
+restart         0.6 s         0.6 ms
+list            3.8 s         6 ms
+noise           3.3 s         7 ms
+reset_each      1.6 s         1.5 ms
+reset_cross     3.0 s         2.5 ms
+backpressure    1.3 s         1.1 ms
 ring            2.3 s         3 ms
-l5off           0.9 s         0.8 ms
-window          2.2 s         2 ms
-stale           1.0 s         0.8 ms
-total           26.5 s
+l5off           0.8 s         0.8 ms
+window          1.8 s         2 ms
+stale           0.9 s         0.8 ms
+total           24.1 s
 ==============  ============  ==============
 
 The times are for one run after another on a shared machine, with the build
@@ -242,5 +252,10 @@ Not checked
   read as 255. We compare modulo 1,024.
 * Read-back of out-of-range configuration values, scan shift, and the build at
   ``LANES`` = 24, which would need a parameter override.
+* Which list entries the L5 passes take beyond rank 7. The model cases run
+  at most four L5 passes a dwell, and elsewhere only the number of L5 passes
+  is checked.
+* The saturation of the counters in ``CORE_PASSES``, ``CORE_REPORTS`` and
+  ``CORE_CAPTURES``, which no run of this length reaches.
 * Unknown values. Verilator has two states, so the output check for X only
   means something in a four-state simulator.

@@ -1607,6 +1607,7 @@ module karajo_tb;
     int cycles;
     int during;
     bit l5_all_flagged;
+    int flagged_used;
     release_resets();
     configure(window_word(100, 64), 32'h0, test_word(12, -40, 1, 0, 0), capture_word(64, 3, 2), l5_word(1'b1, 0));
     start_acquisition();
@@ -1663,8 +1664,16 @@ module karajo_tb;
     if (l1_flagged_seen == 0) begin
       fail("no L1 capture was flagged, so the stops missed every capture");
     end
-    if (l1_epoch_for_dwell(1) >= 0 && l1_epoch_flagged[l1_epoch_for_dwell(1)] && value[23:16] == 0) begin
-      fail("the core counted no flagged capture although dwell 1 used one");
+    flagged_used = 0;
+    foreach (core_l1_epochs[d]) begin
+      if (l1_epoch_flagged.exists(core_l1_epochs[d]) && l1_epoch_flagged[core_l1_epochs[d]]) begin
+        flagged_used++;
+      end
+    end
+    if (value[23:16] < flagged_used + (core_l5_flagged_reads > 0 ? 1 : 0)
+        || value[23:16] > flagged_used + l5_flagged_seen) begin
+      fail($sformatf("core counted %0d flagged captures, replayed %0d flagged L1 and read %0d flagged L5",
+                     value[23:16], flagged_used, core_l5_flagged_reads));
     end
     if (during == 0) begin
       fail("no report was transferred during the restart activity");
@@ -1676,6 +1685,10 @@ module karajo_tb;
   // Backpressure: the queue fills while rpt_ready is low
   task automatic run_backpressure();
     logic [31:0] counted;
+    logic [31:0] status;
+    logic [31:0] passes;
+    realtime start_at;
+    int base;
     release_resets();
     configure(window_word(300, 64), 32'h0, test_word(12, -40, 0, 0, 0), capture_word(64, 0, 2), l5_word(1'b0, 0));
     rpt_ready = 1'b0;
@@ -1710,6 +1723,37 @@ module karajo_tb;
       end
     end
     $display("backpressure: %0d reports, %0d accepts deferred", reports.size(), counted[31:16]);
+
+    // With ACCEPT_TH 1 and DISMISS_TH 0 every update decides its cell, unless
+    // the accept is deferred. Accepts deferred in dwell 0 keep their phases
+    // listed, and the L1 update of dwell 1 then decides them all, so that
+    // dwell has no L5 candidate and runs no L5 pass.
+    base = reports.size();
+    dwell_epoch_base = l1_epochs.size();
+    rpt_ready = 1'b0;
+    configure(window_word(300, 64), 32'h0, test_word(1, 0, 11, 0, 0), capture_word(64, 0, 2), l5_word(1'b1, 0));
+    start_acquisition();
+    start_at = $realtime;
+    poll_resume();
+    #(5000.0);
+    reg_read(REG_STATUS, status);
+    while (status[15:8] == 8'd0 && $realtime < start_at + 1.0e6) begin
+      reg_read(REG_STATUS, status);
+    end
+    ready_percent = 100;
+    random_ready = 1'b1;
+    if (!status[7] || status[25:16] == 0) begin
+      fail($sformatf("status %08h after dwell 0, expected a list of the phases with deferred accepts", status));
+    end
+    finish_acquisition(2.0e6);
+    random_ready = 1'b0;
+    reg_read(REG_CORE_REPORTS, counted);
+    check_reports(base, counted, 1'b1);
+    reg_read(REG_CORE_PASSES, passes);
+    if (passes[31:16] != 0) begin
+      fail($sformatf("%0d L5 passes in a dwell whose L1 update decided every cell", passes[31:16]));
+    end
+    $display("backpressure: second acquisition %0d reports, %0d L1 passes", reports.size() - base, passes[15:0]);
   endtask
 
   // Returns when CORE_PASSES shows the given L1 pass count, read back to back
@@ -1885,6 +1929,38 @@ module karajo_tb;
                      value[15:0], 3 * dwell_passes));
     end
     poll_once();
+
+    // STARTs right behind an ABORT meet the end of the acquisition and must
+    // be dropped, so BUSY and ABORTED are never read together. A START that
+    // lands after BUSY fell starts an acquisition, which is aborted again.
+    ring_write(REG_CONTROL, CLEAR);
+    start_acquisition();
+    #(5000.0);
+    train = '{make_frame(2'd1, NODE, REG_CONTROL, ABORT)};
+    for (int k = 0; k < 12; k++) begin
+      train.push_back(make_frame(2'd1, NODE, REG_CONTROL, START));
+    end
+    ring_take();
+    ring_send_train(train);
+    foreach (train[k]) begin
+      ring_collect(frame);
+    end
+    ring_give();
+    abort_at = $realtime;
+    reg_read(REG_STATUS, status);
+    while (status[0] && !status[2] && $realtime < abort_at + 10000.0) begin
+      reg_read(REG_STATUS, status);
+    end
+    if (status[0] && status[2]) begin
+      fail($sformatf("status %08h: BUSY stays set after an abort met by STARTs", status));
+    end
+    else if (status[0]) begin
+      ring_write(REG_CONTROL, ABORT);
+      wait_idle(50000.0, status);
+    end
+    if (!status[2] || status[1] || !status[5]) begin
+      fail($sformatf("status %08h after an abort met by STARTs, expected ABORTED and START_DROPPED", status));
+    end
 
     // Level monitors with core_clk stopped
     halt(CORE);
@@ -2063,6 +2139,7 @@ module karajo_tb;
     logic [31:0] status;
     logic [31:0] value;
     int restart_epoch;
+    realtime ring_back;
     release_resets();
     configure(window_word(200, 64), 32'h0, test_word(12, -40, 1, 0, 0), capture_word(64, 1, 255), l5_word(1'b1, 0));
     start_acquisition();
@@ -2146,6 +2223,29 @@ module karajo_tb;
     wait_idle(50000.0, status);
     if (!status[2] || status[6:3] != 0) begin
       fail($sformatf("status %08h after the final abort", status));
+    end
+
+    // An L1 reset while the ring is held in reset ends the acquisition, and
+    // the end must show once the ring is back.
+    ring_write(REG_CONTROL, CLEAR);
+    start_acquisition();
+    #(3000.0);
+    ring_take();
+    ring_rst_n = 1'b0;
+    #(2000.0);
+    pulse_reset(L1, RESET_MIN);
+    #(20000.0);
+    ring_rst_n = 1'b1;
+    wait (ring_live >= 3);
+    ring_give();
+    shadow_reset();
+    ring_back = $realtime;
+    reg_read(REG_STATUS, status);
+    while (!status[3] && $realtime < ring_back + 10000.0) begin
+      reg_read(REG_STATUS, status);
+    end
+    if (status[6:0] != 7'b000_1000) begin
+      fail($sformatf("status %08h after an L1 reset during a ring reset, expected L1_RESET_ABORT alone", status));
     end
     $display("reset_each: %0d L1 and %0d L5 captures checked, %0d core L1 reads", l1_captures_seen, l5_captures_seen,
              core_l1_checks);

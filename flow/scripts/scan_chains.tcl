@@ -51,7 +51,10 @@ foreach {pattern chains} {*core* 5 *l1* 1 *l5* 1 *ring* 1} {
   }
 }
 
-set buffer [[ord::get_db] findMaster sg13g2_buf_2]
+# Each scan_out is the last flop ANDed with scan_mode, so in func the port is
+# held low by case analysis and carries no core-clock path to its 10 ns budget.
+set out_gate [[ord::get_db] findMaster sg13g2_and2_2]
+set scan_mode_net [[$block findBTerm scan_mode] getNet]
 set bit 0
 foreach chain $plan {
   # End no chain on a synchronizer's first stage.
@@ -70,12 +73,13 @@ foreach chain $plan {
     set net [[$flop findITerm Q] getNet]
   }
 
-  # scan_out moves from its tie net to a buffer on the last flop
+  # scan_out moves from its tie net to a gate on the last flop
   set scan_out [$block findBTerm scan_out\[$bit\]]
   set out_net [odb::dbNet_create $block scan_out_$bit]
   $scan_out connect $out_net
-  set port_buffer [odb::dbInst_create $block $buffer scan_out_buffer_$bit]
+  set port_buffer [odb::dbInst_create $block $out_gate scan_out_gate_$bit]
   [$port_buffer findITerm A] connect $net
+  [$port_buffer findITerm B] connect $scan_mode_net
   [$port_buffer findITerm X] connect $out_net
   $port_buffer setLocation {*}[[lindex $chain end] getLocation]
   $port_buffer setPlacementStatus PLACED
