@@ -14,7 +14,7 @@ First review
 ====  =====================================================  ========  ===================================================  ======================================
 id    failing case                                           severity  fix                                                  covered by
 ====  =====================================================  ========  ===================================================  ======================================
-R1    A core reset cleared only the core's side of the       high      A reset of either domain clears both sides of the    ``reset_alone``, ``reset_cross``:
+R1    A core reset cleared only the core's side of the       high      A reset of either domain clears both sides of the    ``reset_each``, ``reset_cross``:
       L1 crossing, so the core took the half-written                   crossing; each side waits until both are clear       resets in mid-capture, mid-replay and
       ``u_l1_buf`` as full and replayed it.                            before using it again.                               in each cycle of a crossing, with word
                                                                                                                             counts and checksums checked
@@ -72,7 +72,7 @@ S3    A start written while the core was held in reset       high      Receivers
 S4    A reset of one domain asynchronously cleared flops     high      The live domain receives the foreign reset through   ``reset_cross``; crossings check on the
       that running logic of another domain sampled.                    ``reset_sync`` and ``sync_2ff`` and uses it only as  netlist
                                                                        a synchronous clear.
-S5    After an L1 reset the acquisition continued with       medium    An L1 reset during an acquisition aborts it with     ``reset_alone``
+S5    After an L1 reset the acquisition continued with       medium    An L1 reset during an acquisition aborts it with     ``reset_each`` 
       evidence from another code-phase origin.                         ``L1_RESET_ABORT``.
 S6    Window lengths had to be multiples of ``LANES``, so    high      Any window length up to 1,024; lanes beyond the      ``window`` (1,000 phases at 32 lanes)
       at 26 lanes 1,014 phases were searched, or 1,040                 window are left out of the noise estimate, the

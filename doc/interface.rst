@@ -11,42 +11,42 @@ Ports
 All ports are active high unless the name ends in ``_n``. Each port belongs to
 the clock in the table and is timed against it.
 
-==================  =====  ===========  ============  ====================================
-port                dir    clock        edge          use
-==================  =====  ===========  ============  ====================================
-``core_clk``        in                  south         core clock, 120 MHz
-``core_rst_n``      in     async        south         core reset
-``l1_clk``          in                  west          L1 sample clock, 16.368 MHz
-``l1_rst_n``        in     async        west          L1 reset
-``l1_i[1:0]``       in     ``l1_clk``   west          L1 I sample, sign in bit 1
-``l1_q[1:0]``       in     ``l1_clk``   west          L1 Q sample
-``l5_clk``          in                  notch         L5 sample clock, 20.46 MHz
-``l5_rst_n``        in     async        notch         L5 reset
-``l5_i[1:0]``       in     ``l5_clk``   notch         L5 I sample
-``l5_q[1:0]``       in     ``l5_clk``   notch         L5 Q sample
-``ring_clk``        in                  south         register ring clock, 25 MHz
-``ring_rst_n``      in     async        south         ring reset
-``ring_in[7:0]``    in     ``ring_clk`` south         ring byte from the previous node
-``ring_in_valid``   in     ``ring_clk`` south         ``ring_in`` holds a byte
-``ring_out[7:0]``   out    ``ring_clk`` south         ring byte to the next node
-``ring_out_valid``  out    ``ring_clk`` south         ``ring_out`` holds a byte
-``rpt_data[31:0]``  out    ``core_clk`` east          report
-``rpt_valid``       out    ``core_clk`` east          report offered
-``rpt_ready``       in     ``core_clk`` east          report taken when both are high
-``stop_core_req``   in     ``core_clk`` east          core stop request
-``stop_core_ack``   out    ``core_clk`` east          core stop acknowledge
-``stop_l1_req``     in     ``l1_clk``   east          L1 stop request
-``stop_l1_ack``     out    ``l1_clk``   east          L1 stop acknowledge
-``stop_l5_req``     in     ``l5_clk``   east          L5 stop request
-``stop_l5_ack``     out    ``l5_clk``   east          L5 stop acknowledge
-``stop_ring_req``   in     ``ring_clk`` east          ring stop request
-``stop_ring_ack``   out    ``ring_clk`` east          ring stop acknowledge
-``scan_clk``        in                  south         scan shift clock, 25 MHz
-``scan_mode``       in     static       south         selects ``scan_clk`` on every tree
-``scan_en``         in     ``scan_clk`` south         shift enable
-``scan_in[7:0]``    in     ``scan_clk`` south         chain inputs
-``scan_out[7:0]``   out    ``scan_clk`` south         chain outputs
-==================  =====  ===========  ============  ====================================
+==================  =====  ============  ============  ====================================
+port                dir    clock         edge          use
+==================  =====  ============  ============  ====================================
+``core_clk``        in                   south         core clock, 120 MHz
+``core_rst_n``      in     async         south         core reset
+``l1_clk``          in                   west          L1 sample clock, 16.368 MHz
+``l1_rst_n``        in     async         west          L1 reset
+``l1_i[1:0]``       in     ``l1_clk``    west          L1 I sample, sign in bit 1
+``l1_q[1:0]``       in     ``l1_clk``    west          L1 Q sample
+``l5_clk``          in                   notch         L5 sample clock, 20.46 MHz
+``l5_rst_n``        in     async         notch         L5 reset
+``l5_i[1:0]``       in     ``l5_clk``    notch         L5 I sample
+``l5_q[1:0]``       in     ``l5_clk``    notch         L5 Q sample
+``ring_clk``        in                   south         register ring clock, 25 MHz
+``ring_rst_n``      in     async         south         ring reset
+``ring_in[7:0]``    in     ``ring_clk``  south         ring byte from the previous node
+``ring_in_valid``   in     ``ring_clk``  south         ``ring_in`` holds a byte
+``ring_out[7:0]``   out    ``ring_clk``  south         ring byte to the next node
+``ring_out_valid``  out    ``ring_clk``  south         ``ring_out`` holds a byte
+``rpt_data[31:0]``  out    ``core_clk``  east          report
+``rpt_valid``       out    ``core_clk``  east          report offered
+``rpt_ready``       in     ``core_clk``  east          report taken when both are high
+``stop_core_req``   in     ``core_clk``  east          core stop request
+``stop_core_ack``   out    ``core_clk``  east          core stop acknowledge
+``stop_l1_req``     in     ``l1_clk``    east          L1 stop request
+``stop_l1_ack``     out    ``l1_clk``    east          L1 stop acknowledge
+``stop_l5_req``     in     ``l5_clk``    east          L5 stop request
+``stop_l5_ack``     out    ``l5_clk``    east          L5 stop acknowledge
+``stop_ring_req``   in     ``ring_clk``  east          ring stop request
+``stop_ring_ack``   out    ``ring_clk``  east          ring stop acknowledge
+``scan_clk``        in                   south         scan shift clock, 25 MHz
+``scan_mode``       in     static        south         selects ``scan_clk`` on every tree
+``scan_en``         in     ``scan_clk``  south         shift enable
+``scan_in[7:0]``    in     ``scan_clk``  south         chain inputs
+``scan_out[7:0]``   out    ``scan_clk``  south         chain outputs
+==================  =====  ============  ============  ====================================
 
 In functional use ``scan_mode`` and ``scan_en`` are held low. The chains are
 stitched after placement, so in the RTL ``scan_out`` is tied low and ``scan_in``

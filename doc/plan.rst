@@ -30,24 +30,24 @@ cycles, which still fits the 120,000 cycles between two L1 captures.
 Numbers used throughout
 =======================
 
-=========================  ==============================  ==========================
-quantity                   value                           derivation
-=========================  ==============================  ==========================
-core clock                 120 MHz, 8.333 ns
-L1 decimated rate          4.092 Msps                      16.368 Msps / 4
-L1 samples per millisecond 4,092                           2 per half-chip of C/A
-L5 samples per millisecond 20,460                          1 per L5 half-chip
-capture length ``N``       512 words (64 to 512, step 16)  register ``CAP_WORDS``
-L1 samples per capture     8N - 4 (4,092)                  8 samples per word
-L5 samples per capture     40N - 20 (20,460)               5 times the L1 count
-L5 words per capture       ceil((40N - 20)/16) (1,279)     16 samples per word
-L1 pass                    4N - 2 cycles (2,046) + at most 54     2 samples a cycle
-L5 pass                    20N - 10 cycles (10,230) + overhead
-window                     up to 1,024 phases x 16 bins    register ``WIN_LEN``
-full-window dwell          ceil(WIN_LEN/LANES) L1 passes   43 at 24 lanes
-L5 phases per pass         G = floor(LANES/10)             2 at 24 lanes
-L5 passes per dwell        at most 11                      113,300 cycles, inside 1 ms
-=========================  ==============================  ==========================
+==========================  ================================  ===========================
+quantity                    value                             derivation
+==========================  ================================  ===========================
+core clock                  120 MHz, 8.333 ns
+L1 decimated rate           4.092 Msps                        16.368 Msps / 4
+L1 samples per millisecond  4,092                             2 per half-chip of C/A
+L5 samples per millisecond  20,460                            1 per L5 half-chip
+capture length ``N``        512 words (64 to 512, step 16)    register ``CAP_WORDS``
+L1 samples per capture      8N - 4 (4,092)                    8 samples per word
+L5 samples per capture      40N - 20 (20,460)                 5 times the L1 count
+L5 words per capture        ceil((40N - 20)/16) (1,279)       16 samples per word
+L1 pass                     4N - 2 cycles (2,046) + at most   54     2 samples a cycle
+L5 pass                     20N - 10 cycles (10,230) + overh  ead
+window                      up to 1,024 phases x 16 bins      register ``WIN_LEN``
+full-window dwell           ceil(WIN_LEN/LANES) L1 passes     43 at 24 lanes
+L5 phases per pass          G = floor(LANES/10)               2 at 24 lanes
+L5 passes per dwell         at most 11                        113,300 cycles, inside 1 ms
+==========================  ================================  ===========================
 
 A dwell uses one L1 capture and, in a list dwell with L5 on, one L5 capture. In
 the steady state an acquisition repeats every two milliseconds: L1 is captured in
@@ -221,12 +221,12 @@ integers:
 
 with ``C[m] = round(64*cos(2*pi*m/16))`` and ``S[m] = round(64*sin(2*pi*m/16))``:
 
-==  ==  ==  ==  ==  ==  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+==  ==  ==  ==  ==  ==  ===  ===  ===  ===  ===  ===  ===  ===  ===  ========
 m   0   1   2   3   4   5    6    7    8    9    10   11   12   13   14   15
-==  ==  ==  ==  ==  ==  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+==  ==  ==  ==  ==  ==  ===  ===  ===  ===  ===  ===  ===  ===  ===  ========
 C   64  59  45  24  0   -24  -45  -59  -64  -59  -45  -24  0    24   45   59
 S   0   24  45  59  64  59   45   24   0    -24  -45  -59  -64  -59  -45  -24
-==  ==  ==  ==  ==  ==  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+==  ==  ==  ==  ==  ==  ===  ===  ===  ===  ===  ===  ===  ===  ===  ========
 
 The table is symmetric under a quarter turn, so a radix-4 structure with exact
 arithmetic gives the same result as the direct sum. The power of bin ``k`` is
@@ -434,9 +434,9 @@ The outline is an L, with the northeast quarter left to the L5 front end's ADC
 and synthesizer. The core area is sized for 52% utilization of cells and
 macros at the first synthesis, and fixed at RTL freeze.
 
-===========================  ================================================
+===========================  ====================================================
 region                       contents
-===========================  ================================================
+===========================  ====================================================
 northwest, capture leg       ``u_l1_buf`` and ``u_l5_buf0..2`` against the west
                              edge in two face-to-face pairs (``u_l1_buf``
                              lowest), capture logic in their channels, the L5
@@ -449,7 +449,7 @@ southeast, back-end leg      the four LLR banks in two face-to-face pairs in the
                              southeast corner; DFT, normalization and test
                              between the corner and the banks; report queue at
                              the east edge above the banks
-===========================  ================================================
+===========================  ====================================================
 
 L1 pins are on the west edge near ``u_l1_buf`` and L5 pins on both notch edges
 near the inner corner. Ring, scan and clock pins are on the south edge, with

@@ -88,16 +88,16 @@ replay that the poller checks, and ``+poll_ns=N`` sets the poll interval.
 Captures are 64 words in every run that has no model case, so an epoch lasts
 124 us and a whole acquisition fits in about a millisecond.
 
-==============  ==========================================================================  ==========
-run             what it does and checks                                                     findings
-==============  ==========================================================================  ==========
-workload        The model's ``workload`` case: a satellite on both bands at a +2 kHz        R4, R6,
-                centre, with an L5 secondary-code sign change inside the L5 capture.        R9, R10,
-                Checks every report in order, the final dwell number, list length,          R15
+==============  ============================================================================  ==========
+run             what it does and checks                                                       findings
+==============  ============================================================================  ==========
+workload        The model's ``workload`` case: a satellite on both bands at a +2 kHz          R4, R6,
+                centre, with an L5 secondary-code sign change inside the L5 capture.          R9, R10,
+                Checks every report in order, the final dwell number, list length,            R15
                 ``LIST_MODE`` and ``DONE``, that dwell ``d`` replays L1 epoch ``1+2d``,
                 every capture and replay, and that an L1 pass takes at most
                 ``4N + 52`` cycles.
-restart         Short captures, a 64-phase window and ``ACCEPT_TH`` 12. Each functional     R2, R5
+restart         Short captures, a 64-phase window and ``ACCEPT_TH`` 12. Each functional       R2, R5
                 clock is stopped 50 times at random phases within 50,000 core cycles
                 of the first stop. The core stops crowd around the replay of epoch 1
                 so that they meet reports, and the L1 stops fall in epochs 2 and 3 so
@@ -107,12 +107,12 @@ restart         Short captures, a 64-phase window and ``ACCEPT_TH`` 12. Each fun
                 report from a dwell whose capture was flagged, no repeated cell,
                 the report count against ``CORE_REPORTS``, and the flagged count in
                 ``CORE_CAPTURES[23:16]`` against the flagged captures the core read.
-list            The model's ``list`` case: a satellite halfway between two bins and a       R10
+list            The model's ``list`` case: a satellite halfway between two bins and a         R10
                 list built after dwell 0. Checks as ``workload``.
-noise           The model's ``noise`` case with L5 on. The model expects no report, and     R4, R7
+noise           The model's ``noise`` case with L5 on. The model expects no report, and       R4, R7
                 its final list length only comes out when every pass, the first one
                 included, is normalized by its own estimate.
-reset_each      Each reset alone at 125 ns: L5 reset in the capture a list dwell needs      R1
+reset_each      Each reset alone at 125 ns: L5 reset in the capture a list dwell needs        R1
                 (the count restarts and the dwell skips its L5 evidence), core reset in
                 a replay (``BUSY`` falls with no status bit, the report count clears,
                 and after a new start the first boundary is captured), ring reset in
@@ -123,7 +123,7 @@ reset_each      Each reset alone at 125 ns: L5 reset in the capture a list dwell
                 reset while the ring is held in reset for 22 us. The end of the
                 acquisition must show as ``L1_RESET_ABORT`` alone within 10 us of
                 the ring's release.
-reset_cross     Core reset while ``core_clk`` is stopped with START written before the     R1
+reset_cross     Core reset while ``core_clk`` is stopped with START written before the     R  1
                 clock returns (the start must take effect). A ring reset swept over ten
                 ``ring_clk`` cycles behind a START write (dropped, then taken, never
                 taken and then dropped again) and a core reset swept over sixteen
@@ -150,8 +150,8 @@ ring            Reset values, ``ID``, unused addresses, frames for other nodes a
                 and ``ABORTED`` are never read together (a START that lands after
                 ``BUSY`` fell starts an acquisition, which is aborted again). Last,
                 the level monitors are read after 2.1 ms with ``core_clk`` stopped
-                while the samples have a known share of magnitude bits.                     R14
-l5off           ``l5_clk`` stopped across boundary 1 while the L5 buffer is free (the      R5
+                while the samples have a known share of magnitude bits.                       R14
+l5off           ``l5_clk`` stopped across boundary 1 while the L5 buffer is free (the      R  5
                 next capture must start at boundary 2), stopped in the middle of a
                 capture (flagged), and stopped while a list dwell needs its capture
                 (L5 evidence skipped). The last stop follows the design's progress
@@ -159,11 +159,11 @@ l5off           ``l5_clk`` stopped across boundary 1 while the L5 buffer is free
 window          The model's ``window`` case: a 1,000-phase window with the satellite in
                 the last pass and an echo of it where only lanes beyond the window
                 look.
-stale           A first acquisition finds a satellite at phase 20. After more than two      R8
+stale           A first acquisition finds a satellite at phase 20. After more than two        R8
                 idle epochs the satellite moves to phase 90 at the epoch after the new
                 START. The first dwell must replay that epoch and report phase 90 and
                 nothing near phase 20.
-==============  ==========================================================================  ==========
+==============  ============================================================================  ==========
 
 The review findings R3, R11, R12, R13 and R16 concern scan, clock trees, the
 floorplan and the cell count and are covered outside this bench.
@@ -171,19 +171,18 @@ floorplan and the cell count and are covered outside this bench.
 Figures
 =======
 
-==================  ==================================================================
-figure              how it is measured
-==================  ==================================================================
-``pass_cycles``     the largest ``CORE_CYCLES[15:0]`` read during dwell 0 of
-                    ``workload`` once two passes are done (start to start)
-``compaction_       the largest ``CORE_CYCLES[31:16]`` read during ``list``
-cycles``
-``restart_cycles``  core periods from the first stop request to the end of the last
-                    restart in ``restart``
-``resume_cycles``   the worst count, over all 200 restarts, of the domain's own rising
-                    edges from the first edge after the restart to the edge at which
-                    ``stop_X_ack`` falls, the request being lowered after that first edge
-==================  ==================================================================
+=====================  =====================================================================
+figure                 how it is measured
+=====================  =====================================================================
+``pass_cycles``        the largest ``CORE_CYCLES[15:0]`` read during dwell 0 of
+                       ``workload`` once two passes are done (start to start)
+``compaction_cycles``  the largest ``CORE_CYCLES[31:16]`` read during ``list``
+``restart_cycles``     core periods from the first stop request to the end of the last
+                       restart in ``restart``
+``resume_cycles``      the worst count, over all 200 restarts, of the domain's own rising
+                       edges from the first edge after the restart to the edge at which
+                       ``stop_X_ack`` falls, the request being lowered after that first edge
+=====================  =====================================================================
 
 Build and wall time
 ===================

@@ -14,9 +14,9 @@ LANES   synthesized cells  of them       placed     of them ties        placed W
 ======  =================  ============  =========  ==================  ============
 
 The 32-lane row is the first placement, before the ties were shared; the
-24-lane row is the landing run on commit ``HEAD`` of this record. Placed cells
-count every instance but the ten macros' neighbours' fill: logic, repair
-buffers, ties and the scan output gates. The lanes cost about 540 placed cells
+24-lane row is the CI run of the flow on commit db6c4e4. Placed cells count
+every placed instance except the ten macros: logic, repair buffers, ties and
+the scan output gates (there is no fill or tap at this stage). The lanes cost about 540 placed cells
 each, so no accepted lane count reaches 31,000. We set ``LANES`` = 24, the
 nearest, and the block stays about 74% above the plan's estimate. The
 difference is spread over the units: the back end (DFT, exact P x M product)
