@@ -145,3 +145,9 @@ ci-flow: checks
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
+
+# whole sign-off from the routed layout; takes hours, so it runs outside CI
+.PHONY: signoff
+signoff: $(FLOW_BUILD)/final.gds
+	signoff run signoff/karajo_acq.toml
+	bash scripts/xcheck.sh
