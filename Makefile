@@ -113,11 +113,16 @@ $(FLOW_BUILD)/views/karajo_acq.spef: $(FLOW_BUILD)/final.odb flow/scripts/views.
 	cd $(CURDIR) && FLOW_BUILD=$(FLOW_BUILD) $(OPENROAD) -exit -no_init -threads $(THREADS) \
 	  -log $(FLOW_BUILD)/views.log flow/scripts/views.tcl
 
+$(FLOW_BUILD)/views/karajo_acq_%.sdc: $(FLOW_BUILD)/views/karajo_acq.spef
+	cd $(CURDIR) && FLOW_BUILD=$(FLOW_BUILD) VIEW_MODE=$* $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	  -log $(FLOW_BUILD)/views_$*.log flow/scripts/views.tcl
+
 $(FLOW_BUILD)/views/karajo_acq_%.lib: $(FLOW_BUILD)/views/karajo_acq.spef
 	cd $(CURDIR) && FLOW_BUILD=$(FLOW_BUILD) FLOW_CORNERS=$* VIEW_CORNER=$* $(OPENROAD) -exit -no_init \
 	  -threads $(THREADS) -log $(FLOW_BUILD)/views_$*.log flow/scripts/views.tcl
 
-views: $(FLOW_BUILD)/final.gds $(foreach corner,slow typ fast,$(FLOW_BUILD)/views/karajo_acq_$(corner).lib)
+views: $(FLOW_BUILD)/final.gds $(foreach mode,func shift,$(FLOW_BUILD)/views/karajo_acq_$(mode).sdc) \
+  $(foreach corner,slow typ fast,$(FLOW_BUILD)/views/karajo_acq_$(corner).lib)
 	cp $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v $(FLOW_BUILD)/views/
 
 floorplan: $(FLOW_BUILD)/pdn.odb

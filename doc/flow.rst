@@ -7,9 +7,9 @@ OpenROAD, after synthesis in OpenROAD-flow-scripts. Each stage reads the
 database of the one before from ``build/flow/`` and writes its own, and
 ``make`` reruns a stage only when the bytes of its inputs change.
 
-=========  =====================  ==========================================
+=========  =====================  ===========================================
 target     script                 result
-=========  =====================  ==========================================
+=========  =====================  ===========================================
 synth      ORFS, ``config.mk``    ``synth.v``, flat, ABC for area
 floorplan  ``floorplan.tcl``      L-shaped die and core, tracks
            ``macros.tcl``         ten SRAMs by region, row halos
@@ -22,7 +22,7 @@ route      ``grt.tcl``            global route, repair, antennas, fill
            ``drt.tcl``            detailed route, ``final.odb``, DEF, netlist
 gds        KLayout                ``final.gds``
 views      ``views.tcl``          LEF, SPEF, SDC, Liberty by corner
-=========  =====================  ==========================================
+=========  =====================  ===========================================
 
 ``make clock-report`` runs ``scripts/clock_report.tcl`` on the tree stage's
 database and fails when a tree misses its limits. Every stage uses the slow
@@ -135,7 +135,11 @@ Metal5 by 15%, because the cell pins crowd Metal2 and a lighter Metal2 halves
 detailed routing. After global routing the design is repaired again on routed
 parasitics, antennas are fixed with ``sg13g2_antennanp`` diodes, and filler
 cells (``sg13g2_fill_1`` and ``sg13g2_fill_2``, no decap, whose Metal1 breaks
-M1.b) are placed before detailed routing.
+M1.b) are placed before detailed routing. That repair runs under incremental
+global routing and is slow (its hold part had not ended after 23 minutes), so
+``GRT_REPAIR=0`` skips it for a quick layout. Detailed routing then runs up to
+64 iterations, and a net that still breaks an antenna rule gets a diode and
+another detailed route.
 
 GDS and views
 =============

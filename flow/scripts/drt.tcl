@@ -4,15 +4,16 @@ source [file join [file dirname [info script]] setup.tcl]
 read_db $build_dir/grt.odb
 
 # detailed route
-lassign $signal_layers bottom_layer top_layer
-detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer $bottom_layer \
-  -top_routing_layer $top_layer -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
 
-# A diode on a routed net takes another detailed route.
+# A diode on a routed net takes another detailed route. The fill leaves no
+# room for the diodes, so it is taken out around the repair.
 if {[check_antennas -report_file $build_dir/route_antennas.rpt]} {
+  remove_fillers
   repair_antennas sg13g2_antennanp -iterations 3
-  detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer $bottom_layer \
-    -top_routing_layer $top_layer -droute_end_iter 64 -verbose 1
+  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+  detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
   check_antennas -report_file $build_dir/route_antennas.rpt
 }
 global_connect

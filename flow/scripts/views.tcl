@@ -1,6 +1,7 @@
-# Hand-off views of the routed block: abstract, parasitics and constraints,
-# or the timing view of one corner (VIEW_CORNER), one corner a session
-# because a session with several corners mixes their clock-to-output delays.
+# Hand-off views of the routed block: abstract and parasitics, the constraints
+# of one mode (VIEW_MODE), or the timing view of one corner (VIEW_CORNER), one
+# corner a session because a session with several corners mixes their
+# clock-to-output delays.
 source [file join [file dirname [info script]] setup.tcl]
 
 read_db $build_dir/final.odb
@@ -8,7 +9,13 @@ set views $build_dir/views
 file mkdir $views
 set ::clock_tree_built 1
 
-if {![info exists ::env(VIEW_CORNER)]} {
+if {[info exists ::env(VIEW_MODE)]} {
+  # Constraints of one mode as the timer reads them. Each mode takes its own
+  # session, since a port delay with a reference pin cannot be replaced.
+  read_spef $views/karajo_acq.spef
+  read_constraints $::env(VIEW_MODE)
+  write_sdc -no_timestamp $views/karajo_acq_$::env(VIEW_MODE).sdc
+} elseif {![info exists ::env(VIEW_CORNER)]} {
   # abstract
   write_abstract_lef -bloat_occupied_layers $views/karajo_acq.lef
 
@@ -17,14 +24,6 @@ if {![info exists ::env(VIEW_CORNER)]} {
   extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
   write_spef $views/karajo_acq.spef
 
-  # constraints of both modes as the timer reads them; the last mode read
-  # stays in the session
-  foreach mode {func shift} {
-    read_spef $views/karajo_acq.spef
-    read_constraints $mode
-    write_sdc -no_timestamp $views/karajo_acq_$mode.sdc
-    sta::clear_sta
-  }
 } else {
   set corner $::env(VIEW_CORNER)
   read_spef $views/karajo_acq.spef
