@@ -3,7 +3,7 @@ Karajo-ACQ interface
 ==============================
 
 This is what the block shows at its ports and registers. The function behind it
-is in the block plan (``plan.rst``).
+is in the Karajo-ACQ block plan.
 
 Ports
 =====

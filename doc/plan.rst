@@ -13,8 +13,8 @@ block on IHP SG13G2 with ten SRAM macros and about 31,000 placed cells.
 
 This document is the specification of the function, the clocking and the
 floorplan. The ports, registers and the behaviour seen from outside, including
-resets, stops and colliding requests, are in the interface specification
-(``interface.rst``). Both are the reference for the RTL, the bit-exact model in
+resets, stops and colliding requests, are in the Karajo-ACQ interface
+specification. Both are the reference for the RTL, the bit-exact model in
 ``model/`` and the testbench.
 
 Lane count
