@@ -19,6 +19,7 @@ run    record                stage  WNS       TNS        hold     overflow  DRC 
 7      04_route              grt    -0.588    -3.436     -0.753   0         \-   786,085
 8      04_route              route  -0.527    -3.543     -0.743   0         0    786,085
 9      05_sizing             place  -0.211    -0.756     -0.542   \-        \-   990,955
+10     07_route_current      route  -2.427    -17.26     -0.703   0         0    \-
 =====  ====================  =====  ========  =========  =======  ========  ===  ===============
 
 Runs 1 to 6 are on earlier netlists, as the RTL changed between them; the cell
@@ -29,4 +30,5 @@ at global route.
 
 Run 9 is the CI run of commit db6c4e4 (24 lanes, the current RTL) through
 detailed placement; its area is the placed cell area with repair buffers and
-ties.
+ties. Run 10 is the same netlist routed without repair at global route;
+its timing is the global-route estimate.

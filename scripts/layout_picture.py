@@ -1,4 +1,5 @@
-"""Draws a placed or routed database as a small PNG: cell density in grey,
+"""Draws a placed or routed database as a small PNG: cell density in grey
+(fill left out),
 SRAM macros in blue, and the outline of the rows, which shows the L.
 
 Usage: openroad -python -exit scripts/layout_picture.py DESIGN.odb OUT.png [width]
@@ -41,7 +42,7 @@ area = [[0.0] * columns for _ in range(height)]
 pixel_area = (1.0 / scale) ** 2
 for instance in block.getInsts():
     master = instance.getMaster()
-    if master.isBlock():
+    if master.isBlock() or master.getType() == "CORE_SPACER" or master.isFiller():
         continue
     box = instance.getBBox()
     x, y = (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
