@@ -41,7 +41,7 @@ proc mux_arrival {clock} {
 proc buffer_loads {net loads master} {
   global block added
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clock_balance_$added]
-  set branch [odb::dbNet_create $block clock_balance_$added]
+  set branch [odb::dbNet_create $block clock_balance_net_$added]
   $branch setSigType CLOCK
   set xs 0
   set ys 0

@@ -46,7 +46,7 @@ foreach {clock mux} $muxes {
     }
     set buffer [odb::dbInst_create $block $repeater scan_clk_${clock}_$stage]
     [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block scan_clk_${clock}_$stage]
+    set net [odb::dbNet_create $block scan_clk_${clock}_net_$stage]
     [$buffer findITerm X] connect $net
     $buffer setLocation [expr {int($x)}] [expr {max(int($y), 20000)}]
     $buffer setPlacementStatus PLACED
