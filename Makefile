@@ -11,7 +11,7 @@ ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/karajo_acq/base
 
 RTL := rtl/karajo_pkg.sv $(filter-out rtl/karajo_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
-SETUP := flow/scripts/setup.tcl
+SETUP := flow/scripts/setup.tcl flow/scripts/wire_rc.tcl
 
 RUN_STAGE = cd $(CURDIR) && FLOW_BUILD=$(FLOW_BUILD) SYNTH_NETLIST=$(FLOW_BUILD)/synth.v $(OPENROAD) -exit -no_init -threads $(THREADS) \
   -log $(FLOW_BUILD)/$(1).log flow/scripts/$(1).tcl
@@ -39,7 +39,7 @@ $(FLOW_BUILD)/io.inputs: $(SETUP) flow/scripts/io.tcl
 $(FLOW_BUILD)/scan.inputs: $(SETUP) flow/scripts/scan.tcl $(CONSTRAINTS)
 $(FLOW_BUILD)/pdn.inputs: $(SETUP) flow/scripts/pdn.tcl
 $(FLOW_BUILD)/place.inputs: $(SETUP) flow/scripts/place.tcl flow/scripts/scan_chains.tcl $(CONSTRAINTS)
-$(FLOW_BUILD)/cts.inputs: $(SETUP) flow/scripts/cts.tcl flow/scripts/clock_balance.tcl \
+$(FLOW_BUILD)/cts.inputs: $(SETUP) flow/scripts/cts.tcl flow/scripts/clock_ports.tcl flow/scripts/clock_balance.tcl \
   flow/scripts/scan_clock.tcl $(CONSTRAINTS)
 $(FLOW_BUILD)/grt.inputs: $(SETUP) flow/scripts/grt.tcl $(CONSTRAINTS)
 $(FLOW_BUILD)/drt.inputs: $(SETUP) flow/scripts/drt.tcl

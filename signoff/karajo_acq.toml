@@ -1,5 +1,5 @@
 # Karajo-ACQ sign-off configuration
-include = "signoff/karajo_acq.limits.toml"
+include = ["signoff/karajo_acq.limits.toml", "signoff/karajo_acq.sources.toml"]
 design = "design.json"
 patience = 4
 
@@ -25,3 +25,71 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [power]
 mode = "func"
 workload = "test=workload"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "l1_rst_n", "l5_rst_n", "ring_rst_n"]
+reason = "each reset asserts asynchronously and releases through a two-stage reset_sync in every domain that it clears"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_l1_capture.u_handoff.capture_pointer", "u_l5_capture.u_handoff.capture_pointer", "u_l1_link.release_pointer", "u_l5_link.release_pointer"]
+reason = "one-entry queue pointers of the capture buffers, one bit each way through sync_2ff"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_l1_link.arm_level", "u_l5_link.arm_level", "u_l1_capture.u_handoff.u_link.state", "u_l5_capture.u_handoff.u_link.state", "u_l1_link.u_link.state", "u_l5_link.u_link.state", "u_ring_link.u_link.state", "u_ring_node.u_link.state"]
+reason = "arm levels and link handshake states, each bit Gray-stepped and taken through sync_2ff"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.start_toggle", "u_ring_node.abort_toggle", "u_ring_link.done_toggle", "u_ring_link.aborted_toggle", "u_ring_link.l1_reset_toggle", "u_ring_link.busy_level", "u_l1_capture.ms_toggle"]
+reason = "event toggles and status levels between ring and core, and the L1 millisecond toggle into the L5 domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_status_sync.request", "u_core_status_sync.acknowledge", "u_l1_status_sync.request", "u_l1_status_sync.acknowledge", "u_l5_status_sync.request", "u_l5_status_sync.acknowledge"]
+reason = "request and acknowledge of the status snapshots read over the ring"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_reset.u_l5_stop.ack"]
+reason = "L5 stopped level, taken by core and ring through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_status_sync.src_snapshot", "u_l1_status_sync.src_snapshot", "u_l5_status_sync.src_snapshot"]
+to = ["u_core_status_sync.dst_data", "u_l1_status_sync.dst_data", "u_l5_status_sync.dst_data"]
+reason = "snapshot held by the source from its request until the acknowledge returns, loaded on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_l1_capture.u_handoff.info", "u_l5_capture.u_handoff.info"]
+to = ["u_l1_link.info", "u_l5_link.info"]
+reason = "capture description held until the release is seen, loaded on the synchronized capture pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_l1_link.arm_gen_level", "u_l1_link.arm_config", "u_l5_link.arm_gen_level", "u_l5_link.arm_config"]
+to = ["u_l1_capture.u_handoff.generation", "u_l1_capture.u_handoff.config_out", "u_l5_capture.u_handoff.generation", "u_l5_capture.u_handoff.config_out"]
+reason = "arming data written only while disarmed, loaded on the rising edge of the synchronized arm level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.cfg"]
+to = ["u_control.u_sequencer.cfg", "u_control.u_sequencer.arm_l5", "u_control.u_sequencer.select_limit"]
+reason = "configuration registers are not written while busy, and the sequencer loads them on the synchronized start toggle"
+
+# scan added by the flow
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after placement; scan_out is tied low in the RTL and driven by the last flop of each chain, gated by scan_mode"
+
+# project faults
+[[fault]]
+patch = "tests/faults/xcheck_queue_reset.patch"
+command = "bash scripts/xcheck.sh"
+says = "XCHECK FAIL"

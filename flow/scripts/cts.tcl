@@ -10,10 +10,15 @@ estimate_parasitics -placement
 # Each functional tree starts at its clock_mux output. Leaves take eight
 # sinks at most, because Liberty's fanout limit of 8 holds on clock nets too.
 # Repeaters every 300 um and clusters up to 100 um across gave the shallowest
-# core tree.
+# core tree. Dummy loads are left out, because the builder hung up to 24 of
+# them on one buffer and broke the fanout limit.
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
-  -distance_between_buffers 300 -repair_clock_nets -apply_ndr none
+  -distance_between_buffers 300 -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+
+# The builder moves each mux to the root of its tree, so the port repeaters
+# follow the tree.
+source [file join [file dirname [info script]] clock_ports.tcl]
 detailed_placement
 save_stage cts_tree
 

@@ -27,16 +27,43 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 
 # timing repair on routed parasitics
-# GRT_REPAIR=0 skips it, for a quick layout when time is short: hold repair
-# here took over a quarter of an hour.
-if {![info exists ::env(GRT_REPAIR)] || $::env(GRT_REPAIR)} {
-  global_route -start_incremental
-  repair_design
-  repair_timing -setup -repair_tns 100 -setup_margin 0.0
-  repair_timing -hold -hold_margin 0.03
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $build_dir/grt_congestion_repair.rpt
-}
+# Slew, capacitance and setup are repaired under incremental routing. Hold
+# repair is run after it, because under incremental routing it had not ended
+# after 23 minutes. Its buffers are short, and the second global route below
+# routes them with the cells that legalization moved.
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100 -setup_margin 0.1
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/grt_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# Hold in shift first, where every flop hangs on scan_clk and paths between
+# trees count, then in func.
+sta::clear_sta
+read_constraints shift
+set_propagated_clock [all_clocks]
+set_false_path -hold -from [all_inputs]
+set_false_path -hold -to [all_outputs]
+estimate_parasitics -global_routing
+report_worst_slack -min -digits 3
+repair_timing -hold -hold_margin 0.05
+
+sta::clear_sta
+set ::clock_tree_built 1
+read_constraints func
+unset_disable_timing -from CLK -to SCD [get_lib_cells */sg13g2_sdfrbpq_*]
+set_false_path -setup -to [get_pins */SCD]
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+global_route -congestion_iterations 50 -congestion_report_file $build_dir/grt_congestion_final.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
 
 # antennas
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10

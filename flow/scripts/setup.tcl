@@ -61,7 +61,7 @@ proc read_constraints {mode} {
   read_sdc constraints/karajo_acq_$mode.sdc
   set ::strict_queries 0
   cd $here
-  source $::platform_dir/setRC.tcl
+  source [file join $::project_dir flow scripts wire_rc.tcl]
 }
 
 proc save_stage {stage} {
