@@ -1,5 +1,7 @@
 # Karajo-ACQ build
 
+SHELL := /bin/bash
+
 THREADS ?= 4
 BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
@@ -151,8 +153,16 @@ ci-flow: checks
 clean-flow:
 	rm -rf $(FLOW_BUILD)
 
-# whole sign-off from the routed layout; takes hours, so it runs outside CI
+# whole sign-off from the routed layout; takes hours, so it runs outside CI.
+# Every step runs, and the target fails at the end if any of them failed.
 .PHONY: signoff
 signoff: $(FLOW_BUILD)/final.gds
-	signoff run signoff/karajo_acq.toml
-	bash scripts/xcheck.sh
+	status=0; \
+	$(MAKE) checks || status=1; \
+	$(MAKE) clock-report || status=1; \
+	cd $(CURDIR) && DB=$(FLOW_BUILD)/pdn.odb OUT=$(FLOW_BUILD)/sources.toml $(OPENROAD) -exit -no_init \
+	  scripts/power_sources.tcl > $(FLOW_BUILD)/power_sources.log 2>&1 || status=1; \
+	tail -n +2 $(FLOW_BUILD)/sources.toml | diff -q - <(tail -n +2 signoff/karajo_acq.sources.toml) || status=1; \
+	signoff run signoff/karajo_acq.toml -j $(THREADS) || status=1; \
+	bash scripts/xcheck.sh || status=1; \
+	exit $$status

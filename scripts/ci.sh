@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks: model, bench and mutants, flow through placement, early
+# Landing checks: model, bench, coverage and mutants, flow through placement, early
 # sign-off, floorplan rules and the four-state run. Any failure stops here.
 set -euo pipefail
 cd "$(dirname "$0")/.."
@@ -20,8 +20,8 @@ step "generated cases are current" bash -c \
   'python3 model/gen_cases.py --out build/ci_cases > build/ci_cases.log && diff -r build/ci_cases tests/cases'
 
 # bench and mutants on the RTL
-step "sign-off: lock, design, bench, mutants" \
-  signoff run signoff/karajo_acq.toml --only lock,design,bench,mutants --out build/ci_signoff
+step "sign-off: lock, design, bench, coverage, mutants" \
+  signoff run signoff/karajo_acq.toml --only lock,design,bench,coverage,mutants --out build/ci_signoff
 
 # four-state run
 step "four-state run" scripts/xcheck.sh
