@@ -2,8 +2,8 @@
 # Scan shift simulation through every chain of a gate-level netlist
 # Usage: scripts/scan_flush.sh [NETLIST]   (default: build/flow/final.v)
 set -uo pipefail
+netlist=$(realpath -m "${1:-$(dirname "$0")/../build/flow/final.v}")
 cd "$(dirname "$0")/.."
-netlist=${1:-build/flow/final.v}
 out=${BUILD:-build}/scan
 reset_n=${SCAN_RESET_N:-0}
 
