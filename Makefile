@@ -151,6 +151,13 @@ ci-flow: checks
 clean-flow:
 	rm -rf $(FLOW_BUILD)
 
+# scan shift through every chain of a gate-level netlist
+SCAN_NETLIST ?= $(FLOW_BUILD)/final.v
+
+.PHONY: scan-flush
+scan-flush:
+	cd $(CURDIR) && BUILD=$(BUILD) bash scripts/scan_flush.sh $(SCAN_NETLIST)
+
 # whole sign-off from the routed layout; takes hours, so it runs outside CI
 .PHONY: signoff
 signoff: $(FLOW_BUILD)/final.gds
