@@ -258,3 +258,72 @@ Not checked
   ``CORE_CAPTURES``, which no run of this length reaches.
 * Unknown values. Verilator has two states, so the output check for X only
   means something in a four-state simulator.
+
+Scan shift simulation
+=====================
+
+``make scan-flush`` checks that every scan chain of the gate-level netlist
+shifts. It reads ``build/flow/final.v``, or the netlist that ``SCAN_NETLIST``
+names, finds the chains in it and simulates it in Icarus with the kit's cell
+models. It fails on a broken chain, a wrong length, an unknown value, a missing
+input or a simulator error.
+
+The chains are traced, not taken from the flow's log. From each ``scan_in``
+bit we follow the net through buffers, delay cells and inverters to the
+``SCD`` pin of the next scan flop, then on from its ``Q``, until we reach the
+port gate of ``scan_out`` with the same index. A net that reaches no ``SCD``,
+reaches two, loops back or ends at another ``scan_out`` breaks the chain. The
+flops passed give the chain's length. No SRAM macro is on such a path, so the
+macros are simulated as empty stubs with undriven outputs, and the filler,
+decap and antenna cells are left out.
+
+The testbench holds ``scan_mode`` and ``scan_en`` high and the four functional
+clocks low, and runs ``scan_clk`` at 40 ns. The reset inputs are held low.
+Because ``scan_mode`` forces every release stage inactive, the chains must
+shift while the resets are asserted, and a release stage on a chain (review
+finding R3) clears its region there. Every ``scan_in`` bit gets the same
+stream: the marker ``11100``, alternating ones and zeros up to 32 bits, then
+zeros. A chain passes when its ``scan_out`` first shows the whole 32-bit
+pattern after exactly its length in cycles and every later bit is the expected
+0 or 1. A length that is off by one inverts the alternating part, and the
+marker catches an offset of two. ``SCAN_RESET_N=1`` or ``x`` runs the same
+flush with the resets released or unknown.
+
+Icarus runs the clock tree in zero time, so a flop behind more clock buffers
+than its neighbour takes the neighbour's new ``Q`` at the same edge. The
+script therefore puts every flop model behind a wrapper that delays its
+output by 0.1 ns. Without it, the five core chains came back 20 to 45 cycles
+short.
+
+On the routed netlist (57,227 cells without fillers, 9,371 scan flops, all of
+them on the chains) every chain passed, with the resets at 0, 1 and ``x``:
+
+=====  ======  ======  ======
+chain  domain  length  result
+=====  ======  ======  ======
+0      core    1506    PASS
+1      core    1506    PASS
+2      core    1506    PASS
+3      core    1506    PASS
+4      core    1502    PASS
+5      l1      462     PASS
+6      l5      482     PASS
+7      ring    901     PASS
+=====  ======  ======  ======
+
+The flush takes 1,570 cycles. A run took 19 to 38 s on the shared machine,
+about 5 s to trace, 5 s to compile and the rest to simulate, in one thread and
+under 300 MB. The check was seen to fail on edited copies of that netlist:
+
+=================================================  =================================================
+edit                                               result
+=================================================  =================================================
+``SCD`` of flop 700 in chain 3 tied low            ``chain 3 length - FAIL not traced, pattern never
+                                                   back``
+flop 200 of chain 5 clocked through an inverter    ``chain 5 length 462 FAIL pattern back after 461
+                                                   cycles``
+``RESET_B`` of flop 100 in chain 6 left floating   ``chain 6 length 482 FAIL unknown at cycle 482``
+=================================================  =================================================
+
+The flush checks shifting only. Capture cycles, shift timing and the SRAM
+test pins are not simulated.
