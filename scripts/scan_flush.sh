@@ -30,10 +30,10 @@ esac
 rm -rf "$out"
 mkdir -p "$out"
 
-# chains from the netlist; exit 1 is a broken chain, and the others still run
+# chains from the netlist; exit 3 is a broken chain, and the others still run
 python3 tests/scan/trace_chains.py "$netlist" "$out" --models "$cells/sg13g2_stdcell.v" --macros $macros
 traced=$?
-[ "$traced" -le 1 ] || fail "netlist not traced"
+[ "$traced" -eq 0 ] || [ "$traced" -eq 3 ] || fail "netlist not traced"
 
 # The kit's cell models use specify constructs that Icarus only warns about.
 iverilog -g2012 -o "$out/flush.vvp" -s scan_flush_tb tests/scan/scan_flush_tb.sv \
@@ -42,7 +42,7 @@ iverilog -g2012 -o "$out/flush.vvp" -s scan_flush_tb tests/scan/scan_flush_tb.sv
   fail "compile"
 }
 
-# A few seconds per thousand flops of the longest chain; ten minutes is a hang.
+# The flush takes well under a minute, so ten minutes is a hang.
 timeout 600 vvp -n "$out/flush.vvp" $(cat "$out/chains.args") +reset_n="$reset_n" > "$out/run.log" 2>&1
 status=$?
 grep -v '\$finish' "$out/run.log"

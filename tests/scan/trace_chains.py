@@ -420,7 +420,7 @@ def main():
             listing.write(f"chain {result['chain']}\n")
             for name in result["flops"]:
                 listing.write(f"  {name}\n")
-    return 1 if broken else 0
+    return 3 if broken else 0
 
 
 if __name__ == "__main__":
