@@ -153,6 +153,13 @@ ci-flow: checks
 clean-flow:
 	rm -rf $(FLOW_BUILD)
 
+# scan shift through every chain of a gate-level netlist
+SCAN_NETLIST ?= $(FLOW_BUILD)/final.v
+
+.PHONY: scan-flush
+scan-flush:
+	cd $(CURDIR) && BUILD=$(BUILD) bash scripts/scan_flush.sh $(SCAN_NETLIST)
+
 # whole sign-off from the routed layout; takes hours, so it runs outside CI.
 # Every step runs, and the target fails at the end if any of them failed.
 .PHONY: signoff
@@ -160,6 +167,7 @@ signoff: $(FLOW_BUILD)/final.gds
 	status=0; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) clock-report || status=1; \
+	$(MAKE) scan-flush || status=1; \
 	cd $(CURDIR) && DB=$(FLOW_BUILD)/pdn.odb OUT=$(FLOW_BUILD)/sources.toml $(OPENROAD) -exit -no_init \
 	  scripts/power_sources.tcl > $(FLOW_BUILD)/power_sources.log 2>&1 || status=1; \
 	tail -n +2 $(FLOW_BUILD)/sources.toml | diff -q - <(tail -n +2 signoff/karajo_acq.sources.toml) || status=1; \
