@@ -4,7 +4,7 @@
 # so the shorter trees get repeaters at their root, at the slow corner, until
 # they lie within the spread target of the deepest.
 
-set balance_spread 0.35
+set balance_spread 0.3
 set balance_root_buffer sg13g2_buf_8
 set balance_root_step 0.13
 
@@ -73,6 +73,83 @@ set block [ord::get_db_block]
 set added 0
 
 estimate_parasitics -placement
+
+# core delay chain
+# The builder delays the ungated core registers with a chain of buffers at
+# the root, to meet the gated branches, but it overshoots: with five of them
+# the ungated flops came out latest. Buffers are taken out of the chain as far
+# as that narrows the spread of the core tree, judged from the arrivals of the
+# flops behind the chain and of the others.
+proc clock_path_through {inst members} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return 0 }
+    set cell [$driver getInst]
+    if {[$cell getName] in $members} { return 1 }
+    set master [[$cell getMaster] getName]
+    if {[string match sg13g2_mux2* $master]} { return 0 }
+    set input [expr {[string match sg13g2_slgcp* $master] ? "CLK" : "A"}]
+    set net [[$cell findITerm $input] getNet]
+  }
+  return 0
+}
+
+set chain {}
+set net [[[$block findInst core_clk_root] findITerm X] getNet]
+while 1 {
+  set next ""
+  foreach iterm [loads_of $net] {
+    if {[string match delaybuf_* [[$iterm getInst] getName]]} { set next [$iterm getInst] }
+  }
+  if {$next eq ""} break
+  lappend chain $next
+  set net [[$next findITerm X] getNet]
+}
+
+if {[llength $chain]} {
+  set names [lmap inst $chain {$inst getName}]
+  set core_flops [dict get [flop_latencies] core_clk]
+  set chain_in [lindex [[get_pins [lindex $names 0]/A] vertices] 0]
+  set chain_out [lindex [[get_pins [lindex $names end]/X] vertices] 0]
+  set step [expr {([dict get [::clock_arrival::at_vertex $chain_out rise 1] core_clk slow] \
+    - [dict get [::clock_arrival::at_vertex $chain_in rise 1] core_clk slow]) * 1e9 / [llength $chain]}]
+  set behind {}
+  set others {}
+  dict for {name arrival} $core_flops {
+    if {[clock_path_through [$block findInst $name] $names]} {
+      lappend behind $arrival
+    } else {
+      lappend others $arrival
+    }
+  }
+  set best 0
+  set best_spread ""
+  for {set count 0} {$count <= [llength $chain]} {incr count} {
+    set shift [expr {$count * $step}]
+    set high [expr {max([tcl::mathfunc::max {*}$behind] - $shift, [tcl::mathfunc::max {*}$others])}]
+    set low [expr {min([tcl::mathfunc::min {*}$behind] - $shift, [tcl::mathfunc::min {*}$others])}]
+    if {$best_spread eq "" || $high - $low <= $best_spread} {
+      set best $count
+      set best_spread [expr {$high - $low}]
+    }
+  }
+  if {$best > 0} {
+    foreach inst [lrange $chain end-[expr {$best - 1}] end] {
+      set in_net [[$inst findITerm A] getNet]
+      set out_net [[$inst findITerm X] getNet]
+      foreach iterm [loads_of $out_net] {
+        $iterm disconnect
+        $iterm connect $in_net
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out_net
+    }
+  }
+  puts [format "clock balance: core_clk %d of %d delay buffers removed, %.3f ns a buffer, spread %.3f ns" \
+    $best [llength $chain] $step $best_spread]
+  estimate_parasitics -placement
+}
 set latest {}
 set tree {}
 dict for {clock flops} [flop_latencies] {

@@ -1,12 +1,12 @@
 # Repeaters from each functional clock port to its clock mux, sourced by the tree stage
 # The tree builder moves each mux to the root of its tree, up to 1.2 mm from
 # the port, and the port's own driver then takes about a nanosecond over the
-# bare wire and the mux. A chain of strong buffers, one every 300 um along the
+# bare wire and the mux. A chain of strong buffers, one every 700 um along the
 # route, keeps the edge sharp up to the mux, where the tree starts.
 
 set block [ord::get_db_block]
 set repeater [[ord::get_db] findMaster sg13g2_buf_16]
-set spacing 300000
+set spacing 700000
 
 foreach clock {core l1 l5 ring} {
   set port [$block findBTerm ${clock}_clk]
@@ -15,8 +15,20 @@ foreach clock {core l1 l5 ring} {
   set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
 
+  # The mux is weak, so a strong buffer beside it drives the first buffers of
+  # the tree.
   set mux [$block findInst u_clock_reset.u_${clock}_clk_mux.u_cell]
   lassign [$mux getLocation] mux_x mux_y
+  set root_net [[$mux findITerm X] getNet]
+  set root_buffer [odb::dbInst_create $block $repeater ${clock}_clk_root]
+  set mux_net [odb::dbNet_create $block ${clock}_clk_root_net]
+  $mux_net setSigType CLOCK
+  [$mux findITerm X] disconnect
+  [$mux findITerm X] connect $mux_net
+  [$root_buffer findITerm A] connect $mux_net
+  [$root_buffer findITerm X] connect $root_net
+  $root_buffer setLocation $mux_x $mux_y
+  $root_buffer setPlacementStatus PLACED
   set run_x [expr {$mux_x - $port_x}]
   set run_y [expr {$mux_y - $port_y}]
   set length [expr {abs($run_x) + abs($run_y)}]

@@ -1,13 +1,15 @@
-# Global route, antenna repair, timing repair on routed parasitics, fill
+# Global route, timing repair on routed parasitics, antenna repair, fill
 source [file join [file dirname [info script]] setup.tcl]
 
 read_db $build_dir/cts.odb
-set ::clock_tree_built 1
-read_constraints func
 
-# Shift hold through the SCD pins, as in the tree stage
-unset_disable_timing -from CLK -to SCD [get_lib_cells */sg13g2_sdfrbpq_*]
-set_false_path -setup -to [get_pins */SCD]
+# Shift hold comes first. OpenSTA cannot replace an input delay that has a
+# reference pin, so the shift constraints are read before the func ones, as
+# before the tree, and their port paths are left to func.
+read_constraints shift
+set_propagated_clock [all_clocks]
+set_false_path -hold -from [all_inputs]
+set_false_path -hold -to [all_outputs]
 
 # routing resources
 # Metal2 is crowded by the cell pins, so the router is kept further off it;
@@ -18,47 +20,55 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
+# Repairs run on global-route parasitics written out and read back as SPEF.
+# The nets that a repair changes are then estimated from placement, while
+# every other net, the clock trees too, keeps its routed figure. Repair under
+# incremental routing had not ended after 23 minutes; this way hold repair
+# took seconds.
+proc annotate_routed {} {
+  global build_dir
+  estimate_parasitics -global_routing -spef_file $build_dir/grt.spef
+  estimate_parasitics -placement
+  foreach corner $::corners {
+    read_spef -corner $corner $build_dir/grt_$corner.spef
+  }
+}
+
 # global route
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/grt_congestion.rpt -verbose
-estimate_parasitics -global_routing
+annotate_routed
+
+# hold in shift
+# Every flop hangs on scan_clk here, so paths between the trees count.
+report_worst_slack -min -digits 3
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+global_route -congestion_iterations 50 -congestion_report_file $build_dir/grt_congestion_shift.rpt
+
+# func, with port budgets from the built trees
+sta::clear_sta
+set ::clock_tree_built 1
+read_constraints func
+
+# Shift hold through the SCD pins, as in the tree stage
+unset_disable_timing -from CLK -to SCD [get_lib_cells */sg13g2_sdfrbpq_*]
+set_false_path -setup -to [get_pins */SCD]
+
+annotate_routed
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 
-# timing repair on routed parasitics
-# Slew, capacitance and setup are repaired under incremental routing. Hold
-# repair is run after it, because under incremental routing it had not ended
-# after 23 minutes. Its buffers are short, and the second global route below
-# routes them with the cells that legalization moved.
-global_route -start_incremental
+# slew, capacitance, setup and hold
+# The setup margin covers the nets that repair changes, which are estimated
+# from placement and so read short.
 repair_design
-repair_timing -setup -repair_tns 100 -setup_margin 0.1
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/grt_congestion_repair.rpt
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-
-# Hold in shift first, where every flop hangs on scan_clk and paths between
-# trees count, then in func.
-sta::clear_sta
-read_constraints shift
-set_propagated_clock [all_clocks]
-set_false_path -hold -from [all_inputs]
-set_false_path -hold -to [all_outputs]
-estimate_parasitics -global_routing
-report_worst_slack -min -digits 3
-repair_timing -hold -hold_margin 0.05
-
-sta::clear_sta
-set ::clock_tree_built 1
-read_constraints func
-unset_disable_timing -from CLK -to SCD [get_lib_cells */sg13g2_sdfrbpq_*]
-set_false_path -setup -to [get_pins */SCD]
-estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -setup_margin 0.2
 repair_timing -hold -hold_margin 0.05
 detailed_placement
+
+# a last global route with every buffer in place
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/grt_congestion_final.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3

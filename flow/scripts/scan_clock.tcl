@@ -5,14 +5,14 @@
 # differ only by their wire.
 
 set block [ord::get_db_block]
-set repeater [[ord::get_db] findMaster sg13g2_buf_8]
+set repeater [[ord::get_db] findMaster sg13g2_buf_16]
 set port [$block findBTerm scan_clk]
 set port_net [$port getNet]
 set box [$port getBBox]
 set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
 set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
 
-# stages: one per 250 um of the longest path
+# stages: one per 700 um of the longest path
 set muxes {}
 set longest 0
 foreach clock {core l1 l5 ring} {
@@ -22,7 +22,7 @@ foreach clock {core l1 l5 ring} {
   set longest [expr {max($longest, $length)}]
   lappend muxes $clock $mux
 }
-set stages [expr {max(1, int(ceil($longest / 250000.0)))}]
+set stages [expr {max(1, int(ceil($longest / 700000.0)))}]
 puts "scan clock: $stages stages over [expr {$longest / 1000}] um"
 
 # each chain runs along x from the port, then along y to the mux
