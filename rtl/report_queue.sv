@@ -15,12 +15,14 @@ module report_queue
   );
 
   // Entries shift toward entry 0, which drives the link, so the data never
-  // pass through a mux on the way out.
-  logic [31:0] entry [8];
-  logic [7:0]  full;
-  logic        pop;
-  logic [7:0]  kept;
-  logic [7:0]  load;
+  // pass through a mux on the way out. The entries are a packed array because
+  // Yosys turns an unpacked one into a memory of two 128-bit rows, whose flop
+  // names (entry[1][0] holds bit 0 of entry 4) no longer match the RTL.
+  logic [7:0][31:0] entry;
+  logic [7:0]       full;
+  logic             pop;
+  logic [7:0]       kept;
+  logic [7:0]       load;
 
   assign pop = full[0] && rpt_ready;
 
