@@ -12,8 +12,10 @@ module dft_butterfly
   output logic signed [WIDTH:0]   out_im
   );
 
-  logic signed [WIDTH:0] delay_re [DEPTH];
-  logic signed [WIDTH:0] delay_im [DEPTH];
+  // The delay line is a packed array because Yosys widens an unpacked one
+  // into a memory of longer rows, whose flop names no longer match the RTL.
+  logic [DEPTH-1:0][WIDTH:0] delay_re;
+  logic [DEPTH-1:0][WIDTH:0] delay_im;
   logic signed [WIDTH:0] wide_re;
   logic signed [WIDTH:0] wide_im;
   logic signed [WIDTH:0] x_re;

@@ -93,3 +93,8 @@ reason = "scan flops are swapped in and stitched after placement; scan_out is ti
 patch = "tests/faults/xcheck_queue_reset.patch"
 command = "bash scripts/xcheck.sh"
 says = "XCHECK FAIL"
+
+# registers that synthesis moved
+[[retimed]]
+registers = ["u_back.u_norm.pick_index"]
+reason = "Yosys folds the L5 increment table and its registered index into a ROM with a clocked read port, so the index has no flop of its own"
