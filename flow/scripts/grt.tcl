@@ -20,11 +20,12 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
-# Repairs run on global-route parasitics written out and read back as SPEF.
-# The nets that a repair changes are then estimated from placement, while
-# every other net, the clock trees too, keeps its routed figure. Repair under
-# incremental routing had not ended after 23 minutes; this way hold repair
-# took seconds.
+# Hold repair runs on global-route parasitics written out and read back as
+# SPEF. The nets that it changes are then estimated from placement, while
+# every other net, the clock trees too, keeps its routed figure. Under
+# incremental routing hold repair had not ended after 23 minutes; this way it
+# took seconds. Setup repair stays under incremental routing, because a long
+# net that it buffers or resizes reads far too short from placement.
 proc annotate_routed {} {
   global build_dir
   estimate_parasitics -global_routing -spef_file $build_dir/grt.spef
@@ -32,6 +33,17 @@ proc annotate_routed {} {
   foreach corner $::corners {
     read_spef -corner $corner $build_dir/grt_$corner.spef
   }
+}
+
+proc repair_setup {} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -repair_tns 100 -setup_margin 0.2
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 3
+  report_tns -digits 3
 }
 
 # global route
@@ -55,25 +67,23 @@ read_constraints func
 unset_disable_timing -from CLK -to SCD [get_lib_cells */sg13g2_sdfrbpq_*]
 set_false_path -setup -to [get_pins */SCD]
 
-annotate_routed
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
-
-# slew, capacitance, setup and hold
-# The setup margin covers the nets that repair changes, which are estimated
-# from placement and so read short.
-repair_design
-repair_timing -setup -repair_tns 100 -setup_margin 0.2
-repair_timing -hold -hold_margin 0.05
-detailed_placement
-
-# a last global route with every buffer in place
-global_route -congestion_iterations 50 -congestion_report_file $build_dir/grt_congestion_final.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
+
+# slew, capacitance and setup, then hold, then setup again on the routes that
+# the hold buffers moved
+repair_setup
+annotate_routed
+report_worst_slack -min -digits 3
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+global_route -congestion_iterations 50 -congestion_report_file $build_dir/grt_congestion_final.rpt
+estimate_parasitics -global_routing
+report_worst_slack -min -digits 3
+repair_setup
+report_worst_slack -min -digits 3
 
 # antennas
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
