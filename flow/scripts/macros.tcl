@@ -35,11 +35,14 @@ place_macro -macro_name u_psum_buf.u_macro -location [list $psum_x $psum_y] -ori
 # back-end leg: the LLR banks in the southeast corner, pairs back to back
 set bank_width 784.48
 set bank_height 191.34
+# Back to back, the two banks' n-wells belong to different nets, and DRC
+# (NW.b1) wants 1.8 um of p-well between them.
+set well_gap 2.0
 # place_macro moves a macro by up to a site to align its pins with the tracks
 set bank_x [snap [expr {$core_right - $bank_width - 2 * $site}] $site $core_left floor]
 set b0 $core_bottom
 set b1 [snap [expr {$b0 + $bank_height + $channel}] $row $core_bottom ceil]
-set b2 [snap [expr {$b1 + $bank_height}] $row $core_bottom ceil]
+set b2 [snap [expr {$b1 + $bank_height + $well_gap}] $row $core_bottom ceil]
 set b3 [snap [expr {$b2 + $bank_height + $channel}] $row $core_bottom ceil]
 place_macro -macro_name u_llr_bank0.u_macro -location [list $bank_x $b0] -orientation MX
 place_macro -macro_name u_llr_bank1.u_macro -location [list $bank_x $b1] -orientation R0
