@@ -83,37 +83,31 @@ Clock trees
 Each clock enters through a ``clock_mux``, and each functional tree is built
 from its mux output by OpenROAD's tree builder with repeaters every 300 um
 (``sg13g2_buf_8`` and ``sg13g2_buf_16``) and leaf clusters of at most eight
-sinks and 100 um. The cluster size is Liberty's fanout limit of 8, which holds
-on clock nets too. The builder times each tree alone, and the core tree comes
-out about 0.6 ns deeper than the others, so ``clock_balance.tcl`` adds
-repeaters at the root of the l1, l5 and ring trees until they lie within
-0.35 ns of the core tree's latest flop (from the mux).
+sinks and 100 um, without dummy loads. The cluster size is Liberty's fanout
+limit of 8, which holds on clock nets too, and the builder's dummy loads broke
+it (up to 24 on one buffer).
+
+The builder moves each mux to the root of its tree, 0.7 to 1.3 mm from its
+port. ``clock_ports.tcl`` then puts a chain of ``sg13g2_buf_16`` from each
+port to its mux, one every 700 um, and a ``sg13g2_buf_16`` beside each mux to
+drive the first buffers of the tree, because the mux itself is weak.
+
+The builder delays the ungated core registers with a chain of buffers at the
+root, to meet the clock-gate branches, and overshoots. ``clock_balance.tcl``
+measures the arrivals behind that chain and elsewhere and removes as many of
+its buffers as narrows the core tree's spread. It then adds repeaters at the
+root of the l1, l5 and ring trees until they lie within 0.3 ns of the core
+tree's latest flop (from the mux).
 
 ``scan_clk`` is held low in func, so the builder leaves it alone.
-``scan_clock.tcl`` gives each mux its own chain of repeaters (one per 250 um
-of the longest path, eight on this floorplan) from the
-port, all chains with the same number of stages spread along their paths, so
-that the four arrivals differ only by their wire.
+``scan_clock.tcl`` gives each mux its own chain of ``sg13g2_buf_16`` from the
+port (one per 700 um of the longest path, three on this floorplan), all chains
+with the same number of stages spread along their paths, so that the four
+arrivals differ only by their wire.
 
-The limits of the plan and the figures of the tree stage, at the slow corner,
-as the mean of early and late arrival at the flops' clock pins:
-
-=============  ============  ========  ===========  ========
-clock          insertion     skew      from mux     result
-=============  ============  ========  ===========  ========
-``core_clk``   3.503 (3.0)   0.911     2.553 (2.4)  missed
-``l1_clk``     2.253 (2.7)   0.073     1.823        met
-``l5_clk``     2.598 (2.7)   0.105     1.944        met
-``ring_clk``   2.534 (2.7)   0.052     1.807        met
-``scan_clk``   4.021 (2.7)   0.911     \-           missed
-=============  ============  ========  ===========  ========
-
-Limits are in parentheses. The spread of the trees from their muxes is
-0.746 ns against 0.5. The core tree misses because the mux sits in the middle
-of the L, 1.2 mm of wire from the ``core_clk`` pin, the tree is 14 to 15
-repeaters deep, and the builder leaves some clock-gate branches 0.3 ns early
-or late. ``scan_clk`` adds its 2 mm route to the farthest mux. The SRAMs are
-clocked with the flops, not ahead of them.
+The trunks have no wide rule yet. The trees are built with ``-apply_ndr none``
+and no rule is assigned to any clock net afterwards, and the trunks are not
+held to Metal4 and Metal5.
 
 Timing repair
 =============
@@ -126,20 +120,45 @@ then repaired in func at both corners with a hold margin of 0.03 ns. The func
 constraints leave the scan flops' SCD pins untimed, so the flow's own session
 re-enables those arcs for hold only.
 
+Every estimate uses the platform's wire RC with the capacitance scaled by
+corner as sign-off extracts it (1.12 at the slow corner, 0.88 at the fast
+one), in ``wire_rc.tcl``.
+
 Routing
 =======
 
 Signals and clocks route on Metal2 to Metal5, and TopMetal1 is left to the
 grid. Global routing reduces Metal2 by 65%, Metal3 by 50% and Metal4 and
 Metal5 by 15%, because the cell pins crowd Metal2 and a lighter Metal2 halves
-detailed routing. After global routing the design is repaired again on routed
-parasitics, antennas are fixed with ``sg13g2_antennanp`` diodes, and filler
-cells (``sg13g2_fill_1`` and ``sg13g2_fill_2``, no decap, whose Metal1 breaks
-M1.b) are placed before detailed routing. That repair runs under incremental
-global routing and is slow (its hold part had not ended after 23 minutes), so
-``GRT_REPAIR=0`` skips it for a quick layout. Detailed routing then runs up to
-64 iterations, and a net that still breaks an antenna rule gets a diode and
+detailed routing.
+
+The design is repaired again on routed parasitics. Hold repair runs on the
+global-route parasitics written out as SPEF and read back, so that only the
+nets that it changes are estimated from placement. Under incremental global
+routing the same repair had not ended after 23 minutes; this way it takes
+seconds. Shift hold comes first, because OpenSTA cannot replace a port delay
+that already has a reference pin, and the func constraints give every port
+one. Slew, capacitance and setup are repaired under incremental global
+routing, since a long net that repair buffers reads far too short from
+placement. Func hold follows, then a fresh global route with every buffer in
+place and a last setup round.
+
+Antennas are then fixed with ``sg13g2_antennanp`` diodes, and filler cells
+(``sg13g2_fill_1`` and ``sg13g2_fill_2``, no decap, whose Metal1 breaks M1.b)
+are placed before detailed routing. Detailed routing runs up to 64
+iterations, and a net that still breaks an antenna rule gets a diode and
 another detailed route.
+
+IR drop
+=======
+
+The chip grid lands on the block's TopMetal1 straps from its own TopMetal2
+straps. We take those as horizontal straps every 151.2 um (twice the block's
+strap pitch), so the IR-drop check is fed at the 384 VDD and 392 VSS points
+where such a strap crosses a block strap, not along the whole strap.
+``scripts/power_sources.tcl`` writes the points from the power grid stage into
+``signoff/karajo_acq.sources.toml``, and ``make signoff`` fails if the grid
+has moved since that file was written.
 
 GDS and views
 =============

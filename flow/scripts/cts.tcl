@@ -25,6 +25,7 @@ save_stage cts_tree
 # trees balanced by hand, clocks propagated as in sign-off
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] clock_balance.tcl]
+source [file join [file dirname [info script]] sram_clocks.tcl]
 source [file join [file dirname [info script]] scan_clock.tcl]
 detailed_placement
 
