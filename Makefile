@@ -42,7 +42,7 @@ $(FLOW_BUILD)/scan.inputs: $(SETUP) flow/scripts/scan.tcl $(CONSTRAINTS)
 $(FLOW_BUILD)/pdn.inputs: $(SETUP) flow/scripts/pdn.tcl
 $(FLOW_BUILD)/place.inputs: $(SETUP) flow/scripts/place.tcl flow/scripts/scan_chains.tcl $(CONSTRAINTS)
 $(FLOW_BUILD)/cts.inputs: $(SETUP) flow/scripts/cts.tcl flow/scripts/clock_ports.tcl flow/scripts/clock_balance.tcl \
-  flow/scripts/sram_clocks.tcl \
+  flow/scripts/sram_clocks.tcl flow/scripts/clock_fanout.tcl \
   flow/scripts/scan_clock.tcl $(CONSTRAINTS)
 $(FLOW_BUILD)/grt.inputs: $(SETUP) flow/scripts/grt.tcl $(CONSTRAINTS)
 $(FLOW_BUILD)/drt.inputs: $(SETUP) flow/scripts/drt.tcl

@@ -26,6 +26,7 @@ save_stage cts_tree
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] clock_balance.tcl]
 source [file join [file dirname [info script]] sram_clocks.tcl]
+source [file join [file dirname [info script]] clock_fanout.tcl]
 source [file join [file dirname [info script]] scan_clock.tcl]
 detailed_placement
 

@@ -37,8 +37,8 @@ proc annotate_routed {} {
 
 proc repair_setup {} {
   global_route -start_incremental
-  repair_design
-  repair_timing -setup -repair_tns 100 -setup_margin 0.2
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -repair_tns 100 -setup_margin 0.3
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing
@@ -54,7 +54,7 @@ annotate_routed
 # hold in shift
 # Every flop hangs on scan_clk here, so paths between the trees count.
 report_worst_slack -min -digits 3
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/grt_congestion_shift.rpt
 
@@ -77,7 +77,7 @@ report_tns -digits 3
 repair_setup
 annotate_routed
 report_worst_slack -min -digits 3
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/grt_congestion_final.rpt
 estimate_parasitics -global_routing
