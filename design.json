@@ -111,6 +111,7 @@
       "+test=list",
       "+test=noise",
       "+test=window",
+      "+test=evidence",
       "+test=backpressure",
       "+test=ring",
       "+test=l5off",

@@ -6,8 +6,8 @@ from pathlib import Path
 
 import numpy as np
 
-from karajo_model import (DECIDED, L5_LOW_BIN, Acquisition, Config, checksum, l1_epoch_samples,
-                          l5_capture_samples, pack_l1_capture, pack_l5_capture)
+from karajo_model import (DECIDED, L5_GROUPS, L5_LOW_BIN, L5_PHASES, Acquisition, Config, checksum,
+                          l1_epoch_samples, l5_capture_samples, pack_l1_capture, pack_l5_capture)
 from signal_gen import (L5_CODE_PERIOD, L5_RATE, NEUMAN_HOFMAN_20, Satellite, l1_sample_ps,
                         l5_capture_start, l5_sample_ps, l1_samples, l5_samples)
 
@@ -55,6 +55,7 @@ class Case:
     echoes: list = field(default_factory=list)
     seed: int = 1
     reason: str = ""
+    exact_targets: bool = True
 
 
 def registers(win_start=0, win_len=1024, doppler=0, ca_g2_init=0x3FF, l5_xb_init=0,
@@ -186,7 +187,30 @@ def window_case():
                        "where only lanes beyond the window look")
 
 
-CASES = {c.name: c for c in (workload_case(), list_case(), noise_case(), window_case())}
+def evidence_case():
+    cap_words, win_start, seed = 80, 501, 4
+    regs = registers(win_start=win_start, win_len=48, ca_g2_init=ca_g2_init_for_taps(2, 7),
+                     l5_xb_init=0x0333, accept_th=16, dismiss_th=-50, l5_passes=9,
+                     cap_words=cap_words, max_dwells=5, l5_enable=1)
+    case = Case("evidence", regs, seed=seed, exact_targets=False,
+                reason="noise only with a low ACCEPT_TH, so that many cells end in a report. Nine "
+                       "L5 passes use ranks 0 to 17 of the selection. Lane 23 sits on even phases "
+                       "in dwell 0. In pass 5 of dwell 1 the L5 code of lane 8 starts its chip 0 "
+                       "on the first sample after the capture")
+    regs[0x08] |= chip0_after_pass(case, dwell=1, index=5, lane=8)
+    return case
+
+
+def chip0_after_pass(case, dwell, index, lane):
+    """L5_PHASE_ADJ at which an L5 lane's chip 0 falls on the first sample after the capture.
+
+    The ranking of the first list dwell does not depend on L5_PHASE_ADJ, so it is taken
+    from a run with an adjustment of 0."""
+    cfg = Config.from_registers(case.registers)
+    ranked = dict(simulate(case)[0].l5_phases)[dwell]
+    group, offset = divmod(lane, 10)
+    target = -l5_capture_samples(cfg.cap_words) % L5_PHASES
+    return (target - 10 * ranked[index * L5_GROUPS + group] - (offset - 5)) % L5_PHASES
 
 
 # Generation
@@ -210,7 +234,8 @@ def decode_report(word):
             "value": value - 256 if value > 127 else value, "dwell": word & 0xFF}
 
 
-def build(case, out_dir, quiet=False):
+def simulate(case):
+    """Samples, captures and the model's result of a case."""
     cfg = Config.from_registers(case.registers)
     n = cfg.cap_words
     epoch_samples = l1_epoch_samples(n)
@@ -228,6 +253,14 @@ def build(case, out_dir, quiet=False):
                    for d in range(cfg.max_dwells)]
     l5_captures = [pack_l5_capture(raw_l5[s:s + l5_capture_samples(n)], n) for s, _ in starts]
     result = Acquisition(cfg, lambda d: l1_captures[d], lambda d: l5_captures[d]).run()
+    return result, starts, raw_l1, raw_l5, l1_captures, l5_captures
+
+
+def build(case, out_dir, quiet=False):
+    cfg = Config.from_registers(case.registers)
+    n = cfg.cap_words
+    epoch_samples = l1_epoch_samples(n)
+    result, starts, raw_l1, raw_l5, l1_captures, l5_captures = simulate(case)
 
     # files cover the captures the acquisition reads
     l5_used = [d for d, phases in result.l5_phases if phases]
@@ -329,6 +362,10 @@ def check(case, cfg, result):
     return problems
 
 
+CASES = {c.name: c for c in (workload_case(), list_case(), noise_case(), window_case(),
+                             evidence_case())}
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("cases", nargs="*", default=list(CASES))
@@ -339,7 +376,9 @@ def main():
     for name in args.cases:
         case = CASES[name]
         result = build(case, args.out)
-        problems = check(case, Config.from_registers(case.registers), result)
+        problems = []
+        if case.exact_targets:
+            problems = check(case, Config.from_registers(case.registers), result)
         for problem in problems:
             print(f"   MISMATCH: {problem}")
         failed |= bool(problems)

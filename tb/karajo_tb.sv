@@ -2247,6 +2247,31 @@ module karajo_tb;
     if (status[6:0] != 7'b000_1000) begin
       fail($sformatf("status %08h after an L1 reset during a ring reset, expected L1_RESET_ABORT alone", status));
     end
+
+    // L1 reset while core_clk is stopped in an L1 pass. The core sees the
+    // reset only when its clock returns, and it is stopped again after a few
+    // cycles for two epochs. The pass in flight must still read its capture
+    // whole, and the aborted acquisition must capture nothing more.
+    ring_write(REG_CONTROL, CLEAR);
+    configure(window_word(200, 64), 32'h0, test_word(12, -40, 1, 0, 0), capture_word(64, 1, 255), l5_word(1'b1, 0));
+    start_acquisition();
+    restart_epoch = l1_index / epoch_len + 1;
+    wait_l1_sample((restart_epoch + 1) * epoch_len + 30);
+    halt(CORE);
+    pulse_reset(L1, RESET_MIN);
+    wait_l1_sample(8);
+    resume(CORE, random_gap(CORE), 1'b1);
+    repeat (6) @(posedge core_clk);
+    halt(CORE);
+    wait_l1_sample(2 * epoch_len + epoch_len / 2);
+    resume(CORE, random_gap(CORE), 1'b1);
+    wait_idle(50000.0, status);
+    expect_reg(REG_STATUS, 32'h0000_007F, 32'h0000_0008, "L1 reset with core_clk stopped aborts with L1_RESET_ABORT");
+    expect_reg(REG_L1_CAPTURE, 32'h0000_00FF, 32'h0, "no capture after an L1 reset with core_clk stopped");
+    expect_reg(REG_CORE_L1_READ, 32'hFFFF_03FF, {16'(restart_epoch), 16'(cap_words)},
+               "L1 pass that met an L1 reset with core_clk stopped");
+    expect_reg(REG_CORE_L1_CHECKSUM, 32'hFFFF_FFFF, l1_checksum(restart_epoch),
+               "words read by the L1 pass that met an L1 reset with core_clk stopped");
     $display("reset_each: %0d L1 and %0d L5 captures checked, %0d core L1 reads", l1_captures_seen, l5_captures_seen,
              core_l1_checks);
   endtask
@@ -2460,6 +2485,7 @@ module karajo_tb;
       end
       "noise": run_case("noise");
       "window": run_case("window");
+      "evidence": run_case("evidence");
       "restart": run_restart();
       "backpressure": run_backpressure();
       "ring": run_ring();
