@@ -1855,8 +1855,9 @@ module karajo_tb;
     ring_write(REG_CONTROL, CLEAR);
 
     // Requests that meet while busy. All 512 phases stay listed, so every
-    // list dwell has the same length and timing.
-    configure(window_word(0, 512), 32'h0, test_word(127, -128, 0, 0, 0), capture_word(64, 0, 8), l5_word(1'b0, 0));
+    // list dwell has the same length and timing. PSUM_SHIFT_L1 of 7 leaves
+    // the partial sums so small that the noise scale saturates at 65,535.
+    configure(window_word(0, 512), 32'h0, test_word(127, -128, 0, 7, 0), capture_word(64, 0, 8), l5_word(1'b0, 0));
     latch_configuration();
     train = '{make_frame(2'd1, NODE, REG_CONTROL, START), make_frame(2'd1, NODE, REG_DOPPLER, 32'h0000_1111)};
     ring_take();
@@ -1981,6 +1982,8 @@ module karajo_tb;
     int l5_before;
     int l1_before;
     int expected;
+    int checks_before;
+    int adjust [2] = '{0, 16};
     release_resets();
     configure(window_word(40, 32), 32'h0, test_word(12, -40, 1, 0, 0), capture_word(64, 2, 3), l5_word(1'b1, 0));
     start_acquisition();
@@ -2045,6 +2048,23 @@ module karajo_tb;
     end
     expect_reg(REG_L5_MONITOR, 32'h01FF_0000, 32'h0003_0000, "L5_MONITOR after three stops");
     $display("l5off: L5 captures from %p, %0d flagged, core captures %08h", l5_starts, l5_flagged_seen, value);
+
+    // Phases 2045 and 0 put L5 lanes beyond both ends of the 20,460 L5 phases,
+    // below 0 with L5_PHASE_ADJ 0 and above 20,459 with 16. L5_START_DELAY 200
+    // lets the L1 pass of dwell 1 end before its L5 capture is complete.
+    foreach (adjust[k]) begin
+      checks_before = core_l5_checks;
+      configure(window_word(2045, 2), 32'h0, test_word(127, -128, 1, 0, 0), capture_word(64, 200, 2),
+                l5_word(1'b1, adjust[k]));
+      start_acquisition();
+      poll_resume();
+      finish_acquisition(1.0e6);
+      expect_reg(REG_STATUS, 32'h0000_00FF, 32'h0000_0082, "status after an acquisition of phases 2045 and 0");
+      expect_reg(REG_CORE_PASSES, 32'hFFFF_FFFF, 32'h0001_0002, "passes over phases 2045 and 0");
+      if (core_l5_checks == checks_before) begin
+        fail($sformatf("no L5 capture was replayed with L5_PHASE_ADJ %0d", adjust[k]));
+      end
+    end
   endtask
 
   // Start after a long idle interval, satellite moved at the start
@@ -2058,22 +2078,31 @@ module karajo_tb;
     sat_chip_after = 10;
     sat_switch = 0;
     release_resets();
-    configure(window_word(0, 128), 32'h0, test_word(64, -32, 0, 0, 0), capture_word(64, 0, 1), l5_word(1'b0, 0));
+    // The first search takes two dwells with ACCEPT_TH 127, so the satellite
+    // cell is accepted at the clamped value 127 after its second increment.
+    configure(window_word(0, 128), 32'h0, test_word(127, -32, 0, 0, 0), capture_word(64, 0, 2), l5_word(1'b0, 0));
     start_acquisition();
     polling = 1'b1;
     finish_acquisition(1.0e6);
     if (!reported_near(0, 20, 1)) begin
       fail("the satellite at phase 20 was not reported before the move");
     end
+    foreach (reports[k]) begin
+      if (reports[k][15:8] != 8'd127 || reports[k][7:0] != 8'd1) begin
+        fail($sformatf("report %08h, expected the value 127 in dwell 1", reports[k]));
+      end
+    end
 
     // Idle through epochs a capture could have used
     poll_resume();
-    wait_l1_sample(4 * epoch_len + epoch_len / 2);
+    wait_l1_sample(6 * epoch_len + epoch_len / 2);
     epoch_at_start = l1_index / epoch_len;
     sat_switch = (epoch_at_start + 1) * epoch_len;
     sat_chip_after = 45;
     base = reports.size();
     dwell_epoch_base = l1_epochs.size();
+    reg_write(REG_TEST, test_word(64, -32, 0, 0, 0));
+    reg_write(REG_CAPTURE, capture_word(64, 0, 1));
     start_acquisition();
     if (l1_index / epoch_len != epoch_at_start) begin
       fail("bench: START crossed an epoch boundary");
@@ -2284,10 +2313,11 @@ module karajo_tb;
     logic [47:0] frame;
     int taken_at;
     real wait_ns;
+    int checks_before;
     release_resets();
 
     // Core reset while core_clk is stopped, START before the clock returns
-    configure(window_word(0, 32), 32'h0, test_word(12, -40, 1, 0, 0), capture_word(64, 0, 255), l5_word(1'b1, 0));
+    configure(window_word(0, 25), 32'h0, test_word(12, -40, 1, 0, 0), capture_word(64, 0, 255), l5_word(1'b1, 0));
     halt(CORE);
     pulse_reset(CORE, RESET_MIN);
     start_acquisition();
@@ -2309,7 +2339,7 @@ module karajo_tb;
     // Ring reset swept across the START transfer
     taken_at = -1;
     for (int k = 0; k < 10; k++) begin
-      configure(window_word(0, 32), 32'h0, test_word(12, -40, 1, 0, 0), capture_word(64, 0, 255), l5_word(1'b1, 0));
+      configure(window_word(0, 25), 32'h0, test_word(12, -40, 1, 0, 0), capture_word(64, 0, 255), l5_word(1'b1, 0));
       latch_configuration();
       ring_take();
       ring_send(make_frame(2'd1, NODE, REG_CONTROL, START), 0);
@@ -2351,7 +2381,7 @@ module karajo_tb;
     end
 
     // Core reset swept across the START transfer
-    configure(window_word(0, 32), 32'h0, test_word(12, -40, 1, 0, 0), capture_word(64, 0, 255), l5_word(1'b1, 0));
+    configure(window_word(0, 25), 32'h0, test_word(12, -40, 1, 0, 0), capture_word(64, 0, 255), l5_word(1'b1, 0));
     for (int k = 0; k < 16; k++) begin
       latch_configuration();
       ring_take();
@@ -2384,7 +2414,7 @@ module karajo_tb;
     // Core reset swept across the hand-over of a finished L1 capture, in steps
     // of 50 ns from the edge that takes the last sample of the epoch. Each new
     // START asks for the next boundary, and the last capture must be replayed whole.
-    configure(window_word(0, 32), 32'h0, test_word(12, -40, 0, 0, 0), capture_word(64, 0, 255), l5_word(1'b0, 0));
+    configure(window_word(0, 25), 32'h0, test_word(12, -40, 0, 0, 0), capture_word(64, 0, 255), l5_word(1'b0, 0));
     start_acquisition();
     epoch = l1_index / epoch_len;
     poll_resume();
@@ -2438,12 +2468,27 @@ module karajo_tb;
     expect_reg(REG_L1_CAPTURE, 32'h0000_00FF, 32'h0, "L1_CAPTURE after all resets");
     expect_reg(REG_L5_CAPTURE, 32'h0000_00FF, 32'h0, "L5_CAPTURE after all resets");
     expect_reg(REG_CAPTURE, 32'hFFFF_FFFF, 32'h0800_0200, "CAPTURE after all resets");
-    configure(window_word(0, 32), 32'h0, test_word(12, -40, 1, 0, 0), capture_word(64, 0, 2), l5_word(1'b1, 0));
+
+    // A second L5 reset while the L5 crossing comes back up from the first,
+    // swept in 60 ns steps over the link-up
+    for (int k = 0; k < 20; k++) begin
+      pulse_reset(L5, RESET_MIN);
+      #(60.0 * k);
+      pulse_reset(L5, RESET_MIN);
+      #(2000.0);
+    end
+
+    // The last acquisition uses both crossings, L5 through one L5 pass
+    checks_before = core_l5_checks;
+    configure(window_word(0, 25), 32'h0, test_word(12, -40, 1, 0, 0), capture_word(64, 0, 2), l5_word(1'b1, 0));
     start_acquisition();
     poll_resume();
     finish_acquisition(2.0e6);
     if (!has_epoch(1) || !has_epoch(3)) begin
       fail("the acquisition after all resets did not capture epochs 1 and 3");
+    end
+    if (core_l5_checks == checks_before) begin
+      fail("no L5 capture was replayed after the repeated L5 resets");
     end
     $display("reset_cross: START survives ring resets from %0d cycles, all resets after %0.0f ns", taken_at, wait_ns);
   endtask
