@@ -86,7 +86,8 @@ Runs
 Each run is selected with ``+test=NAME``. ``+verbose`` prints every capture and
 replay that the poller checks, and ``+poll_ns=N`` sets the poll interval.
 Captures are 64 words in every run that has no model case, so an epoch lasts
-124 us and a whole acquisition fits in about a millisecond.
+124 us and a whole acquisition fits in about a millisecond. The ``evidence``
+case uses 80 words.
 
 ==============  ============================================================================  ==========
 run             what it does and checks                                                       findings
@@ -122,8 +123,12 @@ reset_each      Each reset alone at 125 ns: L5 reset in the capture a list dwell
                 (abort with ``L1_RESET_ABORT``, epochs restart at 0). Then an L1
                 reset while the ring is held in reset for 22 us. The end of the
                 acquisition must show as ``L1_RESET_ABORT`` alone within 10 us of
-                the ring's release.
-reset_cross     Core reset while ``core_clk`` is stopped with START written before the     R  1
+                the ring's release. Last, an L1 reset while ``core_clk`` is stopped
+                in an L1 pass, a restart of six cycles and a second stop of two
+                epochs: the pass in flight must read its capture whole
+                (``CORE_L1_READ``, ``CORE_L1_CHECKSUM``) and ``L1_CAPTURE`` must
+                stay at 0.
+reset_cross     Core reset while ``core_clk`` is stopped with START written before the        R1
                 clock returns (the start must take effect). A ring reset swept over ten
                 ``ring_clk`` cycles behind a START write (dropped, then taken, never
                 taken and then dropped again) and a core reset swept over sixteen
@@ -131,7 +136,11 @@ reset_cross     Core reset while ``core_clk`` is stopped with START written befo
                 A core reset swept in 50 ns steps over the hand-over of a finished L1
                 capture, each followed by a new START, and the capture after the
                 last one must be replayed whole. All four resets together at a
-                random point of an acquisition, then a new acquisition from epoch 1.
+                random point of an acquisition, then a second L5 reset 0 to 1,140 ns
+                after a first one, twenty times, over the link-up of the L5 crossing.
+                A last acquisition must capture epochs 1 and 3 and replay an L5
+                capture. The windows have 25 phases, so every dwell ends with a
+                pass of one lane.
 backpressure    ``rpt_ready`` low from the start, so the eight-entry queue fills in dwell
                 0, then ready at random. Checks that accepts were deferred and counted,
                 that the first eight reports are those of dwell 0, no repeated cell,
@@ -151,18 +160,31 @@ ring            Reset values, ``ID``, unused addresses, frames for other nodes a
                 ``BUSY`` fell starts an acquisition, which is aborted again). Last,
                 the level monitors are read after 2.1 ms with ``core_clk`` stopped
                 while the samples have a known share of magnitude bits.                       R14
-l5off           ``l5_clk`` stopped across boundary 1 while the L5 buffer is free (the      R  5
+                The busy acquisition runs with ``PSUM_SHIFT_L1`` 7, so the noise scale
+                of every pass saturates at 65,535.
+l5off           ``l5_clk`` stopped across boundary 1 while the L5 buffer is free (the         R5
                 next capture must start at boundary 2), stopped in the middle of a
                 capture (flagged), and stopped while a list dwell needs its capture
                 (L5 evidence skipped). The last stop follows the design's progress
                 in ``CORE_PASSES``. Checks ``L5_MONITOR`` bit 24 and the stop count.
+                Then two acquisitions of phases 2045 and 0 with ``L5_PHASE_ADJ`` 0
+                and 16, so that L5 lane phases wrap below 0 and above 20,459, each
+                with ``DONE``, two L1 passes, one L5 pass and an L5 replay.
 window          The model's ``window`` case: a 1,000-phase window with the satellite in
                 the last pass and an echo of it where only lanes beyond the window
                 look.
-stale           A first acquisition finds a satellite at phase 20. After more than two        R8
-                idle epochs the satellite moves to phase 90 at the epoch after the new
-                START. The first dwell must replay that epoch and report phase 90 and
-                nothing near phase 20.
+evidence        The model's ``evidence`` case: noise only on both bands, a 48-phase           R7
+                window from phase 501, ``ACCEPT_TH`` 16 and ``DISMISS_TH`` -50, so that
+                many cells end in a report (25 reports, four of them from L5 passes).
+                Nine L5 passes a dwell use ranks 0 to 17 of the L5 selection. Lane 23
+                sits on even phases in dwell 0. ``L5_PHASE_ADJ`` is chosen so that in
+                L5 pass 5 of dwell 1 the code of lane 8 starts its chip 0 on the first
+                sample after the capture. Checks as ``workload``.
+stale           A first acquisition of two dwells with ``ACCEPT_TH`` 127 finds a              R8
+                satellite at phase 20, and every report must carry the clamped value
+                127 from dwell 1. After more than two idle epochs the satellite moves
+                to phase 90 at the epoch after the new START. The first dwell must
+                replay that epoch and report phase 90 and nothing near phase 20.
 ==============  ============================================================================  ==========
 
 The review findings R3, R11, R12, R13 and R16 concern scan, clock trees, the
@@ -183,6 +205,72 @@ figure                 how it is measured
                        edges from the first edge after the restart to the edge at which
                        ``stop_X_ack`` falls, the request being lowered after that first edge
 =====================  =====================================================================
+
+Coverage and mutants
+====================
+
+The sign-off command measures both over all twelve runs, from the repository
+root::
+
+  signoff run signoff/karajo_acq.toml --only coverage -j 4
+  signoff run signoff/karajo_acq.toml --only mutants -j 4
+
+=======================  =====  ==========================  ===========
+figure                   bar    before ``evidence``         now
+=======================  =====  ==========================  ===========
+lines                    90%    97.4%                       98.7%
+branches                 90%    95.4%                       97.0%
+mutants, all modules     85%    22 of 30 (73%)              26 of 30
+mutants, control logic   70%    14 of 20 (70%)              14 of 20
+=======================  =====  ==========================  ===========
+
+The first column is the bench of eleven runs. The coverage gain comes from
+stimulus: a pass of one lane and repeated L5 resets in ``reset_cross``, a
+saturated noise scale in ``ring``, a cell clamped at 127 in ``stale``, and
+L5 phases that wrap in ``l5off``. Five branches that no input reaches are
+excluded in the sign-off configuration, each with its reason: the three-group
+arm and the two-phase arm that 24 lanes never take, the DFT start with no
+valid lane, and the arms for unused state codes in the sequencer and the
+phase loader. Still unreached are the saturation of the unread-capture and
+dwell counters, a first sweep whose powers are all zero, the wait for an L5
+capture that is not yet complete, and 27 entries of the increment tables (L1
+index 49, L5 index 30, 35 to 39 and 44 up). The quarter turn of the twiddle
+table for exponents 12 to 15 is never reached either, because the exponents
+go up to 9, but an exclusion by its text would also take the reached default
+arm of the twiddle products.
+
+The ``evidence`` run catches three more mutants over all modules: an entry
+that loses bit 1 when it shifts into rank 16 of the L5 selection, lane 23
+taking a new chip in the odd pair of an even phase, and an always-open sum
+clock in lanes 6 to 11, which loads a wrong epoch into a lane whose chip 0
+falls right after the end of the previous L5 pass. The L1 reset with
+``core_clk`` stopped in ``reset_each`` catches a core-side link that steps
+from DROP straight to RISE, which lets the L1 domain capture into the buffer
+that an unfinished pass still reads.
+
+Four mutants of the all-modules draw survive, and we found no input that
+changes an output for three of them, though the tool proved none:
+
+* ``sum_valid`` in ``noise_norm`` without a reset. Its input is reset, and
+  every core reset holds the release stages for at least two ``core_clk``
+  edges, at which ``sum_valid`` loads 0.
+* Bit 11 of the noise scale inverted when a division starts. The 16
+  quotient bits shift it out before ``ready`` rises, and the scale is used
+  only after that.
+* Bit 1 of the lane mask in ``llr_update`` set between cells. The mask is read
+  in the cycle after bin 15, and the 16 cells of a lane come in consecutive
+  cycles.
+
+The fourth, the L5 pass count in ``CORE_PASSES`` saturating at 0xFEFF, needs
+65,279 L5 passes, far beyond any run. The six control survivors are an early
+clear of ``pass_busy`` (a pass is also held by ``run_valid``), two bank
+enables held on (a read that nothing uses), the epoch of lane 9 reloaded at
+every chain clock (visible only when lane 9 of a non-final L5 pass holds a
+secondary-code change that decides a power), the L1 capture count taken
+without the link (the link would have to drop in the one cycle after the
+last word), and a set bit 15 in the occupancy of the L5 selection after a
+clear (it leaves the table within seven offers and never reaches a used
+rank).
 
 Build and wall time
 ===================
@@ -215,22 +303,24 @@ judges no output before the first reset has acted (500 ns). The three runs on
 ==============  ============  ==============
 run             wall time     simulated time
 ==============  ============  ==============
-workload        4.7 s         8 ms
+workload        4.1 s         8 ms
 restart         0.6 s         0.6 ms
-list            3.8 s         6 ms
-noise           3.3 s         7 ms
-reset_each      1.6 s         1.5 ms
-reset_cross     3.0 s         2.5 ms
-backpressure    1.3 s         1.1 ms
-ring            2.3 s         3 ms
-l5off           0.8 s         0.8 ms
-window          1.8 s         2 ms
-stale           0.9 s         0.8 ms
-total           24.1 s
+list            3.4 s         6 ms
+noise           3.4 s         7 ms
+window          1.5 s         2 ms
+evidence        1.5 s         1.7 ms
+backpressure    0.9 s         1.1 ms
+ring            1.7 s         3 ms
+l5off           1.6 s         1.8 ms
+stale           0.9 s         1.0 ms
+reset_each      1.5 s         2.0 ms
+reset_cross     2.1 s         2.5 ms
+total           23.0 s
 ==============  ============  ==============
 
-The times are for one run after another on a shared machine, with the build
-above. They vary by about a fifth from one pass to the next.
+The times are the simulator's own wall times in the sign-off run of the final
+bench (``signoff run ... --only design,bench,coverage -j 4``), four runs at a
+time on a shared machine. They vary by about a fifth from one pass to the next.
 
 Not checked
 ===========
@@ -243,17 +333,26 @@ Not checked
 * The hand-over of a finished capture is swept with the core reset only, in
   50 ns steps rather than every ``core_clk`` cycle, and the L5 hand-over and
   the millisecond toggle to the L5 domain are not swept at all. The L1 and L5
-  resets meet them only at the points of ``reset_each``.
+  resets meet them only at the points of ``reset_each``, and the L5 crossing
+  meets a second L5 reset during its link-up in ``reset_cross``.
 * A report taken in the first cycle after a core reset. ``rpt_ready`` is high
   throughout, so a report is taken in the first cycle it is offered, but no
   report can be offered that early.
-* The L5 word count in ``L5_CAPTURE[25:16]`` is ten bits wide, so 1,279 words
-  read as 255. We compare modulo 1,024.
 * Read-back of out-of-range configuration values, scan shift, and the build at
   ``LANES`` = 24, which would need a parameter override.
-* Which list entries the L5 passes take beyond rank 7. The model cases run
-  at most four L5 passes a dwell, and elsewhere only the number of L5 passes
-  is checked.
+* Which list entries the L5 passes take beyond rank 17. The ``evidence`` case
+  runs nine L5 passes a dwell, the other model cases at most four, and
+  elsewhere only the number of L5 passes is checked. Eleven passes of 80-word
+  captures do not fit between two L1 captures, so the L5 capture of the next
+  dwell would start a millisecond late and the model would not apply.
+* Which L5 capture a list dwell replays outside the model cases. In the last
+  two acquisitions of ``l5off`` the L5 capture begun at the boundary of dwell
+  0's L1 capture completes after dwell 0's only L1 pass, so it is not given
+  back unread, and dwell 1 replays it beside the L1 capture of two epochs
+  later. The model cases never meet this, and the bench accepts it.
+* The reset value of ``TEST``. The ``ring`` run reads 0x0224_E040, as the RTL
+  and the model hold it, while the interface specification gives 0x0224_E064
+  (``ACCEPT_TH`` 100). The two must be made to agree.
 * The saturation of the counters in ``CORE_PASSES``, ``CORE_REPORTS`` and
   ``CORE_CAPTURES``, which no run of this length reaches.
 * Unknown values. Verilator has two states, so the output check for X only

@@ -1090,8 +1090,8 @@ module karajo_tb;
       first -= 65536;
     end
     l5_captures_seen++;
-    if (capture[25:16] != l5_words[9:0]) begin
-      fail($sformatf("L5 capture from sample %0d holds %0d words, expected %0d", first, capture[25:16],
+    if (capture[26:16] != l5_words[10:0]) begin
+      fail($sformatf("L5 capture from sample %0d holds %0d words, expected %0d", first, capture[26:16],
                      l5_words));
     end
     if (first < 0 || first + l5_len > l5_index) begin
@@ -1114,7 +1114,7 @@ module karajo_tb;
     l5_starts.push_back(first);
     if (verbose) begin
       $display("%0.0f ns: L5 capture %0d from sample %0d, %0d words, checksum %08h, flag %0d", $realtime, capture[7:0],
-               first, capture[25:16], sum, capture[8]);
+               first, capture[26:16], sum, capture[8]);
     end
     hits = stops_inside(l5_stop_marks, first, first + l5_len, 20, unsure);
     l5_start_flagged[first] = capture[8];
