@@ -2050,8 +2050,8 @@ module karajo_tb;
     $display("l5off: L5 captures from %p, %0d flagged, core captures %08h", l5_starts, l5_flagged_seen, value);
 
     // Phases 2045 and 0 put L5 lanes beyond both ends of the 20,460 L5 phases,
-    // below 0 with L5_PHASE_ADJ 0 and above 20,459 with 16. L5_START_DELAY 200
-    // lets the L1 pass of dwell 1 end before its L5 capture is complete.
+    // below 0 with L5_PHASE_ADJ 0 and above 20,459 with 16. With L5_START_DELAY
+    // 200 the L5 capture of dwell 0's boundary completes after dwell 0's L1 pass.
     foreach (adjust[k]) begin
       checks_before = core_l5_checks;
       configure(window_word(2045, 2), 32'h0, test_word(127, -128, 1, 0, 0), capture_word(64, 200, 2),
