@@ -99,6 +99,20 @@ its buffers as narrows the core tree's spread. It then adds repeaters at the
 root of the l1, l5 and ring trees until they lie within 0.3 ns of the core
 tree's latest flop (from the mux).
 
+Read data leave an SRAM 6.56 ns after its clock at the slow corner, so each
+read port is clocked ahead of the flops that take its data. The builder hangs
+the SRAM clock pins on leaves of its macro tree, up to 1.1 mm away, and they
+came out up to 0.4 ns late. ``sram_clocks.tcl`` moves each read port's clock
+pin to a pair of ``sg13g2_buf_16``, one at a tap and one beside the macro, fed
+from the ungated tree net nearest to the macro among those that arrive 0.25
+to 0.5 ns before the read flops' mean less a lead of 0.3 ns. On the placement
+of the sign-off run the read ports then came 0.13 to 0.53 ns ahead of their
+read flops. The write ports stay where the builder put them.
+
+The builder also left the roots of eight gated branches with 32 loads each,
+over the fanout limit. ``clock_fanout.tcl`` splits the loads of every clock
+net over eight into groups by position, each behind a buffer.
+
 ``scan_clk`` is held low in func, so the builder leaves it alone.
 ``scan_clock.tcl`` gives each mux its own chain of ``sg13g2_buf_16`` from the
 port (one per 700 um of the longest path, three on this floorplan), all chains
@@ -140,8 +154,10 @@ seconds. Shift hold comes first, because OpenSTA cannot replace a port delay
 that already has a reference pin, and the func constraints give every port
 one. Slew, capacitance and setup are repaired under incremental global
 routing, since a long net that repair buffers reads far too short from
-placement. Func hold follows, then a fresh global route with every buffer in
-place and a last setup round.
+placement, with margins of 20% on slew and capacitance and 0.3 ns on setup,
+because extraction reads long nets heavier than global routing does. Func
+hold follows with a margin of 0.1 ns, then a fresh global route with every
+buffer in place and a last setup round.
 
 Antennas are then fixed with ``sg13g2_antennanp`` diodes, and filler cells
 (``sg13g2_fill_1`` and ``sg13g2_fill_2``, no decap, whose Metal1 breaks M1.b)

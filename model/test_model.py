@@ -177,7 +177,7 @@ class Registers(unittest.TestCase):
     def test_reset_values(self):
         cfg = km.Config.from_registers({})
         self.assertEqual((cfg.win_start, cfg.win_len, cfg.cap_words, cfg.max_dwells), (0, 1024, 512, 8))
-        self.assertEqual((cfg.accept_th, cfg.dismiss_th, cfg.l5_passes), (64, -32, 4))
+        self.assertEqual((cfg.accept_th, cfg.dismiss_th, cfg.l5_passes), (100, -32, 4))
         self.assertEqual((cfg.psum_shift_l1, cfg.psum_shift_l5, cfg.l5_enable), (2, 2, True))
 
     def test_out_of_range_fields(self):

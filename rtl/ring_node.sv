@@ -272,7 +272,7 @@ module ring_node
       doppler <= 32'd0;
       ca_g2_init <= 10'h3FF;
       l5_xb_init <= 13'd0;
-      accept_th <= 8'h40;
+      accept_th <= 8'h64;
       dismiss_th <= 8'hE0;
       l5_passes <= 4'd4;
       psum_shift_l1 <= 3'd2;
