@@ -37,7 +37,7 @@ proc annotate_routed {} {
 
 proc repair_setup {} {
   global_route -start_incremental
-  repair_design -slew_margin 20 -cap_margin 20
+  repair_design
   repair_timing -setup -repair_tns 100 -setup_margin 0.3
   detailed_placement
   global_route -end_incremental
@@ -72,8 +72,15 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 
-# slew, capacitance and setup, then hold, then setup again on the routes that
-# the hold buffers moved
+# Slew and capacitance first with margins, on the read-back parasitics, since
+# under incremental routing with the margins this step had not ended after
+# 20 minutes. Setup, then hold, then setup again on the routes that the hold
+# buffers moved.
+annotate_routed
+repair_design -slew_margin 20 -cap_margin 20
+detailed_placement
+global_route -congestion_iterations 50 -congestion_report_file $build_dir/grt_congestion_design.rpt
+estimate_parasitics -global_routing
 repair_setup
 annotate_routed
 report_worst_slack -min -digits 3
