@@ -84,7 +84,7 @@ estimate_parasitics -global_routing
 repair_setup
 annotate_routed
 report_worst_slack -min -digits 3
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin 0.2
 detailed_placement
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/grt_congestion_final.rpt
 estimate_parasitics -global_routing

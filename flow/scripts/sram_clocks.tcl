@@ -2,12 +2,13 @@
 # Read data leave an SRAM 6.56 ns after its clock at the slow corner, so each
 # read port must be clocked early against the flops that take its DOUT. The
 # tree builder hangs the SRAMs on leaves of its macro tree, up to 1.1 mm away,
-# and they came out 0.1 to 0.4 ns late. Each read port's clock pin is moved
-# to a pair of buffers of its own, one at the tap and one beside the macro,
-# fed from the tree net nearest to the macro among those that arrive early
+# and they came out 0.1 to 0.4 ns late. Each port's clock pin is moved to a
+# pair of buffers of its own, one at the tap and one beside the macro, fed
+# from the tree net nearest to the macro among those that arrive early
 # enough.
 
 set sram_lead 0.30
+set write_lead 0.10
 set sram_buffer [[ord::get_db] findMaster sg13g2_buf_16]
 
 # net arrival in ns at the slow corner
@@ -44,6 +45,29 @@ proc read_flops {sram port} {
       }
     }
     set nets $next
+  }
+  return [lsort -unique $found]
+}
+
+# flops that drive a port's address, data and enables, through at most three
+# buffers
+proc write_flops {sram port} {
+  set found {}
+  foreach iterm [$sram getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![regexp "^${port}_(ADDR|DIN|MEN|WEN)" $pin] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    for {set level 0} {$level < 4} {incr level} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      if {[$inst findITerm CLK] ne "NULL"} {
+        lappend found [$inst getName]
+        break
+      }
+      if {![string match sg13g2_buf* [[$inst getMaster] getName]]} break
+      set net [[$inst findITerm A] getNet]
+    }
   }
   return [lsort -unique $found]
 }
@@ -104,7 +128,15 @@ foreach sram [[ord::get_db_block] getInsts] {
     if {$clock_pin eq "NULL"} continue
     set old_net [$clock_pin getNet]
     if {$old_net eq "NULL"} continue
+    # A read port leads its read flops. A write-only port is clocked with the
+    # flops that drive it, a little early, so that its hold does not rest on
+    # a long leaf wire.
     set flops [read_flops $sram $port]
+    set lead $sram_lead
+    if {![llength $flops]} {
+      set flops [write_flops $sram $port]
+      set lead $write_lead
+    }
     if {![llength $flops]} continue
 
     # the clock of the port, and the mean arrival of its read flops
@@ -121,7 +153,7 @@ foreach sram [[ord::get_db_block] getInsts] {
       }
     }
     if {!$count} continue
-    set target [expr {$sum / $count - $sram_lead}]
+    set target [expr {$sum / $count - $lead}]
 
     # nearest tree net whose arrival leaves room for two buffers before the target
     set box [$clock_pin getBBox]
@@ -162,9 +194,9 @@ foreach sram [[ord::get_db_block] getInsts] {
     $clock_pin connect $net
     remove_unloaded $old_net
     incr moved
-    puts [format "sram clocks: %s %s from %s (%.3f ns, %.0f um away), read flops at %.3f ns" \
+    puts [format "sram clocks: %s %s from %s (%.3f ns, %.0f um away), its flops at %.3f ns" \
       [$sram getName] $port [$best getName] $tap_arrival [expr {$best_distance / 1000.0}] \
       [expr {$sum / $count}]]
   }
 }
-puts "sram clocks: $moved read ports moved"
+puts "sram clocks: $moved ports moved"
