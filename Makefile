@@ -46,6 +46,7 @@ $(FLOW_BUILD)/cts.inputs: $(SETUP) flow/scripts/cts.tcl flow/scripts/clock_ports
   flow/scripts/scan_clock.tcl $(CONSTRAINTS)
 $(FLOW_BUILD)/grt.inputs: $(SETUP) flow/scripts/grt.tcl $(CONSTRAINTS)
 $(FLOW_BUILD)/drt.inputs: $(SETUP) flow/scripts/drt.tcl
+$(FLOW_BUILD)/eco.inputs: $(SETUP) flow/scripts/extract.tcl flow/scripts/eco.tcl $(CONSTRAINTS)
 $(FLOW_BUILD)/checks.inputs: $(SETUP) flow/scripts/checks.tcl flow/scripts/timing.tcl \
   scripts/check_floorplan.tcl $(CONSTRAINTS)
 
@@ -84,8 +85,12 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/cts.inputs
 $(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/grt.inputs
 	$(call RUN_STAGE,grt)
 
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/grt.odb $(FLOW_BUILD)/drt.inputs
+$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/grt.odb $(FLOW_BUILD)/drt.inputs
 	$(call RUN_STAGE,drt)
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/eco.inputs
+	$(call RUN_STAGE,extract)
+	$(call RUN_STAGE,eco)
 
 # GDS streamed by KLayout from the final DEF with the SRAM and cell layouts.
 # The technology's LEF paths are written absolute, since KLayout reads them

@@ -1,0 +1,119 @@
+# Slew, capacitance and timing ECO on the routed database, on extracted parasitics
+# Global routing reads some long nets lighter than extraction does, so the
+# last slew, capacitance and hold misses show only after routing. They are
+# repaired here on parasitics extracted as sign-off extracts them, with the
+# routed cells locked, and only the nets that the repair touches are routed
+# again.
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $build_dir/route.odb
+
+# Fill is taken out first, to leave room for new cells. Taken out after the
+# parasitics are read, it left the resizer stopping on EST-0104.
+remove_fillers
+
+# Parasitics extracted from route.odb by extract.tcl, in a session of its
+# own: after extract_parasitics the resizer stops on any estimate (EST-0104).
+set ::clock_tree_built 1
+read_constraints func
+
+# Shift hold through the SCD pins, as in the tree stage
+unset_disable_timing -from CLK -to SCD [get_lib_cells */sg13g2_sdfrbpq_*]
+set_false_path -setup -to [get_pins */SCD]
+
+# Nets that the repair changes are estimated from placement; every other net
+# keeps its extracted figure, once the estimate source is set back to
+# placement after read_spef. The touched nets are routed again afterwards.
+estimate_parasitics -placement
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/eco_$corner.spef
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# the database before the repair
+set block [ord::get_db_block]
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set nets_before {}
+foreach net [$block getNets] {
+  dict set nets_before [$net getName] [lsort [lmap iterm [$net getITerms] {
+    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+}
+
+# repair with the routed cells held in place
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+est::set_parasitics_src placement
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.05
+
+# resized cells may move, the others stay where they are routed
+foreach inst $locked {
+  if {[[$inst getMaster] getName] ne [lindex [dict get $cells_before [$inst getName]] 0]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Every net whose pins changed, or that reaches a cell that was added,
+# resized or moved, is routed again.
+set touched {}
+foreach net [$block getNets] {
+  set pins [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+    dict set touched $name $net
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {![dict exists $cells_before [$inst getName]] || [dict get $cells_before [$inst getName]] ne $now} {
+      dict set touched $name $net
+      break
+    }
+  }
+}
+foreach net [dict values $touched] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets routed again"
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -congestion_iterations 50 -congestion_report_file $build_dir/eco_congestion.rpt
+
+detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+if {[check_antennas -report_file $build_dir/eco_antennas.rpt]} {
+  repair_antennas sg13g2_antennanp -iterations 3
+  detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  check_antennas -report_file $build_dir/eco_antennas.rpt
+}
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+save_stage eco
+
+# final database, DEF and netlist, written ahead of any extraction
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
