@@ -18,7 +18,7 @@ SETUP := flow/scripts/setup.tcl flow/scripts/wire_rc.tcl
 RUN_STAGE = cd $(CURDIR) && FLOW_BUILD=$(FLOW_BUILD) SYNTH_NETLIST=$(FLOW_BUILD)/synth.v $(OPENROAD) -exit -no_init -threads $(THREADS) \
   -log $(FLOW_BUILD)/$(1).log flow/scripts/$(1).tcl
 
-.PHONY: all synth floorplan place cts route gds views clock-report checks ci-flow clean-flow FORCE
+.PHONY: all synth floorplan place cts route eco gds views clock-report checks ci-flow clean-flow FORCE
 all: place
 
 # The CI machine has no build link, so the output root is made here.
@@ -85,12 +85,17 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/cts.inputs
 $(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/grt.inputs
 	$(call RUN_STAGE,grt)
 
-$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/grt.odb $(FLOW_BUILD)/drt.inputs
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/grt.odb $(FLOW_BUILD)/drt.inputs
 	$(call RUN_STAGE,drt)
 
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/eco.inputs
+# Last repair on extracted parasitics, from the routed database to eco.odb.
+# It is not yet part of the build: its detailed route stops on an SRAM test
+# pin without an access point (DRT-1231).
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/eco.inputs
 	$(call RUN_STAGE,extract)
 	$(call RUN_STAGE,eco)
+
+eco: $(FLOW_BUILD)/eco.odb
 
 # GDS streamed by KLayout from the final DEF with the SRAM and cell layouts.
 # The technology's LEF paths are written absolute, since KLayout reads them

@@ -19,9 +19,9 @@ floorplan  ``floorplan.tcl``      L-shaped die and core, tracks
 place      ``place.tcl``          placement, chains, ties, repair
 cts        ``cts.tcl``            clock trees, balance, timing repair
 route      ``grt.tcl``            global route, repair, antennas, fill
-           ``drt.tcl``            detailed route, ``route.odb``
-           ``extract.tcl``        parasitics of the routed layout
-           ``eco.tcl``            last repair, ``final.odb``, DEF, netlist
+           ``drt.tcl``            detailed route, ``final.odb``, DEF, netlist
+eco        ``extract.tcl``        parasitics of the routed layout
+           ``eco.tcl``            last repair, ``eco.odb`` (not yet working)
 gds        KLayout                ``final.gds``
 views      ``views.tcl``          LEF, SPEF, SDC, Liberty by corner
 =========  =====================  ===========================================
@@ -184,16 +184,26 @@ Last repair on extracted parasitics
 Global routing reads some long nets lighter than extraction does, so a few
 slew and capacitance misses (31 pins at the slow corner on the layout of
 commit 3e45a2a, mostly SRAM data inputs and the buffers of long nets) show
-only after detailed routing. ``extract.tcl`` extracts the routed layout with
-the kit's OpenRCX rules, as sign-off does (nominal, with the capacitance scaled
-by 1.12 and 0.88 for the slow and fast corners), in a session of its own,
-because after ``extract_parasitics`` the resizer stops on any estimate
-(``EST-0104``). ``eco.tcl`` reads those parasitics, sets the estimate source back to placement for the nets it changes, and repairs slew,
-capacitance, setup and hold on them with margins of 10% and 0.05 ns. The routed
-cells stay locked, except the ones that repair resizes, and only the nets
-whose pins changed, or that reach a cell that was added, resized or moved,
-lose their wires and are routed again. The stage then writes ``final.odb``,
-the DEF and the netlist.
+only after detailed routing. ``make eco`` is meant to repair them.
+``extract.tcl`` extracts the routed layout with the kit's OpenRCX rules, as
+sign-off does (nominal, with the capacitance scaled by 1.12 and 0.88 for the
+slow and fast corners), in a session of its own, because after
+``extract_parasitics`` the resizer stops on any estimate (``EST-0104``).
+``eco.tcl`` takes the fill out, reads those parasitics, sets the estimate
+source back to placement for the nets that it changes, and repairs slew,
+capacitance, setup and hold with margins of 10% and 0.05 ns. The routed cells
+stay locked, except the ones that repair resizes, and only the nets whose
+pins changed, or that reach a cell that was added, resized or moved, lose
+their wires and are routed again.
+
+On the layout of commit 3e45a2a its extraction gave the same misses as
+sign-off (``place15096/A`` at 2.88 ns), and the repair added 25 buffers and
+resized 9 cells, touching 65 nets. Detailed routing then stopped::
+
+   [ERROR DRT-1231] Pin u_l5_buf0.u_macro/A_BIST_ADDR[4] does not have access point
+
+The stage is therefore not part of the build yet: ``eco.odb`` is not the
+database that the GDS and sign-off read.
 
 GDS and views
 =============

@@ -461,3 +461,18 @@ The power grid uses Metal5 horizontally and TopMetal1 vertically, with Metal1
 rails. Metal5 straps cross the macros' Metal4 supply pins, and the block's supply
 pins are the TopMetal1 straps. Signals route on Metal2 to Metal5. The static drop
 limit is 3% of 1.2 V, 36 mV on each rail.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 614baba. The last changes before the freeze came
+from the first whole sign-off runs: the report queue and the FFT delay line
+became packed arrays, because Yosys widened the unpacked arrays into longer
+rows whose flop names the ``rtl`` check paired wrongly, and ``TEST`` now
+resets with ``ACCEPT_TH`` 100, as the interface specification gives it. A
+later change to the function is made as an ECO on the frozen design, with its
+RTL change as a patch, so that the build of the frozen design stays as it is.
+
+The outline is fixed with the RTL. The run record "Outline at RTL freeze"
+gives the measured cell and macro area and the L outline that 52%
+utilization gives.

@@ -3,9 +3,9 @@ Runs
 
 Each run that decided something has a record beside this table. Setup is at
 the slow corner and hold at the worse corner, in ns. Stages before the tree
-use ideal clocks and later ones the propagated trees; the routed figures are
-on global-route parasitics, since no extraction has been timed yet. Cells
-count no fill.
+use ideal clocks and later ones the propagated trees. Routed figures marked
+"sign-off" are from ``signoff run`` on the extracted layout, the others are
+global-route estimates. Cells count no fill.
 
 =====  ====================  =====  ========  =========  =======  ========  ===  ===============
 run    record                stage  WNS       TNS        hold     overflow  DRC  cell area (um2)
@@ -20,6 +20,12 @@ run    record                stage  WNS       TNS        hold     overflow  DRC 
 8      04_route              route  -0.527    -3.543     -0.743   0         0    786,085
 9      05_sizing             place  -0.211    -0.756     -0.542   \-        \-   990,955
 10     07_route_current      route  -2.427    -17.26     -0.703   0         0    \-
+11     08_first_signoff      route  -3.151 s  -43.35 s   -0.523 s 0         260  1,101,156
+12     09_routed_repair      grt    -1.879    -14.603    +0.028   0         \-   \-
+13     09_routed_repair      route  -0.102 s  -0.132 s   -0.071 s 0         0    1,113,076
+14     09_routed_repair      grt    -0.003    \-         \-       \-        \-   \-
+15     09_routed_repair      grt    stopped   \-         \-       \-        \-   \-
+16     10_signoff_pass       route  RUN16SETUP         RUN16HOLD
 =====  ====================  =====  ========  =========  =======  ========  ===  ===============
 
 Runs 1 to 6 are on earlier netlists, as the RTL changed between them; the cell
@@ -32,3 +38,8 @@ Run 9 is the CI run of commit db6c4e4 (24 lanes, the current RTL) through
 detailed placement; its area is the placed cell area with repair buffers and
 ties. Run 10 is the same netlist routed without repair at global route;
 its timing is the global-route estimate.
+
+Run 11 is the sign-off run on run 10's layout ("s" marks sign-off figures;
+its DRC count is of NW.b1 markers). Runs 12 to 16 are described in the
+records named; run 16 is the layout of commit 3e45a2a, the one that the
+README's status table gives.

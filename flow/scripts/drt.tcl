@@ -1,4 +1,4 @@
-# Detailed route
+# Detailed route and the final database, DEF and netlist
 source [file join [file dirname [info script]] setup.tcl]
 
 read_db $build_dir/grt.odb
@@ -18,3 +18,8 @@ if {[check_antennas -report_file $build_dir/route_antennas.rpt]} {
 }
 global_connect
 save_stage route
+
+# final database, DEF and netlist, written ahead of any extraction
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v

@@ -112,8 +112,5 @@ filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 save_stage eco
-
-# final database, DEF and netlist, written ahead of any extraction
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog $build_dir/final.v
+write_def $build_dir/eco.def
+write_verilog $build_dir/eco.v
