@@ -179,7 +179,7 @@ where such a strap crosses a block strap, not along the whole strap.
 has moved since that file was written.
 
 Last repair on extracted parasitics
-==================================
+===================================
 
 Global routing reads some long nets lighter than extraction does, so a few
 slew and capacitance misses (31 pins at the slow corner on the layout of

@@ -338,7 +338,8 @@ Not checked
 * A report taken in the first cycle after a core reset. ``rpt_ready`` is high
   throughout, so a report is taken in the first cycle it is offered, but no
   report can be offered that early.
-* Read-back of out-of-range configuration values, scan shift, and the build at
+* Read-back of out-of-range configuration values, scan shift in the RTL (the
+  scan shift simulation below covers the netlist), and the build at
   ``LANES`` = 24, which would need a parameter override.
 * Which list entries the L5 passes take beyond rank 17. The ``evidence`` case
   runs nine L5 passes a dwell, the other model cases at most four, and
@@ -350,9 +351,6 @@ Not checked
   0's L1 capture completes after dwell 0's only L1 pass, so it is not given
   back unread, and dwell 1 replays it beside the L1 capture of two epochs
   later. The model cases never meet this, and the bench accepts it.
-* The reset value of ``TEST``. The ``ring`` run reads 0x0224_E040, as the RTL
-  and the model hold it, while the interface specification gives 0x0224_E064
-  (``ACCEPT_TH`` 100). The two must be made to agree.
 * The saturation of the counters in ``CORE_PASSES``, ``CORE_REPORTS`` and
   ``CORE_CAPTURES``, which no run of this length reaches.
 * Unknown values. Verilator has two states, so the output check for X only
@@ -394,8 +392,11 @@ script therefore puts every flop model behind a wrapper that delays its
 output by 0.1 ns. Without it, the five core chains came back 20 to 45 cycles
 short.
 
-On the routed netlist (57,227 cells without fillers, 9,371 scan flops, all of
-them on the chains) every chain passed, with the resets at 0, 1 and ``x``:
+On the routed netlist of run 10 (RTL of db6c4e4; 57,227 cells without
+fillers, 9,371 scan flops, all of them on the chains) every chain passed,
+with the resets at 0, 1 and ``x``, and so did every chain of the routed
+netlist of run 16 (commit 3e45a2a, 57,710 cells without fillers, the same
+lengths), with the resets at 0:
 
 =====  ======  ======  ======
 chain  domain  length  result

@@ -40,3 +40,10 @@ mask bit of bin 1 set while idle; the tool did not prove them equivalent
 either. Lane 23's L1 negate condition (rtl/lane.sv) and the always-open sum
 clock of lanes 6 to 11 are not yet understood. The L5 selection mutants need
 ranks beyond 7, which no case reaches.
+
+Later runs
+----------
+
+With the ``evidence`` case and the reset runs added since, CI on commit
+3e45a2a caught 26 of 30 mutants over all modules (86.7%, bar 85%) and 14 of 20
+in control logic (70%, bar 70%). The verification plan lists the survivors.

@@ -7,26 +7,27 @@ use ideal clocks and later ones the propagated trees. Routed figures marked
 "sign-off" are from ``signoff run`` on the extracted layout, the others are
 global-route estimates. Cells count no fill.
 
-=====  ====================  =====  ========  =========  =======  ========  ===  ===============
-run    record                stage  WNS       TNS        hold     overflow  DRC  cell area (um2)
-=====  ====================  =====  ========  =========  =======  ========  ===  ===============
-1      01_early_constraints  place  -3.205    -15.202    -0.540   \-        \-   1,155,916
-2      01_early_constraints  place  -0.747    -1.522     -0.524   \-        \-   886,249
-3      02_tie_cells          place  -0.747    -1.522     -0.524   \-        \-   886,249
-4      03_clock_trees        cts    0.000     0.000      +0.030   \-        \-   \-
-5      03_clock_trees        cts    -0.011    -0.011     +0.030   \-        \-   \-
-6      04_route              grt    -2.372    -30.203    -0.688   0         \-   \-
-7      04_route              grt    -0.588    -3.436     -0.753   0         \-   786,085
-8      04_route              route  -0.527    -3.543     -0.743   0         0    786,085
-9      05_sizing             place  -0.211    -0.756     -0.542   \-        \-   990,955
-10     07_route_current      route  -2.427    -17.26     -0.703   0         0    \-
-11     08_first_signoff      route  -3.151 s  -43.35 s   -0.523 s 0         260  1,101,156
-12     09_routed_repair      grt    -1.879    -14.603    +0.028   0         \-   \-
-13     09_routed_repair      route  -0.102 s  -0.132 s   -0.071 s 0         0    1,113,076
-14     09_routed_repair      grt    -0.003    \-         \-       \-        \-   \-
-15     09_routed_repair      grt    stopped   \-         \-       \-        \-   \-
-16     10_signoff_pass       route  RUN16SETUP         RUN16HOLD
-=====  ====================  =====  ========  =========  =======  ========  ===  ===============
+===  ====================  =====  ========  ========  ========  ========  ===  ===============
+run  record                stage  WNS       TNS       hold      overflow  DRC  cell area (um2)
+===  ====================  =====  ========  ========  ========  ========  ===  ===============
+1    01_early_constraints  place  -3.205    -15.202   -0.540    \-        \-   1,155,916
+2    01_early_constraints  place  -0.747    -1.522    -0.524    \-        \-   886,249
+3    02_tie_cells          place  -0.747    -1.522    -0.524    \-        \-   886,249
+4    03_clock_trees        cts    0.000     0.000     +0.030    \-        \-   \-
+5    03_clock_trees        cts    -0.011    -0.011    +0.030    \-        \-   \-
+6    04_route              grt    -2.372    -30.203   -0.688    0         \-   \-
+7    04_route              grt    -0.588    -3.436    -0.753    0         \-   786,085
+8    04_route              route  -0.527    -3.543    -0.743    0         0    786,085
+9    05_sizing             place  -0.211    -0.756    -0.542    \-        \-   990,955
+10   07_route_current      route  -2.427    -17.26    -0.703    0         0    \-
+11   08_first_signoff      route  -3.151 s  -43.35 s  -0.523 s  0         260  1,101,156
+12   09_routed_repair      grt    -1.879    -14.603   +0.028    0         \-   \-
+13   09_routed_repair      route  -0.102 s  -0.132 s  -0.071 s  0         0    1,113,076
+14   09_routed_repair      grt    -0.003    \-        \-        \-        \-   \-
+15   09_routed_repair      grt    stopped   \-        \-        \-        \-   \-
+16   10_signoff_pass       route  +0.112 s  0.000 s   +0.013 s  0         0    1,113,147
+17   10_signoff_pass       route  0.000     0.000     +0.123    0         \-   \-
+===  ====================  =====  ========  ========  ========  ========  ===  ===============
 
 Runs 1 to 6 are on earlier netlists, as the RTL changed between them; the cell
 area is the synthesized area without ABC's buffers, as the floorplan reads it.
@@ -40,6 +41,8 @@ ties. Run 10 is the same netlist routed without repair at global route;
 its timing is the global-route estimate.
 
 Run 11 is the sign-off run on run 10's layout ("s" marks sign-off figures;
-its DRC count is of NW.b1 markers). Runs 12 to 16 are described in the
+its DRC count is of NW.b1 markers). Runs 12 to 17 are described in the
 records named; run 16 is the layout of commit 3e45a2a, the one that the
-README's status table gives.
+README's status table gives, and run 17 (commit 5a397ba, routed, judged only
+at global route) was not signed off. ``signoff.csv`` is written by
+``signoff run --record`` on run 16.
