@@ -90,9 +90,14 @@ Clock trees. The builder's core tree is 2.44 ns from its mux, and the gated
 branches of the test unit and the lanes spread over 0.65 ns. l1, l5 and ring
 meet their limits. ``scan_clk`` adds its route to the muxes to the core tree.
 
+``make views`` then wrote the hand-off views of this layout (LEF abstract,
+SPEF, the SDC of both modes and a Liberty view for each of slow, typical and
+fast, each corner in a session of its own) in about ten minutes with two
+threads. Nothing has read them back yet.
+
 Not done: a wide rule on the clock trunks, density in DRC (the check's own
-note says that it was not checked), and the Liberty views of this layout
-(the views of run 13 were written in 10 minutes with ``make views``).
+note says that it was not checked), and ``make signoff`` end to end from a
+clean checkout; its steps were run one by one on this build.
 
 After this run, commit 5a397ba also clocks the SRAM write ports from their
 own buffer pairs and raises the func hold margin at global route to 0.2 ns.
