@@ -202,8 +202,10 @@ resized 9 cells, touching 65 nets. Detailed routing then stopped::
 
    [ERROR DRT-1231] Pin u_l5_buf0.u_macro/A_BIST_ADDR[4] does not have access point
 
-The stage is therefore not part of the build yet: ``eco.odb`` is not the
-database that the GDS and sign-off read.
+With the tie nets held by ``set_dont_touch`` in a second try, the same pin
+stopped it again, so the cause is not the tie nets. The stage is therefore
+not part of the build yet: ``eco.odb`` is not the database that the GDS and
+sign-off read.
 
 GDS and views
 =============
