@@ -2,8 +2,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size about 31,000 cells; ceiling at twice that
-cells = 62000
+# Planned size 58,000 placed cells at 24 lanes, the smallest accepted lane
+# count (the first estimate of 31,000 was low); ceiling at twice that.
+cells = 116000
 
 [limits]
 ir_drop_pct = 3
@@ -101,3 +102,10 @@ max = 4
 [[goal]]
 figure = "bench_max_compaction_cycles"
 max = 520
+
+# outline fixed at RTL freeze: the L at 52% starting utilization of the
+# frozen netlist, a bounding box of 2483.52 by 2487.24 um
+[[goal]]
+figure = "die_area_um2"
+min = 6177000
+max = 6177200
