@@ -85,17 +85,17 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/cts.inputs
 $(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/grt.inputs
 	$(call RUN_STAGE,grt)
 
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/grt.odb $(FLOW_BUILD)/drt.inputs
+$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/grt.odb $(FLOW_BUILD)/drt.inputs
 	$(call RUN_STAGE,drt)
 
-# Last repair on extracted parasitics, from the routed database to eco.odb.
-# It is not yet part of the build: its detailed route stops on an SRAM test
-# pin without an access point (DRT-1231).
-$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/eco.inputs
-	$(call RUN_STAGE,extract)
-	$(call RUN_STAGE,eco)
+# Last repair on extracted parasitics, from the routed database to the final
+# database, DEF and netlist. The typical corner is loaded too, because the
+# SRAM input slew limit is tightest there.
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/eco.inputs
+	export FLOW_CORNERS="slow typ fast"; $(call RUN_STAGE,extract)
+	export FLOW_CORNERS="slow typ fast"; $(call RUN_STAGE,eco)
 
-eco: $(FLOW_BUILD)/eco.odb
+eco: $(FLOW_BUILD)/final.odb
 
 # GDS streamed by KLayout from the final DEF with the SRAM and cell layouts.
 # The technology's LEF paths are written absolute, since KLayout reads them
@@ -141,7 +141,7 @@ views: $(FLOW_BUILD)/final.gds $(foreach mode,func shift,$(FLOW_BUILD)/views/kar
 floorplan: $(FLOW_BUILD)/pdn.odb
 place: $(FLOW_BUILD)/place.odb
 cts: $(FLOW_BUILD)/cts.odb
-route: $(FLOW_BUILD)/final.odb
+route: $(FLOW_BUILD)/route.odb
 gds: $(FLOW_BUILD)/final.gds
 
 # insertion and skew of every tree; fails on a miss

@@ -18,23 +18,42 @@ proc overlaps {box x0 y0 x1 y1} {
   return [expr {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]}]
 }
 
-# outline: an L with the northeast quarter cut out, about 2.35 mm across
+# outline: the frozen L, corner by corner, and the core margins
+set frozen {0 0 2483.52 0 2483.52 1243.62 1241.76 1243.62 1241.76 2487.24 0 2487.24}
+set points [[$block getDieAreaPolygon] getPoints]
+set corners {}
+for {set i 0} {$i < [$points size]} {incr i} {
+  set point [$points get $i]
+  lappend corners [um [$point getX]] [um [$point getY]]
+}
+# The polygon repeats its first corner at the end.
+if {[lrange $corners 0 1] eq [lrange $corners end-1 end]} {
+  set corners [lrange $corners 0 end-2]
+}
+set found {}
+foreach {x y} $corners {
+  lappend found [format "%.2f %.2f" $x $y]
+}
+set wanted {}
+foreach {x y} $frozen {
+  lappend wanted [format "%.2f %.2f" $x $y]
+}
+if {[lsort $found] ne [lsort $wanted]} {
+  fail "the die is not the frozen outline: corners $found"
+}
 set shape [outline]
 set width [ord::microns_to_dbu [dict get $shape width]]
 set height [ord::microns_to_dbu [dict get $shape height]]
 set notch_x [ord::microns_to_dbu [dict get $shape notch_x]]
 set notch_y [ord::microns_to_dbu [dict get $shape notch_y]]
-if {[[[$block getDieAreaPolygon] getPoints] size] != 7} {
-  fail "the die is not a six-sided L"
-}
-if {abs($notch_x - $width / 2) > $width / 20 || abs($notch_y - $height / 2) > $height / 20} {
-  fail "the notch is not the northeast quarter"
-}
-# The die follows from 52% utilization of the synthesized area, which is
-# larger than the plan's estimate (2.48 mm at 24 lanes against about 2.35 mm).
-# The bound only catches a floorplan that has run away.
-if {[um $width] > 2600.0 || [um $height] > 2600.0} {
-  fail "the die exceeds 2.6 mm"
+lassign [core_box] core_left core_bottom core_right core_top
+set core_frozen [list 20.16 18.90 [expr {2483.52 - 20.16}] [expr {2487.24 - 18.9}]]
+foreach value [list $core_left $core_bottom $core_right $core_top] frozen_value $core_frozen {
+  if {abs($value - $frozen_value) > 0.005} {
+    fail [format "the core box is %.2f %.2f %.2f %.2f, frozen %.2f %.2f %.2f %.2f" \
+      $core_left $core_bottom $core_right $core_top {*}$core_frozen]
+    break
+  }
 }
 
 # notch: no row, cell, pin or supply shape beyond the inner corner
@@ -95,7 +114,6 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-lassign [core_box] core_left core_bottom core_right core_top
 set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom) -
   ($core_right - ([um $notch_x] - $core_left)) * ($core_top - ([um $notch_y] - $core_bottom))}]
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
@@ -242,7 +260,7 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} continue
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
-  while {[set op [$decoder next]] != 7} {
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
     set layer [$decoder getLayer]
     if {$layer ne "NULL" && [$layer getRoutingLevel] > 0 && [$layer getName] ni $allowed} {
       fail "net [$net getName] is routed on [$layer getName]"

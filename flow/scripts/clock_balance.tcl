@@ -6,7 +6,6 @@
 
 set balance_spread 0.3
 set balance_root_buffer sg13g2_buf_8
-set balance_root_step 0.13
 
 # register clock pins by clock, in ns at the slow corner, without SRAMs
 proc flop_latencies {} {
@@ -71,6 +70,7 @@ proc loads_of {net} {
 
 set block [ord::get_db_block]
 set added 0
+set root_buffers {}
 
 estimate_parasitics -placement
 
@@ -150,23 +150,130 @@ if {[llength $chain]} {
     $best [llength $chain] $step $best_spread]
   estimate_parasitics -placement
 }
-set latest {}
-set tree {}
-dict for {clock flops} [flop_latencies] {
-  dict set latest $clock [tcl::mathfunc::max {*}[dict values $flops]]
-  dict set tree $clock [expr {[dict get $latest $clock] - [mux_arrival $clock]}]
-}
-set slowest [tcl::mathfunc::max {*}[dict values $tree]]
 
-# tree roots, compared from the mux, since the mux arrival differs by port
-dict for {clock value} $tree {
-  if {$slowest - $value <= $balance_spread} continue
-  set count [expr {int(ceil(($slowest - $value - $balance_spread) / $balance_root_step))}]
-  for {set i 0} {$i < $count} {incr i} {
+# core branches
+# The builder's balance of gated against free branches is coarse: its delay
+# buffers left the lanes 0.6 ns behind the branch of the FFT gate. Each round
+# takes the latest and the earliest core register. A delay buffer on the
+# latest one's clock path is taken out, nearest the register first, if the
+# branch behind it stays clear of the earliest; else the gate of the earliest
+# gets a buffer at its clock input, if its branch stays clear of the latest.
+# The tree is timed again after every change, since a buffer's delay depends
+# on its load.
+proc clock_path {inst} {
+  set path {}
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match sg13g2_mux2* $master]} break
+    lappend path $cell
+    set input [expr {[string match sg13g2_slgcp* $master] ? "CLK" : "A"}]
+    set net [[$cell findITerm $input] getNet]
+  }
+  return $path
+}
+
+proc branch_range {core_flops member} {
+  global block
+  set low ""
+  set high ""
+  dict for {name arrival} $core_flops {
+    if {$member ni [clock_path [$block findInst $name]]} continue
+    if {$low eq "" || $arrival < $low} { set low $arrival }
+    if {$high eq "" || $arrival > $high} { set high $arrival }
+  }
+  return [list $low $high]
+}
+
+proc remove_buffer {inst} {
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm X] getNet]
+  foreach iterm [loads_of $out_net] {
+    $iterm disconnect
+    $iterm connect $in_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+}
+
+set balance_step 0.1
+for {set round 0} {$round < 24} {incr round} {
+  set core_flops [dict get [flop_latencies] core_clk]
+  set latest_name ""
+  set earliest_name ""
+  dict for {name arrival} $core_flops {
+    if {$latest_name eq "" || $arrival > [dict get $core_flops $latest_name]} { set latest_name $name }
+    if {$earliest_name eq "" || $arrival < [dict get $core_flops $earliest_name]} { set earliest_name $name }
+  }
+  set latest [dict get $core_flops $latest_name]
+  set earliest [dict get $core_flops $earliest_name]
+
+  set changed 0
+  foreach cell [clock_path [$block findInst $latest_name]] {
+    if {![string match delaybuf_* [$cell getName]]} continue
+    lassign [branch_range $core_flops $cell] low high
+    if {$low - $balance_step >= $earliest} {
+      puts [format "clock balance: %s taken out, branch %.3f to %.3f ns, core %.3f to %.3f" \
+        [$cell getName] $low $high $earliest $latest]
+      remove_buffer $cell
+      set changed 1
+    }
+    break
+  }
+  if {!$changed} {
+    set gate ""
+    foreach cell [clock_path [$block findInst $earliest_name]] {
+      if {[string match sg13g2_slgcp* [[$cell getMaster] getName]]} {
+        set gate $cell
+        break
+      }
+    }
+    if {$gate eq ""} break
+    lassign [branch_range $core_flops $gate] low high
+    if {$high + $balance_step > $latest} break
+    puts [format "clock balance: buffer ahead of %s, branch %.3f to %.3f ns, core %.3f to %.3f" \
+      [$gate getName] $low $high $earliest $latest]
+    buffer_loads [[$gate findITerm CLK] getNet] [list [$gate findITerm CLK]] $balance_root_buffer
+  }
+  estimate_parasitics -placement
+}
+
+proc tree_delays {} {
+  set tree {}
+  dict for {clock flops} [flop_latencies] {
+    dict set tree $clock [expr {[tcl::mathfunc::max {*}[dict values $flops]] - [mux_arrival $clock]}]
+  }
+  return $tree
+}
+
+# tree roots, compared from the mux, since the mux arrival differs by port.
+# A repeater is added to every tree that lies beyond the spread target and
+# the trees are timed again, since a repeater's delay depends on its load.
+for {set round 0} {$round < 16} {incr round} {
+  set tree [tree_delays]
+  set slowest [tcl::mathfunc::max {*}[dict values $tree]]
+  set short {}
+  dict for {clock value} $tree {
+    if {$slowest - $value > $balance_spread} {
+      lappend short $clock
+    }
+  }
+  if {![llength $short]} break
+  foreach clock $short {
     set net [mux_net $clock]
     buffer_loads $net [loads_of $net] $balance_root_buffer
+    dict incr root_buffers $clock
   }
-  puts "clock balance: $clock root $count buffers"
+  estimate_parasitics -placement
+}
+dict for {clock value} [tree_delays] {
+  puts [format "clock balance: %s tree %.3f ns from its mux" $clock $value]
 }
 
+dict for {clock count} $root_buffers {
+  puts "clock balance: $clock root $count buffers"
+}
 puts "clock balance: $added buffers in all"

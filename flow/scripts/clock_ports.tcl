@@ -1,12 +1,14 @@
 # Repeaters from each functional clock port to its clock mux, sourced by the tree stage
-# The tree builder moves each mux to the root of its tree, up to 1.2 mm from
+# The tree builder moves each mux to the root of its tree, up to 1.3 mm from
 # the port, and the port's own driver then takes about a nanosecond over the
-# bare wire and the mux. A chain of strong buffers, one every 700 um along the
-# route, keeps the edge sharp up to the mux, where the tree starts.
+# bare wire and the mux. A strong buffer at the port, and one more every
+# 1500 um along the route, keeps the edge sharp up to the mux. With the
+# extracted wire resistance (0.44 ohm/um) 1.5 mm of wire adds about 60 ps to
+# a sg13g2_buf_16, against 100 ps for another stage.
 
 set block [ord::get_db_block]
 set repeater [[ord::get_db] findMaster sg13g2_buf_16]
-set spacing 700000
+set spacing 1500000
 
 foreach clock {core l1 l5 ring} {
   set port [$block findBTerm ${clock}_clk]

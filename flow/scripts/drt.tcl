@@ -1,10 +1,10 @@
-# Detailed route and the final database, DEF and netlist
+# Detailed route
 source [file join [file dirname [info script]] setup.tcl]
 
 read_db $build_dir/grt.odb
 
 # detailed route
-set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
 
 # A diode on a routed net takes another detailed route. The fill leaves no
@@ -18,8 +18,3 @@ if {[check_antennas -report_file $build_dir/route_antennas.rpt]} {
 }
 global_connect
 save_stage route
-
-# final database, DEF and netlist, written ahead of any extraction
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog $build_dir/final.v

@@ -12,6 +12,15 @@ read_db $build_dir/route.odb
 # parasitics are read, it left the resizer stopping on EST-0104.
 remove_fillers
 
+# Incremental global routing keeps the guides of every net that the repair
+# leaves alone, so that the router works only on the changed ones.
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -start_incremental
+
 # Parasitics extracted from route.odb by extract.tcl, in a session of its
 # own: after extract_parasitics the resizer stops on any estimate (EST-0104).
 set ::clock_tree_built 1
@@ -95,12 +104,7 @@ foreach net [dict values $touched] {
   }
 }
 puts "eco: [dict size $touched] nets routed again"
-set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
-global_route -congestion_iterations 50 -congestion_report_file $build_dir/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
 
 detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
 if {[check_antennas -report_file $build_dir/eco_antennas.rpt]} {
@@ -111,6 +115,8 @@ if {[check_antennas -report_file $build_dir/eco_antennas.rpt]} {
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
-save_stage eco
-write_def $build_dir/eco.def
-write_verilog $build_dir/eco.v
+
+# final database, DEF and netlist
+save_stage final
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v

@@ -12,6 +12,17 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 save_stage global_place
 
+# port buffers
+# Every data port meets a buffer of its own beside its pin. The port nets are
+# then kept as they are, or timing repair takes the buffers out again. Clock
+# ports get their repeaters in the tree stage.
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+set clock_ports {core_clk l1_clk l5_clk ring_clk scan_clk}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getName] in $clock_ports || [$bterm getSigType] in {POWER GROUND}} continue
+  [$bterm getNet] setDoNotTouch 1
+}
+
 # scan chains
 source [file join [file dirname [info script]] scan_chains.tcl]
 

@@ -12,7 +12,8 @@ set box [$port getBBox]
 set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
 set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
 
-# stages: one per 700 um of the longest path
+# stages: one per 2000 um of the longest path, since a sg13g2_buf_16 drives
+# 2 mm of the extracted wire in about 0.1 ns
 set muxes {}
 set longest 0
 foreach clock {core l1 l5 ring} {
@@ -22,8 +23,17 @@ foreach clock {core l1 l5 ring} {
   set longest [expr {max($longest, $length)}]
   lappend muxes $clock $mux
 }
-set stages [expr {max(1, int(ceil($longest / 700000.0)))}]
+set stages [expr {max(1, int(ceil($longest / 2000000.0)))}]
 puts "scan clock: $stages stages over [expr {$longest / 1000}] um"
+
+# one strong buffer at the port drives the four chains
+set port_buffer [odb::dbInst_create $block $repeater scan_clk_port]
+[$port_buffer findITerm A] connect $port_net
+set trunk [odb::dbNet_create $block scan_clk_port_net]
+$trunk setSigType CLOCK
+[$port_buffer findITerm X] connect $trunk
+$port_buffer setLocation [expr {int($port_x)}] 20000
+$port_buffer setPlacementStatus PLACED
 
 # each chain runs along x from the port, then along y to the mux
 foreach {clock mux} $muxes {
@@ -33,7 +43,7 @@ foreach {clock mux} $muxes {
   set length [expr {abs($run_x) + abs($run_y)}]
   set input [$mux findITerm A1]
   $input disconnect
-  set net $port_net
+  set net $trunk
   for {set stage 1} {$stage <= $stages} {incr stage} {
     set along [expr {$length * $stage / ($stages + 1.0)}]
     if {$along <= abs($run_x)} {
@@ -47,6 +57,7 @@ foreach {clock mux} $muxes {
     set buffer [odb::dbInst_create $block $repeater scan_clk_${clock}_$stage]
     [$buffer findITerm A] connect $net
     set net [odb::dbNet_create $block scan_clk_${clock}_net_$stage]
+    $net setSigType CLOCK
     [$buffer findITerm X] connect $net
     $buffer setLocation [expr {int($x)}] [expr {max(int($y), 20000)}]
     $buffer setPlacementStatus PLACED

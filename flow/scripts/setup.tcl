@@ -32,8 +32,11 @@ foreach corner $corners {
   }
 }
 
-# Signals stay on Metal2 to Metal5, so TopMetal1 is left to the grid.
+# Signals stay on Metal2 to Metal5, so TopMetal1 is left to the grid. Clock
+# nets take Metal4 and Metal5, which are the least crowded, so that the
+# trunks run straight and their wide rule finds room.
 set signal_layers {Metal2 Metal5}
+set clock_layers {Metal4 Metal5}
 
 # strict constraints
 # OpenSTA only warns when a query in the SDC matches nothing. While the SDC is
