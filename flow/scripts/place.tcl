@@ -12,19 +12,20 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 save_stage global_place
 
+# scan chains
+source [file join [file dirname [info script]] scan_chains.tcl]
+
 # port buffers
 # Every data port meets a buffer of its own beside its pin. The port nets are
 # then kept as they are, or timing repair takes the buffers out again. Clock
-# ports get their repeaters in the tree stage.
+# ports get their repeaters in the tree stage. The chains are stitched
+# first, so that scan_in and scan_out reach their flops through the buffers.
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 set clock_ports {core_clk l1_clk l5_clk ring_clk scan_clk}
 foreach bterm [[ord::get_db_block] getBTerms] {
   if {[$bterm getName] in $clock_ports || [$bterm getSigType] in {POWER GROUND}} continue
   [$bterm getNet] setDoNotTouch 1
 }
-
-# scan chains
-source [file join [file dirname [info script]] scan_chains.tcl]
 
 # tie cells
 # Every flop without a reset and every SRAM test pin is tied, and
