@@ -975,6 +975,10 @@ module karajo_tb;
   bit l1_epoch_flagged [int];
   bit l5_start_flagged [int];
   int l5_starts [$];
+  bit l5_paired [int];
+  logic [15:0] pair_epoch_low = '0;
+  bit pair_epoch_valid = 1'b0;
+  int l5_pair_checks = 0;
   logic [31:0] last_core_l1 = '0;
   logic [31:0] last_core_l5 = '0;
   logic [31:0] last_core_l1_sum = '0;
@@ -997,6 +1001,7 @@ module karajo_tb;
   always @(negedge l5_rst_n) begin
     l5_starts.delete();
     l5_start_flagged.delete();
+    l5_paired.delete();
   end
 
   function automatic int stops_inside(input int marks [$], input int first, input int last, input int margin,
@@ -1126,6 +1131,42 @@ module karajo_tb;
     end
   endtask
 
+  // L5 pairing. A dwell whose L1 capture is epoch E may replay only the L5
+  // capture started by boundary E or E+1. The dwell is known only when the
+  // last L1 pass still shows the epoch it showed at the start of the previous
+  // poll, since no other dwell can have run an L1 pass in between; otherwise
+  // the pairing is undecided, and that fails too.
+  task automatic check_l5_pairing(input int first);
+    logic [31:0] l1_read;
+    int boundary_epoch;
+    int epoch;
+    if (l5_paired.exists(first)) begin
+      return;
+    end
+    l5_paired[first] = 1'b1;
+    reg_read(REG_CORE_L1_READ, l1_read);
+    boundary_epoch = -1;
+    foreach (boundaries[k]) begin
+      if (boundaries[k].first == first) begin
+        boundary_epoch = boundaries[k].epoch;
+      end
+    end
+    epoch = epoch_from_low(l1_read[31:16]);
+    if (!pair_epoch_valid || l1_read[31:16] != pair_epoch_low) begin
+      fail($sformatf("L5 capture from sample %0d replayed while the L1 pass moved to epoch %0d, pairing undecided",
+                     first, epoch));
+      return;
+    end
+    l5_pair_checks++;
+    if (verbose) begin
+      $display("%0.0f ns: L5 capture of boundary %0d replayed beside L1 epoch %0d", $realtime, boundary_epoch, epoch);
+    end
+    if (boundary_epoch < epoch || boundary_epoch > epoch + 1) begin
+      fail($sformatf("dwell of L1 epoch %0d replays the L5 capture of boundary %0d (sample %0d)", epoch,
+                     boundary_epoch, first));
+    end
+  endtask
+
   task automatic poll_once();
     logic [31:0] expected;
     logic [31:0] capture;
@@ -1133,6 +1174,7 @@ module karajo_tb;
     logic [31:0] sum;
     logic [31:0] where;
     logic [31:0] value;
+    logic [31:0] l1_now;
     int epoch;
     int first;
 
@@ -1176,6 +1218,7 @@ module karajo_tb;
 
     // Core reads of both buffers
     reg_read(REG_CORE_L1_READ, value);
+    l1_now = value;
     if (value != 0) begin
       reg_read(REG_CORE_L1_CHECKSUM, sum);
       reg_read(REG_CORE_L1_READ, again);
@@ -1229,10 +1272,14 @@ module karajo_tb;
           if (l5_start_flagged.exists(first) && l5_start_flagged[first]) begin
             core_l5_flagged_reads++;
           end
+          check_l5_pairing(first);
         end
         last_core_l5 = value;
       end
     end
+
+    pair_epoch_low = l1_now[31:16];
+    pair_epoch_valid = l1_now != 0;
 
     reg_read(REG_STATUS, status_seen);
     reg_read(REG_CORE_PASSES, passes_seen);
@@ -1263,6 +1310,7 @@ module karajo_tb;
   function automatic void poll_restart();
     l1_last_count = -1;
     l5_last_count = -1;
+    pair_epoch_valid = 1'b0;
     last_core_l1 = '0;
     last_core_l5 = '0;
   endfunction
