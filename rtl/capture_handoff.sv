@@ -35,7 +35,8 @@ module capture_handoff
   input  logic                   complete_flagged,
   input  logic [10:0]            complete_words,
   input  logic [31:0]            complete_checksum,
-  input  logic [23:0]            complete_origin
+  input  logic [23:0]            complete_origin,
+  input  logic [1:0]             complete_boundary
 );
 
   logic release_pointer_sync;
@@ -114,6 +115,7 @@ module capture_handoff
       info.words <= complete_words;
       info.checksum <= complete_checksum;
       info.origin <= complete_origin;
+      info.boundary <= complete_boundary;
     end
   end
 

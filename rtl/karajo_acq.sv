@@ -72,7 +72,7 @@ module karajo_acq
   logic        l1_buf_wr_en;
   logic [8:0]  l1_buf_wr_addr;
   logic [31:0] l1_buf_wr_data;
-  logic        l1_ms_toggle;
+  logic [1:0]  l1_ms_count;
   logic [99:0] l1_status;
   logic [99:0] l1_status_ring;
 
@@ -238,7 +238,7 @@ module karajo_acq
     .l1_i            (l1_i),
     .l1_q            (l1_q),
     .safe            (l1_safe),
-    .ms_toggle       (l1_ms_toggle),
+    .ms_count        (l1_ms_count),
     .wr_en           (l1_buf_wr_en),
     .wr_addr         (l1_buf_wr_addr),
     .wr_data         (l1_buf_wr_data),
@@ -263,7 +263,7 @@ module karajo_acq
     .l5_q            (l5_q),
     .safe            (l5_safe),
     .l1_rst_n        (l1_rst_n),
-    .ms_toggle       (l1_ms_toggle),
+    .ms_count        (l1_ms_count),
     .wr_en           (l5_buf_wr_en),
     .wr_addr         (l5_buf_wr_addr),
     .wr_data         (l5_buf_wr_data),

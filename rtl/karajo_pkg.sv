@@ -27,6 +27,7 @@ package karajo_pkg;
     logic [10:0] words;
     logic [31:0] checksum;
     logic [23:0] origin;
+    logic [1:0]  boundary;
   } cap_info_t;
 
   // core status words, ring addresses 0x20 to 0x28

@@ -1,8 +1,8 @@
 // L1 sample capture
 //
 // Takes a 2-bit I/Q sample on every l1_clk edge while out of reset and not
-// stopped, counts them into epochs of 32N-16 samples and toggles the
-// millisecond level at each epoch start. While armed, the first epoch that
+// stopped, counts them into epochs of 32N-16 samples and steps the two-bit
+// Gray millisecond count at each epoch start. While armed, the first epoch that
 // finds u_l1_buf free is decimated by four, packed eight samples a word and
 // written to the buffer, then handed to the core with its word count, checksum,
 // epoch index and a flag set when the domain stopped during the capture.
@@ -17,7 +17,7 @@ module l1_capture
   input  logic [1:0]  l1_i,
   input  logic [1:0]  l1_q,
   output logic        safe,
-  output logic        ms_toggle,
+  output logic [1:0]  ms_count,
 
   // u_l1_buf write port
   output logic        wr_en,
@@ -131,7 +131,8 @@ module l1_capture
     .complete_flagged  (wr_flagged),
     .complete_words    (word_count_next),
     .complete_checksum (checksum_next),
-    .complete_origin   (capture_epoch)
+    .complete_origin   (capture_epoch),
+    .complete_boundary (capture_epoch[1:0])
   );
 
   // epochs of 32N-16 taken samples
@@ -149,7 +150,7 @@ module l1_capture
     if (!rst_n) begin
       position <= '0;
       epoch <= '0;
-      ms_toggle <= 1'b0;
+      ms_count <= 2'b00;
       capturing <= 1'b0;
       capture_flagged <= 1'b0;
       capture_epoch <= '0;
@@ -159,8 +160,9 @@ module l1_capture
         if (epoch_end) begin
           epoch <= epoch + 24'd1;
         end
+        // Gray steps 00, 01, 11, 10, so epoch e shows the code of e+1 mod 4
         if (epoch_first) begin
-          ms_toggle <= ~ms_toggle;
+          ms_count <= {ms_count[0], ~ms_count[1]};
         end
         if (start_now) begin
           capture_flagged <= 1'b0;

@@ -1,11 +1,12 @@
 // L5 sample capture
 //
 // Takes a 2-bit I/Q sample on every l5_clk edge while out of reset and not
-// stopped. The L1 millisecond level arrives through a synchronizer; a change of
+// stopped. The L1 millisecond count arrives through synchronizers; a change of
 // it is a boundary, and while armed with u_l5_buf0..2 free the capture starts
 // L5_START_DELAY samples after the boundary sample. It keeps the sign bits of
 // 40N-20 samples, sixteen a word over the three buffers, and is handed to the
-// core with its word count, checksum, first sample index and stop flag.
+// core with its word count, checksum, first sample index, stop flag and the
+// L1 epoch of its boundary (mod 4).
 module l5_capture
   import karajo_pkg::*;
 (
@@ -18,9 +19,9 @@ module l5_capture
   input  logic [1:0]   l5_q,
   output logic         safe,
 
-  // L1 millisecond level
+  // L1 millisecond count
   input  logic         l1_rst_n,
-  input  logic         ms_toggle,
+  input  logic [1:0]   ms_count,
 
   // u_l5_buf0..2 write ports
   output logic [2:0]   wr_en,
@@ -57,9 +58,9 @@ module l5_capture
 
   logic        l1_rst_held_n;
   logic        l1_out_of_reset;
-  logic        toggle_sync;
-  logic        toggle_late;
-  logic        reference;
+  logic [1:0]  count_sync;
+  logic [1:0]  count_late;
+  logic [1:0]  reference;
   logic        boundary;
   logic        start_ok;
 
@@ -81,6 +82,7 @@ module l5_capture
   logic        next_starts;
   logic        capture_flagged;
   logic [23:0] capture_origin;
+  logic [1:0]  capture_boundary;
 
   logic [31:0] word;
   logic [31:0] word_next;
@@ -139,7 +141,8 @@ module l5_capture
     .complete_flagged  (wr_flagged),
     .complete_words    (word_count_next),
     .complete_checksum (checksum_next),
-    .complete_origin   (capture_origin)
+    .complete_origin   (capture_origin),
+    .complete_boundary (capture_boundary)
   );
 
   assign words = arm_values[9:0];
@@ -160,30 +163,38 @@ module l5_capture
     .q     (l1_out_of_reset)
   );
 
-  // Millisecond level. The extra stage lets the L1 reset clear arrive no later
-  // than a level change caused by that reset. A change is a boundary only if
-  // the sample at that edge is taken; any other change, during a stop or an L1
-  // reset, only moves the reference. After an L5 reset the first level seen
-  // cannot start a capture either, because the link to the core stays down for
-  // longer than this synchronizer takes to fill.
-  sync_2ff u_toggle_sync (
+  // Millisecond count. It is Gray coded, so one bit changes at a boundary and
+  // the two synchronizers never show a false code. The extra stage lets the L1
+  // reset clear arrive no later than a change caused by that reset. A change is
+  // a boundary only if the sample at that edge is taken; any other change,
+  // during a stop or an L1 reset, only moves the reference. After an L5 reset
+  // the first count seen cannot start a capture either, because the link to the
+  // core stays down for longer than this synchronizer takes to fill.
+  sync_2ff u_count0_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (ms_toggle),
-    .q     (toggle_sync)
+    .d     (ms_count[0]),
+    .q     (count_sync[0])
+  );
+
+  sync_2ff u_count1_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (ms_count[1]),
+    .q     (count_sync[1])
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      toggle_late <= 1'b0;
-      reference <= 1'b0;
+      count_late <= 2'b00;
+      reference <= 2'b00;
     end else begin
-      toggle_late <= toggle_sync;
-      reference <= toggle_late;
+      count_late <= count_sync;
+      reference <= count_late;
     end
   end
 
-  assign boundary = l1_out_of_reset & taken & (toggle_late != reference);
+  assign boundary = l1_out_of_reset & taken & (count_late != reference);
   // A 512-word capture ends exactly at the next boundary, and its last word is
   // written before its pointer turns, so a completing capture blocks the start.
   assign start_ok = armed & free & ~arm_start & ~capturing & ~pending & ~complete;
@@ -220,6 +231,7 @@ module l5_capture
       capture_position <= '0;
       capture_flagged <= 1'b0;
       capture_origin <= '0;
+      capture_boundary <= 2'b00;
     end else begin
       pending <= pending_next & linked & ~arm_start;
       remaining <= remaining_next;
@@ -230,8 +242,10 @@ module l5_capture
         if (start_now) begin
           capture_origin <= sample_index;
         end
+        // the count shows epoch B+1 in the epoch that boundary B begins
         if (boundary && start_ok) begin
           capture_flagged <= 1'b0;
+          capture_boundary <= {count_late[1], count_late[1] ^ count_late[0]} - 2'd1;
         end
       end else begin
         // a gap after the boundary means the domain stopped
@@ -247,7 +261,7 @@ module l5_capture
   assign next_capturing = taken ? (in_capture & ~last_sample) : capturing;
   assign next_position = taken ? sample_position + 15'd1 : capture_position;
   assign next_starts = (pending_next & (remaining_next == 8'd1)) |
-                       ((toggle_sync != toggle_late) & (delay == 8'd0));
+                       ((count_sync != count_late) & (delay == 8'd0));
   assign safe = next_capturing ? ((next_position[3:0] == 4'd15) | (next_position == capture_last))
                                : ~next_starts;
 

@@ -31,12 +31,14 @@ module sequencer
   input  logic        l1_full,
   input  logic        l1_gen,
   input  logic        l1_flagged,
+  input  logic [1:0]  l1_boundary,
   output logic        l1_release,
   input  logic        l1_lost,
   output logic        l1_in_use,
   input  logic        l5_full,
   input  logic        l5_gen,
   input  logic        l5_flagged,
+  input  logic [1:0]  l5_boundary,
   output logic        l5_release,
   input  logic        l5_lost,
   input  logic        l5_stopped,
@@ -143,6 +145,11 @@ module sequencer
   logic        l5_accept;
   logic        l5_available;
   logic        l5_drop;
+  logic [1:0]  dwell_boundary;
+  logic [1:0]  l5_lag;
+  logic        l5_fits;
+  logic        l5_wanted;
+  logic        l5_stale;
 
   // passes of the current phase
   logic        phase_band;
@@ -212,7 +219,18 @@ module sequencer
   assign stop_now   = abort_req || l1_lost;
 
   // capture rules
-  assign l5_available = l5_full && !l5_gone && !l5_release && !l5_owned && l5_gen == arm_gen;
+  // An L5 capture pairs with the dwell's L1 capture of epoch E only when it
+  // began at boundary E or E+1. While the dwell can still take L5 evidence,
+  // any other capture is given back unread. After that, a capture of boundary
+  // E or E+1 is given back too, because every later dwell has an L1 epoch of
+  // E+2 or more. Boundaries are compared modulo 4, which is enough because no
+  // capture waits more than about two epochs for this decision.
+  assign l5_lag       = l5_boundary - dwell_boundary;
+  assign l5_fits      = !l5_lag[1];
+  assign l5_wanted    = state == S_L1 || state == S_WAIT_L5;
+  assign l5_stale     = busy && l5_full && !l5_gone && !l5_release && !l5_owned && l5_gen == arm_gen
+                     && (l5_wanted ? !l5_fits : l5_fits);
+  assign l5_available = l5_full && !l5_gone && !l5_release && !l5_owned && l5_gen == arm_gen && l5_fits;
   assign l1_accept    = state == S_WAIT_L1 && !stop_now && l1_full && !l1_gone && !l1_release
                      && !l1_owned && l1_gen == arm_gen;
   assign l5_accept    = state == S_WAIT_L5 && !stop_now && !l5_lost && !l5_skip && l5_available;
@@ -220,7 +238,7 @@ module sequencer
   assign l1_unread_now = l1_full && !l1_gone && !l1_release && !l1_owned
                       && (!busy || l1_gen != arm_gen || state == S_FINISH);
   assign l5_unread_now = l5_full && !l5_gone && !l5_release && !l5_owned
-                      && (!busy || l5_gen != arm_gen || state == S_FINISH || l5_drop);
+                      && (!busy || l5_gen != arm_gen || state == S_FINISH || l5_drop || l5_stale);
   assign l1_free_now   = l1_owned && !l1_lost
                       && ((run_ending && run_last && !run_band) || state == S_FINISH);
   assign l5_free_now   = l5_owned && !l5_lost
@@ -310,6 +328,7 @@ module sequencer
       l5_release     <= 1'b0;
       l1_use_flagged <= 1'b0;
       l5_use_flagged <= 1'b0;
+      dwell_boundary <= 2'b00;
       l1_taken       <= 1'b0;
       l5_taken       <= 1'b0;
       l1_unread      <= 1'b0;
@@ -339,6 +358,7 @@ module sequencer
       end else if (l1_accept) begin
         l1_owned       <= 1'b1;
         l1_use_flagged <= l1_flagged;
+        dwell_boundary <= l1_boundary;
       end
       if (l5_lost || l5_free_now) begin
         l5_owned <= 1'b0;
@@ -593,7 +613,7 @@ module sequencer
           S_WAIT_L5: begin
             if (l5_accept) begin
               state <= S_L5;
-            end else if (l5_skip || (!l5_available && l5_stopped)) begin
+            end else if (l5_skip || l5_stale || (!l5_available && l5_stopped)) begin
               l5_skipped <= 1'b1;
               state      <= S_PRE_COMPACT;
             end

@@ -44,8 +44,8 @@ reason = "arm levels and link handshake states, each bit Gray-stepped and taken 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.start_toggle", "u_ring_node.abort_toggle", "u_ring_link.done_toggle", "u_ring_link.aborted_toggle", "u_ring_link.l1_reset_toggle", "u_ring_link.busy_level", "u_l1_capture.ms_toggle"]
-reason = "event toggles and status levels between ring and core, and the L1 millisecond toggle into the L5 domain"
+from = ["u_ring_node.start_toggle", "u_ring_node.abort_toggle", "u_ring_link.done_toggle", "u_ring_link.aborted_toggle", "u_ring_link.l1_reset_toggle", "u_ring_link.busy_level", "u_l1_capture.ms_count"]
+reason = "event toggles and status levels between ring and core, and the two-bit Gray millisecond count of L1 into the L5 domain"
 
 [[crossing]]
 scheme = "synchroniser"
