@@ -6,7 +6,8 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and again later on the same terms. Each row below is
 a fault they showed with a concrete case, the fix now in the specification, and
 the bench run or flow step that covers it. Runs are the ``+test=`` names of the
-top-level bench (see the verification plan).
+top-level bench (see the verification plan). The last table holds a fault that
+the bench found after RTL freeze, in the same form.
 
 First review
 ============
@@ -78,3 +79,21 @@ S6    Window lengths had to be multiples of ``LANES``, so    high      Any windo
       at 26 lanes 1,014 phases were searched, or 1,040                 window are left out of the noise estimate, the
       with phases beyond 10 bits.                                      test, the list and the L5 selection.
 ====  =====================================================  ========  ===================================================  ======================================
+
+Found by the bench after RTL freeze
+===================================
+
+====  =====================================================  ========  ===================================================  ======================================
+id    failing case                                           severity  fix                                                  covered by
+====  =====================================================  ========  ===================================================  ======================================
+B1    A dwell without L5 passes released only a complete     medium    The L1 millisecond level becomes a two-bit Gray      L5 pairing check in every run that
+      L5 capture. A one-pass dwell 0 on 64-word captures               count, each capture carries the epoch of its         replays L5; ``l5off`` failed it three
+      with ``L5_START_DELAY`` 200 ended before the L5                  boundary modulo 4, and the core gives back unread    times on the frozen RTL and passes
+      capture of boundary 1 was complete, so dwell 1                   every L5 capture that does not pair. A dwell whose   now
+      replayed it beside its L1 capture of epoch 3, two                L1 capture is epoch E takes only boundary E or E+1.
+      epochs older and across an interval in which an
+      ``l1_clk`` stop flags neither capture.
+====  =====================================================  ========  ===================================================  ======================================
+
+The fix changes the crossing from L1 to L5 and the capture rules of the
+sequencer. It has not had an independent review of the kind above.

@@ -73,9 +73,14 @@ third rising edge that follows. Taken samples are numbered from 0 after each
 reset of the domain, and the L1 epochs and the L5 sample index in the status
 registers count taken samples only.
 
-The L1 domain toggles its millisecond level at the rising edge of ``l1_clk``
-that follows the edge at which the first sample of an epoch is taken. The L5
-capture start then follows the rule in the block plan.
+The L1 domain steps its millisecond count, a two-bit Gray code, at the rising
+edge of ``l1_clk`` that follows the edge at which the first sample of an epoch
+is taken. The L5 capture start then follows the rule in the block plan.
+
+A dwell whose L1 capture is epoch ``E`` replays only an L5 capture that began at
+the boundary of epoch ``E`` or ``E+1``, for the reason given in the block plan.
+``CORE_L1_READ`` and ``CORE_L5_READ`` show the pair that the last passes used.
+An L5 capture that pairs with no dwell is released unread.
 
 Reports
 =======
@@ -309,4 +314,8 @@ update of a decided cell                   ignored; the cell keeps ``0x80``
 L5 off during a capture                    the capture is flagged when it completes after
                                            the restart; the dwell skips L5 evidence if it
                                            needs the capture while L5 is stopped
+L5 capture that does not pair with the     released unread (``CORE_CAPTURES[15:8]``); a
+dwell's L1 capture                         dwell that finds it while waiting for its L5
+                                           capture skips L5 evidence
+                                           (``CORE_CAPTURES[31:24]``)
 =========================================  ===================================================

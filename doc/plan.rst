@@ -93,14 +93,18 @@ samples in ``W5 = ceil((40N-20)/16)`` words. Word ``i`` goes to buffer
 ``u_l5_buf[i/512]`` at address ``i mod 512``, and unused slots of the last word
 are 0.
 
-An L5 capture starts at an L1 epoch boundary. The L1 domain toggles a level at
-each boundary and the L5 domain synchronizes it with two flip-flops. Let ``e1``
+An L5 capture starts at an L1 epoch boundary. The L1 domain steps a two-bit
+Gray count (00, 01, 11, 10) at each boundary, and the L5 domain synchronizes
+each bit with two flip-flops. Only one bit changes at a boundary, so the L5
+domain never sees a code that the L1 domain did not send. Let ``e1``
 be the first rising edge of ``l5_clk`` after the ``l1_clk`` edge that takes the
 first sample of the new epoch. The boundary is seen at edge ``e1+2``, and the
 first sample of the capture is the one taken ``L5_START_DELAY`` samples later
 (the sample taken at edge ``e1+2`` itself when the delay is 0). A capture starts
 only at a boundary seen while the L5 buffer is free and the acquisition is armed
-for L5. The index of its first sample is kept for the status registers.
+for L5. The index of its first sample is kept for the status registers, and the
+epoch of its boundary, modulo 4, goes to the core with the capture so that the
+core can pair it with an L1 capture (see L5 evidence).
 
 After an L5 reset, and after every restart of ``l5_clk`` from a stop, the L5
 domain takes the synchronized level as a new reference and sees a boundary only
@@ -375,6 +379,47 @@ tested as above, with band 1 on its report. A flagged L5 capture makes no
 update. When no complete L5 capture is available and the L5 front end is
 stopped, the dwell's L5 evidence is skipped and counted.
 
+Pairing with the L1 capture
+---------------------------
+
+A dwell whose L1 capture is epoch ``E`` replays only an L5 capture that began
+at boundary ``E`` or ``E+1``. Normally the L5 capture begins at the same
+boundary as the L1 capture. It begins one epoch later when the previous
+dwell's L5 passes still hold the buffer at boundary ``E``.
+
+The rule follows from what an L5 lane measures. Its phase ``q`` is derived
+from the L1 phase ``p``, which counts from the first sample of the L1
+capture, and ``L5_PHASE_ADJ`` holds the fixed delay from a boundary to the L5
+capture start. That holds for boundary ``E``. At 512 words an epoch is one
+period of both codes, so a capture from boundary ``E+1`` sees the same phase
+except for one millisecond of code Doppler, about 0.07 L5 half-chips at an L1
+Doppler of 5 kHz. A stop of ``l1_clk`` between the two starts then falls
+inside the L1 capture, which is flagged. An L5 capture from before boundary
+``E`` was taken across epochs that the L1 capture does not cover. A stop of
+``l1_clk`` there moves every satellite by the length of the stop while neither
+capture is flagged, and the ten lanes look beside the signal. This is the
+drift of review findings R5 and R8, between two captures instead of inside one
+or across a start. A capture from ``E+2`` or later has the same gap after the
+L1 capture. At shorter captures an epoch is not a code period, and boundary
+``E+1`` moves the L5 phases by ``40N - 20`` half-chips. Such captures serve
+tests only.
+
+Both capture descriptions carry the epoch of their boundary modulo 4. While a
+dwell runs its L1 passes or waits for an L5 capture, the sequencer gives back
+unread every complete L5 capture that does not pair. A dwell that finds such a
+capture while it waits skips its L5 evidence, because boundaries ``E`` and
+``E+1`` have then passed with the buffer in use. Once the dwell can no longer
+take L5 evidence, a capture of boundary ``E`` or ``E+1`` is given back unread
+as well, because every later dwell has an L1 epoch of ``E+2`` or more. No
+capture waits more than about two epochs for this decision, so the comparison
+modulo 4 never pairs captures four epochs apart.
+
+For example, take a dwell 0 of one pass on 64-word captures with
+``L5_START_DELAY`` 200. Its L1 capture is epoch 1 and its only pass ends before
+the L5 capture of boundary 1 is complete. That capture is given back when it
+completes, the L5 domain captures boundary 3, and dwell 1 pairs it with its L1
+capture of epoch 3.
+
 Sequencer
 =========
 
@@ -386,10 +431,12 @@ that began after the start. Each dwell then
 1. waits for an L1 capture of the current generation,
 2. runs its L1 passes, overlapping the DFT and test of pass ``k`` with pass
    ``k+1``, and releases ``u_l1_buf`` after the last one,
-3. in a list dwell with L5 on, waits for an L5 capture (or skips, see above),
-   runs the L5 passes and releases the L5 buffers,
+3. in a list dwell with L5 on, waits for an L5 capture that pairs with its L1
+   capture (or skips, see above), runs the L5 passes and releases the L5
+   buffers,
 4. in a dwell without L5 passes, releases a complete L5 capture unread at the
-   end of its L1 passes, so that L5 evidence never uses a stale millisecond,
+   end of its L1 passes, and a capture of its own boundary or the next one when
+   it completes later, so that L5 evidence never uses a stale millisecond,
 5. compacts the list, or after a full-window dwell decides whether the list is
    complete,
 6. ends the acquisition when the list is empty or ``MAX_DWELLS`` is reached.
@@ -472,6 +519,14 @@ rows whose flop names the ``rtl`` check paired wrongly, and ``TEST`` now
 resets with ``ACCEPT_TH`` 100, as the interface specification gives it. A
 later change to the function is made as an ECO on the frozen design, with its
 RTL change as a patch, so that the build of the frozen design stays as it is.
+
+One change went into ``rtl/`` after the freeze, because the bench's L5 pairing
+check failed on the frozen RTL: the Gray millisecond count and the pairing of
+L5 captures described under L5 evidence. It touches ``karajo_pkg``,
+``capture_handoff``, ``l1_capture``, ``l5_capture``, ``karajo_acq``,
+``acq_control`` and ``sequencer``, and it was made in the RTL itself rather
+than as an ECO patch, so every netlist and layout built before it is out of
+date.
 
 The outline is fixed with the RTL. The run record "Outline at RTL freeze"
 gives the measured cell and macro area and the L outline that 52%

@@ -68,6 +68,25 @@ first sample of a capture started by that boundary. A boundary that toggles
 while ``l5_clk`` is halted or the L5 domain is in reset gives no capture. Every
 ``L5_START`` must be one of these values.
 
+The same record gives the boundary of every L5 capture, and the poller checks
+the pairing rule with it. When it first sees the core replay an L5 capture, it
+reads ``CORE_L1_READ`` again, and the epoch there is the dwell's own if it is
+the epoch that the previous poll read first, because no other dwell can have
+run an L1 pass in between. The capture must then come from boundary ``E`` or
+``E+1`` of that epoch ``E``. If the epoch moved, the pairing is undecided, and
+that fails as well. On the frozen RTL (614baba) the check failed ``l5off``
+three times::
+
+  ERROR 525490.000 ns: dwell of L1 epoch 3 replays the L5 capture of boundary 2 (sample 2066)
+  ERROR 1264650.000 ns: dwell of L1 epoch 9 replays the L5 capture of boundary 7 (sample 11729)
+  ERROR 1758690.000 ns: dwell of L1 epoch 13 replays the L5 capture of boundary 11 (sample 21889)
+
+The other eleven runs passed on that RTL and paired every L5 replay at
+boundary ``E``. With the fix (design review B1) every run passes. The
+fourteen L5 captures that the twelve runs replay are all paired, none
+undecided: at boundary ``E`` thirteen times and once at ``E+1``, in the first
+list dwell of ``l5off``.
+
 Idle core clock
 ---------------
 
@@ -169,7 +188,10 @@ l5off           ``l5_clk`` stopped across boundary 1 while the L5 buffer is free
                 in ``CORE_PASSES``. Checks ``L5_MONITOR`` bit 24 and the stop count.
                 Then two acquisitions of phases 2045 and 0 with ``L5_PHASE_ADJ`` 0
                 and 16, so that L5 lane phases wrap below 0 and above 20,459, each
-                with ``DONE``, two L1 passes, one L5 pass and an L5 replay.
+                with ``DONE``, two L1 passes, one L5 pass and an L5 replay. Dwell 0           B1
+                ends before the L5 capture of its boundary is complete, so that
+                capture must be given back, and dwell 1 must replay the one of its
+                own boundary.
 window          The model's ``window`` case: a 1,000-phase window with the satellite in
                 the last pass and an echo of it where only lanes beyond the window
                 look.
@@ -346,11 +368,11 @@ Not checked
   elsewhere only the number of L5 passes is checked. Eleven passes of 80-word
   captures do not fit between two L1 captures, so the L5 capture of the next
   dwell would start a millisecond late and the model would not apply.
-* Which L5 capture a list dwell replays outside the model cases. In the last
-  two acquisitions of ``l5off`` the L5 capture begun at the boundary of dwell
-  0's L1 capture completes after dwell 0's only L1 pass, so it is not given
-  back unread, and dwell 1 replays it beside the L1 capture of two epochs
-  later. The model cases never meet this, and the bench accepts it.
+* L5 pairing where the poller does not look. An L5 capture whose passes all
+  fall in a pause of the poller is not paired, and a late pairing at ``E+1``
+  is met only in ``l5off``. No run makes the previous dwell's L5 passes hold
+  the buffer past boundary ``E``, and none lets a capture wait four epochs,
+  where the comparison modulo 4 would alias.
 * The saturation of the counters in ``CORE_PASSES``, ``CORE_REPORTS`` and
   ``CORE_CAPTURES``, which no run of this length reaches.
 * Unknown values. Verilator has two states, so the output check for X only
