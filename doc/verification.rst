@@ -74,18 +74,19 @@ reads ``CORE_L1_READ`` again, and the epoch there is the dwell's own if it is
 the epoch that the previous poll read first, because no other dwell can have
 run an L1 pass in between. The capture must then come from boundary ``E`` or
 ``E+1`` of that epoch ``E``. If the epoch moved, the pairing is undecided, and
-that fails as well. On the frozen RTL (614baba) the check failed ``l5off``
-three times::
+that fails as well. On the frozen RTL (614baba), with the bench of commit
+d6a334e, the check failed ``l5off`` three times::
 
   ERROR 525490.000 ns: dwell of L1 epoch 3 replays the L5 capture of boundary 2 (sample 2066)
   ERROR 1264650.000 ns: dwell of L1 epoch 9 replays the L5 capture of boundary 7 (sample 11729)
   ERROR 1758690.000 ns: dwell of L1 epoch 13 replays the L5 capture of boundary 11 (sample 21889)
 
 The other eleven runs passed on that RTL and paired every L5 replay at
-boundary ``E``. With the fix (design review B1) every run passes. The
-fourteen L5 captures that the twelve runs replay are all paired, none
-undecided: at boundary ``E`` thirteen times and once at ``E+1``, in the first
-list dwell of ``l5off``.
+boundary ``E``. With the fix (design review B1, commit 9c1516f) every run
+passes. There the fourteen L5 captures that the twelve runs replay are all
+paired and none is undecided, at boundary ``E`` thirteen times and once at
+``E+1``, in the first list dwell of ``l5off``. These counts are from the lines
+that ``+verbose`` prints in each run.
 
 Idle core clock
 ---------------
