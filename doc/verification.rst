@@ -247,20 +247,27 @@ mutants, all modules     85%    22 of 30 (73%)              26 of 30
 mutants, control logic   70%    14 of 20 (70%)              14 of 20
 =======================  =====  ==========================  ===========
 
-The first column is the bench of eleven runs. The coverage gain comes from
-stimulus: a pass of one lane and repeated L5 resets in ``reset_cross``, a
-saturated noise scale in ``ring``, a cell clamped at 127 in ``stale``, and
-L5 phases that wrap in ``l5off``. Five branches that no input reaches are
-excluded in the sign-off configuration, each with its reason: the three-group
-arm and the two-phase arm that 24 lanes never take, the DFT start with no
-valid lane, and the arms for unused state codes in the sequencer and the
-phase loader. Still unreached are the saturation of the unread-capture and
-dwell counters, a first sweep whose powers are all zero, the wait for an L5
-capture that is not yet complete, and 27 entries of the increment tables (L1
-index 49, L5 index 30, 35 to 39 and 44 up). The quarter turn of the twiddle
-table for exponents 12 to 15 is never reached either, because the exponents
-go up to 9, but an exclusion by its text would also take the reached default
-arm of the twiddle products.
+The last column is the run of commit 9c1516f with the pairing check and fix
+(``signoff run signoff/karajo_acq.toml --only coverage,mutants --out
+build/so_mut -j 3``), which gave 98.65% of lines, 97.03% of branches and the
+same survivors that are listed below. The first column is the bench of eleven
+runs. The coverage gain comes from stimulus: a pass of one lane and repeated
+L5 resets in ``reset_cross``, a saturated noise scale in ``ring``, a cell
+clamped at 127 in ``stale``, and L5 phases that wrap in ``l5off``. Five
+branches that no input reaches are excluded in the sign-off configuration,
+each with its reason: the three-group arm and the two-phase arm that 24 lanes
+never take, the DFT start with no valid lane, and the arms for unused state
+codes in the sequencer and the phase loader. Still unreached are the
+saturation of the unread-capture and dwell counters, a first sweep whose
+powers are all zero, the wait before compaction for the phase loader and the
+list to go idle, and 27 entries of the increment tables (L1 index 49, L5 index
+30, 35 to 39 and 44 up). The quarter turn of the twiddle table for exponents
+12 to 15 is never reached either, because the exponents go up to 9, but an
+exclusion by its text would also take the reached default arm of the twiddle
+products. The wait for an L5 capture that is not yet complete was unreached
+before the pairing fix and is now reached in ``l5off``, where dwell 1 waits
+for the capture of boundary 4. The wait before compaction was reached before
+the fix, and we have not found which run lost it.
 
 The ``evidence`` run catches three more mutants over all modules: an entry
 that loses bit 1 when it shifts into rank 16 of the L5 selection, lane 23
