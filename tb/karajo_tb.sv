@@ -487,6 +487,7 @@ module karajo_tb;
   // Stop handshakes
   int stop_count [4] = '{0, 0, 0, 0};
   int worst_resume = 0;
+  int resume_spread [4][13] = '{default: '{default: 0}};
   int worst_ack = 0;
   realtime first_stop = -1.0;
   realtime last_restart = 0;
@@ -656,6 +657,9 @@ module karajo_tb;
     end
     if (timed && edges > worst_resume) begin
       worst_resume = edges;
+    end
+    if (timed) begin
+      resume_spread[domain][edges]++;
     end
     stop_count[domain]++;
     last_restart = $realtime;
@@ -1556,11 +1560,20 @@ module karajo_tb;
     set_reset(domain, 1'b1);
   endtask
 
+  // Restart phase of each series, as a fraction of the period after the low half
+  real phase_low [4] = '{1.0, 1.0, 1.0, 1.0};
+  real phase_high [4] = '{0.0, 0.0, 0.0, 0.0};
+  real phase_sum [4] = '{0.0, 0.0, 0.0, 0.0};
+  real hold_low [4] = '{1.0e9, 1.0e9, 1.0e9, 1.0e9};
+  real hold_high [4] = '{0.0, 0.0, 0.0, 0.0};
+
   task automatic stop_series(input int domain, input real from, input real last, input int count,
                              input real hold_share);
     real slot;
     real at;
     real hold;
+    real gap;
+    real phase;
     slot = (last - from) / count;
     for (int k = 0; k < count; k++) begin
       at = from + slot * (real'(k) + 0.4 * real'($urandom_range(0, 1000)) / 1000.0);
@@ -1568,9 +1581,39 @@ module karajo_tb;
         #(at - $realtime);
       end
       hold = slot * hold_share * real'($urandom_range(100, 1000)) / 1000.0;
-      stop_domain(domain, hold, random_gap(domain));
+      gap = random_gap(domain);
+      phase = (gap - half_low(domain)) / period(domain);
+      phase_low[domain] = phase < phase_low[domain] ? phase : phase_low[domain];
+      phase_high[domain] = phase > phase_high[domain] ? phase : phase_high[domain];
+      phase_sum[domain] += phase;
+      hold_low[domain] = hold < hold_low[domain] ? hold : hold_low[domain];
+      hold_high[domain] = hold > hold_high[domain] ? hold : hold_high[domain];
+      stop_domain(domain, hold, gap);
     end
   endtask
+
+  function automatic void restart_figures();
+    string name;
+    string spread;
+    int worst;
+    for (int d = 0; d < 4; d++) begin
+      name = domain_name(d);
+      spread = "";
+      worst = 0;
+      for (int e = 1; e <= 12; e++) begin
+        if (resume_spread[d][e] > 0) begin
+          spread = {spread, $sformatf(" %0dx%0d", resume_spread[d][e], e)};
+          worst = e;
+        end
+      end
+      $display("FIGURE restart_stops_%s %0d", name, stop_count[d]);
+      $display("FIGURE restart_phase_min_%s %0.3f", name, phase_low[d]);
+      $display("FIGURE restart_phase_max_%s %0.3f", name, phase_high[d]);
+      $display("FIGURE resume_cycles_%s %0d", name, worst);
+      $display("restart %s: phase mean %0.3f, held %0.0f to %0.0f ns, data taken after (restarts x cycles)%s", name,
+               phase_sum[d] / real'(stop_count[d] > 0 ? stop_count[d] : 1), hold_low[d], hold_high[d], spread);
+    end
+  endfunction
 
   function automatic bit reported_near(input int from, input int phase, input int spread);
     for (int k = from; k < reports.size(); k++) begin
@@ -1631,6 +1674,7 @@ module karajo_tb;
     during = reports.size();
     $display("FIGURE restart_cycles %0d", cycles);
     $display("FIGURE resume_cycles %0d", worst_resume);
+    restart_figures();
     if (cycles >= 50000) begin
       fail($sformatf("restart activity took %0d core cycles, limit 50000", cycles));
     end
@@ -1680,6 +1724,8 @@ module karajo_tb;
     end
     $display("restart: %0d reports (%0d during the stops), L1 captures %0d (%0d flagged), L5 captures %0d (%0d flagged), worst acknowledge %0d cycles",
              reports.size(), during, l1_captures_seen, l1_flagged_seen, l5_captures_seen, l5_flagged_seen, worst_ack);
+    $display("restart: replays checked, L1 %0d of %0d words, L5 %0d of %0d words", core_l1_checks, cap_words,
+             core_l5_checks, l5_words);
   endtask
 
   // Backpressure: the queue fills while rpt_ready is low
