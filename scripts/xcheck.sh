@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Four-state Icarus run: no control output unknown after reset.
+# Four-state Icarus run: no control output unknown after reset, nor across 50 stops of each clock.
 # Usage: scripts/xcheck.sh [RTL_ROOT]   (default: this checkout)
 set -euo pipefail
 root=${1:-.}

@@ -94,6 +94,11 @@ patch = "tests/faults/xcheck_queue_reset.patch"
 command = "bash scripts/xcheck.sh"
 says = "XCHECK FAIL"
 
+[[fault]]
+patch = "tests/faults/xcheck_stop_count_reset.patch"
+command = "bash scripts/xcheck.sh"
+says = "XCHECK FAIL"
+
 # registers that synthesis moved
 [[retimed]]
 registers = ["u_back.u_norm.pick_index"]
