@@ -353,8 +353,10 @@ Not checked
   later. The model cases never meet this, and the bench accepts it.
 * The saturation of the counters in ``CORE_PASSES``, ``CORE_REPORTS`` and
   ``CORE_CAPTURES``, which no run of this length reaches.
-* Unknown values. Verilator has two states, so the output check for X only
-  means something in a four-state simulator.
+* Unknown values in this bench. Verilator has two states, so its output check
+  for X never fires. The four-state Icarus run checks the outputs after reset
+  and across 50 stops of each clock, on the RTL only (Karajo-ACQ restart test
+  results, section "Unknown outputs").
 
 Scan shift simulation
 =====================
