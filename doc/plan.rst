@@ -9,7 +9,8 @@ end is on, milliseconds of L5 sign bits. It replays each capture through
 16-point DFT, and runs a sequential test on every cell of an aided window of up
 to 1,024 half-chip code phases by 16 Doppler bins of 1 kHz. Cells that pass the
 test leave the block as 32-bit reports. The level is ``karajo_acq``, one flat
-block on IHP SG13G2 with ten SRAM macros and about 31,000 placed cells.
+block on IHP SG13G2 with ten SRAM macros and about 58,000 placed cells at 24
+lanes.
 
 This document is the specification of the function, the clocking and the
 floorplan. The ports, registers and the behaviour seen from outside, including
@@ -20,12 +21,98 @@ specification. Both are the reference for the RTL, the bit-exact model in
 Lane count
 ==========
 
-``LANES`` is the parameter of the top level, accepted from 24 to 32, and it is
-set to the value whose placed cell count comes nearest the planned 31,000. The
-first placement at 32 lanes held about 61,700 placed cells (the run records
-give the breakdown), so the block is built with 24 lanes, the smallest
-accepted count. A full 1,024-phase window then takes 43 passes, about 90,300
-cycles, which still fits the 120,000 cycles between two L1 captures.
+``LANES`` is the parameter of the top level, accepted from 24 to 32. The first
+estimate put the block at about 31,000 placed cells, and ``LANES`` was to be
+set to the count that came nearest it. The first placement at 32 lanes held
+about 61,700 placed cells (the run records give the breakdown), so the block
+is built with 24 lanes, the smallest accepted count. A full 1,024-phase window
+then takes 43 passes, about 90,300 cycles, which still fits the 120,000 cycles
+between two L1 captures.
+
+Size
+====
+
+The planned size is now about 58,000 placed cells at 24 lanes, which is what
+the routed layout of run 16 holds (57,881 placed cells, sign-off 16). The
+limits set the cell count to 116,000, twice the planned size, and the sign-off
+size check allows 1.5 times that setting in synthesized cells. The earlier
+setting was 62,000, twice the first estimate of 31,000, which allowed 93,000
+synthesized cells, and the synthesized count of run 16 with ABC's buffers
+(92,895) sat within 105 cells of it.
+
+The block is about 87% above the first estimate. The table sets the first
+estimate of each unit beside the cells that a hierarchical synthesis of the
+frozen RTL (614baba) gives at 24 lanes. The estimate was made for 32 lanes, so
+its lane row is 9,000 cells at 24 lanes and its total 27,100.
+
+=====================================  ========  ===========  ======
+unit                                   first     synthesized  flops
+                                       estimate
+=====================================  ========  ===========  ======
+``lane_array``                         12,000    12,528       2,856
+``code_gen`` (code walker)             1,500     875          111
+``replay``, ``carrier_nco``,           2,000     2,228        453
+``sample_broadcast``
+``psum_writer``                                  676          77
+``doppler_fft``                        4,500     5,956        929
+``noise_norm``                         1,500     4,318        400
+``llr_update``                         2,000     2,262        543
+``report_queue``                       700       1,711        265
+``l5_select``                                    3,606        402
+``survivor_list``                      800       1,514        325
+``sequencer``, ``phase_loader``        1,200     2,383        450
+``core_status``                                  1,418        293
+``l1_capture``, ``l5_capture``         1,500     3,833        748
+capture links (``capture_link``)                 730          210
+``ring_node``                          2,000     2,419        418
+ring link and status snapshots                   4,035        1,027
+``clock_reset``                        400       79           30
+top level and wrappers                           267          58
+total                                  30,100    50,838       9,595
+=====================================  ========  ===========  ======
+
+``scripts/unit_cells.py`` writes the table (``python3 scripts/unit_cells.py``,
+about a minute). It synthesizes the RTL with Yosys and its slang frontend,
+keeping the hierarchy, maps to the typical-corner IHP cells with the flow's
+own ABC area script at the core period, and counts each unit with its
+submodules. Buffers, delay cells and ties are left out, as they are in the
+floorplan's sizing. Because no logic is shared or removed across a module
+boundary, the total is 50,838 cells and 9,595 flops, where the flow's flat
+synthesis of run 16 gives 46,416 cells without buffers and 9,395 flops. Of the
+200 extra flops, 125 hold values that nothing reads, which the flat synthesis
+removes: 51 bits of each capture description copied into the core, the 6 low
+bits of the real and imaginary outputs of the last DFT stage, 5 configuration
+bits in the sequencer and 6 single bits elsewhere. The
+table therefore gives each unit's share, not the flow's exact count.
+
+The gaps against the estimate, at 24 lanes, are these:
+
+* The back end (``doppler_fft``, ``noise_norm``, ``llr_update``,
+  ``report_queue`` and ``l5_select``) holds 17,853 cells against 8,700, about
+  9,200 more. The exact noise scale needs a 33-bit divider and the table index
+  a 26 by 16 bit product, there are two increment tables, the DFT keeps its
+  delay lines in flops and computes each L5 lane twice, the report queue holds
+  eight 32-bit entries in flops, and the ranking of listed phases for the L5
+  passes (``l5_select``, 22 entries of score and list entry) was not in the
+  estimate at all.
+* The status copies across the crossings hold 6,183 cells (the ring link and
+  its three snapshots, ``core_status`` and the two capture links), against
+  none in the estimate. Every capture keeps its word count, checksum and epoch
+  on both sides, and the three snapshots for the ring (489 bits) are held once
+  in their source domains and once in the ring domain.
+* The lanes hold 12,528 cells against 9,000, 522 a lane against 375. Each lane
+  keeps 119 flops: its accumulators and code registers, the start state that
+  the code walker loads for the next pass, its stage of the partial-sum chain
+  and its epoch.
+* The capture domains hold 3,833 cells against 1,500, for the checksums, word
+  counts, epochs, level monitors and the capture description that waits for
+  the core.
+* The sequencer, phase loader and survivor list hold 3,897 against 2,000.
+
+The other units lie within about 600 cells of their estimates. From
+synthesis to the routed layout the count then grows by about 25% (46,416 to
+57,881), where the plan allowed 12%, with repair buffers, clock-tree cells,
+port repeaters, ties and the scan output gates.
 
 Numbers used throughout
 =======================
