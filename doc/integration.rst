@@ -4,7 +4,7 @@ Karajo-ACQ integration notes
 
 Karajo-ACQ is one flat hard block, ``karajo_acq``, on an L-shaped outline
 whose northeast quarter is left to the L5 front end's ADC and synthesizer. It
-takes samples from both front ends on its own sample clocks, is configured and
+takes samples from both front ends on their own clocks, is configured and
 read over the chip's register ring, and sends accepted cells as 32-bit reports
 on a valid/ready link. The chip clock controller can stop each of its four
 functional clocks through a request and acknowledge. These notes give what the
@@ -29,9 +29,9 @@ corners              (0, 0), (0, 2487.24), (1241.76, 2487.24),
 notch                from (1241.76, 1243.62) to (2483.52, 2487.24)
 ===================  =====================================================
 
-No row, cell, wire, pin or supply strap of the block lies in the notch. The
-outline is fixed with the RTL, and the sign-off configuration holds the die
-area to it.
+The floorplan draws the die as this polygon, so no row, cell, wire, pin or
+supply strap of the block can lie in the notch. The outline is fixed with the
+RTL, and the sign-off configuration holds the die area to it.
 
 Pins
 ====
@@ -79,8 +79,8 @@ Supply
 The block's supply pins are its TopMetal1 straps, 3.6 um wide and upright, 32
 for VDD and 33 for VSS, alternating at 37.8 um. VDD and VSS each repeat every
 75.6 um. They start at y = 18.68 um and end about 18 um below the top of the
-die in the west leg and just below the notch in the east leg. The SRAMs are fed from Metal5 straps over
-each macro, tied to the TopMetal1 straps.
+die in the west leg and just below the notch in the east leg. The SRAMs are
+fed from Metal5 straps over each macro, tied to the TopMetal1 straps.
 
 The chip grid must land on these straps from TopMetal2 straps that run across
 them every 151.2 um, starting at y = 75.6 um, with a via stack at every
@@ -128,8 +128,8 @@ relation at the chip. Each enters through a clock mux at the root of its tree,
 which selects ``scan_clk`` while ``scan_mode`` is high. Setup uncertainty is 3%
 of the period and hold uncertainty 50 ps.
 
-The chip must balance its clock ends against the block's insertion delays. The
-clock report of run 16 (``scripts/clock_report.tcl`` on the tree stage, slow
+The chip's clock trees must allow for the block's insertion delays. The clock
+report of run 16 (``scripts/clock_report.tcl`` on the tree stage, slow
 corner, placement parasitics) gives:
 
 =============  ==========  =================  ===============  ==========================
