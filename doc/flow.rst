@@ -34,18 +34,31 @@ timing views (one corner a session).
 Floorplan
 =========
 
-The die is a square of side S without its northeast quarter, which is left to
-the L5 front end. With a core margin m of about 20 um, the L core holds the
-synthesized cells and macros at 52% when
+The outline was fixed at RTL freeze and ``floorplan.tcl`` takes it as
+coordinates. The die is a square of side S without its northeast quarter,
+which is left to the L5 front end. With a core margin m of about 20 um, the L
+core holds the synthesized cells and macros at 52% when
 
    (S - 2m)^2 - (S/2)^2 = (cell area + macro area) / 0.52
 
 and each leg must still hold its stack of four capture SRAMs with two 100 um
-channels and a 40 um back gap. The larger of the two sides is taken, rounded up
-to whole sites (0.96 um) in x and pairs of rows (7.56 um) in y, so that the
-notch corner lies on the site grid. On the current netlist (786,085 um2 of
-cells, 1,504,310 um2 of SRAMs) the area gives S = 2477.3 um and the legs
-2278.5 um, so the die is 2477.76 by 2479.68 um.
+channels and a 40 um back gap. The frozen netlist (RTL 614baba) has 797,256
+um2 of cells after ABC's buffers are removed and 1,504,310 um2 of SRAMs, so
+the area gives S = 2483.2 um and the legs 2278.5 um. The side is rounded up to
+whole sites (0.96 um) in x and pairs of rows (7.56 um) in y, so that the notch
+corner lies on the site grid:
+
+==============  ==============================================
+die             0 0 to 2483.52 2487.24 um, 6,177,110 um2
+notch           from (1241.76, 1243.62) to the northeast corner
+core margins    20.16 um in x, 18.90 um in y
+L core          4,440,194 um2 of rows
+==============  ==============================================
+
+``scripts/check_floorplan.tcl`` compares the die's six corners and the core
+box with these figures and fails on any other outline. The L5 pairing fix
+after freeze (see the plan) added a few cells to the netlist and left the
+outline as it was.
 
 The routing tracks follow the cells' own grid (0.48 um across and 0.42 um
 along the rows on Metal1 to Metal5), which the platform's tracks miss.
