@@ -18,7 +18,7 @@ SETUP := flow/scripts/setup.tcl flow/scripts/wire_rc.tcl
 RUN_STAGE = cd $(CURDIR) && FLOW_BUILD=$(FLOW_BUILD) SYNTH_NETLIST=$(FLOW_BUILD)/synth.v $(OPENROAD) -exit -no_init -threads $(THREADS) \
   -log $(FLOW_BUILD)/$(1).log flow/scripts/$(1).tcl
 
-.PHONY: all synth floorplan place cts route eco gds views clock-report checks ci-flow clean-flow FORCE
+.PHONY: all synth floorplan place cts route eco gds views views-check clock-report checks ci-flow clean-flow FORCE
 all: place
 
 # The CI machine has no build link, so the output root is made here.
@@ -120,23 +120,52 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/klayout.lyt
 	  -rd out_file=$@ -rd tech_file=$(FLOW_BUILD)/klayout.lyt \
 	  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/stream.log 2>&1
 
-# hand-off views: abstract, parasitics and constraints, then one timing
-# view a session for each corner
-$(FLOW_BUILD)/views/karajo_acq.spef: $(FLOW_BUILD)/final.odb flow/scripts/views.tcl
-	cd $(CURDIR) && FLOW_BUILD=$(FLOW_BUILD) $(OPENROAD) -exit -no_init -threads $(THREADS) \
-	  -log $(FLOW_BUILD)/views.log flow/scripts/views.tcl
+# hand-off views
+# They follow the bytes of the final database, DEF, netlist and GDS rather
+# than the chain of stages, so that they can be written on a routed layout
+# copied from another build. A missing layout is built, and a GDS older
+# than the DEF is streamed again.
+VIEWS := $(FLOW_BUILD)/views
+VIEW_LAYOUT := $(addprefix $(FLOW_BUILD)/,final.odb final.def final.v final.gds)
+VIEW_MODES := func shift
+VIEW_CORNERS := slow typ fast
+VIEW_SESSION = cd $(CURDIR) && FLOW_BUILD=$(FLOW_BUILD) $(2) $(OPENROAD) -exit -no_init -threads $(THREADS) \
+  -log $(FLOW_BUILD)/views_$(1).log flow/scripts/views.tcl
 
-$(FLOW_BUILD)/views/karajo_acq_%.sdc: $(FLOW_BUILD)/views/karajo_acq.spef
-	cd $(CURDIR) && FLOW_BUILD=$(FLOW_BUILD) VIEW_MODE=$* $(OPENROAD) -exit -no_init -threads $(THREADS) \
-	  -log $(FLOW_BUILD)/views_$*.log flow/scripts/views.tcl
+$(FLOW_BUILD)/views.inputs: FORCE $(SETUP) flow/scripts/views.tcl $(CONSTRAINTS) | $(BUILD)/.exists
+	test -f $(FLOW_BUILD)/final.odb || $(MAKE) route
+	test $(FLOW_BUILD)/final.gds -nt $(FLOW_BUILD)/final.def || \
+	  { rm -f $(FLOW_BUILD)/final.gds; $(MAKE) -o $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds; }
+	@cat $(VIEW_LAYOUT) $(filter-out FORCE,$^) | md5sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "views inputs changed"; fi
 
-$(FLOW_BUILD)/views/karajo_acq_%.lib: $(FLOW_BUILD)/views/karajo_acq.spef
-	cd $(CURDIR) && FLOW_BUILD=$(FLOW_BUILD) FLOW_CORNERS=$* VIEW_CORNER=$* $(OPENROAD) -exit -no_init \
-	  -threads $(THREADS) -log $(FLOW_BUILD)/views_$*.log flow/scripts/views.tcl
+PYTHON_EXE ?= python3
 
-views: $(FLOW_BUILD)/final.gds $(foreach mode,func shift,$(FLOW_BUILD)/views/karajo_acq_$(mode).sdc) \
-  $(foreach corner,slow typ fast,$(FLOW_BUILD)/views/karajo_acq_$(corner).lib)
-	cp $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v $(FLOW_BUILD)/views/
+$(VIEWS)/karajo_acq.gds: $(FLOW_BUILD)/views.inputs scripts/views_gds.py
+	mkdir -p $(VIEWS)
+	$(PYTHON_EXE) scripts/views_gds.py $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.def $@
+
+# netlist, abstract and parasitics
+$(VIEWS)/karajo_acq.v $(VIEWS)/karajo_acq.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/karajo_acq_$(corner).spef) &: \
+  $(FLOW_BUILD)/views.inputs
+	$(call VIEW_SESSION,layout,VIEW=layout)
+
+# constraints by mode, and a timing model for each corner in a session of its
+# own, since a session with several corners mixes their clock-to-output delays
+$(VIEWS)/karajo_acq_%.sdc: $(VIEWS)/karajo_acq_slow.spef
+	$(call VIEW_SESSION,$*,VIEW=sdc VIEW_MODE=$* FLOW_CORNERS="$(VIEW_CORNERS)")
+
+$(VIEWS)/karajo_acq_%.lib: $(VIEWS)/karajo_acq_slow.spef
+	$(call VIEW_SESSION,$*,VIEW=lib VIEW_CORNER=$* FLOW_CORNERS=$*)
+
+VIEW_FILES := $(addprefix $(VIEWS)/karajo_acq,.gds .v .lef $(foreach corner,$(VIEW_CORNERS),_$(corner).spef _$(corner).lib) \
+  $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
+
+views: $(VIEW_FILES)
+
+# each view read back in a fresh session; fails on any failed read-back
+views-check: $(VIEW_FILES)
+	cd $(CURDIR) && FLOW_BUILD=$(FLOW_BUILD) PYTHON_EXE=$(PYTHON_EXE) bash scripts/views_check.sh
 
 floorplan: $(FLOW_BUILD)/pdn.odb
 place: $(FLOW_BUILD)/place.odb
