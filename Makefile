@@ -139,11 +139,11 @@ $(FLOW_BUILD)/views.inputs: FORCE $(SETUP) flow/scripts/views.tcl $(CONSTRAINTS)
 	@cat $(VIEW_LAYOUT) $(filter-out FORCE,$^) | md5sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "views inputs changed"; fi
 
-PYTHON_EXE ?= python3
-
-$(VIEWS)/karajo_acq.gds: $(FLOW_BUILD)/views.inputs scripts/views_gds.py
+# The GDS is the streamed one, which sign-off checked. Its boundary is
+# already the die's L.
+$(VIEWS)/karajo_acq.gds: $(FLOW_BUILD)/views.inputs
 	mkdir -p $(VIEWS)
-	$(PYTHON_EXE) scripts/views_gds.py $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.def $@
+	cp $(FLOW_BUILD)/final.gds $@
 
 # netlist, abstract and parasitics
 $(VIEWS)/karajo_acq.v $(VIEWS)/karajo_acq.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/karajo_acq_$(corner).spef) &: \
@@ -164,6 +164,8 @@ VIEW_FILES := $(addprefix $(VIEWS)/karajo_acq,.gds .v .lef $(foreach corner,$(VI
 views: $(VIEW_FILES)
 
 # each view read back in a fresh session; fails on any failed read-back
+PYTHON_EXE ?= python3
+
 views-check: $(VIEW_FILES)
 	cd $(CURDIR) && FLOW_BUILD=$(FLOW_BUILD) PYTHON_EXE=$(PYTHON_EXE) bash scripts/views_check.sh
 

@@ -17,6 +17,19 @@ read_verilog $views/karajo_acq.v
 link_design karajo_acq
 puts "VIEWCHECK netlist [llength [get_cells *]] instances, [llength [get_ports *]] ports"
 read_spef $views/karajo_acq_$corner.spef
+
+# The constraints stand alone: no file of a tool is sourced, and no port
+# budget procedure is called.
+set sdc_file [open $views/karajo_acq_$mode.sdc]
+set sdc_text [read $sdc_file]
+close $sdc_file
+set outside [regexp -all -inline -line {^.*(\msource\M|at_mean_arrival|mean_clock_arrival|clock_arrival::).*$} $sdc_text]
+if {[llength $outside]} {
+  puts "VIEWCHECK FAIL karajo_acq_$mode.sdc reaches outside itself: [lindex $outside 0]"
+  incr failures
+} else {
+  puts "VIEWCHECK karajo_acq_$mode.sdc: [llength [split $sdc_text \n]] lines, no source and no port budget procedure"
+}
 read_sdc $views/karajo_acq_$mode.sdc
 
 # unconstrained endpoints and other setup faults
