@@ -133,7 +133,7 @@ VIEW_SESSION = cd $(CURDIR) && FLOW_BUILD=$(FLOW_BUILD) $(2) $(OPENROAD) -exit -
   -log $(FLOW_BUILD)/views_$(1).log flow/scripts/views.tcl
 
 $(FLOW_BUILD)/views.inputs: FORCE $(SETUP) flow/scripts/views.tcl $(CONSTRAINTS) | $(BUILD)/.exists
-	test -f $(FLOW_BUILD)/final.odb || $(MAKE) route
+	test -f $(FLOW_BUILD)/final.odb || $(MAKE) $(FLOW_BUILD)/final.odb
 	test $(FLOW_BUILD)/final.gds -nt $(FLOW_BUILD)/final.def || \
 	  { rm -f $(FLOW_BUILD)/final.gds; $(MAKE) -o $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds; }
 	@cat $(VIEW_LAYOUT) $(filter-out FORCE,$^) | md5sum > $@.new
