@@ -19,9 +19,9 @@ floorplan  ``floorplan.tcl``      L-shaped die and core, tracks
 place      ``place.tcl``          placement, chains, ties, repair
 cts        ``cts.tcl``            clock trees, balance, timing repair
 route      ``grt.tcl``            global route, repair, antennas, fill
-           ``drt.tcl``            detailed route, ``final.odb``, DEF, netlist
+           ``drt.tcl``            detailed route, ``route.odb``
 eco        ``extract.tcl``        parasitics of the routed layout
-           ``eco.tcl``            last repair, ``eco.odb`` (not yet working)
+           ``eco.tcl``            last repair, ``final.odb``, DEF, netlist
 gds        KLayout                ``final.gds``
 views      ``views.tcl``          LEF, SPEF, SDC, Liberty by corner
 =========  =====================  ===========================================
@@ -87,6 +87,12 @@ ring, in rows that alternate direction, none ending on a synchronizer's first
 stage. ``scan_en`` and ``scan_mode`` are left free in the flow, so that repair
 buffers them like any other net, although both modes hold them constant.
 
+Every data port then gets a ``sg13g2_buf_4`` of its own beside its pin
+(``buffer_ports``), and the port nets are marked ``dont_touch`` so that
+timing repair cannot take the buffers out again. Sign-off wants a buffer at
+each port that switches. The chains are stitched first, because a kept net
+takes no new pin. The clock ports get their repeaters in the tree stage.
+
 Every flop without a reset has its reset pin tied high, and every SRAM test
 pin is tied low. ``repair_tie_fanout`` gives each pin its own tie, so the ties
 are then merged in 40 um squares, eight pins to a tie, which leaves about
@@ -96,47 +102,58 @@ Clock trees
 ===========
 
 Each clock enters through a ``clock_mux``, and each functional tree is built
-from its mux output by OpenROAD's tree builder with repeaters every 300 um
+from its mux output by OpenROAD's tree builder with repeaters every 600 um
 (``sg13g2_buf_8`` and ``sg13g2_buf_16``) and leaf clusters of at most eight
 sinks and 100 um, without dummy loads. The cluster size is Liberty's fanout
 limit of 8, which holds on clock nets too, and the builder's dummy loads broke
-it (up to 24 on one buffer).
+it (up to 24 on one buffer). Clock nets route on Metal4 and Metal5, whose
+extracted resistance (0.44 ohm/um) is a fifth of the platform's Metal2
+figure, so repeaters every 600 um rather than 300 um took 0.18 ns off the core
+tree. Wider spacing gained nothing, because the builder buffers every branch
+point anyway.
 
-The builder moves each mux to the root of its tree, 0.7 to 1.3 mm from its
-port. ``clock_ports.tcl`` then puts a chain of ``sg13g2_buf_16`` from each
-port to its mux, one every 700 um, and a ``sg13g2_buf_16`` beside each mux to
-drive the first buffers of the tree, because the mux itself is weak.
+The builder moves each mux to the root of its tree, 0.6 to 1.3 mm from its
+port. ``clock_ports.tcl`` then puts a ``sg13g2_buf_16`` at each port and one
+more every 1.5 mm to the mux, and a ``sg13g2_buf_16`` beside each mux to drive
+the first buffers of the tree, because the mux itself is weak (0.32 to 0.35
+ns alone at the slow corner).
 
-The builder delays the ungated core registers with a chain of buffers at the
-root, to meet the clock-gate branches, and overshoots. ``clock_balance.tcl``
-measures the arrivals behind that chain and elsewhere and removes as many of
-its buffers as narrows the core tree's spread. It then adds repeaters at the
-root of the l1, l5 and ring trees until they lie within 0.3 ns of the core
-tree's latest flop (from the mux).
+The builder balances gated against ungated branches with delay buffers, and
+overshoots. ``clock_balance.tcl`` first removes as many of the delay buffers
+ahead of the ungated core registers as narrows the core tree's spread. It
+then works round by round on the latest and earliest core register. A delay
+buffer on the latest one's clock path is taken out, nearest the register
+first, if the branch behind it stays clear of the earliest register; else
+the clock gate of the earliest one gets a buffer at its clock input, if its
+branch stays clear of the latest. Last, the l1, l5 and ring trees get one
+root buffer at a time until they lie within 0.3 ns of the core tree (from
+the mux). The tree is timed again after every change, since a buffer's delay
+depends on its load.
 
 Read data leave an SRAM 6.56 ns after its clock at the slow corner, so each
 read port is clocked ahead of the flops that take its data. The builder hangs
 the SRAM clock pins on leaves of its macro tree, up to 1.1 mm away, and they
-came out up to 0.4 ns late. ``sram_clocks.tcl`` moves each read port's clock
+came out up to 0.4 ns late. ``sram_clocks.tcl`` moves each SRAM port's clock
 pin to a pair of ``sg13g2_buf_16``, one at a tap and one beside the macro, fed
-from the ungated tree net nearest to the macro among those that arrive 0.25
-to 0.5 ns before the read flops' mean less a lead of 0.3 ns. On the placement
-of the sign-off run the read ports then came 0.13 to 0.53 ns ahead of their
-read flops. The write ports stay where the builder put them.
+from the ungated tree net nearest to the macro among those that arrive
+ahead of the port's flops by its lead: 0.3 ns for read ports and 0.1 ns for
+write ports.
 
 The builder also left the roots of eight gated branches with 32 loads each,
 over the fanout limit. ``clock_fanout.tcl`` splits the loads of every clock
 net over eight into groups by position, each behind a buffer.
 
 ``scan_clk`` is held low in func, so the builder leaves it alone.
-``scan_clock.tcl`` gives each mux its own chain of ``sg13g2_buf_16`` from the
-port (one per 700 um of the longest path, three on this floorplan), all chains
-with the same number of stages spread along their paths, so that the four
+``scan_clock.tcl`` puts a ``sg13g2_buf_16`` at the port and gives each mux its
+own chain from there, one stage per 2 mm of the longest path (one on this
+floorplan), all chains with the same number of stages, so that the four
 arrivals differ only by their wire.
 
-The trunks have no wide rule yet. The trees are built with ``-apply_ndr none``
-and no rule is assigned to any clock net afterwards, and the trunks are not
-held to Metal4 and Metal5.
+From the routing stage on, every clock net that runs from clock buffer to
+clock buffer (a trunk) takes a rule of twice the width and spacing on Metal4
+and Metal5, which halves its resistance and its coupling to signals. Leaf
+nets to registers and SRAMs keep the default rule, because their pins are
+dense. The run record "Clock trees by design" has the steps and figures.
 
 Timing repair
 =============
@@ -149,15 +166,18 @@ then repaired in func at both corners with a hold margin of 0.03 ns. The func
 constraints leave the scan flops' SCD pins untimed, so the flow's own session
 re-enables those arcs for hold only.
 
-Every estimate uses the platform's wire RC with the capacitance scaled by
+Every estimate uses wire RC per layer fitted to the kit's extraction on a
+routed layout of this design (``scripts/rc_calibration.tcl`` and
+``rc_calibration.py``, run record "Wire RC fitted to extraction"), scaled by
 corner as sign-off extracts it (1.12 at the slow corner, 0.88 at the fast
-one), in ``wire_rc.tcl``.
+one), in ``wire_rc.tcl``. The platform's figures read Metal5 at half its
+extracted capacitance, so long nets came out light.
 
 Routing
 =======
 
-Signals and clocks route on Metal2 to Metal5, and TopMetal1 is left to the
-grid. Global routing reduces Metal2 by 65%, Metal3 by 50% and Metal4 and
+Signals route on Metal2 to Metal5 and clocks on Metal4 and Metal5, and
+TopMetal1 is left to the grid. Global routing reduces Metal2 by 65%, Metal3 by 50% and Metal4 and
 Metal5 by 15%, because the cell pins crowd Metal2 and a lighter Metal2 halves
 detailed routing.
 

@@ -66,6 +66,64 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
 
+# Pins still over their limits on the extracted parasitics. repair_design
+# judges a fix on the placement estimate, which reads these long nets light,
+# so it leaves some of them: on run 17, SRAM data inputs at 0.94 ns behind a
+# sg13g2_buf_4 1.2 mm away. Each such net gets the strongest size of its
+# driver's kind, or a sg13g2_buf_16 beside a driver that has no larger size.
+proc limit_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# insert_buffer crashes on this flat netlist (makeNewInstName), so buffers
+# and swaps are made in the database.
+set strengthened {}
+set eco_buffers 0
+foreach name [limit_violators] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    error "eco: violating pin $name not found"
+  }
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  if {[dict exists $strengthened [$net getName]] || [$net isDoNotTouch]} continue
+  set driver [[$net getFirstOutput] getInst]
+  set master [[$driver getMaster] getName]
+  if {[regexp {^sg13g2_(buf|inv)_[0-9]+$} $master -> kind] && $master ne "sg13g2_${kind}_16"} {
+    $driver swapMaster [[ord::get_db] findMaster sg13g2_${kind}_16]
+    $driver setPlacementStatus PLACED
+    dict set strengthened [$net getName] "$master to sg13g2_${kind}_16"
+  } else {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] eco_buffer_$eco_buffers]
+    set branch [odb::dbNet_create $block eco_net_$eco_buffers]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $branch
+      }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    lassign [[$net getFirstOutput] getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr eco_buffers
+    dict set strengthened [$net getName] "sg13g2_buf_16 after $master"
+  }
+}
+dict for {name change} $strengthened {
+  puts "eco: $name $change"
+}
+puts "eco: [dict size $strengthened] nets strengthened on the extracted parasitics"
+
 # resized cells may move, the others stay where they are routed
 foreach inst $locked {
   if {[[$inst getMaster] getName] ne [lindex [dict get $cells_before [$inst getName]] 0]} {
