@@ -102,17 +102,16 @@ foreach name [limit_violators] {
     $driver setPlacementStatus PLACED
     dict set strengthened [$net getName] "$master to sg13g2_${kind}_16"
   } else {
+    # The loads keep their net, so that its extracted figure still holds
+    # behind the buffer, which sits at the driver's pin.
+    set output [$net getFirstOutput]
+    lassign [$output getAvgXY] found x y
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] eco_buffer_$eco_buffers]
-    set branch [odb::dbNet_create $block eco_net_$eco_buffers]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm disconnect
-        $iterm connect $branch
-      }
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $branch
-    lassign [[$net getFirstOutput] getAvgXY] found x y
+    set stub [odb::dbNet_create $block eco_net_$eco_buffers]
+    $output disconnect
+    $output connect $stub
+    [$buffer findITerm A] connect $stub
+    [$buffer findITerm X] connect $net
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     incr eco_buffers
