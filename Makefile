@@ -144,10 +144,22 @@ cts: $(FLOW_BUILD)/cts.odb
 route: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
 
-# insertion and skew of every tree; fails on a miss
-clock-report: $(FLOW_BUILD)/cts.odb
-	cd $(CURDIR) && FLOW_BUILD=$(FLOW_BUILD) $(OPENROAD) -exit -no_init -threads $(THREADS) \
-	  -log $(FLOW_BUILD)/clock_report.log scripts/clock_report.tcl
+# insertion and skew of every tree on the routed layout, with the slow-corner
+# parasitics that signoff run extracted from it. It builds nothing, and fails
+# on a miss or when the parasitics are missing or older than the layout.
+SIGNOFF_OUT ?= $(BUILD)/signoff/karajo_acq
+CLOCK_SPEF ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+CLOCK_REPORT = cd $(CURDIR) && FLOW_BUILD=$(FLOW_BUILD) CLOCK_MODE=$(1) CLOCK_SPEF=$(CLOCK_SPEF) \
+  $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(FLOW_BUILD)/clock_report_$(1).log scripts/clock_report.tcl
+
+clock-report: | $(BUILD)/.exists
+	rm -f $(FLOW_BUILD)/clock_report.rpt $(FLOW_BUILD)/clock_report_func.rpt $(FLOW_BUILD)/clock_report_shift.rpt
+	status=0; \
+	$(call CLOCK_REPORT,func) || status=1; \
+	$(call CLOCK_REPORT,shift) || status=1; \
+	cat $(FLOW_BUILD)/clock_report_func.rpt $(FLOW_BUILD)/clock_report_shift.rpt > $(FLOW_BUILD)/clock_report.rpt \
+	  || { rm -f $(FLOW_BUILD)/clock_report.rpt; status=1; }; \
+	exit $$status
 
 # checks on the placed design; any failure stops CI
 $(FLOW_BUILD)/checks.ok: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/checks.inputs
@@ -177,11 +189,11 @@ scan-flush:
 signoff: $(FLOW_BUILD)/final.gds
 	status=0; \
 	$(MAKE) checks || status=1; \
-	$(MAKE) clock-report || status=1; \
 	$(MAKE) scan-flush || status=1; \
 	cd $(CURDIR) && DB=$(FLOW_BUILD)/pdn.odb OUT=$(FLOW_BUILD)/sources.toml $(OPENROAD) -exit -no_init \
 	  scripts/power_sources.tcl > $(FLOW_BUILD)/power_sources.log 2>&1 || status=1; \
 	tail -n +2 $(FLOW_BUILD)/sources.toml | diff -q - <(tail -n +2 signoff/karajo_acq.sources.toml) || status=1; \
-	signoff run signoff/karajo_acq.toml -j $(THREADS) || status=1; \
+	signoff run signoff/karajo_acq.toml -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) clock-report || status=1; \
 	bash scripts/xcheck.sh || status=1; \
 	exit $$status
