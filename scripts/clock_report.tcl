@@ -313,6 +313,11 @@ proc sram_leads {clock srams flop_mean} {
   }
 }
 
+# OpenSTA's own summaries. Its skew is the worst launch and capture pair,
+# clock gates, uncertainty and pessimism removal included, so it is printed
+# for reference and not judged. report_clock_skew is called without -clocks,
+# because that option fails in this OpenROAD build (it prints an undefined
+# variable).
 with_output_to_variable tool_latency { report_clock_latency }
 with_output_to_variable tool_skew { report_clock_skew }
 foreach {command text} [list report_clock_latency $tool_latency report_clock_skew $tool_skew] {
@@ -371,15 +376,11 @@ if {$mode eq "func"} {
 }
 line "insertion is the latest flop, skew the latest less the earliest flop, both from the mean of early and late arrival"
 
-dict for {clock set} $sram_sets {
-  sram_leads $clock {*}$set
+dict for {clock entry} $sram_sets {
+  sram_leads $clock {*}$entry
 }
 
-# OpenSTA's own summaries. Its skew is the worst launch and capture pair,
-# clock gates, uncertainty and pessimism removal included, so it is printed
-# for reference and not judged. report_clock_skew is called without -clocks,
-# because that option fails in this OpenROAD build (it prints an undefined
-# variable).
+# tool summaries and stage breakdowns
 line ""
 line "report_clock_latency"
 foreach text [split [string trimright $tool_latency] \n] {
