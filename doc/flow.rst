@@ -26,10 +26,15 @@ gds        KLayout                ``final.gds``
 views      ``views.tcl``          LEF, SPEF, SDC, Liberty by corner
 =========  =====================  ===========================================
 
-``make clock-report`` runs ``scripts/clock_report.tcl`` on the tree stage's
-database and fails when a tree misses its limits. Every stage uses the slow
-and fast corners together, except the clock report (slow only) and the
-timing views (one corner a session).
+``make clock-report`` runs ``scripts/clock_report.tcl`` on the routed
+database with the slow-corner parasitics that ``signoff run`` extracted from
+it (``CLOCK_SPEF``, by default
+``build/signoff/karajo_acq/parasitics/slow_1p08V_125C.spef``), in one session
+for each mode. It builds nothing, so ``make signoff`` runs it after
+``signoff run``. It fails when a tree misses its limits, or when the SPEF is
+missing, older than the database or leaves a loaded driver without
+parasitics. Every stage uses the slow and fast corners together, except the
+clock report (slow only) and the timing views (one corner a session).
 
 Floorplan
 =========
@@ -120,6 +125,15 @@ net over eight into groups by position, each behind a buffer.
 port (one per 700 um of the longest path, three on this floorplan), all chains
 with the same number of stages spread along their paths, so that the four
 arrivals differ only by their wire.
+
+The clock report takes each register clock pin's arrival as the mean of its
+early and late rise, as sign-off does. Insertion is the latest flop, skew the
+latest less the earliest flop, and a tree's own insertion is counted from its
+mux output. SRAM clock pins are left out of the skew, because the read ports
+are clocked early on purpose, and are listed with their arrival less the mean
+flop arrival of their clock. For the latest and earliest flop of every clock
+the report lists each stage from the port (repeaters, mux, root buffers,
+trunk, delay chain, clock gate, leaf buffers) with its wire and cell delay.
 
 The trunks have no wide rule yet. The trees are built with ``-apply_ndr none``
 and no rule is assigned to any clock net afterwards, and the trunks are not

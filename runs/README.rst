@@ -46,3 +46,5 @@ records named; run 16 is the layout of commit 3e45a2a, the one that the
 README's status table gives, and run 17 (commit 5a397ba, routed, judged only
 at global route) was not signed off. ``signoff.csv`` is written by
 ``signoff run --record`` on run 16.
+The record "Clock budget on the sign-off parasitics" measures run 16's trees
+again, on the parasitics that sign-off extracted from its layout.
