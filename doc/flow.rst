@@ -26,10 +26,15 @@ gds        KLayout                ``final.gds``
 views      ``views.tcl``          LEF, SPEF, SDC, Liberty by corner
 =========  =====================  ===========================================
 
-``make clock-report`` runs ``scripts/clock_report.tcl`` on the tree stage's
-database and fails when a tree misses its limits. Every stage uses the slow
-and fast corners together, except the clock report (slow only) and the
-timing views (one corner a session).
+``make clock-report`` runs ``scripts/clock_report.tcl`` on the routed
+database with the slow-corner parasitics that ``signoff run`` extracted from
+it (``CLOCK_SPEF``, by default
+``build/signoff/karajo_acq/parasitics/slow_1p08V_125C.spef``), in one session
+for each mode. It builds nothing, so ``make signoff`` runs it after
+``signoff run``. It fails when a tree misses its limits, or when the SPEF is
+missing, older than the database or leaves a loaded driver without
+parasitics. Every stage uses the slow and fast corners together, except the
+clock report (slow only) and the timing views (one corner a session).
 
 Floorplan
 =========
@@ -154,6 +159,15 @@ clock buffer (a trunk) takes a rule of twice the width and spacing on Metal4
 and Metal5, which halves its resistance and its coupling to signals. Leaf
 nets to registers and SRAMs keep the default rule, because their pins are
 dense. The run record "Clock trees by design" has the steps and figures.
+
+The clock report takes each register clock pin's arrival as the mean of its
+early and late rise, as sign-off does. Insertion is the latest flop, skew the
+latest less the earliest flop, and a tree's own insertion is counted from its
+mux output. SRAM clock pins are left out of the skew, because the read ports
+are clocked early on purpose, and are listed with their arrival less the mean
+flop arrival of their clock. For the latest and earliest flop of every clock
+the report lists each stage from the port (repeaters, mux, root buffers,
+trunk, delay chain, clock gate, leaf buffers) with its wire and cell delay.
 
 Timing repair
 =============
