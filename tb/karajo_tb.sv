@@ -1496,6 +1496,29 @@ module karajo_tb;
              status[15:8], status[25:16], l1_captures_seen, l5_captures_seen);
   endtask
 
+  // A second model case in the same run starts again from all four resets.
+  // The sample counts, captures and boundaries clear on the reset edges; the
+  // rest of the run's record is cleared here.
+  task automatic reset_for_case();
+    core_rst_n = 1'b0;
+    l1_rst_n = 1'b0;
+    l5_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    shadow_reset();
+    poll_restart();
+    reports.delete();
+    core_l1_epochs.delete();
+    l1_captures_seen = 0;
+    l5_captures_seen = 0;
+    l1_flagged_seen = 0;
+    l5_flagged_seen = 0;
+    core_l1_checks = 0;
+    core_l5_checks = 0;
+    core_l5_flagged_reads = 0;
+    last_core_l1_sum = '0;
+    last_core_l5_sum = '0;
+  endtask
+
   // Register words
   function automatic logic [31:0] window_word(input int first, input int length);
     return {5'd0, 11'(length), 5'd0, 11'(first)};
@@ -2530,7 +2553,11 @@ module karajo_tb;
       end
       "noise": run_case("noise");
       "window": run_case("window");
-      "evidence": run_case("evidence");
+      "evidence": begin
+        run_case("evidence");
+        reset_for_case();
+        run_case("epoch");
+      end
       "restart": run_restart();
       "backpressure": run_backpressure();
       "ring": run_ring();
