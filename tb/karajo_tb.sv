@@ -2337,6 +2337,9 @@ module karajo_tb;
     int taken_at;
     real wait_ns;
     int checks_before;
+    logic [31:0] count_before;
+    logic [31:0] capture_origin;
+    logic [31:0] capture_sum;
     release_resets();
 
     // Core reset while core_clk is stopped, START before the clock returns
@@ -2434,24 +2437,51 @@ module karajo_tb;
       ring_write(REG_CONTROL, CLEAR);
     end
 
-    // Core reset swept across the hand-over of a finished L1 capture, in steps
-    // of 50 ns from the edge that takes the last sample of the epoch. Each new
+    // Core reset swept across the hand-over of a finished L1 capture: in the
+    // middle of each of the two l1_clk cycles before the edge that takes the
+    // last sample of the epoch, then in steps of 50 ns from that edge. Each new
     // START asks for the next boundary, and the last capture must be replayed whole.
     configure(window_word(0, 25), 32'h0, test_word(12, -40, 0, 0, 0), capture_word(64, 0, 255), l5_word(1'b0, 0));
     start_acquisition();
     epoch = l1_index / epoch_len;
     poll_resume();
-    for (int k = 0; k < 5; k++) begin
-      wait_l1_sample((epoch + 2) * epoch_len - 40);
+    for (int k = -2; k < 5; k++) begin
+      wait_l1_sample((epoch + 2) * epoch_len - 400);
       poll_pause();
-      wait_l1_sample((epoch + 2) * epoch_len);
-      #(0.37 + 50.0 * k);
+      reg_read(REG_L1_CAPTURE, count_before);
+      if (k < 0) begin
+        while (l1_index < (epoch + 2) * epoch_len + k) begin
+          @(negedge l1_clk);
+        end
+        #(0.37);
+      end
+      else begin
+        wait_l1_sample((epoch + 2) * epoch_len);
+        #(0.37 + 50.0 * k);
+      end
       core_rst_n = 1'b0;
       #(RESET_MIN);
       core_rst_n = 1'b1;
       wait_idle(50000.0, status);
       if (status[3:1] != 0) begin
-        fail($sformatf("status %08h after a core reset %0.0f ns into the hand-over", status, 50.0 * k));
+        fail($sformatf("status %08h after a core reset at step %0d of the hand-over", status, k));
+      end
+
+      // The L1 side may count the capture or drop it, but a counted one is the whole epoch
+      #(3000.0);
+      reg_read(REG_L1_CAPTURE, value);
+      if (value[7:0] == count_before[7:0] + 8'd1) begin
+        reg_read(REG_L1_EPOCH, capture_origin);
+        reg_read(REG_L1_CHECKSUM, capture_sum);
+        if (capture_origin[23:0] != 24'(epoch + 1) || capture_sum !== l1_checksum(epoch + 1)
+            || value[25:16] != cap_words[9:0]) begin
+          fail($sformatf("core reset at step %0d of the hand-over: L1 capture %0d counted as epoch %0d, %0d words, checksum %08h, expected epoch %0d",
+                         k, value[7:0], capture_origin[23:0], value[25:16], capture_sum, epoch + 1));
+        end
+      end
+      else if (value[7:0] != count_before[7:0]) begin
+        fail($sformatf("core reset at step %0d of the hand-over: L1 capture count went from %0d to %0d", k,
+                       count_before[7:0], value[7:0]));
       end
       start_acquisition();
       epoch = l1_index / epoch_len;
