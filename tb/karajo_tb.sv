@@ -1819,6 +1819,8 @@ module karajo_tb;
     expect_reg(REG_TEST, 32'hFFFF_FFFF, 32'h0224_E064, "TEST reset value");
     expect_reg(REG_CAPTURE, 32'hFFFF_FFFF, 32'h0800_0200, "CAPTURE reset value");
     expect_reg(REG_L5, 32'hFFFF_FFFF, 32'h0001_0000, "L5 reset value");
+    expect_reg(REG_L1_CAPTURE, 32'h0000_03FF, 32'h0, "L1_CAPTURE with no capture since reset");
+    expect_reg(REG_L5_CAPTURE, 32'h0000_03FF, 32'h0, "L5_CAPTURE with no capture since reset");
     unused = '{8'h09, 8'h0F, 8'h18, 8'h1F, 8'h29, 8'h80, 8'hFF};
     foreach (unused[k]) begin
       ring_write(unused[k], 32'hA5A5_5A5A);
