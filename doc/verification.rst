@@ -87,7 +87,7 @@ Each run is selected with ``+test=NAME``. ``+verbose`` prints every capture and
 replay that the poller checks, and ``+poll_ns=N`` sets the poll interval.
 Captures are 64 words in every run that has no model case, so an epoch lasts
 124 us and a whole acquisition fits in about a millisecond. The ``evidence``
-case uses 80 words.
+and ``epoch`` cases use 80 words.
 
 ==============  ============================================================================  ==========
 run             what it does and checks                                                       findings
@@ -133,11 +133,15 @@ reset_cross     Core reset while ``core_clk`` is stopped with START written befo
                 ``ring_clk`` cycles behind a START write (dropped, then taken, never
                 taken and then dropped again) and a core reset swept over sixteen
                 ``core_clk`` cycles of the same transfer (no hang, no dropped start).
-                A core reset swept in 50 ns steps over the hand-over of a finished L1
-                capture, each followed by a new START, and the capture after the
-                last one must be replayed whole. All four resets together at a
-                random point of an acquisition, then a second L5 reset 0 to 1,140 ns
-                after a first one, twenty times, over the link-up of the L5 crossing.
+                A core reset swept over the hand-over of a finished L1 capture, in the
+                middle of each of the two ``l1_clk`` cycles before the edge that takes
+                its last sample and then in 50 ns steps from that edge, each followed
+                by a new START. A capture that the L1 side counts across the reset
+                must carry its whole epoch (``L1_EPOCH``, ``L1_CHECKSUM``, word count),
+                and the capture after the last start must be replayed whole. All four
+                resets together at a random point of an acquisition, then a second L5
+                reset 0 to 1,140 ns after a first one, twenty times, over the link-up
+                of the L5 crossing.
                 A last acquisition must capture epochs 1 and 3 and replay an L5
                 capture. The windows have 25 phases, so every dwell ends with a
                 pass of one lane.
@@ -148,18 +152,19 @@ backpressure    ``rpt_ready`` low from the start, so the eight-entry queue fills
                 on with 11 passes, ``rpt_ready`` low in dwell 0 only. The deferred
                 accepts keep their phases listed, the L1 update of dwell 1 decides
                 every cell, so no L5 pass may run (``CORE_PASSES[31:16]`` is 0).
-ring            Reset values, ``ID``, unused addresses, frames for other nodes and
-                responses passing unchanged, idle cycles inside a frame, five frames
-                without gaps, abort while idle, start and abort in one write,
-                configuration write right after START and while busy, start while
-                busy, CLEAR. Then an abort in the middle of the compaction after dwell
-                2 (all 512 phases stay listed, so every dwell runs 16 passes and the
-                abort is timed from the compaction after dwell 1). Twelve STARTs
+ring            Reset values, ``ID``, the count, flag and waiting bit of ``L1_CAPTURE``        R14
+                and ``L5_CAPTURE`` before any capture, unused addresses, frames for
+                other nodes and responses passing unchanged, idle cycles inside a
+                frame, five frames without gaps, abort while idle, start and abort in
+                one write, configuration write right after START and while busy, start
+                while busy, CLEAR. Then an abort in the middle of the compaction after
+                dwell 2 (all 512 phases stay listed, so every dwell runs 16 passes and
+                the abort is timed from the compaction after dwell 1). Twelve STARTs
                 sent right behind another ABORT must all be dropped, so ``BUSY``
                 and ``ABORTED`` are never read together (a START that lands after
                 ``BUSY`` fell starts an acquisition, which is aborted again). Last,
                 the level monitors are read after 2.1 ms with ``core_clk`` stopped
-                while the samples have a known share of magnitude bits.                       R14
+                while the samples have a known share of magnitude bits.
                 The busy acquisition runs with ``PSUM_SHIFT_L1`` 7, so the noise scale
                 of every pass saturates at 65,535.
 l5off           ``l5_clk`` stopped across boundary 1 while the L5 buffer is free (the         R5
@@ -179,7 +184,12 @@ evidence        The model's ``evidence`` case: noise only on both bands, a 48-ph
                 Nine L5 passes a dwell use ranks 0 to 17 of the L5 selection. Lane 23
                 sits on even phases in dwell 0. ``L5_PHASE_ADJ`` is chosen so that in
                 L5 pass 5 of dwell 1 the code of lane 8 starts its chip 0 on the first
-                sample after the capture. Checks as ``workload``.
+                sample after the capture. Checks as ``workload``. Then all four resets
+                and the model's ``epoch`` case: a satellite whose L5 code starts its
+                period, with a secondary-code sign change, in interval 7 of lane 9 in
+                the first of two L5 passes, while lane 9 of the second pass sees no
+                period start. Its one report (dwell 1, value 105) needs the negated
+                variant of lane 9.
 stale           A first acquisition of two dwells with ``ACCEPT_TH`` 127 finds a              R8
                 satellite at phase 20, and every report must carry the clamped value
                 127 from dwell 1. After more than two idle epochs the satellite moves
@@ -212,20 +222,21 @@ Coverage and mutants
 The sign-off command measures both over all twelve runs, from the repository
 root::
 
-  signoff run signoff/karajo_acq.toml --only coverage -j 4
-  signoff run signoff/karajo_acq.toml --only mutants -j 4
+  signoff run signoff/karajo_acq.toml --only coverage,mutants -j 3
 
-=======================  =====  ==========================  ===========
-figure                   bar    before ``evidence``         now
-=======================  =====  ==========================  ===========
-lines                    90%    97.4%                       98.7%
-branches                 90%    95.4%                       97.0%
-mutants, all modules     85%    22 of 30 (73%)              26 of 30
-mutants, control logic   70%    14 of 20 (70%)              14 of 20
-=======================  =====  ==========================  ===========
+=======================  =====  ===================  ===========  ===========
+figure                   bar    before ``evidence``  579a878      f02fdd8
+=======================  =====  ===================  ===========  ===========
+lines                    90%    97.4%                98.65%       98.69%
+branches                 90%    95.4%                97.03%       97.12%
+mutants, all modules     85%    22 of 30 (73%)       26 of 30     26 of 30
+mutants, control logic   70%    14 of 20 (70%)       14 of 20     16 of 20
+=======================  =====  ===================  ===========  ===========
 
-The first column is the bench of eleven runs. The coverage gain comes from
-stimulus: a pass of one lane and repeated L5 resets in ``reset_cross``, a
+The first column is the bench of eleven runs. The column for commit 579a878
+is ``--only coverage,mutants --out build/so_mut``, and the one for f02fdd8 is
+``--only design,bench,coverage,mutants --out build/so_final``, both with the
+default seed. The coverage gain comes from stimulus: a pass of one lane and repeated L5 resets in ``reset_cross``, a
 saturated noise scale in ``ring``, a cell clamped at 127 in ``stale``, and
 L5 phases that wrap in ``l5off``. Five branches that no input reaches are
 excluded in the sign-off configuration, each with its reason: the three-group
@@ -233,11 +244,11 @@ arm and the two-phase arm that 24 lanes never take, the DFT start with no
 valid lane, and the arms for unused state codes in the sequencer and the
 phase loader. Still unreached are the saturation of the unread-capture and
 dwell counters, a first sweep whose powers are all zero, the wait for an L5
-capture that is not yet complete, and 27 entries of the increment tables (L1
-index 49, L5 index 30, 35 to 39 and 44 up). The quarter turn of the twiddle
-table for exponents 12 to 15 is never reached either, because the exponents
-go up to 9, but an exclusion by its text would also take the reached default
-arm of the twiddle products.
+capture that is not yet complete, and 26 entries of the increment tables (L1
+index 49, L5 index 30, 35 to 39, 44 to 46 and 48 up). The quarter turn of the
+twiddle table for exponents 12 to 15 is never reached either, because the
+exponents go up to 9, but an exclusion by its text would also take the
+reached default arm of the twiddle products.
 
 The ``evidence`` run catches three more mutants over all modules: an entry
 that loses bit 1 when it shifts into rank 16 of the L5 selection, lane 23
@@ -248,29 +259,47 @@ falls right after the end of the previous L5 pass. The L1 reset with
 from DROP straight to RISE, which lets the L1 domain capture into the buffer
 that an unfinished pass still reads.
 
-Four mutants of the all-modules draw survive, and we found no input that
-changes an output for three of them, though the tool proved none:
+Two control mutants of the CI draw were caught by stronger checks. The
+``epoch`` case in the ``evidence`` run catches the epoch of lane 9 reloaded at
+every chain clock, which the DFT of a non-final L5 pass would read while the
+next pass runs. The core resets just before the last sample of a capture in
+``reset_cross`` catch an L1 capture count that ignores the link in the cycle
+after the last word.
 
-* ``sum_valid`` in ``noise_norm`` without a reset. Its input is reset, and
-  every core reset holds the release stages for at least two ``core_clk``
-  edges, at which ``sum_valid`` loads 0.
-* Bit 11 of the noise scale inverted when a division starts. The 16
-  quotient bits shift it out before ``ready`` rises, and the scale is used
-  only after that.
-* Bit 1 of the lane mask in ``llr_update`` set between cells. The mask is read
-  in the cycle after bin 15, and the 16 cells of a lane come in consecutive
-  cycles.
+Four mutants over all modules and four in control logic survive. For each of
+them we found no input that changes a port while ``scan_mode`` is low, but
+the tool proved none of them, and these reasons come from reading the RTL:
 
-The fourth, the L5 pass count in ``CORE_PASSES`` saturating at 0xFEFF, needs
-65,279 L5 passes, far beyond any run. The six control survivors are an early
-clear of ``pass_busy`` (a pass is also held by ``run_valid``), two bank
-enables held on (a read that nothing uses), the epoch of lane 9 reloaded at
-every chain clock (visible only when lane 9 of a non-final L5 pass holds a
-secondary-code change that decides a power), the L1 capture count taken
-without the link (the link would have to drop in the one cycle after the
-last word), and a set bit 15 in the occupancy of the L5 selection after a
-clear (it leaves the table within seven offers and never reaches a used
-rank).
+* ``sum_valid`` in ``noise_norm`` without a reset. Every core reset holds the
+  release stages low for at least four ``core_clk`` edges once the clock
+  runs, and ``sum_valid`` loads the cleared ``mul_valid`` at the first.
+  Before that edge it reaches only ``idle``, which only flops in reset read.
+* The L5 pass count in ``CORE_PASSES`` saturating at 0xFEFF. The count
+  restarts at every START, and an acquisition has at most 255 dwells of at
+  most 11 L5 passes (2,805 in all).
+* Bit 1 of the lane mask in ``llr_update`` set between cells. The mask is
+  read only with ``lane_done_valid``, after bin 15, and the 16 cells of a lane
+  come in consecutive cycles.
+* Bit 11 of the noise scale inverted when a division starts. The 16 quotient
+  bits shift it out before ``ready`` rises, and only the second sweep, which
+  waits for ``ready``, uses the scale.
+* An early clear of ``pass_busy``. The sequencer reads it only beside
+  ``run_valid``, which covers the whole pass and falls only after
+  ``pass_done``.
+* A bank enable of the cell store held on, in two forms. The extra accesses
+  read the word of the current cell, and each cell takes the word read in its
+  own cycle (or in the cycle before, when its bank writes), which is its own.
+* Bit 15 of the occupancy of the L5 selection set by a clear. After m offers
+  it sits at entry m + 15, above every entry in use, and ranks are read only
+  below the count.
+
+The run record Survivors of the CI mutant draw gives the table of all ten and
+the failing lines of the two that are now caught.
+
+With ``--seed 2`` the command draws other mutants. On commit f02fdd8 the
+bench catches 23 of 30 of them over all modules, under the 85% bar, and 17 of
+20 in control logic. The run record lists the ten survivors of that draw,
+which we have not yet analysed.
 
 Build and wall time
 ===================
@@ -303,24 +332,25 @@ judges no output before the first reset has acted (500 ns). The three runs on
 ==============  ============  ==============
 run             wall time     simulated time
 ==============  ============  ==============
-workload        4.1 s         8 ms
-restart         0.6 s         0.6 ms
-list            3.4 s         6 ms
-noise           3.4 s         7 ms
-window          1.5 s         2 ms
-evidence        1.5 s         1.7 ms
+workload        5.2 s         8 ms
+restart         1.2 s         0.6 ms
+list            4.3 s         6 ms
+noise           3.5 s         7 ms
+window          1.7 s         2 ms
+evidence        2.2 s         2.4 ms
 backpressure    0.9 s         1.1 ms
-ring            1.7 s         3 ms
-l5off           1.6 s         1.8 ms
-stale           0.9 s         1.0 ms
-reset_each      1.5 s         2.0 ms
-reset_cross     2.1 s         2.5 ms
-total           23.0 s
+ring            1.6 s         3 ms
+l5off           1.8 s         1.8 ms
+stale           1.0 s         1.0 ms
+reset_each      1.7 s         2.0 ms
+reset_cross     2.5 s         3 ms
+total           27.5 s
 ==============  ============  ==============
 
-The times are the simulator's own wall times in the sign-off run of the final
-bench (``signoff run ... --only design,bench,coverage -j 4``), four runs at a
-time on a shared machine. They vary by about a fifth from one pass to the next.
+The times are the simulator's own wall times in the bench check of
+``signoff run signoff/karajo_acq.toml --only design,bench,coverage,mutants -j 3``
+on commit f02fdd8, three runs at a time on a shared machine. They vary by
+about a fifth from one pass to the next.
 
 Not checked
 ===========
@@ -330,8 +360,9 @@ Not checked
   count against ``CORE_REPORTS``, and no report from a flagged capture.
 * Which boundary a capture uses when the buffer frees late, outside the model
   cases. Every capture must start at some boundary and hold the right samples.
-* The hand-over of a finished capture is swept with the core reset only, in
-  50 ns steps rather than every ``core_clk`` cycle, and the L5 hand-over and
+* The hand-over of a finished capture is swept with the core reset only, at
+  seven points from two ``l1_clk`` cycles before its last sample to 200 ns
+  after it rather than every ``core_clk`` cycle, and the L5 hand-over and
   the millisecond toggle to the L5 domain are not swept at all. The L1 and L5
   resets meet them only at the points of ``reset_each``, and the L5 crossing
   meets a second L5 reset during its link-up in ``reset_cross``.
@@ -353,6 +384,8 @@ Not checked
   later. The model cases never meet this, and the bench accepts it.
 * The saturation of the counters in ``CORE_PASSES``, ``CORE_REPORTS`` and
   ``CORE_CAPTURES``, which no run of this length reaches.
+* Mutants of other draws. The bench meets the all-modules bar for the CI
+  draw, but with ``--seed 2`` it catches 23 of 30.
 * Unknown values. Verilator has two states, so the output check for X only
   means something in a four-state simulator.
 

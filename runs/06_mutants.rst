@@ -47,3 +47,4 @@ Later runs
 With the ``evidence`` case and the reset runs added since, CI on commit
 3e45a2a caught 26 of 30 mutants over all modules (86.7%, bar 85%) and 14 of 20
 in control logic (70%, bar 70%). The verification plan lists the survivors.
+The run record Survivors of the CI mutant draw takes up each of them.
