@@ -162,7 +162,14 @@ all-modules bar::
 Control logic passed with 17 of 20. One survivor, the waiting bit of the L1
 capture inverted, showed in no register check. The ``ring`` run now reads
 bits 9 to 0 of ``L1_CAPTURE`` and ``L5_CAPTURE`` before any capture, and
-must find them 0 (commit f02fdd8). The same draw on f02fdd8
+must find them 0 (commit f02fdd8). On the mutated bench of
+``build/so_seed2`` rebuilt with that bench, the mutant (number 0 of that
+draw) now fails::
+
+   ERROR 4730.000 ns: L1_CAPTURE with no capture since reset: register 10 reads
+   00000200, expected 00000000 under mask 000003ff
+
+The same draw on f02fdd8
 (``--out build/so_seed2b``) catches 23 of 30 (76.7%, still under the 85%
 bar) and 17 of 20 in control logic. We did not analyse its other ten
 survivors in this run:
