@@ -164,10 +164,9 @@ puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
 
 detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
-if {[check_antennas -report_file $build_dir/eco_antennas.rpt]} {
+for {set round 0} {$round < 3 && [check_antennas -report_file $build_dir/eco_antennas.rpt]} {incr round} {
   repair_antennas sg13g2_antennanp -iterations 3
   detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
-  check_antennas -report_file $build_dir/eco_antennas.rpt
 }
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
