@@ -154,11 +154,16 @@ own chain from there, one stage per 2 mm of the longest path (one on this
 floorplan), all chains with the same number of stages, so that the four
 arrivals differ only by their wire.
 
-From the routing stage on, every clock net that runs from clock buffer to
-clock buffer (a trunk) takes a rule of twice the width and spacing on Metal4
-and Metal5, which halves its resistance and its coupling to signals. Leaf
-nets to registers and SRAMs keep the default rule, because their pins are
-dense. The run record "Clock trees by design" has the steps and figures.
+The trunks have no wide rule. A rule of twice the width and spacing on
+Metal4 and Metal5 was given to every clock net that runs from clock buffer to
+clock buffer (562 nets) in run 18. Detailed routing was clean, but after the
+ECO stage's detailed route OpenRCX left 192 drivers unannotated and 134
+partly annotated, nearly all of them such trunks, whose wide segments came
+out unconnected in the SPEF (``clknet_0_ring_root_clk``: the driver's
+resistors and each load's resistors, with nothing between them). The same
+net extracted whole from the database before the ECO stage. The rule was
+taken out again, and the trunks keep the default width on Metal4 and Metal5.
+The run record "Clock trees by design" has the steps and figures.
 
 The clock report takes each register clock pin's arrival as the mean of its
 early and late rise, as sign-off does. Insertion is the latest flop, skew the

@@ -26,6 +26,13 @@ global_route -start_incremental
 set ::clock_tree_built 1
 read_constraints func
 
+# The timer counts antenna diodes as fanout and sign-off does not, so the
+# diodes of the routed layout would send repair_design to split their nets
+# with weak buffers, into paths that had met timing (run 18: a buf_1 that it
+# added took 0.45 ns of a path that then failed by 0.14 ns). The fanout limit
+# of 8 was met before the diodes, so it is lifted here.
+set_max_fanout 1000 [current_design]
+
 # Shift hold through the SCD pins, as in the tree stage
 unset_disable_timing -from CLK -to SCD [get_lib_cells */sg13g2_sdfrbpq_*]
 set_false_path -setup -to [get_pins */SCD]
@@ -63,8 +70,6 @@ foreach inst [$block getInsts] {
 }
 est::set_parasitics_src placement
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.05
 
 # Pins still over their limits on the extracted parasitics. repair_design
 # judges a fix on the placement estimate, which reads these long nets light,
@@ -122,6 +127,12 @@ dict for {name change} $strengthened {
   puts "eco: $name $change"
 }
 puts "eco: [dict size $strengthened] nets strengthened on the extracted parasitics"
+
+# timing, after every change of cells
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.05
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 
 # resized cells may move, the others stay where they are routed
 foreach inst $locked {

@@ -46,34 +46,6 @@ proc repair_setup {} {
   report_tns -digits 3
 }
 
-# wide rule on the clock trunks
-# Nets that run from clock buffer to clock buffer carry the long runs of
-# every tree. They get twice the width and spacing on Metal4 and Metal5,
-# which halves their resistance and their coupling to signals. Leaf nets to
-# registers and SRAMs keep the default rule, because their pins are dense.
-create_ndr -name clock_trunk -width {Metal1:Metal3 *1 Metal4:Metal5 *2 TopMetal1:TopMetal2 *1} \
-  -spacing {Metal1:Metal3 *1 Metal4:Metal5 *2 TopMetal1:TopMetal2 *1}
-set block [ord::get_db_block]
-set trunk_rule [$block findNonDefaultRule clock_trunk]
-set trunks 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set leaf 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set master [[$iterm getInst] getMaster]
-    if {[$master isBlock] || [$master isSequential]} {
-      set leaf 1
-      break
-    }
-  }
-  if {!$leaf} {
-    $net setNonDefaultRule $trunk_rule
-    incr trunks
-  }
-}
-puts "clock trunks: $trunks nets under the wide rule"
-
 # global route
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/grt_congestion.rpt -verbose
