@@ -34,7 +34,7 @@ foreach corner $corners {
 
 # Signals stay on Metal2 to Metal5, so TopMetal1 is left to the grid. Clock
 # nets take Metal4 and Metal5, which are the least crowded, so that the
-# trunks run straight and their wide rule finds room.
+# trunks run straight.
 set signal_layers {Metal2 Metal5}
 set clock_layers {Metal4 Metal5}
 
