@@ -96,4 +96,46 @@ B1    A dwell without L5 passes released only a complete     medium    The L1 mi
 ====  =====================================================  ========  ===================================================  ======================================
 
 The fix changes the crossing from L1 to L5 and the capture rules of the
-sequencer. It has not had an independent review of the kind above.
+sequencer, so it was reviewed in the same way: a reviewer who had no part in
+it got the requirements, the plan and the interface specification, and
+worked cases through the pairing rule. The faults found are below. None of
+them is fixed, because each fix changes the RTL again after the release run
+had started; they are open items of the design.
+
+Review of the pairing fix
+=========================
+
+====  =====================================================  ========  ===================================================  ======================================
+id    failing case                                           severity  fix proposed                                         covered by
+====  =====================================================  ========  ===================================================  ======================================
+P1    A capture of boundary E+2 is given back by dwell E.    high      Compare a wider count exactly (P4), so that a        not covered, open
+      With 512-word captures and L5 back on 0.1 ms into                capture of E+2 or E+3 makes dwell E skip its L5
+      dwell 8's passes, capture 10 is given back, L5 next              evidence but stays for the next dwell.
+      captures 12, dwell 10 meets 12 and skips, and so on:
+      no later dwell gets L5 evidence. A ``core_clk`` stop
+      of over about 43 us during 11 L5 passes, or 64-word
+      captures with 11 L5 passes and ``L5_START_DELAY``
+      200, lead to the same.
+P2    An ``l5_clk`` stop between the boundary and the first  medium    A stop before the first sample cancels the start or  not covered, open
+      captured sample delays the capture by the stop and               flags the capture.
+      leaves it unflagged, so its lanes sit off the
+      planned phases.
+P3    After an L5 reset the reference can be the cleared     medium    State, and check, that the reference is taken after  not covered, open
+      count 00, so the first count seen (11 in epoch 6)                the synchronizers have filled.
+      starts a capture in mid-epoch.
+P4    The modulo-4 compare relies on no capture waiting      medium    Carry an 8-bit Gray count across and compare it      not covered, open
+      more than about two epochs, but ``core_clk`` may                 exactly.
+      stop for longer: a capture of E+4 then pairs with
+      dwell E.
+P5    The edge at which the L5 side sees a boundary varies   low       Give the window (two to three L5 edges, one more     not covered, open
+      by one L5 edge with the clock phases, and by one                 with metastability) in the specification.
+      more with metastability, so the start delay is not
+      exact to the sample.
+P6    An L1 reset clears the count asynchronously and can    low       Carry the generation with each capture; harmless     not covered, open
+      show a code two steps away to the L5 side.                       now, because the acquisition aborts.
+====  =====================================================  ========  ===================================================  ======================================
+
+The reviewer also worked through cases that hold: normal Gray steps are at
+least 124 us apart, consecutive dwells never overlap modulo 4, an
+``l1_clk`` stop inside a capture flags it, and a capture made after the
+acquisition ends is given back at the next start.

@@ -277,27 +277,33 @@ while the front end is off, through the same handshake as the other clocks.
 Views
 =====
 
-``make views`` builds the hand-off views from ``build/flow/final.odb`` into
-``build/flow/views/``, the GDS first and each timing view in a session of its
-own:
+``make views`` writes the hand-off views from the final database into
+``build/flow/views/``, each timing view in a session of its own, and
+``make views-check`` reads every one of them back in a fresh session and
+fails on any miss (run record "Hand-off views of run 16, each read back"):
 
-===============================  ==============================================
-file                             contents
-===============================  ==============================================
-``final.gds``                    layout, streamed by KLayout with the kit's cell
-                                 and SRAM layouts
-``final.v``                      netlist of the routed layout
-``karajo_acq.lef``               abstract: outline, pins, supply straps,
-                                 obstructions
-``karajo_acq.spef``              parasitics from the kit's extraction rules
-``karajo_acq_func.sdc``,         constraints of both modes
-``karajo_acq_shift.sdc``
-``karajo_acq_slow.lib``,         timing view per corner, port drivers
-``karajo_acq_typ.lib``,          removed
-``karajo_acq_fast.lib``
-===============================  ==============================================
+=====================================  =====================================================
+file                                   contents
+=====================================  =====================================================
+``karajo_acq.gds``                     layout, streamed by KLayout with the kit's cell and
+                                       SRAM layouts; the boundary is the L
+``karajo_acq.v``                       netlist of the routed layout, the one sign-off proves
+                                       equal to the RTL
+``karajo_acq.lef``                     abstract: an L overlap shape, obstructions over the L
+                                       on Metal1 to TopMetal1 only, signal pins on their
+                                       edges, VDD and VSS on the TopMetal1 straps
+``karajo_acq_{slow,typ,fast}.spef``    parasitics from the kit's extraction rules, capacitance
+                                       1.12, 1.0 and 0.88 times nominal
+``karajo_acq_{func,shift}.sdc``        constraints of each mode as the timer read them, with
+                                       no ``source`` of a tool's file
+``karajo_acq_{slow,typ,fast}.lib``     timing model in func, one corner a session, without
+                                       the ports' driving cells and without OCV derates
+=====================================  =====================================================
 
-The views of run 16 were written but not read back into a chip-level tool.
+The timing models have one clock-to-output table, taken on the late path, so
+an output's early arrival reads up to 0.22 ns later than it is (0.41 ns with
+derates). A neighbour that checks hold against these outputs must use the
+SPEF and netlist, or allow that margin. The scan ports carry no arcs.
 
 Not signed off
 ==============
