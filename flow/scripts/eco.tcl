@@ -26,13 +26,6 @@ global_route -start_incremental
 set ::clock_tree_built 1
 read_constraints func
 
-# The timer counts antenna diodes as fanout and sign-off does not, so the
-# diodes of the routed layout would send repair_design to split their nets
-# with weak buffers, into paths that had met timing (run 18: a buf_1 that it
-# added took 0.45 ns of a path that then failed by 0.14 ns). The fanout limit
-# of 8 was met before the diodes, so it is lifted here.
-set_max_fanout 1000 [current_design]
-
 # Shift hold through the SCD pins, as in the tree stage
 unset_disable_timing -from CLK -to SCD [get_lib_cells */sg13g2_sdfrbpq_*]
 set_false_path -setup -to [get_pins */SCD]
@@ -69,13 +62,20 @@ foreach inst [$block getInsts] {
   }
 }
 est::set_parasitics_src placement
-repair_design -slew_margin 10 -cap_margin 10
 
-# Pins still over their limits on the extracted parasitics. repair_design
-# judges a fix on the placement estimate, which reads these long nets light,
-# so it leaves some of them: on run 17, SRAM data inputs at 0.94 ns behind a
-# sg13g2_buf_4 1.2 mm away. Each such net gets the strongest size of its
-# driver's kind, or a sg13g2_buf_16 beside a driver that has no larger size.
+# Slew and capacitance on the extracted parasitics
+# repair_design is not used here. It judges a fix on the placement estimate
+# of the net, which reads long nets light, so it left the misses of run 17 as
+# they were (SRAM data inputs at 0.94 ns behind a sg13g2_buf_4 1.2 mm away);
+# and the timer counts antenna diodes as fanout, which sign-off does not, so
+# on run 18 it split diode nets with weak buffers into paths that had met
+# timing (a sg13g2_buf_1 that it added took 0.45 ns of a path that then
+# failed by 0.14 ns). Instead every net over its limit on the extracted
+# figures, and every SRAM input above 0.5 ns of its slow-corner limit of
+# 0.595 ns, gets the strongest size of its driver's kind, or a
+# sg13g2_buf_16 beside a driver that has none. The SRAM margin covers the
+# reroute after this stage, which left an SRAM input at 0.598 ns on run 19.
+# Clock nets are left to the tree stage.
 proc limit_violators {} {
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators
@@ -84,6 +84,17 @@ proc limit_violators {} {
   foreach line [split $text \n] {
     if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
       lappend pins $pin
+    }
+  }
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set name "[$inst getName]/[[$iterm getMTerm] getName]"
+      set pin [get_pins -quiet $name]
+      if {$pin ne "" && [get_property $pin slew_max] > 0.5} {
+        lappend pins $name
+      }
     }
   }
   return [lsort -unique $pins]
@@ -99,7 +110,7 @@ foreach name [limit_violators] {
     error "eco: violating pin $name not found"
   }
   set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-  if {[dict exists $strengthened [$net getName]] || [$net isDoNotTouch]} continue
+  if {[dict exists $strengthened [$net getName]] || [$net isDoNotTouch] || [$net getSigType] eq "CLOCK"} continue
   set driver [[$net getFirstOutput] getInst]
   set master [[$driver getMaster] getName]
   if {[regexp {^sg13g2_(buf|inv)_[0-9]+$} $master -> kind] && $master ne "sg13g2_${kind}_16"} {
