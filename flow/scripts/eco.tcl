@@ -140,6 +140,15 @@ dict for {name change} $strengthened {
 puts "eco: [dict size $strengthened] nets strengthened on the extracted parasitics"
 
 # timing, after every change of cells
+# The cells changed in the database behind the estimator's back, so the
+# parasitics are set up again as at the start (else EST-0104). The
+# strengthened nets keep their names and their extracted figures; the stubs
+# are estimated.
+estimate_parasitics -placement
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/eco_$corner.spef
+}
+est::set_parasitics_src placement
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
 report_worst_slack -max -digits 3
