@@ -34,7 +34,8 @@ for each mode. It builds nothing, so ``make signoff`` runs it after
 ``signoff run``. It fails when a tree misses its limits, or when the SPEF is
 missing, older than the database or leaves a loaded driver without
 parasitics. Every stage uses the slow and fast corners together, except the
-clock report (slow only) and the timing views (one corner a session).
+ECO stage (slow, typical and fast), the clock report (slow only) and the
+timing views (one corner a session).
 
 Floorplan
 =========
@@ -234,30 +235,34 @@ Last repair on extracted parasitics
 ===================================
 
 Global routing reads some long nets lighter than extraction does, so a few
-slew and capacitance misses (31 pins at the slow corner on the layout of
-commit 3e45a2a, mostly SRAM data inputs and the buffers of long nets) show
-only after detailed routing. ``make eco`` is meant to repair them.
-``extract.tcl`` extracts the routed layout with the kit's OpenRCX rules, as
-sign-off does (nominal, with the capacitance scaled by 1.12 and 0.88 for the
-slow and fast corners), in a session of its own, because after
-``extract_parasitics`` the resizer stops on any estimate (``EST-0104``).
-``eco.tcl`` takes the fill out, reads those parasitics, sets the estimate
-source back to placement for the nets that it changes, and repairs slew,
-capacitance, setup and hold with margins of 10% and 0.05 ns. The routed cells
-stay locked, except the ones that repair resizes, and only the nets whose
-pins changed, or that reach a cell that was added, resized or moved, lose
-their wires and are routed again.
+slew and capacitance misses show only after detailed routing. The ECO stage
+repairs them on the routed database and writes ``final.odb``, the DEF and the
+netlist that the GDS, the views and sign-off read. ``extract.tcl`` extracts
+``route.odb`` with the kit's OpenRCX rules, as sign-off does (nominal, with
+the capacitance scaled by 1.12, 1.0 and 0.88 for the slow, typical and fast
+corners), in a session of its own, because after ``extract_parasitics`` the
+resizer stops on any estimate (``EST-0104``). ``eco.tcl`` loads all three
+corners, since the SRAM input slew limit is tightest at typical, takes the
+fill out, opens incremental global routing and reads those parasitics.
 
-On the layout of commit 3e45a2a its extraction gave the same misses as
-sign-off (``place15096/A`` at 2.88 ns), and the repair added 25 buffers and
-resized 9 cells, touching 65 nets. Detailed routing then stopped::
+Every net over its slew or capacitance limit on the extracted figures, and
+every SRAM input above 0.5 ns (its slow limit is 0.595 ns), gets the
+strongest size of its driver's kind, or a ``sg13g2_buf_16`` at the pin of a
+driver that has none (a flop or an SRAM output); that buffer takes over the
+routed net, so only a stub is new. ``repair_design`` is not used, because it
+judges a fix on the placement estimate of the net and left the misses as
+they were, and because the timer counts antenna diodes as fanout and it
+split diode nets with weak buffers into met paths. Setup and hold are then
+repaired with margins of 0.05 ns, with the routed cells locked except the
+ones that change. The nets whose pins changed, or that reach a cell that was
+added, resized or moved, lose their wires, incremental global routing gives
+only them new guides, and detailed routing follows, with up to three rounds
+of antenna repair. The run record "Slew and capacitance at sign-off" has the
+steps, and the DRT-1231 stop of an earlier version that ran a full global
+route.
 
-   [ERROR DRT-1231] Pin u_l5_buf0.u_macro/A_BIST_ADDR[4] does not have access point
-
-With the tie nets held by ``set_dont_touch`` in a second try, the same pin
-stopped it again, so the cause is not the tie nets. The stage is therefore
-not part of the build yet: ``eco.odb`` is not the database that the GDS and
-sign-off read.
+The stage does not extract again after its own reroute. In the release run
+three pins came out over capacitance after it, none of them over before.
 
 GDS and views
 =============

@@ -308,19 +308,15 @@ SPEF and netlist, or allow that margin. The scan ports carry no arcs.
 Not signed off
 ==============
 
-The block is not signed off. The misses stand in ``signoff/pending``:
+The block is not signed off. In the release run (runs table, run 20) sign-off
+failed on three pins over their capacitance limit after the ECO stage, and
+the clock report missed the ``core_clk`` skew (0.610 ns against 0.6), the
+spread between the trees (0.608 ns against the plan's 0.5) and the
+``scan_clk`` insertion and skew (2.769 and 0.878 ns against 2.7 and 0.8).
+Both stand in ``signoff/pending`` with their causes. Setup, hold, recovery
+and removal are met in both modes at every corner, and LVS and IR drop pass.
 
-* electrical: 31 pins over their slew limit at the slow corner (worst 2.876 ns
-  against 2.507) and 18 over capacitance (worst 357.5 fF against 300), on long
-  nets and SRAM data inputs that global routing read lighter than extraction.
-  The repair on extracted parasitics is written, but its detailed route stops,
-  so it is not in the build.
-* clock trees: the ``core_clk`` insertion and skew, the spread between the
-  trees (0.596 ns against 0.5) and the ``scan_clk`` insertion, as above.
-
-Beyond those, DRC did not check density, the clock trunks have no wide rule,
-and ``make signoff`` has not run end to end from a clean checkout. The LEF
-abstract of run 16 draws its obstructions as the whole bounding box on every
-layer from GatPoly to TopMetal2, so as written it blocks the notch and the
-TopMetal2 straps that must cross the block. It is not yet the L-shaped
-abstract that the chip needs.
+Beyond those, DRC does not check density, the clock trunks have no wide
+rule, the abstract and timing views were not used in a chip-level run, and
+six findings of the review of the L5 pairing fix are open (the block's
+design review, "Review of the pairing fix").

@@ -13,8 +13,11 @@ within 50,000 core cycles.
 
 The figures below come from the layout of run 16 (``make gds`` of commit
 3e45a2a, RTL of 614baba) and the bench of commit f1473f6, which adds the
-per-clock lines to the restart run. A later layout will replace run 16, and
-the commands at the end give every figure again.
+per-clock lines to the restart run. The release run (run 20, RTL with the
+L5 pairing fix) repeated them: the RTL run took 47,607 core cycles, the 24
+gate-level runs on the synthesized and the final netlist all passed with
+47,373 to 47,636 core cycles, and every domain resumed within 4 of its own
+cycles. The commands at the end give every figure again.
 
 How the test runs
 =================

@@ -247,19 +247,21 @@ root::
 
   signoff run signoff/karajo_acq.toml --only coverage,mutants -j 3
 
-=======================  =====  ===================  ===========  ===========
-figure                   bar    before ``evidence``  579a878      f02fdd8
-=======================  =====  ===================  ===========  ===========
-lines                    90%    97.4%                98.65%       98.69%
-branches                 90%    95.4%                97.03%       97.12%
-mutants, all modules     85%    22 of 30 (73%)       26 of 30     26 of 30
-mutants, control logic   70%    14 of 20 (70%)       14 of 20     16 of 20
-=======================  =====  ===================  ===========  ===========
+=======================  =====  ===================  ===========  ===========  ===========
+figure                   bar    before ``evidence``  579a878      f02fdd8      release
+=======================  =====  ===================  ===========  ===========  ===========
+lines                    90%    97.4%                98.65%       98.69%       98.70%
+branches                 90%    95.4%                97.03%       97.12%       97.12%
+mutants, all modules     85%    22 of 30 (73%)       26 of 30     26 of 30     26 of 30
+mutants, control logic   70%    14 of 20 (70%)       14 of 20     16 of 20     16 of 20
+=======================  =====  ===================  ===========  ===========  ===========
 
 The first column is the bench of eleven runs. The column for commit 579a878
 is ``--only coverage,mutants --out build/so_mut``, and the one for f02fdd8 is
 ``--only design,bench,coverage,mutants --out build/so_final``, both with the
-default seed and both on RTL before the pairing fix. The run of commit
+default seed and both on RTL before the pairing fix. The release column is
+the release run (``make signoff`` at commit 35c0811, RTL with the pairing
+fix and the tests of f02fdd8). The run of commit
 9c1516f, with the pairing check and fix but without the tests of f02fdd8,
 gave 98.65% of lines, 97.03% of branches and 26 of 30 and 14 of 20 mutants.
 The coverage gain comes from stimulus: a pass of one lane and repeated L5

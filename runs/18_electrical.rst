@@ -42,6 +42,40 @@ Three causes were fixed, each at its own stage.
 
    and every slew miss was gone on the re-read extracted figures.
 
+Run 18 (the full flow with the fitted RC, ``make gds`` from commit 9f88017
+on RTL 9c1516f) then passed the electrical check on sign-off's extraction,
+but its ECO stage had broken setup::
+
+   fail setup/func/slow_1p08V_125C: -0.13777 ns (at least 0), _165749_/Q to u_back.u_test.s3_value[1]$_SDFF_PN1_/D; 5 of 10045 endpoints miss
+   fail nets: 1 nets break an antenna rule: net28659 on Metal4 at u_l5_buf1.u_macro/A_DIN[11] (ratio 417.59, at most 200.00)
+
+The path runs through ``fanout35623`` (a ``sg13g2_buf_1``, 0.45 ns) and
+``fanout35621``, which are absent from ``route.odb`` and present in
+``final.odb``: ``repair_design`` in the ECO stage had split a net into them,
+because the timer counts antenna diodes as fanout (``place14901/X`` fanout
+15), which sign-off does not. Its timing repair came before that and saw
++0.132 ns. Lifting the design's fanout limit in the session changed nothing
+(run 19, the stage again on run 18's routed database: the same -0.138 ns),
+since Liberty's own limit of 8 still binds, and that run also left two SRAM
+inputs at 0.598 ns after the reroute.
+
+So ``repair_design`` was taken out of the stage. The strengthening above now
+also takes every SRAM input above 0.5 ns, clock nets are left alone, and
+setup and hold are repaired after it, on the parasitics set up again (a first
+try without that stopped on ``EST-0104``). Antenna repair after each detailed
+route now runs up to three rounds, because a rerouted net can break the rule
+again; run 18 left one net.
+
+==============================  ===========  =========  =========
+figure (sign-off, slow corner)  sign-off 16  run 18     run 19
+==============================  ===========  =========  =========
+pins over slew                  31           0          2
+pins over capacitance           18           0          0
+setup slack, func               +0.112 ns    -0.138 ns  -0.138 ns
+hold slack                      +0.013 ns    +0.048 ns  +0.048 ns
+nets over the antenna rule      0            1          0
+==============================  ===========  =========  =========
+
 The ECO stage is now part of the build: detailed routing writes
 ``route.odb``, and ``extract.tcl`` and ``eco.tcl`` write ``final.odb``, the
 DEF and the netlist that the GDS, the views and sign-off read.

@@ -27,6 +27,9 @@ run  record                stage  WNS       TNS       hold      overflow  DRC  c
 15   09_routed_repair      grt    stopped   \-        \-        \-        \-   \-
 16   10_signoff_pass       route  +0.112 s  0.000 s   +0.013 s  0         0    1,113,147
 17   10_signoff_pass       route  0.000     0.000     +0.123    0         \-   \-
+18   18_electrical         eco    -0.138 s  -0.516 s  +0.048 s  0         0    \-
+19   18_electrical         eco    -0.138 s  -0.516 s  +0.048 s  0         0    \-
+20   19_release            eco    +0.020 s  0.000 s   +0.038 s  0         0    1,213,904
 ===  ====================  =====  ========  ========  ========  ========  ===  ===============
 
 Runs 1 to 6 are on earlier netlists, as the RTL changed between them; the cell
@@ -45,6 +48,16 @@ its DRC count is of NW.b1 markers). Runs 12 to 17 are described in the
 records named; run 16 is the layout of commit 3e45a2a, the one that the
 README's status table gives, and run 17 (commit 5a397ba, routed, judged only
 at global route) was not signed off. ``signoff.csv`` is written by
-``signoff run --record`` on run 16.
+``signoff run --record`` in the release run (run 20).
 The record "Clock budget on the sign-off parasitics" measures run 16's trees
 again, on the parasitics that sign-off extracted from its layout.
+
+Run 18 is ``make gds`` of the flow of commit 9f88017 on the RTL with the L5
+pairing fix (9c1516f): frozen outline, wire RC fitted to extraction, the
+clock trees of the record "Clock trees by design" with a wide rule on the
+trunks, port buffers and the ECO stage in the build; its sign-off figures
+are from ``signoff run --only electrical,slack,clocks,antenna``. Run 19 is
+the ECO stage of commit 9784deb again on run 18's routed database, with
+``--only electrical,slack,antenna``. Run 20 is the release run, ``make
+signoff`` in a fresh clone with an empty ``build/`` (record "Release run").
+Stage "eco" means the routed layout after the ECO stage.
