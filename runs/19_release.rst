@@ -13,7 +13,25 @@ of 9784deb on run 18's routed database, run separately.
 
 Verdict::
 
-   @VERDICTLINE@
+   SIGNOFF FAIL karajo_acq (not signed off): 29 passed; failed: electrical; not applicable: frozen, rebuilt, levels, record
+
+and after it, in the same ``make signoff``::
+
+   Error: clock_report.tcl, 406 2 clock limits missed in mode func
+   Error: clock_report.tcl, 406 2 clock limits missed in mode shift
+   VIEWS CHECK PASS
+   XCHECK PASS
+
+The floorplan check, the scan shift simulation (all eight chains) and the
+supply feed points passed before ``signoff run``; ``make signoff`` exits
+with an error because of the electrical check and the clock report. The
+restarted part took 92 minutes. ``signoff run signoff/karajo_acq.toml
+--release -j 6`` on the same layout, started beside it, ended::
+
+   SIGNOFF FAIL karajo_acq (not signed off): 29 passed; failed: electrical, record; not applicable: frozen, rebuilt, levels
+
+where ``record`` failed because it compared with the figures of run 16
+before this run had written ``runs/signoff.csv``. It was not run again.
 
 Sign-off
 --------
@@ -26,9 +44,9 @@ hold slack, worst (shift, fast)            +0.013 ns            +0.038 ns
 recovery / removal, worst                  met                  +3.651 / +0.199 ns
 pins over slew                             31                   0
 pins over capacitance                      18                   3
-DRC / LVS                                  clean / clean        @DRC@ / clean
-IR drop, VDD / VSS                         0.022% / 0.029%      @IR@
-placed cells                               57,881               @CELLS@
+DRC / LVS                                  clean / clean        clean / clean
+IR drop, VDD / VSS                         0.022% / 0.029%      0.017% / 0.022%
+placed cells                               57,881               63,905
 =========================================  ===================  =====================
 
 The worst path of each mode and corner, from sign-off's timing reports:
@@ -87,7 +105,8 @@ Electrical
 Three pins are over capacitance at the slow corner, one of them also at
 typical::
 
-   @ELECLINES@
+   fail capacitance/func/slow_1p08V_125C: 3 pins over; worst u_front.u_replay.l5_words[79]$_DFF_P_/Q 309.7 fF (at most 300), u_llr_bank1.u_macro/A_DOUT[11] 72.67 fF (at most 64)
+   fail capacitance/func/typ_1p20V_25C: 1 pins over; worst u_llr_bank1.u_macro/A_DOUT[11] 65.34 fF (at most 64)
 
 None of these was over its limit on the extraction that the ECO stage read
 before its repair. The net of ``u_llr_bank1.u_macro/A_DOUT[11]`` kept its two
