@@ -16,7 +16,7 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 SETUP := flow/scripts/setup.tcl flow/scripts/wire_rc.tcl
 
 RUN_STAGE = cd $(CURDIR) && FLOW_BUILD=$(FLOW_BUILD) SYNTH_NETLIST=$(FLOW_BUILD)/synth.v $(OPENROAD) -exit -no_init -threads $(THREADS) \
-  -log $(FLOW_BUILD)/$(1).log flow/scripts/$(1).tcl
+  -log $(FLOW_BUILD)/$(or $(2),$(1)).log flow/scripts/$(1).tcl
 
 .PHONY: all synth floorplan place cts route eco gds views views-check clock-report checks ci-flow clean-flow FORCE
 all: place
@@ -46,7 +46,7 @@ $(FLOW_BUILD)/cts.inputs: $(SETUP) flow/scripts/cts.tcl flow/scripts/clock_ports
   flow/scripts/scan_clock.tcl $(CONSTRAINTS)
 $(FLOW_BUILD)/grt.inputs: $(SETUP) flow/scripts/grt.tcl $(CONSTRAINTS)
 $(FLOW_BUILD)/drt.inputs: $(SETUP) flow/scripts/drt.tcl
-$(FLOW_BUILD)/eco.inputs: $(SETUP) flow/scripts/extract.tcl flow/scripts/eco.tcl $(CONSTRAINTS)
+$(FLOW_BUILD)/eco.inputs: $(SETUP) flow/scripts/extract.tcl flow/scripts/eco.tcl flow/scripts/clock_rebalance.tcl $(CONSTRAINTS)
 $(FLOW_BUILD)/checks.inputs: $(SETUP) flow/scripts/checks.tcl flow/scripts/timing.tcl \
   scripts/check_floorplan.tcl $(CONSTRAINTS)
 
@@ -89,11 +89,16 @@ $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/grt.odb $(FLOW_BUILD)/drt.inputs
 	$(call RUN_STAGE,drt)
 
 # Last repair on extracted parasitics, from the routed database to the final
-# database, DEF and netlist. The typical corner is loaded too, because the
-# SRAM input slew limit is tightest there.
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/eco.inputs
-	export FLOW_CORNERS="slow typ fast"; $(call RUN_STAGE,extract)
-	export FLOW_CORNERS="slow typ fast"; $(call RUN_STAGE,eco)
+# database, DEF and netlist, in two rounds, each on the extraction of the
+# database before it. The typical corner is loaded too, because the SRAM
+# input slew limit is tightest there.
+$(FLOW_BUILD)/eco1.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/eco.inputs
+	export FLOW_CORNERS="slow typ fast" EXTRACT_STAGE=route; $(call RUN_STAGE,extract,extract_route)
+	export FLOW_CORNERS="slow typ fast" ECO_ROUND=1; $(call RUN_STAGE,eco,eco1)
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/eco1.odb
+	export FLOW_CORNERS="slow typ fast" EXTRACT_STAGE=eco1; $(call RUN_STAGE,extract,extract_eco1)
+	export FLOW_CORNERS="slow typ fast" ECO_ROUND=2; $(call RUN_STAGE,eco,eco2)
 
 eco: $(FLOW_BUILD)/final.odb
 

@@ -3,10 +3,15 @@
 # last slew, capacitance and hold misses show only after routing. They are
 # repaired here on parasitics extracted as sign-off extracts them, with the
 # routed cells locked, and only the nets that the repair touches are routed
-# again.
+# again. The stage runs twice (ECO_ROUND 1 and 2), the second time on the
+# extraction of the first one's result, because the reroute of the touched
+# nets moved three of them over their limits on the release layout.
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $build_dir/route.odb
+set eco_round $::env(ECO_ROUND)
+set spef_stage [dict get {1 route 2 eco1} $eco_round]
+set result_stage [dict get {1 eco1 2 final} $eco_round]
+read_db $build_dir/$spef_stage.odb
 
 # Fill is taken out first, to leave room for new cells. Taken out after the
 # parasitics are read, it left the resizer stopping on EST-0104.
@@ -21,22 +26,30 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 global_route -start_incremental
 
-# Parasitics extracted from route.odb by extract.tcl, in a session of its
-# own: after extract_parasitics the resizer stops on any estimate (EST-0104).
-set ::clock_tree_built 1
+# Modes
+# The session reads func, then shift, then func again. A port delay with a
+# reference pin can't be replaced once it is set, so the first two are
+# read without the trees' reference pins, as in the tree stage, and only
+# the last one, for the timing repair, with them.
+set ::clock_tree_built 0
 read_constraints func
+set_propagated_clock [all_clocks]
 
-# Shift hold through the SCD pins, as in the tree stage
-unset_disable_timing -from CLK -to SCD [get_lib_cells */sg13g2_sdfrbpq_*]
-set_false_path -setup -to [get_pins */SCD]
-
-# Nets that the repair changes are estimated from placement; every other net
-# keeps its extracted figure, once the estimate source is set back to
-# placement after read_spef. The touched nets are routed again afterwards.
-estimate_parasitics -placement
-foreach corner $corners {
-  read_spef -corner $corner $build_dir/eco_$corner.spef
+# Parasitics extracted from the input database by extract.tcl, in a
+# session of its own: after extract_parasitics the resizer stops on any
+# estimate (EST-0104). Nets that the repair changes are estimated from
+# placement; every other net keeps its extracted figure, once the estimate
+# source is set back to placement after read_spef. The touched nets are
+# routed again afterwards.
+proc eco_parasitics {} {
+  global corners build_dir spef_stage
+  estimate_parasitics -placement
+  foreach corner $corners {
+    read_spef -corner $corner $build_dir/${spef_stage}_$corner.spef
+  }
+  est::set_parasitics_src placement
 }
+eco_parasitics
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -61,7 +74,10 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-est::set_parasitics_src placement
+
+# trees, judged in func and then in shift, which stays loaded
+source [file join [file dirname [info script]] clock_rebalance.tcl]
+eco_parasitics
 
 # Slew and capacitance on the extracted parasitics
 # repair_design is not used here. It judges a fix on the placement estimate
@@ -75,16 +91,26 @@ est::set_parasitics_src placement
 # 0.595 ns, gets the strongest size of its driver's kind, or a
 # sg13g2_buf_16 beside a driver that has none. The SRAM margin covers the
 # reroute after this stage, which left an SRAM input at 0.598 ns on run 19.
-# Clock nets are left to the tree stage.
+# The first round also takes nets above 90% of a limit, the second those
+# above 97%, since a reroute added up to 15% to a net's capacitance on the
+# release layout. Clock nets are left to the tree stage.
+set limit_margin [dict get {1 0.90 2 0.97} $eco_round]
 proc limit_violators {} {
   sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators
+  report_check_types -max_slew -max_capacitance -max_count 20000
   set text [sta::redirect_string_end]
   set pins {}
+  set parsed 0
   foreach line [split $text \n] {
-    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
-      lappend pins $pin
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+) \((VIOLATED|MET)\)} $line -> pin limit value]} {
+      incr parsed
+      if {$value > $::limit_margin * $limit} {
+        lappend pins $pin
+      }
     }
+  }
+  if {$parsed == 0} {
+    error "eco: no slew or capacitance check parsed"
   }
   foreach inst [$::block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -113,6 +139,10 @@ foreach name [limit_violators] {
   if {[dict exists $strengthened [$net getName]] || [$net isDoNotTouch] || [$net getSigType] eq "CLOCK"} continue
   set driver [[$net getFirstOutput] getInst]
   set master [[$driver getMaster] getName]
+  if {[regexp {^sg13g2_(buf|inv)_16$} $master]} {
+    puts "eco: $name left as it is, behind a $master"
+    continue
+  }
   if {[regexp {^sg13g2_(buf|inv)_[0-9]+$} $master -> kind] && $master ne "sg13g2_${kind}_16"} {
     $driver swapMaster [[ord::get_db] findMaster sg13g2_${kind}_16]
     $driver setPlacementStatus PLACED
@@ -122,8 +152,8 @@ foreach name [limit_violators] {
     # behind the buffer, which sits at the driver's pin.
     set output [$net getFirstOutput]
     lassign [$output getAvgXY] found x y
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] eco_buffer_$eco_buffers]
-    set stub [odb::dbNet_create $block eco_net_$eco_buffers]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] eco${eco_round}_buffer_$eco_buffers]
+    set stub [odb::dbNet_create $block eco${eco_round}_net_$eco_buffers]
     $output disconnect
     $output connect $stub
     [$buffer findITerm A] connect $stub
@@ -139,16 +169,30 @@ dict for {name change} $strengthened {
 }
 puts "eco: [dict size $strengthened] nets strengthened on the extracted parasitics"
 
-# timing, after every change of cells
+# Timing, after every change of cells
 # The cells changed in the database behind the estimator's back, so the
 # parasitics are set up again as at the start (else EST-0104). The
 # strengthened nets keep their names and their extracted figures; the stubs
-# are estimated.
-estimate_parasitics -placement
-foreach corner $corners {
-  read_spef -corner $corner $build_dir/eco_$corner.spef
-}
-est::set_parasitics_src placement
+# are estimated. Shift hold comes first, since the trees and the scan_clk
+# paths to the muxes may have changed above. Its port paths are left to
+# func, as in the tree stage.
+eco_parasitics
+set_false_path -hold -from [all_inputs]
+set_false_path -hold -to [all_outputs]
+report_worst_slack -min -digits 3
+repair_timing -hold -hold_margin 0.05
+report_worst_slack -min -digits 3
+
+# func with the trees' reference pins, and shift hold through the SCD pins
+# as in the tree stage
+sta::clear_sta
+set ::clock_tree_built 1
+read_constraints func
+unset_disable_timing -from CLK -to SCD [get_lib_cells */sg13g2_sdfrbpq_*]
+set_false_path -setup -to [get_pins */SCD]
+eco_parasitics
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
 report_worst_slack -max -digits 3
@@ -192,18 +236,20 @@ foreach net [dict values $touched] {
   }
 }
 puts "eco: [dict size $touched] nets routed again"
-global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $build_dir/${result_stage}_congestion.rpt
 
-detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
-for {set round 0} {$round < 3 && [check_antennas -report_file $build_dir/eco_antennas.rpt]} {incr round} {
+detailed_route -output_drc $build_dir/${result_stage}_drc.rpt -droute_end_iter 64 -verbose 1
+for {set round 0} {$round < 3 && [check_antennas -report_file $build_dir/${result_stage}_antennas.rpt]} {incr round} {
   repair_antennas sg13g2_antennanp -iterations 3
-  detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $build_dir/${result_stage}_drc.rpt -droute_end_iter 64 -verbose 1
 }
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 
-# final database, DEF and netlist
-save_stage final
-write_def $build_dir/final.def
-write_verilog $build_dir/final.v
+# result database, and after the second round the final DEF and netlist
+save_stage $result_stage
+if {$result_stage eq "final"} {
+  write_def $build_dir/final.def
+  write_verilog $build_dir/final.v
+}
