@@ -20,8 +20,10 @@ place      ``place.tcl``          placement, chains, ties, repair
 cts        ``cts.tcl``            clock trees, balance, timing repair
 route      ``grt.tcl``            global route, repair, antennas, fill
            ``drt.tcl``            detailed route, ``route.odb``
-eco        ``extract.tcl``        parasitics of the routed layout
-           ``eco.tcl``            last repair, ``final.odb``, DEF, netlist
+eco        ``extract.tcl``        parasitics of ``route.odb``
+           ``eco.tcl``            first round, trees, repair, ``eco1.odb``
+           ``extract.tcl``        parasitics of ``eco1.odb``
+           ``eco.tcl``            second round, ``final.odb``, DEF, netlist
 gds        KLayout                ``final.gds``
 views      ``views.tcl``          LEF, SPEF, SDC, Liberty by corner
 =========  =====================  ===========================================
@@ -136,6 +138,23 @@ root buffer at a time until they lie within 0.3 ns of the core tree (from
 the mux). The tree is timed again after every change, since a buffer's delay
 depends on its load.
 
+These moves are judged on placement estimates, and the extracted release
+layout read the core tree 0.22 ns longer from its mux and the ring tree 0.09
+ns shorter. Both ECO rounds therefore balance the trees again on the
+extracted parasitics (``clock_rebalance.tcl``), with targets that leave room
+for the reroute: 0.45 ns of core skew, 0.35 ns of spread between the trees
+and 0.65 ns of ``scan_clk`` skew, all in the script's own measure of the
+latest arrival, which reads about 0.05 ns above the clock report's mean. The
+test unit's tree had two leaves across an SRAM strip from their driver, on a
+net of 306 fF, so its own registers lay 0.57 ns apart. A delay buffer on the
+latest core register's path is taken out when that does not widen the core
+range, or else the highest clock cell above the earliest register whose
+branch stays clear of the latest gets a ``sg13g2_buf_8`` ahead of it. Short
+trees get root buffers, as in the tree stage. In shift, the repeater between
+the port buffer and the mux of the tree that holds the latest register is
+taken out when that register lies beyond 2.6 ns, and the tree whose registers
+see ``scan_clk`` earliest gets a buffer ahead of its mux's scan input.
+
 Read data leave an SRAM 6.56 ns after its clock at the slow corner, so each
 read port is clocked ahead of the flops that take its data. The builder hangs
 the SRAM clock pins on leaves of its macro tree, up to 1.1 mm away, and they
@@ -245,24 +264,36 @@ resizer stops on any estimate (``EST-0104``). ``eco.tcl`` loads all three
 corners, since the SRAM input slew limit is tightest at typical, takes the
 fill out, opens incremental global routing and reads those parasitics.
 
-Every net over its slew or capacitance limit on the extracted figures, and
-every SRAM input above 0.5 ns (its slow limit is 0.595 ns), gets the
+The stage runs twice. The first round reads the extraction of ``route.odb``
+and writes ``eco1.odb``; the second reads the extraction of ``eco1.odb`` and
+writes ``final.odb``. A single round left three pins over capacitance in the
+release run, none of them over before it, because its reroute of 128 nets
+changed their wire (``u_llr_bank1.rd_data[11]`` went from 54.4 to 62.5 fF of
+wire). The session reads func, then shift, then func again. A port delay
+with a reference pin cannot be replaced once it is set, so the first two are
+read without the trees' reference pins, and only the last, for the timing
+repair, with them.
+
+Every net above 90% of its slew or capacitance limit on the extracted
+figures (97% in the second round), and every SRAM input above 0.5 ns (its
+slow limit is 0.595 ns), gets the
 strongest size of its driver's kind, or a ``sg13g2_buf_16`` at the pin of a
 driver that has none (a flop or an SRAM output); that buffer takes over the
 routed net, so only a stub is new. ``repair_design`` is not used, because it
 judges a fix on the placement estimate of the net and left the misses as
 they were, and because the timer counts antenna diodes as fanout and it
-split diode nets with weak buffers into met paths. Setup and hold are then
-repaired with margins of 0.05 ns, with the routed cells locked except the
-ones that change. The nets whose pins changed, or that reach a cell that was
+split diode nets with weak buffers into met paths. A net already behind a
+``sg13g2_buf_16`` is left as it is. Shift hold is then repaired with port
+paths left to func, and setup and hold in func, all with margins of 0.05
+ns, with the routed cells locked except the ones that change. The nets whose pins changed, or that reach a cell that was
 added, resized or moved, lose their wires, incremental global routing gives
 only them new guides, and detailed routing follows, with up to three rounds
 of antenna repair. The run record "Slew and capacitance at sign-off" has the
 steps, and the DRT-1231 stop of an earlier version that ran a full global
 route.
 
-The stage does not extract again after its own reroute. In the release run
-three pins came out over capacitance after it, none of them over before.
+Extraction takes about a minute and each round 15 to 20 minutes with eight
+threads.
 
 GDS and views
 =============

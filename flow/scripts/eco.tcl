@@ -66,12 +66,14 @@ foreach net [$block getNets] {
     list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
 }
 
-# repair with the routed cells held in place
+# Repair with the routed cells held in place. They are kept by name, since
+# the handle of a cell that the tree balance removes is given to the next
+# cell made.
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    lappend locked [$inst getName]
   }
 }
 
@@ -199,6 +201,11 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # resized cells may move, the others stay where they are routed
+set locked [lmap name $locked {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  set inst
+}]
 foreach inst $locked {
   if {[[$inst getMaster] getName] ne [lindex [dict get $cells_before [$inst getName]] 0]} {
     $inst setPlacementStatus PLACED
