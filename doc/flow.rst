@@ -150,10 +150,12 @@ net of 306 fF, so its own registers lay 0.57 ns apart. A delay buffer on the
 latest core register's path is taken out when that does not widen the core
 range, or else the highest clock cell above the earliest register whose
 branch stays clear of the latest gets a ``sg13g2_buf_8`` ahead of it. Short
-trees get root buffers, as in the tree stage. In shift, the repeater between
-the port buffer and the mux of the tree that holds the latest register is
-taken out when that register lies beyond 2.6 ns, and the tree whose registers
-see ``scan_clk`` earliest gets a buffer ahead of its mux's scan input.
+trees get root buffers, as in the tree stage. In shift, the tree whose registers
+see ``scan_clk`` earliest gets a buffer ahead of its mux's scan input. A move
+that took out the repeater ahead of the core mux looked 0.35 ns faster in
+the stage, but only because the moved mux input had no wire in the stale
+extracted figure. Extracted, the mux arrival rose from 0.744 to 1.000 ns and
+``scan_clk`` insertion to 2.915 ns (run 21), so the move was dropped.
 
 Read data leave an SRAM 6.56 ns after its clock at the slow corner, so each
 read port is clocked ahead of the flops that take its data. The builder hangs

@@ -13,7 +13,6 @@
 set rebalance_core_skew 0.45
 set rebalance_spread 0.35
 set rebalance_scan_skew 0.65
-set rebalance_scan_insertion 2.6
 set rebalance_step 0.12
 set rebalance_buffer sg13g2_buf_8
 set rebalance_fanout 8
@@ -127,6 +126,7 @@ proc rebalance_retime {} {
   estimate_parasitics -placement
   read_spef -corner slow $build_dir/${spef_stage}_slow.spef
   est::set_parasitics_src placement
+  eco_estimate_changed
 }
 
 # core branches
@@ -254,23 +254,6 @@ for {set round 0} {$round < 6} {incr round} {
     puts [format "clock rebalance: scan_clk on %s %.3f to %.3f ns" $clock $value [dict get $high $clock]]
   }
   puts [format "clock rebalance: scan_clk %.3f to %.3f ns, skew %.3f" $earliest $latest [expr {$latest - $earliest}]]
-
-  # The latest tree's scan input loses the repeater between the port
-  # buffer and its mux, since a sg13g2_buf_16 drives such a run in about
-  # 0.1 ns and the repeater costs 0.23 ns with its wire.
-  if {$latest > $rebalance_scan_insertion} {
-    set last ""
-    dict for {clock value} $high {
-      if {$value == $latest} { set last $clock }
-    }
-    set repeater [[[[[dict get $mux_of $last] findITerm A1] getNet] getFirstOutput] getInst]
-    if {[string match scan_clk_* [$repeater getName]] && [$repeater getName] ne "scan_clk_port"} {
-      puts "clock rebalance: [$repeater getName] taken out ahead of the $last mux"
-      rebalance_remove $repeater
-      rebalance_retime
-      continue
-    }
-  }
 
   if {$latest - $earliest <= $rebalance_scan_skew} break
   set first ""

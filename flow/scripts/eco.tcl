@@ -48,6 +48,36 @@ proc eco_parasitics {} {
     read_spef -corner $corner $build_dir/${spef_stage}_$corner.spef
   }
   est::set_parasitics_src placement
+  if {[info exists ::nets_before]} {
+    eco_estimate_changed
+  }
+}
+
+proc eco_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+}
+
+# A net whose pins changed since the snapshot below keeps a stale extracted
+# figure after read_spef, where OpenSTA drops the pins that it can't find
+# and gives a load new to the net no wire at all (a scan mux input read
+# 0.17 ns early, and sign-off then found shift hold 0.15 ns worse than this
+# stage had repaired it). Every such net is estimated from placement again.
+proc eco_estimate_changed {} {
+  global block nets_before
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [eco_pins $net]} continue
+    set found [get_nets -quiet $name]
+    if {[llength $found] != 1} {
+      error "eco: changed net $name not found by the timer"
+    }
+    est::estimate_parasitic_net $found
+    incr count
+  }
+  sta::delays_invalid
+  puts "eco: $count changed nets estimated"
 }
 eco_parasitics
 report_worst_slack -max -digits 3
@@ -62,8 +92,7 @@ foreach inst [$block getInsts] {
 }
 set nets_before {}
 foreach net [$block getNets] {
-  dict set nets_before [$net getName] [lsort [lmap iterm [$net getITerms] {
-    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+  dict set nets_before [$net getName] [eco_pins $net]
 }
 
 # Repair with the routed cells held in place. They are kept by name, since
@@ -220,7 +249,7 @@ foreach inst $locked {
 # resized or moved, is routed again.
 set touched {}
 foreach net [$block getNets] {
-  set pins [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+  set pins [eco_pins $net]
   set name [$net getName]
   if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
     dict set touched $name $net
