@@ -30,6 +30,7 @@ run  record                stage  WNS       TNS       hold      overflow  DRC  c
 18   18_electrical         eco    -0.138 s  -0.516 s  +0.048 s  0         0    \-
 19   18_electrical         eco    -0.138 s  -0.516 s  +0.048 s  0         0    \-
 20   19_release            eco    +0.020 s  0.000 s   +0.038 s  0         0    1,213,904
+21   20_eco_rounds         eco    +0.120 s  0.000 s   -0.091 s  0         0    1,219,872
 ===  ====================  =====  ========  ========  ========  ========  ===  ===============
 
 Runs 1 to 6 are on earlier netlists, as the RTL changed between them; the cell
@@ -61,3 +62,9 @@ the ECO stage of commit 9784deb again on run 18's routed database, with
 ``--only electrical,slack,antenna``. Run 20 is the release run, ``make
 signoff`` in a fresh clone with an empty ``build/`` (record "Release run").
 Stage "eco" means the routed layout after the ECO stage.
+
+Runs 21 and 22 are ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in one
+fresh clone: synthesis to detailed route at 2b0497b with an empty
+``build/``, and the ECO stage in two rounds and everything after it at the
+commits that the record "ECO rounds and tree balance on extracted
+parasitics" names. ``route.odb`` came out byte for byte as in run 20.
