@@ -294,8 +294,8 @@ of antenna repair. The run record "Slew and capacitance at sign-off" has the
 steps, and the DRT-1231 stop of an earlier version that ran a full global
 route.
 
-Extraction takes about a minute and each round 15 to 20 minutes with eight
-threads.
+In run 22, extraction took about a minute, the first round 24 minutes and
+the second 12, with eight threads.
 
 GDS and views
 =============

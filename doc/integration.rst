@@ -129,22 +129,21 @@ which selects ``scan_clk`` while ``scan_mode`` is high. Setup uncertainty is 3%
 of the period and hold uncertainty 50 ps.
 
 The chip's clock trees must allow for the block's insertion delays. The clock
-report of run 16 (``scripts/clock_report.tcl`` on the tree stage, slow
-corner, placement parasitics) gives:
+report of run 22 (``scripts/clock_report.tcl`` on the final layout, slow
+corner, the parasitics that sign-off extracted) gives:
 
 =============  ==========  =================  ===============  ==========================
 clock          period      insertion, port    skew             limits (insertion, skew)
                            to flops
 =============  ==========  =================  ===============  ==========================
-``core_clk``   8.333 ns    3.193 ns           0.649 ns         3.0 ns, 0.6 ns (missed)
-``l1_clk``     61.095 ns   2.325 ns           0.167 ns         2.7 ns, 0.8 ns
-``l5_clk``     48.876 ns   2.499 ns           0.241 ns         2.7 ns, 0.8 ns
-``ring_clk``   40.0 ns     2.544 ns           0.155 ns         2.7 ns, 0.8 ns
-``scan_clk``   40.0 ns     3.540 ns           0.656 ns         2.7 ns, 0.8 ns (missed)
+``core_clk``   8.333 ns    2.481 ns           0.439 ns         3.0 ns, 0.6 ns
+``l1_clk``     61.095 ns   1.976 ns           0.058 ns         2.7 ns, 0.8 ns
+``l5_clk``     48.876 ns   2.006 ns           0.186 ns         2.7 ns, 0.8 ns
+``ring_clk``   40.0 ns     2.104 ns           0.170 ns         2.7 ns, 0.8 ns
+``scan_clk``   40.0 ns     2.668 ns           0.589 ns         2.7 ns, 0.8 ns, over all trees
 =============  ==========  =================  ===============  ==========================
 
-The ``core_clk`` and ``scan_clk`` misses stand in ``signoff/pending``. Timing
-of both modes met at every corner in sign-off 16 with these trees.
+Timing of both modes met at every corner in run 22 with these trees.
 
 Stops and restarts
 ==================
@@ -305,18 +304,16 @@ an output's early arrival reads up to 0.22 ns later than it is (0.41 ns with
 derates). A neighbour that checks hold against these outputs must use the
 SPEF and netlist, or allow that margin. The scan ports carry no arcs.
 
-Not signed off
-==============
+Sign-off
+========
 
-The block is not signed off. In the release run (runs table, run 20) sign-off
-failed on three pins over their capacitance limit after the ECO stage, and
-the clock report missed the ``core_clk`` skew (0.610 ns against 0.6), the
-spread between the trees (0.608 ns against the plan's 0.5) and the
-``scan_clk`` insertion and skew (2.769 and 0.878 ns against 2.7 and 0.8).
-Both stand in ``signoff/pending`` with their causes. Setup, hold, recovery
-and removal are met in both modes at every corner, and LVS and IR drop pass.
+Run 22 (runs table) ended in ``SIGNOFF PASS``, with the clock report, the
+scan shift simulation, the floorplan check, the supply feed points, the
+read-back of every view and the four-state run passing after it. The
+release run before it (run 20) had failed on three pins over their
+capacitance limit and missed four clock limits.
 
-Beyond those, DRC does not check density, the clock trunks have no wide
-rule, the abstract and timing views were not used in a chip-level run, and
-six findings of the review of the L5 pairing fix are open (the block's
-design review, "Review of the pairing fix").
+DRC does not check density, the clock trunks have no wide rule, the abstract
+and timing views were not used in a chip-level run, and six findings of the
+review of the L5 pairing fix are open (the block's design review, "Review of
+the pairing fix").

@@ -31,6 +31,7 @@ run  record                stage  WNS       TNS       hold      overflow  DRC  c
 19   18_electrical         eco    -0.138 s  -0.516 s  +0.048 s  0         0    \-
 20   19_release            eco    +0.020 s  0.000 s   +0.038 s  0         0    1,213,904
 21   20_eco_rounds         eco    +0.120 s  0.000 s   -0.091 s  0         0    1,219,872
+22   20_eco_rounds         eco    +0.080 s  0.000 s   +0.070 s  0         0    1,215,450
 ===  ====================  =====  ========  ========  ========  ========  ===  ===============
 
 Runs 1 to 6 are on earlier netlists, as the RTL changed between them; the cell

@@ -59,9 +59,10 @@ proc eco_pins {net} {
 
 # A net whose pins changed since the snapshot below keeps a stale extracted
 # figure after read_spef, where OpenSTA drops the pins that it can't find
-# and gives a load new to the net no wire at all (a scan mux input read
-# 0.17 ns early, and sign-off then found shift hold 0.15 ns worse than this
-# stage had repaired it). Every such net is estimated from placement again.
+# and gives a load new to the net no wire at all (a scan mux input moved to
+# the port buffer's net read the buffer's own output arrival, and sign-off
+# then found shift hold 0.15 ns worse than this stage had repaired it).
+# Every such net is estimated from placement again.
 proc eco_estimate_changed {} {
   global block nets_before
   set count 0
