@@ -1,5 +1,5 @@
 diff --git a/tb/karajo_tb.sv b/tb/karajo_tb.sv
-index 6e1318b..cd7d338 100644
+index 6e1318b..9a0fe3f 100644
 --- a/tb/karajo_tb.sv
 +++ b/tb/karajo_tb.sv
 @@ -461,6 +461,18 @@ module karajo_tb;
@@ -232,8 +232,8 @@ index 6e1318b..cd7d338 100644
 +
 +    // An L5 capture two epochs newer than its dwell is kept for the next
 +    // dwell. core_clk stops in the L5 passes of dwell 1, after u_l1_buf is
-+    // released, until two boundaries have passed, so that L1 captures the
-+    // next boundary and L5 the one after it.
++    // released, until two more boundaries have passed. L1 captures the first
++    // of them for dwell 2, and L5 only the boundary after the second.
 +    dwell_base = core_l1_epochs.size();
 +    start_base = l5_starts.size();
 +    reg_write(REG_WINDOW, window_word(300, 25));
