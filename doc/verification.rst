@@ -223,6 +223,114 @@ stale           A first acquisition of two dwells with ``ACCEPT_TH`` 127 finds a
 The review findings R3, R11, R12, R13 and R16 concern scan, clock trees, the
 floorplan and the cell count and are covered outside this bench.
 
+Pairing cases of release 1.1
+============================
+
+Release 1.1 is an ECO on the frozen design for the faults P1 to P4 of the
+design review (section "Review of the pairing fix"). The L5 domain receives
+the whole 24-bit L1 epoch index, each L5 capture carries the epoch of its
+boundary, and a dwell compares it exactly with the epoch of its L1 capture.
+The cases that check the new pairing rule are a patch of the bench,
+``eco/l5_pairing_tb.patch``, which is applied with the RTL patch to the copy
+that the ECO builds. Sign-off allows no more than the twelve runs, so each case
+is a phase at the end of an existing run.
+
+====  ==============  ============================================  ============================================
+case  run             driven                                        checked
+====  ==============  ============================================  ============================================
+P1    ``stale``       Four dwells on 64-word captures, 25 phases,   Every L5 capture of boundary B is replayed
+                      four L5 passes and ``L5_START_DELAY`` 0.      by the first dwell whose L1 epoch is B - 1
+                      ``core_clk`` stops in the L5 passes of        or more, when that epoch is B - 1 or B
+                      dwell 1, after ``u_l1_buf`` is released,      (dwell 0, which builds the list, aside).
+                      and comes back after two boundaries, so       Here dwell 3 must replay the capture that
+                      that dwell 2 of L1 epoch E meets the L5       dwell 2 skipped.
+                      capture of E+2.
+P2    ``l5off``       ``L5_START_DELAY`` 200. ``l5_clk`` stops      The capture is flagged (``L5_CAPTURE[8]``),
+                      for 10 us, 60 samples after the boundary      read whole by one L5 pass and counted in
+                      sample of the L5 capture that dwell 1         ``CORE_CAPTURES[23:16]``.
+                      replays.
+P3    ``reset_each``  An L5 reset of 125 ns in L1 epoch 6, 24 us    The first L5 capture after the L5 reset
+                      after a START, while the acquisition is       starts at boundary 7. After the L1 reset
+                      armed and the L5 buffers are free. Then an    every L5 capture must still start at a
+                      L1 reset 20 us after a START.                 boundary.
+P4    ``l5off``       ``core_clk`` stops while dwell 1 waits for    The dwell runs no L5 pass and skips its L5
+                      its L1 capture of epoch E, and ``l5_clk``     evidence once (``CORE_PASSES[31:16]`` is 0,
+                      stops from before boundary E to after         ``CORE_CAPTURES[31:24]`` is 1). The pairing
+                      boundary E+3, so that the only L5 capture     check of the poller fails a replay of any
+                      there when the core returns is that of E+4.   boundary other than E and E+1.
+====  ==============  ============================================  ============================================
+
+One check of every run changes with the patch. A stop of ``l5_clk`` after the
+boundary sample of a capture now counts as a stop inside it, so the capture
+must be flagged. The boundary sample stays the one at the third ``l5_clk`` edge
+after the ``l1_clk`` edge that steps the count. The fourth edge, which the
+interface specification allows when a synchronizer goes metastable, does not
+occur in a two-state simulation.
+
+To keep the runs short, ``core_clk`` is stopped in these phases while the core
+only waits for an L1 capture, as in the model cases, and the poller reads every
+20 us instead of every 4 us while a stop of ``core_clk`` lasts two epochs or
+more.
+
+On the RTL of release 1.0 the patched bench fails P1 and P4 and passes P2 and
+P3. The lines are those of the bench check of
+``signoff run ... --only design,bench -j 3`` on a configuration whose bench is
+the patched copy:
+
+====  ======  ==============================================================================
+case  result  run output on release 1.0
+====  ======  ==============================================================================
+P1    fail    ``ERROR 2248170.000 ns: L5 capture of boundary 15 (sample 38104) was not
+              replayed by dwell 3 of L1 epoch 15``
+P2    pass    ``l5off: l5_clk stopped at sample 39066, after boundary sample 39002, capture
+              from 39202 flag 1, core captures 00010102, passes 00010004``
+P3    pass    ``reset_each: first L5 capture after the L5 reset in epoch 6 from sample 1764,
+              boundary 7``
+P4    fail    ``ERROR 3282090.000 ns: dwell of L1 epoch 21 replays the L5 capture of boundary
+              25 (sample 50494)``, and ``dwell of L1 epoch 21 with only the L5 capture of
+              boundary 25 waiting: 1 L5 passes and 0 skips, expected none and one``
+====  ======  ==============================================================================
+
+In P1 dwell 2 gave the capture of boundary 15 back and skipped, the L5 side
+then captured boundary 17, and dwell 3 skipped again, so every dwell after
+dwell 1 loses its L5 evidence (``CORE_CAPTURES`` 0x02000404, two skips, and
+``CORE_PASSES`` 0x00040008, the four L5 passes of dwell 1 alone). In P4 the
+comparison modulo 4 pairs the capture of E+4 with the dwell of E.
+
+P2 and P3 pass because the frozen RTL already behaves as release 1.1
+requires. ``l5_capture`` flags a capture when a sample is missed while its
+start is pending, which is the case in P2. After an L5 reset, the L5 side of
+the capture link comes up only after the count synchronizers have filled, so
+the change of the count at the fill, which is no boundary, meets no linked
+capture unit. Both cases stay, to hold the 1.1 RTL to the same behaviour.
+The runs that carry the cases pass every other check on release 1.0, and the
+nine other runs pass as before.
+
+With the RTL patch of release 1.1 (commit f07b641) all twelve runs pass. In P1
+dwell 2 skips, and dwell 3 replays the kept capture of boundary 15 beside its
+L1 epoch 15 (``CORE_CAPTURES`` 0x01000104, ``CORE_PASSES`` 0x00080008). In P4
+the dwell of epoch 21 skips and the capture of boundary 25 is given back at the
+end (``CORE_CAPTURES`` 0x01000202, ``CORE_PASSES`` 0x00000004). P2 and P3 give
+the same lines as on release 1.0.
+
+The cases add about 1.5 s to the bench. The table gives the simulator's wall
+time of the three runs that carry them, with the binaries of
+``signoff run ... --only design,bench -j 3``, each run three times in turn on
+the shared machine and the shortest time kept:
+
+==============  ===========  ==================  ==================
+run             bench 1.0    bench 1.1, RTL 1.0  bench 1.1, RTL 1.1
+==============  ===========  ==================  ==================
+l5off           1.8 s        2.3 s               2.3 s
+stale           1.1 s        2.1 s               1.6 s
+reset_each      1.6 s        1.9 s               1.9 s
+all twelve      26.1 s       27.6 s              27.2 s
+==============  ===========  ==================  ==================
+
+Under the full load of that machine the sign-off command itself reported 35 s
+to 43 s for the bench of release 1.0 and 38 s to 49 s for the patched bench,
+so its figure depends more on the other jobs than on the cases.
+
 Figures
 =======
 
@@ -412,7 +520,8 @@ Not checked
   fall in a pause of the poller is not paired, and a late pairing at ``E+1``
   is met only in ``l5off``. No run makes the previous dwell's L5 passes hold
   the buffer past boundary ``E``, and none lets a capture wait four epochs,
-  where the comparison modulo 4 would alias.
+  where the comparison modulo 4 would alias. The pairing cases of release 1.1
+  cover both.
 * The saturation of the counters in ``CORE_PASSES``, ``CORE_REPORTS`` and
   ``CORE_CAPTURES``, which no run of this length reaches.
 * Mutants of other draws. The bench meets the all-modules bar for the CI
