@@ -1,5 +1,38 @@
+diff --git a/rtl/acq_control.sv b/rtl/acq_control.sv
+index 70f16ee..8217ea1 100644
+--- a/rtl/acq_control.sv
++++ b/rtl/acq_control.sv
+@@ -146,8 +146,10 @@ module acq_control
+   logic        read_band;
+ 
+   // capture words and checksums reach the ring from the capture side
++  // An L1 capture begins at its own boundary, so the dwell takes its epoch from
++  // the origin, and the copy in the boundary field is left for synthesis to drop.
+   logic unused_info;
+-  assign unused_info = ^{l1_info.words, l1_info.checksum, l1_info.origin[23:16],
++  assign unused_info = ^{l1_info.words, l1_info.checksum, l1_info.boundary_high, l1_info.boundary_low,
+                          l5_info.words, l5_info.checksum, l5_info.origin[23:16]};
+ 
+   assign arm         = busy;
+@@ -173,14 +175,14 @@ module acq_control
+     .l1_full        (l1_full),
+     .l1_gen         (l1_info.gen),
+     .l1_flagged     (l1_info.flagged),
+-    .l1_boundary    (l1_info.boundary),
++    .l1_boundary    (l1_info.origin),
+     .l1_release     (l1_release),
+     .l1_lost        (l1_lost),
+     .l1_in_use      (l1_in_use),
+     .l5_full        (l5_full),
+     .l5_gen         (l5_info.gen),
+     .l5_flagged     (l5_info.flagged),
+-    .l5_boundary    (l5_info.boundary),
++    .l5_boundary    ({l5_info.boundary_high, l5_info.boundary_low}),
+     .l5_release     (l5_release),
+     .l5_lost        (l5_lost),
+     .l5_stopped     (l5_stopped),
 diff --git a/rtl/capture_handoff.sv b/rtl/capture_handoff.sv
-index 40d0789..53b7a5b 100644
+index 40d0789..36d875a 100644
 --- a/rtl/capture_handoff.sv
 +++ b/rtl/capture_handoff.sv
 @@ -36,7 +36,7 @@ module capture_handoff
@@ -11,6 +44,16 @@ index 40d0789..53b7a5b 100644
  );
  
    logic release_pointer_sync;
+@@ -115,7 +115,8 @@ module capture_handoff
+       info.words <= complete_words;
+       info.checksum <= complete_checksum;
+       info.origin <= complete_origin;
+-      info.boundary <= complete_boundary;
++      info.boundary_high <= complete_boundary[23:2];
++      info.boundary_low <= complete_boundary[1:0];
+     end
+   end
+ 
 diff --git a/rtl/karajo_acq.sv b/rtl/karajo_acq.sv
 index 3b49095..09acd40 100644
 --- a/rtl/karajo_acq.sv
@@ -25,15 +68,24 @@ index 3b49095..09acd40 100644
    logic [99:0] l1_status_ring;
  
 diff --git a/rtl/karajo_pkg.sv b/rtl/karajo_pkg.sv
-index c55b9ea..eecfd44 100644
+index c55b9ea..486186a 100644
 --- a/rtl/karajo_pkg.sv
 +++ b/rtl/karajo_pkg.sv
-@@ -27,7 +27,7 @@ package karajo_pkg;
+@@ -21,13 +21,16 @@ package karajo_pkg;
+   } acq_cfg_t;
+ 
+   // description of a complete capture, stable while it waits for the core
++  // The boundary epoch is split so that every field keeps its bit position of
++  // release 1.0, and its flops keep their names in the layout.
+   typedef struct packed {
++    logic [21:0] boundary_high;
+     logic        gen;
+     logic        flagged;
      logic [10:0] words;
      logic [31:0] checksum;
      logic [23:0] origin;
 -    logic [1:0]  boundary;
-+    logic [23:0] boundary;
++    logic [1:0]  boundary_low;
    } cap_info_t;
  
    // core status words, ring addresses 0x20 to 0x28
