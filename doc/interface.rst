@@ -73,14 +73,66 @@ third rising edge that follows. Taken samples are numbered from 0 after each
 reset of the domain, and the L1 epochs and the L5 sample index in the status
 registers count taken samples only.
 
-The L1 domain steps its millisecond count, a two-bit Gray code, at the rising
-edge of ``l1_clk`` that follows the edge at which the first sample of an epoch
-is taken. The L5 capture start then follows the rule in the block plan.
+Millisecond boundaries
+----------------------
 
-A dwell whose L1 capture is epoch ``E`` replays only an L5 capture that began at
-the boundary of epoch ``E`` or ``E+1``, for the reason given in the block plan.
-``CORE_L1_READ`` and ``CORE_L5_READ`` show the pair that the last passes used.
-An L5 capture that pairs with no dwell is released unread.
+The L1 domain sends its epoch count, the count that ``L1_EPOCH`` shows, to the
+L5 domain as a 24-bit Gray code. It steps the code at the rising edge of
+``l1_clk`` that follows the edge at which the first sample of an epoch is taken,
+so during epoch ``e`` the code is that of ``e+1``. The L5 domain synchronizes
+each bit with two flip-flops and one more register, and a change of the code is
+a millisecond boundary.
+
+The L5 domain sees a change at the third rising edge of ``l5_clk`` after the new
+code reaches its first synchronizer stage, or at the fourth when that stage goes
+metastable. The sample taken at that edge is the boundary sample. In time it
+follows the ``l1_clk`` edge that steps the code by two to three L5 periods (98 to
+147 ns), or by up to four (196 ns) with metastability, plus the wire delay of
+the crossing, which moves this window but does not widen it. An L5 capture
+begins ``L5_START_DELAY`` taken samples after the boundary sample (with the
+boundary sample itself at a delay of 0), so its first sample is exact only to
+within two L5 samples against the L1 epoch.
+
+A change is a boundary only when the boundary sample and the three samples
+before it were all taken, with the L1 domain out of reset. After an L5 reset,
+after an L1 reset as seen by the L5 domain, and after every stop of ``l5_clk``,
+the synchronizers thus hold codes sampled after the event before a change can
+count, and the first of them is the reference. A step that falls into a stop
+or into the first three samples after it starts no capture, and the next step
+does.
+
+Pairing of L1 and L5 captures
+-----------------------------
+
+Each L5 capture carries the L1 epoch ``B`` of its boundary, a 24-bit number. A
+dwell whose L1 capture is epoch ``E`` takes the lag ``B - E`` modulo 2^24 as a
+signed 24-bit number. A dwell can take L5 evidence during its L1 passes and
+while it waits for its L5 capture, and the outcome is this:
+
+=================  ========================================  ======================
+lag                while the dwell can take L5 evidence      after that
+=================  ========================================  ======================
+below 0 (older)    released unread                           released unread
+0 or 1             replayed by the dwell                     released unread
+2 or more (newer)  kept, and the dwell skips its L5          kept for a later dwell
+                   evidence
+=================  ========================================  ======================
+
+Every later dwell has an L1 epoch at least two above the one before, so a kept
+capture is either replayed or released by a later dwell. It is also released
+unread at the end of the acquisition, at the next start and at a reset of the
+core or the L5 domain. The lag is exact while a capture waits less than 2^23
+epochs, which is about 2.3 hours at 512-word captures. The block plan gives the
+reason for the rule. ``CORE_L1_READ`` and ``CORE_L5_READ`` show the pair that
+the last passes used.
+
+Release 1.0 sent a two-bit Gray count and compared boundaries modulo 4. It took
+a newer capture of lag 2 or 3 for an older one and released it, so that in a
+steady rhythm of late L5 captures no later dwell got L5 evidence, and it paired
+a capture of lag 4 with the dwell. After an L5 reset it took the cleared code
+as its reference and saw the first code as a change, three L5 edges after the
+release. A capture could not start from that change, but only because the link
+to the core comes up two L5 edges later.
 
 Reports
 =======
@@ -230,6 +282,10 @@ addr     name                   bits
 0x28     ``CORE_PASSES``        [15:0] L1 passes, [31:16] L5 passes, since the start
 =======  =====================  ============================================================
 
+An L5 capture kept for a later dwell is counted in ``CORE_CAPTURES[15:8]`` only
+if it is finally released unread. ``CORE_CAPTURES[31:24]`` counts each dwell
+that skipped its L5 evidence, for any of the reasons under Requests that meet.
+
 Stop handshake
 ==============
 
@@ -250,7 +306,9 @@ A domain holds all of its state while stopped. After an acquisition ends,
 ``core_clk`` must keep running until ``BUSY`` reads low, because the last status
 copies reach the ring domain only then (about 12 ``ring_clk`` cycles). A capture during which its own
 domain stopped is flagged: it is replayed in full, so no word is lost, but it
-makes no test update. The L1 and L5 stop counts record front-end stops, because
+makes no test update. An L5 capture is flagged as well when ``l5_clk`` stopped
+between its boundary sample and its first sample, because the stop moves its
+start away from the boundary. The L1 and L5 stop counts record front-end stops, because
 the code phase of every satellite moves by the length of the stop. While the L5
 domain is stopped the core skips L5 evidence that has no complete capture.
 
@@ -265,8 +323,16 @@ sides: each other domain receives the reset through its own synchronizer, uses
 it as a synchronous clear of its side, and keeps its side idle until the
 crossing has been cleared on both sides. A transfer sent after both sides are
 clear is never lost: a receiver starts from the cleared value 0, not from the
-first level it sees. Only the L1 millisecond level seen by the L5 domain is
-taken as a reference after release.
+first level it sees. Only the L1 epoch code seen by the L5 domain is taken as a
+reference after release, by the rule under Millisecond boundaries.
+
+An L1 reset clears the epoch code at once, so several bits can change together
+and the L5 domain can sample a code that was never sent. The L5 domain receives
+the L1 reset through its own synchronizer, one register stage ahead of the
+code, and sees no boundary until three samples after that reset has ended. No
+such code is therefore taken as a boundary, and an acquisition in progress is
+aborted by the L1 reset in any case. Release 1.0 relied on the same
+synchronizer alone.
 
 =================  =================================================================
 reset              effect
@@ -311,11 +377,17 @@ boundary while the buffer is in use        no capture; the next free boundary is
 list at 512 entries                        complete list; at 513 or more the dwell stays
                                            a full-window dwell
 update of a decided cell                   ignored; the cell keeps ``0x80``
-L5 off during a capture                    the capture is flagged when it completes after
-                                           the restart; the dwell skips L5 evidence if it
+L5 off during a capture, or between its    the capture is flagged when it completes after
+boundary sample and its first sample       the restart; the dwell skips L5 evidence if it
                                            needs the capture while L5 is stopped
-L5 capture that does not pair with the     released unread (``CORE_CAPTURES[15:8]``); a
-dwell's L1 capture                         dwell that finds it while waiting for its L5
+older L5 capture than the dwell's L1       released unread (``CORE_CAPTURES[15:8]``); a
+capture                                    dwell that finds it while waiting for its L5
                                            capture skips L5 evidence
                                            (``CORE_CAPTURES[31:24]``)
+newer L5 capture than the dwell's L1       kept for a later dwell. A dwell that finds it
+capture                                    while waiting for its L5 capture skips L5
+                                           evidence (``CORE_CAPTURES[31:24]``).
+step of the L1 epoch code during an        no boundary, so the L5 capture waits for the
+``l5_clk`` stop or in the three samples    next step
+after it
 =========================================  ===================================================
