@@ -180,24 +180,28 @@ samples in ``W5 = ceil((40N-20)/16)`` words. Word ``i`` goes to buffer
 ``u_l5_buf[i/512]`` at address ``i mod 512``, and unused slots of the last word
 are 0.
 
-An L5 capture starts at an L1 epoch boundary. The L1 domain steps a two-bit
-Gray count (00, 01, 11, 10) at each boundary, and the L5 domain synchronizes
-each bit with two flip-flops. Only one bit changes at a boundary, so the L5
-domain never sees a code that the L1 domain did not send. Let ``e1``
-be the first rising edge of ``l5_clk`` after the ``l1_clk`` edge that takes the
-first sample of the new epoch. The boundary is seen at edge ``e1+2``, and the
-first sample of the capture is the one taken ``L5_START_DELAY`` samples later
-(the sample taken at edge ``e1+2`` itself when the delay is 0). A capture starts
-only at a boundary seen while the L5 buffer is free and the acquisition is armed
-for L5. The index of its first sample is kept for the status registers, and the
-epoch of its boundary, modulo 4, goes to the core with the capture so that the
-core can pair it with an L1 capture (see L5 evidence).
+An L5 capture starts at an L1 epoch boundary. The L1 domain sends its 24-bit
+epoch count to the L5 domain as a Gray code, and the L5 domain synchronizes each
+bit with two flip-flops. The code steps at most once in 124 us and only one bit
+changes at a step, so the L5 domain never sees a code that the L1 domain did
+not send. The edge at which the L5 domain sees a step, and with it the boundary
+sample, is given in the interface specification (Samples, Millisecond
+boundaries). The first sample of the capture is the one taken
+``L5_START_DELAY`` samples after the boundary sample. A capture starts only at a
+boundary seen while the L5 buffer is free and the acquisition is armed for L5.
+The index of its first sample is kept for the status registers, and the full
+24-bit epoch of its boundary goes to the core with the capture so that the core
+can pair it with an L1 capture (see L5 evidence).
 
-After an L5 reset, and after every restart of ``l5_clk`` from a stop, the L5
-domain takes the synchronized level as a new reference and sees a boundary only
-at the next change. An odd number of boundaries during a stop is therefore never
-taken as a boundary. A capture in progress when ``l5_clk`` stopped resumes at
-once and is flagged.
+After an L5 reset, after an L1 reset and after every stop of ``l5_clk``, the L5
+domain waits until its synchronizers hold codes sampled after the event, takes
+the code as a new reference and sees a boundary only at the next change. A
+two-bit counter of taken samples, cleared by each of these events, gates the
+compare. The rule thus holds by construction, and not because the link to the
+core happens to come up later than the synchronizers fill, as in release 1.0.
+Any number of steps during a stop is never taken as a boundary. A capture in
+progress when ``l5_clk`` stopped resumes at once and is flagged, and so is a
+capture that was waiting out its ``L5_START_DELAY``.
 
 Checksums
 ---------
@@ -491,15 +495,33 @@ L1 capture. At shorter captures an epoch is not a code period, and boundary
 ``E+1`` moves the L5 phases by ``40N - 20`` half-chips. Such captures serve
 tests only.
 
-Both capture descriptions carry the epoch of their boundary modulo 4. While a
-dwell runs its L1 passes or waits for an L5 capture, the sequencer gives back
-unread every complete L5 capture that does not pair. A dwell that finds such a
-capture while it waits skips its L5 evidence, because boundaries ``E`` and
-``E+1`` have then passed with the buffer in use. Once the dwell can no longer
-take L5 evidence, a capture of boundary ``E`` or ``E+1`` is given back unread
-as well, because every later dwell has an L1 epoch of ``E+2`` or more. No
-capture waits more than about two epochs for this decision, so the comparison
-modulo 4 never pairs captures four epochs apart.
+An L5 capture carries the full epoch ``B`` of its boundary, and the sequencer
+takes the lag ``B - E`` as a signed 24-bit number. While a dwell runs its L1
+passes or waits for an L5 capture, it gives back unread every complete L5
+capture of a negative lag. A capture of lag 2 or more is newer than the dwell
+can use. A dwell that finds one while it waits skips its L5 evidence, and the
+capture stays for a later dwell, which may pair it. A dwell that finds an older
+capture while it waits skips as well, because boundary ``E+1`` has then passed
+with the buffer in use. Once the dwell can no longer take L5 evidence, a
+capture of lag 1 or less is given back unread, because every later dwell has an
+L1 epoch of ``E+2`` or more, and a newer one stays. The interface specification
+gives the outcomes as a table (Samples, Pairing of L1 and L5 captures).
+
+A kept capture cannot hold the L5 buffer for good. Each dwell takes an L1
+capture at least two epochs after the one before, so the lag of a kept capture
+falls by two or more with every dwell until one pairs it or gives it back. The
+end of the acquisition, a start (through the arming generation) and a reset of
+the core or of the L5 domain give it back as well. The compare is exact while a
+capture waits less than 2^23 epochs, about 2.3 hours at 512 words, which only a
+``core_clk`` stop of that length in the middle of an acquisition could exceed.
+
+Release 1.0 carried the epoch modulo 4. A capture of ``E+2`` then looked older
+and was given back. With 64-word captures, 11 L5 passes and ``L5_START_DELAY``
+200, the dwells fall into a rhythm in which every L5 capture is two epochs
+ahead of the dwell that finds it, so that no dwell after the first few gets L5
+evidence. Release 1.1 keeps such a capture, and the next dwell pairs it. A
+capture of ``E+4``, possible after a long ``core_clk`` stop, paired with dwell
+``E`` in release 1.0.
 
 For example, take a dwell 0 of one pass on 64-word captures with
 ``L5_START_DELAY`` 200. Its L1 capture is epoch 1 and its only pass ends before
@@ -522,8 +544,9 @@ that began after the start. Each dwell then
    capture (or skips, see above), runs the L5 passes and releases the L5
    buffers,
 4. in a dwell without L5 passes, releases a complete L5 capture unread at the
-   end of its L1 passes, and a capture of its own boundary or the next one when
-   it completes later, so that L5 evidence never uses a stale millisecond,
+   end of its L1 passes unless it is newer, and a capture of its own boundary
+   or the next one when it completes later, so that L5 evidence never uses a
+   stale millisecond,
 5. compacts the list, or after a full-window dwell decides whether the list is
    complete,
 6. ends the acquisition when the list is empty or ``MAX_DWELLS`` is reached.
@@ -614,6 +637,39 @@ L5 captures described under L5 evidence. It touches ``karajo_pkg``,
 ``acq_control`` and ``sequencer``, and it was made in the RTL itself rather
 than as an ECO patch, so every netlist and layout built before it is out of
 date.
+
+Release 1.1 changes the same crossing and rules again, as the ECO patch
+``eco/l5_pairing_rtl.patch`` on the frozen RTL: the 24-bit epoch count to L5,
+the full boundary epoch in each capture description, the exact lag in the
+sequencer and the fill gate in ``l5_capture``. Every register of the frozen RTL
+keeps its name, so that the layout change can find it. The upper 22 bits of the
+boundary epoch lie above the other fields of the capture description for that
+reason, and the two low count synchronizers keep their instances. The flat
+synthesis of the patched RTL adds these flops:
+
+=============================  =========================================  =====
+unit                           registers                                  flops
+=============================  =========================================  =====
+``l1_capture``                 epoch code ``ms_count`` (2 to 24 bits)     22
+``l5_capture``                 count synchronizers, ``count_late``,       112
+                               ``reference``, ``capture_boundary``
+                               (2 to 24 bits each), ``fill``
+L5 capture description         boundary epoch in                          44
+                               ``u_l5_capture.u_handoff`` and
+                               ``u_l5_link``
+L1 capture description         epoch bits [23:16] in ``u_l1_link``         8
+``sequencer``                  ``dwell_boundary`` (2 to 24 bits)          22
+total                                                                     208
+=============================  =========================================  =====
+
+The dwell takes the epoch of an L1 capture from its origin, so synthesis drops
+the copy in the boundary field. The flow's synthesis of the patched RTL has
+9,616 flops, 208 more than the frozen netlist, and about 770 more cells without
+buffers, part of which is a different mapping that ABC finds for the whole
+design. With
+the hierarchy kept (``scripts/unit_cells.py``) the three units that change grow
+by 1,096 cells, while units that do not change move by up to about 100 cells
+either way.
 
 The outline is fixed with the RTL. The run record "Outline at RTL freeze"
 gives the measured cell and macro area and the L outline that 52%
