@@ -86,20 +86,28 @@ a millisecond boundary.
 The L5 domain sees a change at the third rising edge of ``l5_clk`` after the new
 code reaches its first synchronizer stage, or at the fourth when that stage goes
 metastable. The sample taken at that edge is the boundary sample. In time it
-follows the ``l1_clk`` edge that steps the code by two to three L5 periods (98 to
-147 ns), or by up to four (196 ns) with metastability, plus the wire delay of
-the crossing, which moves this window but does not widen it. An L5 capture
-begins ``L5_START_DELAY`` taken samples after the boundary sample (with the
-boundary sample itself at a delay of 0), so its first sample is exact only to
-within two L5 samples against the L1 epoch.
+follows the ``l1_clk`` edge that steps the code by two to three L5 periods plus
+the delay of the code bit that changes, or by up to four periods plus that delay
+with metastability. Each step changes a different bit, and the constraints bound
+each of the 24 paths only by the maximum delay that every crossing path gets,
+one L5 period (48.876 ns). Nothing bounds the spread between them, so over all
+steps the boundary sample follows the stepping edge by 98 to 196 ns, or by up to
+244 ns with metastability. An L5 capture begins ``L5_START_DELAY`` taken samples
+after the boundary sample (with the boundary sample itself at a delay of 0), so
+its first sample is exact only to within three L5 samples against the L1 epoch.
+``L5_PHASE_ADJ`` can take out a fixed delay but not this spread.
 
 A change is a boundary only when the boundary sample and the three samples
-before it were all taken, with the L1 domain out of reset. After an L5 reset,
-after an L1 reset as seen by the L5 domain, and after every stop of ``l5_clk``,
-the synchronizers thus hold codes sampled after the event before a change can
-count, and the first of them is the reference. A step that falls into a stop
-or into the first three samples after it starts no capture, and the next step
-does.
+before it were all taken, with the L1 domain out of reset as seen by the L5
+domain. Call the first of these four samples r0. The synchronizers and the
+compare run at every ``l5_clk`` edge, also while ``stop_l5_ack`` is high, so a
+step whose new code is sampled by the first synchronizer stage at r0 or at an
+earlier edge is lost, and the L5 capture waits for the next step. A step sampled
+at r1 or later is seen at r3 or later and is a boundary. After an L5 reset,
+after an L1 reset and after every stop of ``l5_clk``, both compared codes have
+thus been sampled after the event. For example, a step during a stop of
+``l5_clk``, or one sampled at the first sample taken after the stop, starts no
+capture, while a step sampled one edge later does.
 
 Pairing of L1 and L5 captures
 -----------------------------
@@ -121,10 +129,17 @@ below 0 (older)    released unread                           released unread
 Every later dwell has an L1 epoch at least two above the one before, so a kept
 capture is either replayed or released by a later dwell. It is also released
 unread at the end of the acquisition, at the next start and at a reset of the
-core or the L5 domain. The lag is exact while a capture waits less than 2^23
-epochs, which is about 2.3 hours at 512-word captures. The block plan gives the
-reason for the rule. ``CORE_L1_READ`` and ``CORE_L5_READ`` show the pair that
-the last passes used.
+core or the L5 domain. The block plan gives the reason for the rule.
+``CORE_L1_READ`` and ``CORE_L5_READ`` show the pair that the last passes used.
+
+The lag is exact while a capture waits less than 2^23 epochs. An epoch is
+32N - 16 L1 samples, so the limit is 2.3 hours at 512-word captures and 17.4
+minutes at 64-word captures. Only a ``core_clk`` stop of that length in the
+middle of an acquisition lets a capture wait so long. Beyond the limit the lag
+wraps. An older capture then looks newer and is kept, and it holds the L5
+buffer until the end of the acquisition, so no later dwell gets L5 evidence. A
+wait that comes within one epoch of a multiple of 2^24 epochs pairs the capture
+with the dwell.
 
 Release 1.0 sent a two-bit Gray count and compared boundaries modulo 4. It took
 a newer capture of lag 2 or 3 for an older one and released it, so that in a
@@ -215,8 +230,12 @@ finish first, so their reports may still leave. An ``ABORT`` while idle is dropp
 The dwell number counts the dwells completed since the start, saturating at
 255, so during a dwell it is that dwell's index, as carried in its reports.
 ``CLEAR`` clears bits [6:1]. ``DONE``, ``ABORTED`` and ``L1_RESET_ABORT`` are
-also cleared by the next start. ``BUSY`` falls when the core has released both
-capture buffers and stopped every unit.
+also cleared by the next start. ``BUSY`` falls when the core has stopped every
+unit and given back the capture buffers that it holds. It does not wait for a
+capture that a capture domain is still writing, even one whose clock is
+stopped. Such a capture is given back unread when it completes and the core
+sees it, and one that is still in progress when the next start arms its domain
+is dropped.
 
 Configuration
 -------------
@@ -312,6 +331,16 @@ start away from the boundary. The L1 and L5 stop counts record front-end stops, 
 the code phase of every satellite moves by the length of the stop. While the L5
 domain is stopped the core skips L5 evidence that has no complete capture.
 
+Otherwise a dwell that waits for its L5 capture waits until a capture
+completes. Two cases can make this wait long, and both are open faults of
+release 1.1 (design review, Review of release 1.1, E1 and E6). A domain held in
+reset, or one that has not left reset because ``l5_clk`` has not run since its
+reset, raises no acknowledge and takes no sample, so a list dwell with L5 evidence
+waits for as long as the domain stays so. When boundary ``E+1`` has passed
+without a capture, the dwell of epoch ``E`` waits for the capture of ``E+2``,
+and it waits for as long as ``l1_clk`` is stopped before that step. ``ABORT``
+ends either wait.
+
 Resets
 ======
 
@@ -321,18 +350,28 @@ least 125 ns, two periods of the slowest functional clock. A reset of a domain
 clears all of its own state and the state of every crossing it shares, on both
 sides: each other domain receives the reset through its own synchronizer, uses
 it as a synchronous clear of its side, and keeps its side idle until the
-crossing has been cleared on both sides. A transfer sent after both sides are
-clear is never lost: a receiver starts from the cleared value 0, not from the
-first level it sees. Only the L1 epoch code seen by the L5 domain is taken as a
+crossing has been cleared on both sides. That synchronizer takes the assertion
+asynchronously and holds it until its own clock has run, so a domain whose
+clock is stopped still sees a reset of any length once its clock runs again.
+For example, an L1 reset during a ``core_clk`` stop in the middle of an
+acquisition ends the acquisition with ``L1_RESET_ABORT`` after the restart. A
+transfer sent after both sides are clear is never lost: a receiver starts from
+the cleared value 0, not from the first level it sees. Only the L1 epoch code seen by the L5 domain is taken as a
 reference after release, by the rule under Millisecond boundaries.
 
 An L1 reset clears the epoch code at once, so several bits can change together
 and the L5 domain can sample a code that was never sent. The L5 domain receives
-the L1 reset through its own synchronizer, one register stage ahead of the
-code, and sees no boundary until three samples after that reset has ended. No
-such code is therefore taken as a boundary, and an acquisition in progress is
-aborted by the L1 reset in any case. Release 1.0 relied on the same
-synchronizer alone.
+the L1 reset through its own synchronizer, whose output closes the compare one
+register stage before the cleared code reaches it, and sees no boundary until
+three samples after that reset has ended. This holds while the reset reaches
+that synchronizer less than one L5 period after the first cleared code bit
+reaches its own first stage. The constraints bound the reset path only by
+61.095 ns and each code path by 48.876 ns, and nothing bounds the difference.
+In a layout where the reset arrives later, the cleared code can be taken as a
+boundary, and an armed L5 domain can start a capture from it. Such a capture is
+never replayed, because the L1 reset aborts the acquisition. It is given back
+unread when it completes, or dropped by the next start. Release 1.0 has the same
+dependence.
 
 =================  =================================================================
 reset              effect
@@ -345,9 +384,15 @@ reset              effect
 ``l1_rst_n``       clears the L1 domain, its epoch count and its status;
                    an acquisition in progress is aborted with ``L1_RESET_ABORT``
                    because the epochs restart
-``l5_rst_n``       clears the L5 domain and its status; the core gives up the L5
-                   buffers and skips the L5 evidence of the current dwell; the
-                   next L5 capture waits for a new millisecond boundary
+``l5_rst_n``       clears the L5 domain and its status; the core gives up a waiting
+                   L5 capture, and the next one waits for a new millisecond
+                   boundary; a dwell before or waiting for its L5 passes skips
+                   its L5 evidence; a dwell in its L5 passes finishes the pass
+                   that is running, whose test counts like the earlier ones, and
+                   runs no further L5 pass; the core keeps the L5 buffers until
+                   that pass ends, so the L5 domain writes none of them
+                   meanwhile; the dwell counts in ``CORE_CAPTURES[31:24]`` if any
+                   of its L5 passes was left out
 ``ring_rst_n``     clears the ring node, the configuration and the sticky status
                    bits; a start or abort in flight is dropped; an acquisition
                    in progress continues with the configuration it latched
@@ -387,7 +432,11 @@ capture                                    dwell that finds it while waiting for
 newer L5 capture than the dwell's L1       kept for a later dwell. A dwell that finds it
 capture                                    while waiting for its L5 capture skips L5
                                            evidence (``CORE_CAPTURES[31:24]``).
-step of the L1 epoch code during an        no boundary, so the L5 capture waits for the
-``l5_clk`` stop or in the three samples    next step
-after it
+step of the L1 epoch code sampled by the   no boundary, so the L5 capture waits for the
+L5 synchronizers during an ``l5_clk``      next step; a step sampled one edge later is a
+stop or at the first sample taken after    boundary
+it
+end or abort while a capture is being      ``BUSY`` falls without waiting for it; the
+written                                    capture is given back unread when it completes,
+                                           or dropped by the next start
 =========================================  ===================================================
