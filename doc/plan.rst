@@ -199,6 +199,10 @@ the code as a new reference and sees a boundary only at the next change. A
 two-bit counter of taken samples, cleared by each of these events, gates the
 compare. The rule thus holds by construction, and not because the link to the
 core happens to come up later than the synchronizers fill, as in release 1.0.
+For an L1 reset the counter is cleared through the L5 domain's copy of that
+reset, which must arrive less than one L5 period after the cleared code. The
+constraints do not bound that skew, and the interface specification (Resets)
+says what happens when it is exceeded.
 Any number of steps during a stop is never taken as a boundary. A capture in
 progress when ``l5_clk`` stopped resumes at once and is flagged, and so is a
 capture that was waiting out its ``L5_START_DELAY``.
@@ -491,9 +495,15 @@ inside the L1 capture, which is flagged. An L5 capture from before boundary
 capture is flagged, and the ten lanes look beside the signal. This is the
 drift of review findings R5 and R8, between two captures instead of inside one
 or across a start. A capture from ``E+2`` or later has the same gap after the
-L1 capture. At shorter captures an epoch is not a code period, and boundary
-``E+1`` moves the L5 phases by ``40N - 20`` half-chips. Such captures serve
-tests only.
+L1 capture. At shorter captures an epoch is not a code period. A capture from
+boundary ``E+1`` is still paired, but it is replayed at the phases planned for
+boundary ``E`` while its code has moved on by ``40N - 20`` L5 half-chips, so
+its L5 increments are those of noise even on a true cell. With 64-word
+captures, 11 L5 passes and ``L5_START_DELAY`` 200, the pairs alternate between
+lag 0 and lag 1, so nearly half of the L5 evidence is of this kind. Such
+captures serve tests only, and a test that judges L5 evidence below 512 words
+must expect it. This is an open fault (design review, Review of release 1.1,
+E8).
 
 An L5 capture carries the full epoch ``B`` of its boundary, and the sequencer
 takes the lag ``B - E`` as a signed 24-bit number. While a dwell runs its L1
@@ -512,8 +522,9 @@ capture at least two epochs after the one before, so the lag of a kept capture
 falls by two or more with every dwell until one pairs it or gives it back. The
 end of the acquisition, a start (through the arming generation) and a reset of
 the core or of the L5 domain give it back as well. The compare is exact while a
-capture waits less than 2^23 epochs, about 2.3 hours at 512 words, which only a
-``core_clk`` stop of that length in the middle of an acquisition could exceed.
+capture waits less than 2^23 epochs, which only a long ``core_clk`` stop in the
+middle of an acquisition can exceed. The interface specification gives that
+limit in time for each capture length and what happens beyond it.
 
 Release 1.0 carried the epoch modulo 4. A capture of ``E+2`` then looked older
 and was given back. With 64-word captures, 11 L5 passes and ``L5_START_DELAY``
@@ -639,13 +650,16 @@ than as an ECO patch, so every netlist and layout built before it is out of
 date.
 
 Release 1.1 changes the same crossing and rules again, as the ECO patch
-``eco/l5_pairing_rtl.patch`` on the frozen RTL: the 24-bit epoch count to L5,
-the full boundary epoch in each capture description, the exact lag in the
-sequencer and the fill gate in ``l5_capture``. Every register of the frozen RTL
-keeps its name, so that the layout change can find it. The upper 22 bits of the
-boundary epoch lie above the other fields of the capture description for that
-reason, and the two low count synchronizers keep their instances. The flat
-synthesis of the patched RTL adds these flops:
+``eco/l5_pairing_rtl.patch``. Its base is the RTL of release 1.0, which is the
+frozen RTL of 614baba with the pairing fix of 9c1516f. That is what ``rtl/``
+holds and what the release run built, and the patch does not apply to 614baba
+alone. It carries the 24-bit epoch count to L5, the full boundary epoch in each
+capture description, the exact lag in the sequencer and the fill gate in
+``l5_capture``. Every register of release 1.0 keeps its name, so that the
+layout change can find it. The upper 22 bits of the boundary epoch lie above
+the other fields of the capture description for that reason, and the two low
+count synchronizers of the pairing fix keep their instances. The flat synthesis
+of the patched RTL adds these flops:
 
 =============================  =========================================  =====
 unit                           registers                                  flops
@@ -663,13 +677,14 @@ total                                                                     208
 =============================  =========================================  =====
 
 The dwell takes the epoch of an L1 capture from its origin, so synthesis drops
-the copy in the boundary field. The flow's synthesis of the patched RTL has
-9,616 flops, 208 more than the frozen netlist, and about 770 more cells without
-buffers, part of which is a different mapping that ABC finds for the whole
-design. With
-the hierarchy kept (``scripts/unit_cells.py``) the three units that change grow
-by 1,096 cells, while units that do not change move by up to about 100 cells
-either way.
+the copy in the boundary field. The flow's synthesis of release 1.0, from the
+release run, has 9,408 flops. That of the patched RTL has 9,616 flops, 208 more,
+and about 770 more cells without buffers, part of which is a different mapping
+that ABC finds for the whole design. Run 16 synthesized the frozen RTL without
+the pairing fix, so its 9,395 flops under Size are not the base of the patch.
+With the hierarchy kept (``scripts/unit_cells.py``) the three units that change
+grow by 1,096 cells, while units that do not change move by up to about 100
+cells either way.
 
 The outline is fixed with the RTL. The run record "Outline at RTL freeze"
 gives the measured cell and macro area and the L outline that 52%
