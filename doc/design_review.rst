@@ -6,8 +6,10 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and again later on the same terms. Each row below is
 a fault they showed with a concrete case, the fix now in the specification, and
 the bench run or flow step that covers it. Runs are the ``+test=`` names of the
-top-level bench (see the verification plan). The last table holds a fault that
-the bench found after RTL freeze, in the same form.
+top-level bench (see the verification plan). A third table holds a fault that
+the bench found after RTL freeze, in the same form, and the last two hold the
+reviews of its fix and of release 1.1, which also had the interface
+specification.
 
 First review
 ============
@@ -99,43 +101,116 @@ The fix changes the crossing from L1 to L5 and the capture rules of the
 sequencer, so it was reviewed in the same way: a reviewer who had no part in
 it got the requirements, the plan and the interface specification, and
 worked cases through the pairing rule. The faults found are below. None of
-them is fixed, because each fix changes the RTL again after the release run
-had started; they are open items of the design.
+them was fixed in release 1.0, because each fix changes the RTL again after the
+release run had started. Release 1.1 takes them up, and the fix column says
+what it does.
 
 Review of the pairing fix
 =========================
 
 ====  =====================================================  ========  ===================================================  ======================================
-id    failing case                                           severity  fix proposed                                         covered by
+id    failing case                                           severity  fix in release 1.1                                   covered by
 ====  =====================================================  ========  ===================================================  ======================================
-P1    A capture of boundary E+2 is given back by dwell E.    high      Compare a wider count exactly (P4), so that a        not covered, open
-      With 512-word captures and L5 back on 0.1 ms into                capture of E+2 or E+3 makes dwell E skip its L5
-      dwell 8's passes, capture 10 is given back, L5 next              evidence but stays for the next dwell.
-      captures 12, dwell 10 meets 12 and skips, and so on:
+P1    A capture of boundary E+2 is given back by dwell E.    high      Fixed by the 1.1 patch. The full epoch is compared   ECO bench cases for P1 to P4
+      With 512-word captures and L5 back on 0.1 ms into                exactly, and a capture of lag 2 or more makes dwell  (verification plan, section on the
+      dwell 8's passes, capture 10 is given back, L5 next              E skip its L5 evidence but stays for the next        1.1 cases)
+      captures 12, dwell 10 meets 12 and skips, and so on:             dwell, which pairs it.
       no later dwell gets L5 evidence. A ``core_clk`` stop
       of over about 43 us during 11 L5 passes, or 64-word
       captures with 11 L5 passes and ``L5_START_DELAY``
       200, lead to the same.
-P2    An ``l5_clk`` stop between the boundary and the first  medium    A stop before the first sample cancels the start or  not covered, open
-      captured sample delays the capture by the stop and               flags the capture.
-      leaves it unflagged, so its lanes sit off the
-      planned phases.
-P3    After an L5 reset the reference can be the cleared     medium    State, and check, that the reference is taken after  not covered, open
-      count 00, so the first count seen (11 in epoch 6)                the synchronizers have filled.
-      starts a capture in mid-epoch.
-P4    The modulo-4 compare relies on no capture waiting      medium    Carry an 8-bit Gray count across and compare it      not covered, open
-      more than about two epochs, but ``core_clk`` may                 exactly.
-      stop for longer: a capture of E+4 then pairs with
+P2    An ``l5_clk`` stop between the boundary and the first  medium    Already held in 1.0: a gap while a capture waits     ECO bench cases for P1 to P4
+      captured sample delays the capture by the stop and               out ``L5_START_DELAY`` flags it, as a stop inside a  (verification plan, section on the
+      leaves it unflagged, so its lanes sit off the                    capture does. 1.1 states the rule in the interface   1.1 cases)
+      planned phases.                                                  specification.
+P3    After an L5 reset the reference can be the cleared     medium    Held in 1.0 by margin only, because the link to the  ECO bench cases for P1 to P4
+      count 00, so the first count seen (11 in epoch 6)                core came up two L5 edges after the cleared          (verification plan, section on the
+      starts a capture in mid-epoch.                                   reference was compared. The fill gate of 1.1 takes   1.1 cases)
+                                                                       the reference from codes sampled after the reset.
+P4    The modulo-4 compare relies on no capture waiting      medium    Fixed by the 1.1 patch: a 24-bit Gray count,         ECO bench cases for P1 to P4
+      more than about two epochs, but ``core_clk`` may                 compared exactly while a capture waits less than     (verification plan, section on the
+      stop for longer: a capture of E+4 then pairs with                2^23 epochs (E9).                                    1.1 cases)
       dwell E.
-P5    The edge at which the L5 side sees a boundary varies   low       Give the window (two to three L5 edges, one more     not covered, open
-      by one L5 edge with the clock phases, and by one                 with metastability) in the specification.
+P5    The edge at which the L5 side sees a boundary varies   low       Text in 1.1: the interface specification gives the   not covered, open
+      by one L5 edge with the clock phases, and by one                 window, with the spread of the code paths (E5).
       more with metastability, so the start delay is not
       exact to the sample.
-P6    An L1 reset clears the count asynchronously and can    low       Carry the generation with each capture; harmless     not covered, open
-      show a code two steps away to the L5 side.                       now, because the acquisition aborts.
+P6    An L1 reset clears the count asynchronously and can    low       Closed by the fill gate of 1.1, which keeps the      ``reset_each`` (L1 resets in a capture
+      show a code two steps away to the L5 side.                       compare shut from the L1 reset until three samples   and in a replay); a late reset is not
+                                                                       after it ends, as long as the reset reaches the L5   covered, open (E3)
+                                                                       domain within one L5 period of the code (E3).
 ====  =====================================================  ========  ===================================================  ======================================
 
 The reviewer also worked through cases that hold: normal Gray steps are at
 least 124 us apart, consecutive dwells never overlap modulo 4, an
 ``l1_clk`` stop inside a capture flags it, and a capture made after the
 acquisition ends is given back at the next start.
+
+Review of release 1.1
+=====================
+
+Release 1.1 changes the epoch crossing, the capture description and the
+pairing rule again, so it was reviewed the same way: a reviewer who had no
+part in the change got the requirements, the plan and the interface
+specification of 1.1, and worked cases through them. Each finding was then
+checked against the RTL of 1.1, with a short simulation where that was cheap.
+Four are faults of the design (E1, E3, E6 and E8), and all four were in
+release 1.0 already. The others were wrong or unclear text, which the plan and
+the interface specification now correct. The open faults carry the fix that
+is proposed for them.
+
+====  =====================================================  ========  ===================================================  ======================================
+id    failing case                                           severity  fix                                                  covered by
+====  =====================================================  ========  ===================================================  ======================================
+E1    A list dwell waits for an L5 capture while the L5      high      Open, as in 1.0. Proposed: the sequencer also skips  not covered, open (a run with
+      domain is in reset or has never left it, because                 when the core side of the L5 link is down, at no     ``l5_clk`` never started must end at
+      such a domain raises no stop acknowledge. With the               flop and a few gates.                                ``MAX_DWELLS``, each list dwell
+      reset configuration (L5 on, four passes) and                                                                          counted in ``CORE_CAPTURES[31:24]``)
+      ``l5_clk`` not started since power-up, dwell 1
+      never ends. The same holds while ``l5_rst_n`` is
+      held low, and after an L5 reset during a stop.
+E2    The specification let ``BUSY`` wait for a capture      low       Text only: ``BUSY`` does not wait, and such a        not covered, open
+      that is still being written, so that a stop of its               capture is given back unread when it completes, or
+      clock would hold ``BUSY`` high after the end or an               dropped by the next start (interface
+      abort. The RTL never waited.                                     specification, Registers).
+E3    (a) An L1 reset during a ``core_clk`` stop seemed to   low       (a) Text only. (b) Text in 1.1, open as in 1.0.      (a) ``reset_each``; (b) not covered,
+      go unseen, but the core's synchronizer holds it, and             Proposed: ``set_max_delay`` of 24 ns from            open
+      the acquisition ends with ``L1_RESET_ABORT`` after               ``l1_rst_n`` to the L5 domain's copy of that reset.
+      the restart. (b) The L5 domain's gate after an L1
+      reset holds only while the reset arrives within one
+      L5 period of the cleared code, which the constraints
+      do not bound. A capture started from the cleared
+      code is given back unread.
+E4    The interface specification said that a step in the    low       Text only: a step sampled at the first sample taken  not covered, open
+      first three samples after a stop starts no capture,              or earlier is lost, one sampled one edge later
+      while its own rule makes a step sampled at the                   counts, and the synchronizers run while the
+      second sample taken a boundary.                                  acknowledge is high.
+E5    Each step changes a different code bit, and each of    low       Text only: the window with that spread, and a start  not covered, open (no timing report
+      the 24 paths is bounded only by the maximum delay of             exact to within three L5 samples (interface          of the 24 code paths)
+      48.876 ns, so the boundary window widens by the                  specification, Millisecond boundaries).
+      spread between the paths, to 98 to 196 ns.
+E6    A dwell of epoch E waits for an L5 capture after       low       Open, as in 1.0. Proposed: the sequencer notes that  not covered, open
+      boundary E+1 has passed without one, for example                 the L5 buffer stayed with the core, or L5 stayed
+      when the previous dwell's L5 passes held the buffer              stopped or down, for 64 cycles after the L1 capture
+      over E and E+1. A stop of ``l1_clk`` before step E+2             of E is seen complete, and the dwell of E then
+      then keeps the last dwell, and ``BUSY``, up for as               skips at once (9 flops).
+      long as the stop lasts.
+E7    An L5 reset during the L5 passes of a dwell had no     low       Text only: the running pass finishes on its intact   not covered, open
+      stated outcome.                                                  buffer and its test counts, the rest are left out,
+                                                                       and the L5 domain cannot write the buffers until
+                                                                       the pass ends (interface specification, Resets).
+E8    Below 512 words a capture of lag 1 is replayed at the  low       Text in 1.1, open as in 1.0. Proposed: lag 1 pairs   not covered, open
+      phases planned for boundary E, 40N - 20 half-chips               only at 512 words and is otherwise given back
+      off, so its L5 increments are those of noise. With               unread, at no flop. In the same case only one of
+      64-word captures, 11 L5 passes and                               13 list dwells then pairs. Keeping the evidence
+      ``L5_START_DELAY`` 200, four of the nine pairs in 14             needs 40N - 20 added to the L5 phases, and so the
+      dwells had lag 1.                                                lag before the first L5 phases are loaded.
+E9    The limit of 2^23 epochs was given at 512 words only.  low       Text only: the limit at both lengths and what        not covered, open
+      At 64 words it is 17.4 minutes, and beyond it an                 happens beyond it (interface specification, Pairing
+      older capture looks newer and holds the L5 buffer                of L1 and L5 captures).
+      for the rest of the acquisition.
+E10   The plan put the patch on the frozen RTL of 614baba,   low       Text only: the base is release 1.0, 614baba with     the patch applied to a clean checkout
+      but the patch needs the pairing fix of 9c1516f, and              9c1516f, whose synthesis has 9,408 flops, and the    of 9c1516f, and the flow's synthesis
+      its flop counts did not add up against run 16                    patch adds 208 (block plan, RTL freeze).             of the patched RTL (9,616 flops)
+      (9,395).
+====  =====================================================  ========  ===================================================  ======================================
