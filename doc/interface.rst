@@ -106,8 +106,8 @@ earlier edge is lost, and the L5 capture waits for the next step. A step sampled
 at r1 or later is seen at r3 or later and is a boundary. After an L5 reset,
 after an L1 reset and after every stop of ``l5_clk``, both compared codes have
 thus been sampled after the event. For example, a step during a stop of
-``l5_clk``, or one sampled at the first sample taken after the stop, starts no
-capture, while a step sampled one edge later does.
+``l5_clk``, or one sampled at the edge that takes the first sample after the
+stop, starts no capture, while a step sampled one edge later does.
 
 Pairing of L1 and L5 captures
 -----------------------------
@@ -434,8 +434,8 @@ capture                                    while waiting for its L5 capture skip
                                            evidence (``CORE_CAPTURES[31:24]``).
 step of the L1 epoch code sampled by the   no boundary, so the L5 capture waits for the
 L5 synchronizers during an ``l5_clk``      next step; a step sampled one edge later is a
-stop or at the first sample taken after    boundary
-it
+stop or at the edge of the first sample    boundary
+taken after it
 end or abort while a capture is being      ``BUSY`` falls without waiting for it; the
 written                                    capture is given back unread when it completes,
                                            or dropped by the next start
