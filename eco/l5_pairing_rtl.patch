@@ -1,8 +1,16 @@
 diff --git a/rtl/acq_control.sv b/rtl/acq_control.sv
-index 70f16ee..8217ea1 100644
+index 70f16ee..951432d 100644
 --- a/rtl/acq_control.sv
 +++ b/rtl/acq_control.sv
-@@ -146,8 +146,10 @@ module acq_control
+@@ -38,6 +38,7 @@ module acq_control
+   output logic              l5_release,
+   input  logic              l5_lost,
+   input  logic              l5_stopped,
++  input  logic              l5_linked,
+   output logic              l5_in_use,
+ 
+   // front
+@@ -146,8 +147,10 @@ module acq_control
    logic        read_band;
  
    // capture words and checksums reach the ring from the capture side
@@ -14,7 +22,7 @@ index 70f16ee..8217ea1 100644
                           l5_info.words, l5_info.checksum, l5_info.origin[23:16]};
  
    assign arm         = busy;
-@@ -173,14 +175,14 @@ module acq_control
+@@ -173,17 +176,18 @@ module acq_control
      .l1_full        (l1_full),
      .l1_gen         (l1_info.gen),
      .l1_flagged     (l1_info.flagged),
@@ -31,6 +39,10 @@ index 70f16ee..8217ea1 100644
      .l5_release     (l5_release),
      .l5_lost        (l5_lost),
      .l5_stopped     (l5_stopped),
++    .l5_linked      (l5_linked),
+     .l5_in_use      (l5_in_use),
+     .pass_start     (pass_start),
+     .pass_band      (pass_band),
 diff --git a/rtl/capture_handoff.sv b/rtl/capture_handoff.sv
 index 40d0789..36d875a 100644
 --- a/rtl/capture_handoff.sv
@@ -54,8 +66,27 @@ index 40d0789..36d875a 100644
      end
    end
  
+diff --git a/rtl/capture_link.sv b/rtl/capture_link.sv
+index 88d4de4..f3eaddf 100644
+--- a/rtl/capture_link.sv
++++ b/rtl/capture_link.sv
+@@ -33,12 +33,12 @@ module capture_link
+   output cap_info_t              info,
+   input  logic                   release_buffer,
+   output logic                   lost,
+-  input  logic                   in_use
++  input  logic                   in_use,
++  output logic                   linked
+ );
+ 
+   logic clear;
+   logic clear_seen;
+-  logic linked;
+   logic capture_pointer_sync;
+   logic capture_pointer_seen;
+ 
 diff --git a/rtl/karajo_acq.sv b/rtl/karajo_acq.sv
-index 3b49095..09acd40 100644
+index 3b49095..938f0dc 100644
 --- a/rtl/karajo_acq.sv
 +++ b/rtl/karajo_acq.sv
 @@ -72,7 +72,7 @@ module karajo_acq
@@ -67,6 +98,44 @@ index 3b49095..09acd40 100644
    logic [99:0] l1_status;
    logic [99:0] l1_status_ring;
  
+@@ -129,6 +129,7 @@ module karajo_acq
+   logic         l5_release;
+   logic         l5_lost;
+   logic         l5_stopped;
++  logic         l5_linked;
+   logic         l5_in_use;
+ 
+   // front, back and buffers
+@@ -302,7 +303,10 @@ module karajo_acq
+     .info            (l1_info),
+     .release_buffer  (l1_release),
+     .lost            (l1_lost),
+-    .in_use          (l1_in_use)
++    .in_use          (l1_in_use),
++    // verilator lint_off PINCONNECTEMPTY
++    .linked          ()
++    // verilator lint_on PINCONNECTEMPTY
+   );
+ 
+   capture_link #(
+@@ -327,7 +331,8 @@ module karajo_acq
+     .info            (l5_info),
+     .release_buffer  (l5_release),
+     .lost            (l5_lost),
+-    .in_use          (l5_in_use)
++    .in_use          (l5_in_use),
++    .linked          (l5_linked)
+   );
+ 
+   sync_2ff u_l5_stopped_sync (
+@@ -459,6 +464,7 @@ module karajo_acq
+     .l5_release      (l5_release),
+     .l5_lost         (l5_lost),
+     .l5_stopped      (l5_stopped),
++    .l5_linked       (l5_linked),
+     .l5_in_use       (l5_in_use),
+     .load_start      (load_start),
+     .load_band       (load_band),
 diff --git a/rtl/karajo_pkg.sv b/rtl/karajo_pkg.sv
 index c55b9ea..486186a 100644
 --- a/rtl/karajo_pkg.sv
@@ -302,10 +371,10 @@ index 8839f90..df2b263 100644
        end else begin
          // a gap after the boundary means the domain stopped
 diff --git a/rtl/sequencer.sv b/rtl/sequencer.sv
-index d0173e3..fd59de7 100644
+index d0173e3..5bb14ef 100644
 --- a/rtl/sequencer.sv
 +++ b/rtl/sequencer.sv
-@@ -31,14 +31,14 @@ module sequencer
+@@ -31,17 +31,18 @@ module sequencer
    input  logic        l1_full,
    input  logic        l1_gen,
    input  logic        l1_flagged,
@@ -322,7 +391,11 @@ index d0173e3..fd59de7 100644
    output logic        l5_release,
    input  logic        l5_lost,
    input  logic        l5_stopped,
-@@ -145,11 +145,13 @@ module sequencer
++  input  logic        l5_linked,
+   output logic        l5_in_use,
+ 
+   // front
+@@ -145,11 +146,14 @@ module sequencer
    logic        l5_accept;
    logic        l5_available;
    logic        l5_drop;
@@ -335,10 +408,11 @@ index d0173e3..fd59de7 100644
    logic        l5_wanted;
    logic        l5_stale;
 +  logic        l5_held;
++  logic        l5_absent;
  
    // passes of the current phase
    logic        phase_band;
-@@ -220,16 +222,19 @@ module sequencer
+@@ -220,16 +224,22 @@ module sequencer
  
    // capture rules
    // An L5 capture pairs with the dwell's L1 capture of epoch E only when it
@@ -362,10 +436,13 @@ index d0173e3..fd59de7 100644
 +                     && (l5_wanted ? l5_lag[23] : !l5_newer);
 +  assign l5_held      = busy && l5_full && !l5_gone && !l5_release && !l5_owned && l5_gen == arm_gen
 +                     && l5_newer;
++  // The L5 domain in reset, or never out of it because l5_clk has not run, raises no
++  // stop acknowledge, so the link being down counts as absent as well as a stop.
++  assign l5_absent    = l5_stopped || !l5_linked;
    assign l5_available = l5_full && !l5_gone && !l5_release && !l5_owned && l5_gen == arm_gen && l5_fits;
    assign l1_accept    = state == S_WAIT_L1 && !stop_now && l1_full && !l1_gone && !l1_release
                       && !l1_owned && l1_gen == arm_gen;
-@@ -285,7 +290,7 @@ module sequencer
+@@ -285,7 +295,7 @@ module sequencer
  
    // after the L1 passes of a list dwell
    assign to_l5   = arm_l5 && select_count != 6'd0 && !l5_skip;
@@ -374,7 +451,7 @@ index d0173e3..fd59de7 100644
  
    assign dwell_next = (dwell == 8'd255) ? dwell : dwell + 8'd1;
  
-@@ -328,7 +333,7 @@ module sequencer
+@@ -328,7 +338,7 @@ module sequencer
        l5_release     <= 1'b0;
        l1_use_flagged <= 1'b0;
        l5_use_flagged <= 1'b0;
@@ -383,12 +460,12 @@ index d0173e3..fd59de7 100644
        l1_taken       <= 1'b0;
        l5_taken       <= 1'b0;
        l1_unread      <= 1'b0;
-@@ -613,7 +618,7 @@ module sequencer
+@@ -613,7 +623,7 @@ module sequencer
            S_WAIT_L5: begin
              if (l5_accept) begin
                state <= S_L5;
 -            end else if (l5_skip || l5_stale || (!l5_available && l5_stopped)) begin
-+            end else if (l5_skip || l5_stale || l5_held || (!l5_available && l5_stopped)) begin
++            end else if (l5_skip || l5_stale || l5_held || (!l5_available && l5_absent)) begin
                l5_skipped <= 1'b1;
                state      <= S_PRE_COMPACT;
              end
