@@ -330,16 +330,17 @@ between its boundary sample and its first sample, because the stop moves its
 start away from the boundary. The L1 and L5 stop counts record front-end stops, because
 the code phase of every satellite moves by the length of the stop. While the L5
 domain is stopped the core skips L5 evidence that has no complete capture.
+It does the same while the core side of the L5 capture link is down, which is
+the case while the L5 domain is in reset, while it has not left reset because
+``l5_clk`` has not run since its reset, and until the link has come up again
+after an L5 reset. Such a domain raises no acknowledge, so in release 1.0 a
+list dwell with L5 evidence waited for as long as the domain stayed so.
 
 Otherwise a dwell that waits for its L5 capture waits until a capture
-completes. Two cases can make this wait long, and both are open faults of
-release 1.1 (design review, Review of release 1.1, E1 and E6). A domain held in
-reset, or one that has not left reset because ``l5_clk`` has not run since its
-reset, raises no acknowledge and takes no sample, so a list dwell with L5 evidence
-waits for as long as the domain stays so. When boundary ``E+1`` has passed
-without a capture, the dwell of epoch ``E`` waits for the capture of ``E+2``,
-and it waits for as long as ``l1_clk`` is stopped before that step. ``ABORT``
-ends either wait.
+completes. When boundary ``E+1`` has passed without a capture, the dwell of
+epoch ``E`` waits for the capture of ``E+2``, and it waits for as long as
+``l1_clk`` is stopped before that step. This is an open fault of release 1.1,
+as of 1.0 (design review, Review of release 1.1, E6). ``ABORT`` ends the wait.
 
 Resets
 ======
@@ -439,4 +440,7 @@ taken after it
 end or abort while a capture is being      ``BUSY`` falls without waiting for it; the
 written                                    capture is given back unread when it completes,
                                            or dropped by the next start
+list dwell with L5 evidence while the L5   the dwell skips L5 evidence
+domain is in reset or has not run since    (``CORE_CAPTURES[31:24]``)
+its reset
 =========================================  ===================================================
