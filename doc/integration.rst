@@ -10,10 +10,10 @@ on a valid/ready link. The chip clock controller can stop each of its four
 functional clocks through a request and acknowledge. These notes give what the
 chip needs to place, feed, clock and test the block.
 
-Unless a figure says otherwise it comes from run 16, the routed layout of
-commit 3e45a2a on the frozen RTL (614baba), or from sign-off 16, the whole
-``signoff run`` on that layout. A later layout will replace run 16 before
-release, and the commands in each section give the figures again.
+Every figure comes from the release run of 1.0 (run 23): ``make signoff
+THREADS=8`` in a fresh clone of commit b9a2de4 with an empty ``build/``, and
+``signoff run signoff/karajo_acq.toml --release`` on that build. The commands
+in each section give the figures again.
 
 Outline
 =======
@@ -69,7 +69,7 @@ Within a group the ports follow in name order, with the bits of a bus from 0
 upward. The pitch is 10 um on the west edge and the notch, 8 um on the south
 edge and 1.68 um on the east edge. ``scripts/pin_table.tcl`` reads the outline
 and every pin from the routed database and prints one line for each pin and a
-summary for each group. We ran it on run 16 with::
+summary for each group. We ran it on the release build with::
 
    DB=build/flow/final.odb openroad -exit -no_init -threads 1 scripts/pin_table.tcl
 
@@ -86,9 +86,9 @@ The chip grid must land on these straps from TopMetal2 straps that run across
 them every 151.2 um, starting at y = 75.6 um, with a via stack at every
 crossing. That makes 384 feed points on VDD and 392 on VSS.
 ``scripts/power_sources.tcl`` writes them from the power-grid stage into
-``signoff/karajo_acq.sources.toml``, and the IR-drop check of sign-off 16 was
-fed at exactly those 776 points. It gave a static drop of 0.029% on VSS and
-0.022% on VDD against the specification's 3%. The figure holds only with this
+``signoff/karajo_acq.sources.toml``, and the IR-drop check of the release run
+was fed at exactly those 776 points. It gave a static drop of 0.022% (0.263 mV)
+on VSS and 0.017% (0.209 mV) on VDD against the specification's 3%. The figure holds only with this
 feed: a chip grid with wider TopMetal2 spacing, or one that lands on fewer
 straps, raises it. The chip's own drop up to the feed points comes on top of
 the block's, so the chip's share of the drop limit must leave the block its
@@ -129,7 +129,7 @@ which selects ``scan_clk`` while ``scan_mode`` is high. Setup uncertainty is 3%
 of the period and hold uncertainty 50 ps.
 
 The chip's clock trees must allow for the block's insertion delays. The clock
-report of run 22 (``scripts/clock_report.tcl`` on the final layout, slow
+report of the release run (``scripts/clock_report.tcl`` on the final layout, slow
 corner, the parasitics that sign-off extracted) gives:
 
 =============  ==========  =================  ===============  ==========================
@@ -143,7 +143,8 @@ clock          period      insertion, port    skew             limits (insertion
 ``scan_clk``   40.0 ns     2.668 ns           0.589 ns         2.7 ns, 0.8 ns, over all trees
 =============  ==========  =================  ===============  ==========================
 
-Timing of both modes met at every corner in run 22 with these trees.
+Timing of both modes met at every corner in the release run with these
+trees: the worst setup slack was +0.080 ns and the worst hold slack +0.070 ns.
 
 Stops and restarts
 ==================
@@ -223,7 +224,7 @@ Scan
 The block has eight scan chains. Chains never cross domains, so there are no
 lockup latches, and each chain shifts on the tree of its own domain, which
 carries ``scan_clk`` in shift. The lengths are from the scan shift simulation
-of the routed netlist of run 16 (``bash scripts/scan_flush.sh
+of the routed netlist of the release run (``bash scripts/scan_flush.sh
 build/flow/final.v``, all chains passed, 1,570 cycles):
 
 =====  =====================================  ======  ======
@@ -233,13 +234,13 @@ chain  ports                                  domain  flops
 1      ``scan_in[1]``, ``scan_out[1]``        core    1,506
 2      ``scan_in[2]``, ``scan_out[2]``        core    1,506
 3      ``scan_in[3]``, ``scan_out[3]``        core    1,506
-4      ``scan_in[4]``, ``scan_out[4]``        core    1,502
-5      ``scan_in[5]``, ``scan_out[5]``        l1      462
-6      ``scan_in[6]``, ``scan_out[6]``        l5      482
+4      ``scan_in[4]``, ``scan_out[4]``        core    1,506
+5      ``scan_in[5]``, ``scan_out[5]``        l1      463
+6      ``scan_in[6]``, ``scan_out[6]``        l5      490
 7      ``scan_in[7]``, ``scan_out[7]``        ring    901
 =====  =====================================  ======  ======
 
-The chains hold 9,371 flops in all. They are stitched by placement, so their
+The chains hold 9,384 flops in all. They are stitched by placement, so their
 order comes from the routed netlist, and the flush script traces it.
 
 ``scan_mode`` high selects ``scan_clk`` on all four trees and holds every reset
@@ -256,7 +257,7 @@ test ports (tied off inside the block) are not.
 Power
 =====
 
-Sign-off 16 gave 18.95 mW at the typical corner on the activity of the workload
+The release run gave 18.75 mW at the typical corner on the activity of the workload
 run (a whole acquisition of both bands, simulated on the routed netlist, with
 activity on every pin). The bench stops ``core_clk`` while the core is idle
 between captures, as the clock controller would, so the figure is an average
@@ -279,7 +280,8 @@ Views
 ``make views`` writes the hand-off views from the final database into
 ``build/flow/views/``, each timing view in a session of its own, and
 ``make views-check`` reads every one of them back in a fresh session and
-fails on any miss (run record "Hand-off views of run 16, each read back"):
+fails on any miss (run record "Hand-off views of run 16, each read back";
+the release run wrote and read them back again):
 
 =====================================  =====================================================
 file                                   contents
@@ -307,13 +309,15 @@ SPEF and netlist, or allow that margin. The scan ports carry no arcs.
 Sign-off
 ========
 
-Run 22 (runs table) ended in ``SIGNOFF PASS``, with the clock report, the
-scan shift simulation, the floorplan check, the supply feed points, the
-read-back of every view and the four-state run passing after it. The
-release run before it (run 20) had failed on three pins over their
-capacitance limit and missed four clock limits.
+The release run of 1.0 (run 23 in the runs table) ended in ``SIGNOFF PASS``
+in ``make signoff`` and again in ``signoff run --release`` on the same build,
+with the clock report, the scan shift simulation, the floorplan check, the
+supply feed points, the read-back of every view and the four-state run
+passing after it.
 
-DRC does not check density, the clock trunks have no wide rule, the abstract
-and timing views were not used in a chip-level run, and six findings of the
-review of the L5 pairing fix are open (the block's design review, "Review of
-the pairing fix").
+DRC does not check density, the clock trunks have no wide rule, and the
+abstract and timing views were not used in a chip-level run. The known
+functional faults of 1.0 are listed in the README's Releases section and in
+the block's design review ("Review of the pairing fix" and "Review of release
+1.1"). Release 1.1 changes the L5 capture rules; until it is released, the
+interface specification describes 1.1 and says where 1.0 differs.

@@ -33,7 +33,10 @@ Size
 ====
 
 The planned size is now about 58,000 placed cells at 24 lanes, which is what
-the routed layout of run 16 holds (57,881 placed cells, sign-off 16). The
+the routed layout of run 16 held (57,881 placed cells, sign-off 16). The
+release layout of 1.0 (run 23) holds 63,937 placed cells, from the same
+46,298 synthesized cells without buffers; the run records of runs 18 to 20
+give the growth, which is in the clock trees, port buffers and repair. The
 limits set the cell count to 116,000, twice the planned size, and the sign-off
 size check allows 1.5 times that setting in synthesized cells. The earlier
 setting was 62,000, twice the first estimate of 31,000, which allowed 93,000

@@ -11,13 +11,13 @@ once in each replay, every report leaves once, and every domain takes data
 again within four of its own cycles. The specification asks for all of it
 within 50,000 core cycles.
 
-The figures below come from the layout of run 16 (``make gds`` of commit
-3e45a2a, RTL of 614baba) and the bench of commit f1473f6, which adds the
-per-clock lines to the restart run. The release run (run 20, RTL with the
-L5 pairing fix) repeated them: the RTL run took 47,607 core cycles, the 24
-gate-level runs on the synthesized and the final netlist all passed with
-47,373 to 47,636 core cycles, and every domain resumed within 4 of its own
-cycles. The commands at the end give every figure again.
+The figures below come from the release run of 1.0 (run 23): ``make signoff
+THREADS=8`` in a fresh clone of commit b9a2de4 with an empty ``build/``, and
+``signoff run signoff/karajo_acq.toml --release`` on the same build. Both
+ran the bench on the RTL and every bench run on the synthesized and the final
+netlist. The RTL run took 47,607 core cycles, the 24 gate-level runs all
+passed with 47,373 to 47,636 core cycles, and every domain resumed within 4
+of its own cycles. The commands at the end give every figure again.
 
 How the test runs
 =================
@@ -73,9 +73,9 @@ whose capture was flagged, and add up to ``CORE_REPORTS``.
 Results on the RTL
 ==================
 
-``signoff run signoff/karajo_acq.toml --only design,bench --out build/so_bench
--j 3`` at commit f1473f6, seed 1, passed (19 of 19 items). The restart run
-printed these figures (``build/so_bench/bench/run.test=restart.log``):
+The bench check of the release run (``signoff run signoff/karajo_acq.toml
+--release``, seed 1) passed 19 of 19 items. The restart run printed these
+figures (``build/signoff/release/bench/run.test=restart.log``):
 
 =============  =====  ===================  =====================  ============  ===============
 clock          stops  restart phase,       halted (ns)            data taken    worst
@@ -85,11 +85,11 @@ clock          stops  restart phase,       halted (ns)            data taken    
 ``core_clk``   50     0.004 to 0.968       22 to 1,051            4 in all 50
                       (0.565)
 ``l1_clk``     50     0.006 to 0.977       122 to 943             4 in all 50   26 (34)
-                      (0.464)
+                      (0.468)
 ``l5_clk``     50     0.013 to 0.998       232 to 1,996           4 in all 50
                       (0.473)
-``ring_clk``   50     0.019 to 0.984       259 to 2,270           4 in all 50
-                      (0.472)
+``ring_clk``   50     0.026 to 0.984       259 to 2,270           4 in all 50
+                      (0.483)
 =============  =====  ===================  =====================  ============  ===============
 
 The bench keeps one worst acknowledge over all four domains, and it is an L1
@@ -98,11 +98,11 @@ figure, because only the front ends wait for a word to close.
 ===============================================  ==================  ==============
 figure                                           result              limit
 ===============================================  ==================  ==============
-``restart_cycles``, first request to last        47,564 core cycles  under 50,000
+``restart_cycles``, first request to last        47,607 core cycles  under 50,000
 restart
 ``resume_cycles``, worst of 200 restarts         4                   4
 L1 captures checked (64 words each)              2, 1 flagged
-L5 captures checked (159 words each)             1, flagged
+L5 captures checked (159 words each)             2, both flagged
 replays checked                                  2 L1, 1 L5
 reports                                          47, all during      none lost or
                                                  the stops           repeated
@@ -118,29 +118,28 @@ controller that lowers the request later adds its own delay to the four.
 Results on the netlists
 =======================
 
-``signoff run signoff/karajo_acq.toml --only gatesim --out build/so_gatesim
--j 3`` ran every bench run on the synthesized netlist and on the netlist of the
-routed database of run 16 (``build/flow/synth.v`` and ``final.odb`` linked to
-that build). It passed 24 of 24 items in 348 s. The restart lines come from
-``build/so_gatesim/gatesim/synth/`` and ``final/``:
+The gate-level check of the release run ran every bench run on the
+synthesized netlist and on the netlist of the final database (``synth.v`` and
+``final.odb`` of that build). It passed 24 of 24 items. The restart lines come
+from ``build/signoff/release/gatesim/synth/`` and ``final/``:
 
 =========  ======  ===============  ======  =============  ===========  ======
 netlist    start   restart_cycles   resume  L5 captures    worst        result
                                             (flagged)      acknowledge
 =========  ======  ===============  ======  =============  ===========  ======
-synth      seed 1  47,564           4       1 (1)          26           pass
+synth      seed 1  47,607           4       2 (2)          26           pass
 synth      seed 2  47,636           4       2 (2)          27           pass
 synth      seed 3  47,373           4       2 (2)          30           pass
-synth      ones    47,564           4       1 (1)          26           pass
-final      seed 1  47,564           4       1 (1)          26           pass
+synth      ones    47,607           4       2 (2)          26           pass
+final      seed 1  47,607           4       2 (2)          26           pass
 final      seed 2  47,636           4       2 (2)          27           pass
 final      seed 3  47,373           4       2 (2)          30           pass
-final      ones    47,564           4       1 (1)          26           pass
+final      ones    47,607           4       2 (2)          26           pass
 =========  ======  ===============  ======  =============  ===========  ======
 
 Every run stopped each clock 50 times, took data again after four cycles at
-every restart, checked two L1 captures (one flagged), two L1 replays and one
-L5 replay, and took 47 reports, all of them during the stops. Over the three
+every restart, checked two L1 captures (one flagged), two L5 captures (both
+flagged), two L1 replays and one L5 replay, and took 47 reports, all of them during the stops. Over the three
 seeds the restart phases span 0.004 to 0.968 of a period on ``core_clk``,
 0.006 to 0.999 on ``l1_clk``, 0.013 to 0.998 on ``l5_clk`` and 0.003 to 0.985
 on ``ring_clk``. The stimulus depends only on the seed, so the two netlists of one seed see the
@@ -168,9 +167,9 @@ so no report. On a 3.7 ns tick of its own, which runs while any clock is
 stopped, every control output must be known, ``rpt_data`` whenever
 ``rpt_valid`` is high and ``ring_out`` whenever ``ring_out_valid`` is high.
 
-At commit 09d5ab3 it passed, in about 10 s for 690 us of simulated time::
+In the release run it passed, in about 10 s for 690 us of simulated time::
 
-   xcheck: 50, 50, 50 and 50 stops of core, l1, l5 and ring, data after at most 4 cycles, 87 reports (87 during the stops), 186266 samples
+   xcheck: 50, 50, 50 and 50 stops of core, l1, l5 and ring, data after at most 4 cycles, 87 reports (87 during the stops), 186422 samples
    XCHECK PASS
 
 It was seen to fail on ``tests/faults/xcheck_stop_count_reset.patch``, which

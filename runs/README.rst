@@ -32,6 +32,7 @@ run  record                stage  WNS       TNS       hold      overflow  DRC  c
 20   19_release            eco    +0.020 s  0.000 s   +0.038 s  0         0    1,213,904
 21   20_eco_rounds         eco    +0.120 s  0.000 s   -0.091 s  0         0    1,219,872
 22   20_eco_rounds         eco    +0.080 s  0.000 s   +0.070 s  0         0    1,215,450
+23   21_release_1_0        eco    +0.080 s  0.000 s   +0.070 s  0         0    1,215,450
 ===  ====================  =====  ========  ========  ========  ========  ===  ===============
 
 Runs 1 to 6 are on earlier netlists, as the RTL changed between them; the cell
@@ -69,3 +70,9 @@ fresh clone: synthesis to detailed route at 2b0497b with an empty
 ``build/``, and the ECO stage in two rounds and everything after it at the
 commits that the record "ECO rounds and tree balance on extracted
 parasitics" names. ``route.odb`` came out byte for byte as in run 20.
+
+Run 23 is the release run of 1.0 (record "Release 1.0 from one clean run"):
+``make signoff THREADS=8`` in a fresh clone of b9a2de4 with an empty
+``build/``, and ``signoff run --release`` on the same build. Its figures are
+equal to run 22's. ``signoff.csv`` is still the file that run 22 wrote, and
+run 23's ``record`` item held all 35 figures to it.
