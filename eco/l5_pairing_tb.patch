@@ -1,5 +1,5 @@
 diff --git a/tb/karajo_tb.sv b/tb/karajo_tb.sv
-index 6e1318b..9a0fe3f 100644
+index 6e1318b..dab985a 100644
 --- a/tb/karajo_tb.sv
 +++ b/tb/karajo_tb.sv
 @@ -461,6 +461,18 @@ module karajo_tb;
@@ -292,7 +292,43 @@ index 6e1318b..9a0fe3f 100644
    endtask
  
    // Ring reset in the middle of a frame, then a frame at the first cycle the
-@@ -2420,6 +2618,49 @@ module karajo_tb;
+@@ -2282,12 +2480,35 @@ module karajo_tb;
+     status = frame[47:16];
+   endtask
+ 
++  // With no L5 pass in an acquisition, list dwell d is the d-th to skip its L5
++  // evidence. Waits for that count in CORE_CAPTURES[31:24] up to L1 sample limit.
++  task automatic wait_l5_skip(input string situation, input int dwell, input int limit);
++    logic [31:0] status;
++    logic [31:0] state;
++    logic [31:0] value;
++    logic [31:0] passes;
++    reg_read(REG_CORE_CAPTURES, value);
++    while (value[31:24] < dwell && l1_index < limit) begin
++      #(2000.0);
++      reg_read(REG_CORE_CAPTURES, value);
++    end
++    if (value[31:24] < dwell) begin
++      reg_read(REG_STATUS, status);
++      reg_read(REG_CORE_STATE, state);
++      reg_read(REG_CORE_PASSES, passes);
++      fail($sformatf("%s: list dwell %0d did not skip its L5 evidence, an epoch after its L1 capture the core is in dwell %0d, sequencer state %0d, core captures %08h, passes %08h",
++                     situation, dwell, status[15:8], state[7:4], value, passes));
++    end
++  endtask
++
+   // Each reset alone in mid-traffic, at its minimum length
+   task automatic run_reset_each();
+     logic [31:0] status;
+     logic [31:0] value;
++    logic [31:0] passes;
+     int restart_epoch;
+     realtime ring_back;
++    realtime deadline;
+     release_resets();
+     configure(window_word(200, 64), 32'h0, test_word(12, -40, 1, 0, 0), capture_word(64, 1, 255), l5_word(1'b1, 0));
+     start_acquisition();
+@@ -2420,8 +2641,103 @@ module karajo_tb;
                 "L1 pass that met an L1 reset with core_clk stopped");
      expect_reg(REG_CORE_L1_CHECKSUM, 32'hFFFF_FFFF, l1_checksum(restart_epoch),
                 "words read by the L1 pass that met an L1 reset with core_clk stopped");
@@ -341,4 +377,58 @@ index 6e1318b..9a0fe3f 100644
 +    poll_once();
      $display("reset_each: %0d L1 and %0d L5 captures checked, %0d core L1 reads", l1_captures_seen, l5_captures_seen,
               core_l1_checks);
++
++    // An acquisition with L5 on while the L5 domain is down, held in reset
++    // with l5_clk running for list dwell 1, then released with l5_clk stopped
++    // since the reset for list dwell 2. The domain raises no stop acknowledge,
++    // so each list dwell must find the L5 link down and skip its L5 evidence.
++    // The L1 reset puts the L1 epochs back on the bench's grid, because after
++    // the last one the L1 domain counts 512-word epochs until it is armed.
++    ring_write(REG_CONTROL, CLEAR);
++    set_reset(L5, 1'b0);
++    pulse_reset(L1, RESET_MIN);
++    configure(window_word(200, 25), 32'h0, test_word(127, -128, 4, 0, 0), capture_word(64, 0, 3), l5_word(1'b1, 0));
++    start_acquisition();
++    poll_resume();
++    #(2000.0);
++    idle_core_until(2 * epoch_len - 300);
++    wait_l1_sample(2 * epoch_len + 500);
++    idle_core_until(4 * epoch_len - 300);
++    wait_l5_skip("L5 held in reset", 1, 5 * epoch_len);
++
++    clock_run[L5] = 1'b0;
++    while (!clock_halted(L5)) begin
++      #(5.0);
++    end
++    set_reset(L5, 1'b1);
++    idle_core_until(6 * epoch_len - 300);
++    wait_l5_skip("l5_clk stopped since the L5 reset", 2, 7 * epoch_len);
++
++    deadline = $realtime + 20000.0;
++    reg_read(REG_STATUS, status);
++    while (status[0] && $realtime < deadline) begin
++      #(2000.0);
++      reg_read(REG_STATUS, status);
++    end
++    if (status[0]) begin
++      fail($sformatf("BUSY still high with the L5 domain down, status %08h, only ABORT ends the acquisition", status));
++      ring_write(REG_CONTROL, ABORT);
++      wait_idle(50000.0, status);
++    end
++    else if (status[6:0] != 7'b000_0010 || status[15:8] != 8'd3) begin
++      fail($sformatf("status %08h after an acquisition with the L5 domain down, expected DONE alone after 3 dwells",
++                     status));
++    end
++    reg_read(REG_CORE_CAPTURES, value);
++    reg_read(REG_CORE_PASSES, passes);
++    if (passes[31:16] != 0 || value[31:24] != 8'd2) begin
++      fail($sformatf("%0d L5 passes and %0d skips with the L5 domain down, expected none and two", passes[31:16],
++                     value[31:24]));
++    end
++    poll_pause();
++    clock_run[L5] = 1'b1;
++    $display("reset_each: L5 domain down in both list dwells, status %08h, core captures %08h, passes %08h", status,
++             value, passes);
    endtask
+ 
+   // Resets across crossings, together, and while core_clk is stopped
