@@ -156,17 +156,17 @@ specification of 1.1, and worked cases through them. Each finding was then
 checked against the RTL of 1.1, with a short simulation where that was cheap.
 Four are faults of the design (E1, E3, E6 and E8), and all four were in
 release 1.0 already. The others were wrong or unclear text, which the plan and
-the interface specification now correct. The open faults carry the fix that
-is proposed for them.
+the interface specification now correct. The 1.1 patch fixes E1, and the other
+open faults carry the fix that is proposed for them.
 
 ====  =====================================================  ========  ===================================================  ======================================
 id    failing case                                           severity  fix                                                  covered by
 ====  =====================================================  ========  ===================================================  ======================================
-E1    A list dwell waits for an L5 capture while the L5      high      Open, as in 1.0. Proposed: the sequencer also skips  not covered, open (a run with
-      domain is in reset or has never left it, because                 when the core side of the L5 link is down, at no     ``l5_clk`` never started must end at
-      such a domain raises no stop acknowledge. With the               flop and a few gates.                                ``MAX_DWELLS``, each list dwell
-      reset configuration (L5 on, four passes) and                                                                          counted in ``CORE_CAPTURES[31:24]``)
-      ``l5_clk`` not started since power-up, dwell 1
+E1    A list dwell waits for an L5 capture while the L5      high      Fixed by the 1.1 patch. The sequencer also skips     ECO bench case E1 in ``reset_each``
+      domain is in reset or has never left it, because                 when the core side of the L5 link is down, at no     (verification plan, section on the
+      such a domain raises no stop acknowledge. With the               flop and a few gates.                                1.1 cases), with ``l5_rst_n`` held
+      reset configuration (L5 on, four passes) and                                                                          low and then with ``l5_clk`` stopped
+      ``l5_clk`` not started since power-up, dwell 1                                                                        since the L5 reset
       never ends. The same holds while ``l5_rst_n`` is
       held low, and after an L5 reset during a stop.
 E2    The specification let ``BUSY`` wait for a capture      low       Text only: ``BUSY`` does not wait, and such a        not covered, open

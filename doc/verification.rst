@@ -227,10 +227,12 @@ Pairing cases of release 1.1
 ============================
 
 Release 1.1 is an ECO on the frozen design for the faults P1 to P4 of the
-design review (section "Review of the pairing fix"). The L5 domain receives
-the whole 24-bit L1 epoch index, each L5 capture carries the epoch of its
-boundary, and a dwell compares it exactly with the epoch of its L1 capture.
-The cases that check the new pairing rule are a patch of the bench,
+design review (section "Review of the pairing fix") and for fault E1 of its
+review of release 1.1. The L5 domain receives the whole 24-bit L1 epoch index,
+each L5 capture carries the epoch of its boundary, and a dwell compares it
+exactly with the epoch of its L1 capture. A list dwell that waits for its L5
+capture also skips while the core side of the L5 capture link is down. The
+cases that check the new rules are a patch of the bench,
 ``eco/l5_pairing_tb.patch``, which is applied with the RTL patch to the copy
 that the ECO builds. Sign-off allows no more than the twelve runs, so each case
 is a phase at the end of an existing run.
@@ -258,6 +260,13 @@ P4    ``l5off``       ``core_clk`` stops while dwell 1 waits for    The dwell ru
                       stops from before boundary E to after         ``CORE_CAPTURES[31:24]`` is 1). The pairing
                       boundary E+3, so that the only L5 capture     check of the poller fails a replay of any
                       there when the core returns is that of E+4.   boundary other than E and E+1.
+E1    ``reset_each``  An acquisition with L5 on, four L5 passes,    Each list dwell skips its L5 evidence within
+                      64-word captures, 25 phases and               an epoch of its L1 capture, so that
+                      ``MAX_DWELLS`` 3, started after an L1 reset.  ``CORE_CAPTURES[31:24]`` reads 1 and then 2.
+                      ``l5_rst_n`` is held low with ``l5_clk``      No L5 pass runs, and the acquisition ends
+                      running through list dwell 1, then released   with ``DONE`` alone after three dwells. A
+                      with ``l5_clk`` stopped, so that the L5       dwell still waiting after that epoch fails
+                      domain has not left reset in list dwell 2.    the run, and an ``ABORT`` then ends it.
 ====  ==============  ============================================  ============================================
 
 One check of every run changes with the patch. A stop of ``l5_clk`` after the
@@ -272,8 +281,13 @@ only waits for an L1 capture, as in the model cases, and the poller reads every
 20 us instead of every 4 us while a stop of ``core_clk`` lasts two epochs or
 more.
 
-On the RTL of release 1.0 the patched bench fails P1 and P4 and passes P2 and
-P3. The lines are those of the bench check of
+The E1 phase begins with an L1 reset, because the phase before it ends with
+one. After an L1 reset the L1 domain counts epochs of 512 words until a start
+arms it with the configured length, so a start long after the reset would put
+the epochs off the bench's grid.
+
+On the RTL of release 1.0 the patched bench fails P1, P4 and E1 and passes P2
+and P3. The lines are those of the bench check of
 ``signoff run ... --only design,bench -j 3`` on a configuration whose bench is
 the patched copy:
 
@@ -289,13 +303,25 @@ P3    pass    ``reset_each: first L5 capture after the L5 reset in epoch 6 from 
 P4    fail    ``ERROR 3282090.000 ns: dwell of L1 epoch 21 replays the L5 capture of boundary
               25 (sample 50494)``, and ``dwell of L1 epoch 21 with only the L5 capture of
               boundary 25 waiting: 1 L5 passes and 0 skips, expected none and one``
+E1    fail    ``ERROR 3485369.672 ns: L5 held in reset: list dwell 1 did not skip its L5
+              evidence, an epoch after its L1 capture the core is in dwell 1, sequencer
+              state 4, core captures 00000002, passes 00000004``, the same line for list
+              dwell 2 at 3734009.752 ns, ``BUSY still high with the L5 domain down,
+              status 00190181, only ABORT ends the acquisition``, and after the
+              ``ABORT`` ``0 L5 passes and 0 skips with the L5 domain down, expected none
+              and two``
 ====  ======  ==============================================================================
 
 In P1 dwell 2 gave the capture of boundary 15 back and skipped, the L5 side
 then captured boundary 17, and dwell 3 skipped again, so every dwell after
 dwell 1 loses its L5 evidence (``CORE_CAPTURES`` 0x02000404, two skips, and
 ``CORE_PASSES`` 0x00040008, the four L5 passes of dwell 1 alone). In P4 the
-comparison modulo 4 pairs the capture of E+4 with the dwell of E.
+comparison modulo 4 pairs the capture of E+4 with the dwell of E. In E1 dwell
+1 stays in the L5 wait (sequencer state 4). The release 1.0 core leaves it
+only for a complete capture, at the start of an L5 reset, or while
+``stop_l5_ack`` is high, and a domain held in reset raises no acknowledge. The
+acquisition never reaches dwell 2, so the later lines follow from the first,
+and only the ``ABORT`` of the bench ends it.
 
 P2 and P3 pass because the frozen RTL already behaves as release 1.1
 requires. ``l5_capture`` flags a capture when a sample is missed while its
@@ -306,12 +332,16 @@ capture unit. Both cases stay, to hold the 1.1 RTL to the same behaviour.
 The runs that carry the cases pass every other check on release 1.0, and the
 nine other runs pass as before.
 
-With the RTL patch of release 1.1 (commit f07b641) all twelve runs pass. In P1
+With the RTL patch of release 1.1 (commit 9402eff) all twelve runs pass. In P1
 dwell 2 skips, and dwell 3 replays the kept capture of boundary 15 beside its
 L1 epoch 15 (``CORE_CAPTURES`` 0x01000104, ``CORE_PASSES`` 0x00080008). In P4
 the dwell of epoch 21 skips and the capture of boundary 25 is given back at the
 end (``CORE_CAPTURES`` 0x01000202, ``CORE_PASSES`` 0x00000004). P2 and P3 give
-the same lines as on release 1.0.
+the same lines as on release 1.0. In E1 both list dwells skip and the
+acquisition ends after three dwells (``reset_each: L5 domain down in both list
+dwells, status 00190382, core captures 02000003, passes 00000006``). The
+earlier patch of commit f07b641, without the E1 fix, fails E1 with the same
+four lines as release 1.0 and passes every other case.
 
 The cases add about 1.5 s to the bench. The table gives the simulator's wall
 time of the three runs that carry them, with the binaries of
@@ -330,6 +360,22 @@ all twelve      26.1 s       27.6 s              27.2 s
 Under the full load of that machine the sign-off command itself reported 35 s
 to 43 s for the bench of release 1.0 and 38 s to 49 s for the patched bench,
 so its figure depends more on the other jobs than on the cases.
+
+The E1 phase adds about 0.8 ms of simulated time to ``reset_each``, most of it
+with ``core_clk`` stopped. Its cost was measured in the same way with the
+binaries of the bench without E1 on the patch of f07b641 and of the bench with
+E1 on the patch of 9402eff, run in turn:
+
+==============  ==============  ============
+run             without E1      with E1
+==============  ==============  ============
+reset_each      1.87 s          2.07 s
+all twelve      26.0 s          26.5 s
+==============  ==============  ============
+
+``reset_each`` is the shortest of nine runs each, the total the sum of the
+shortest of three. The bench check on the 1.1 copy with both patches counted
+30.5 s for the twelve runs, with no note of the 40 s limit.
 
 Figures
 =======
@@ -522,6 +568,10 @@ Not checked
   the buffer past boundary ``E``, and none lets a capture wait four epochs,
   where the comparison modulo 4 would alias. The pairing cases of release 1.1
   cover both.
+* An L5 reset during a stop of ``l5_clk`` ahead of a list dwell's L5 wait. It
+  leaves the L5 link down as the E1 case does, with ``l5_clk`` stopped since
+  the L5 reset, but the E1 case takes its L5 domain down without the stop
+  handshake.
 * The saturation of the counters in ``CORE_PASSES``, ``CORE_REPORTS`` and
   ``CORE_CAPTURES``, which no run of this length reaches.
 * Mutants of other draws. The bench meets the all-modules bar for the CI
