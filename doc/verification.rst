@@ -377,6 +377,22 @@ all twelve      26.0 s          26.5 s
 shortest of three. The bench check on the 1.1 copy with both patches counted
 30.5 s for the twelve runs, with no note of the 40 s limit.
 
+On the same copy ``signoff run ... --only coverage -j 3`` passes with 98.75% of
+lines (2,363 of 2,393) and 97.31% of branches (1,051 of 1,080), and
+``--only mutants -j 3`` fails the bar over all modules with 25 of 30 caught. In
+control logic it catches 16 of 20. Over all modules the survivors are the four
+of release 1.0 (0, 13, 21 and 23, see below) and mutant 12, which loads the L5
+capture description in every cycle while the core side of the buffer is
+empty. The core reads the description only while the buffer is full, so no
+port changes. On release 1.0 the tool proves this mutant equivalent and draws
+another one, but on the 1.1 RTL its proof does not finish within the time
+limit. The bench without E1 on the patch of f07b641 gives the same 25 of 30
+with the same survivors, so the shortfall comes from the RTL patch, and no
+bench can catch the mutant. The same happens in control logic to a DFT start
+with no valid lane (108), which survives there. The same command on a clean
+checkout of release 1.0 gives the figures of the release column, with mutant
+12, that DFT start and a third control mutant proved equivalent.
+
 Figures
 =======
 
@@ -401,21 +417,22 @@ root::
 
   signoff run signoff/karajo_acq.toml --only coverage,mutants -j 3
 
-=======================  =====  ===================  ===========  ===========  ===========
-figure                   bar    before ``evidence``  579a878      f02fdd8      release
-=======================  =====  ===================  ===========  ===========  ===========
-lines                    90%    97.4%                98.65%       98.69%       98.70%
-branches                 90%    95.4%                97.03%       97.12%       97.12%
-mutants, all modules     85%    22 of 30 (73%)       26 of 30     26 of 30     26 of 30
-mutants, control logic   70%    14 of 20 (70%)       14 of 20     16 of 20     16 of 20
-=======================  =====  ===================  ===========  ===========  ===========
+=======================  =====  ===================  ===========  ===========  ===========  ==============
+figure                   bar    before ``evidence``  579a878      f02fdd8      release      1.1
+=======================  =====  ===================  ===========  ===========  ===========  ==============
+lines                    90%    97.4%                98.65%       98.69%       98.70%       98.75%
+branches                 90%    95.4%                97.03%       97.12%       97.12%       97.31%
+mutants, all modules     85%    22 of 30 (73%)       26 of 30     26 of 30     26 of 30     25 of 30 (83%)
+mutants, control logic   70%    14 of 20 (70%)       14 of 20     16 of 20     16 of 20     16 of 20
+=======================  =====  ===================  ===========  ===========  ===========  ==============
 
 The first column is the bench of eleven runs. The column for commit 579a878
 is ``--only coverage,mutants --out build/so_mut``, and the one for f02fdd8 is
 ``--only design,bench,coverage,mutants --out build/so_final``, both with the
 default seed and both on RTL before the pairing fix. The release column is
 the release run (``make signoff`` at commit 35c0811, RTL with the pairing
-fix and the tests of f02fdd8). The run of commit
+fix and the tests of f02fdd8). The 1.1 column is the copy with both patches
+of release 1.1, as described with the 1.1 cases above. The run of commit
 9c1516f, with the pairing check and fix but without the tests of f02fdd8,
 gave 98.65% of lines, 97.03% of branches and 26 of 30 and 14 of 20 mutants.
 The coverage gain comes from stimulus: a pass of one lane and repeated L5
