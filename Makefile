@@ -236,4 +236,7 @@ signoff: $(FLOW_BUILD)/final.gds
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) views-check || status=1; \
 	bash scripts/xcheck.sh || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
+
+include eco/eco.mk

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Landing checks: model, bench, coverage and mutants, flow through placement, early
-# sign-off, floorplan rules and the four-state run. Any failure stops here.
+# Landing checks: model, bench, coverage and mutants, the ECO's bench, flow through
+# placement, early sign-off, floorplan rules and the four-state run. Any failure stops here.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 threads=${THREADS:-8}
@@ -25,6 +25,11 @@ step "sign-off: lock, design, bench, coverage, mutants" \
 
 # four-state run
 step "four-state run" scripts/xcheck.sh
+
+# ECO 1.1: patched copy, then the bench on it
+step "ECO patched copy" make eco-src
+step "ECO sign-off: lock, design, bench" \
+  signoff run signoff/karajo_acq_eco.toml --only lock,design,bench --out build/ci_eco_signoff
 
 # synthesis through global and detailed placement, with the flow's own checks
 step "flow through placement" make ci-flow THREADS="$threads"
