@@ -67,6 +67,7 @@ while {[gets $channel line] >= 0} {
     connect { [[$block findInst $first] findITerm $second] connect [$block findNet $third] }
     disconnect { [[$block findInst $first] findITerm $second] disconnect }
     delete { odb::dbInst_destroy [$block findInst $first] }
+    rename { [$block findInst $first] rename $second }
     destroy { odb::dbNet_destroy [$block findNet $first] }
     place {
       set inst [$block findInst $first]
