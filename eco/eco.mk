@@ -58,7 +58,8 @@ eco-synth: $(ECO_BUILD)/synth.v
 # Changed cones copied into the 1.0 final database, placed and routed with
 # every other cell locked
 $(ECO_BUILD)/route.odb: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/synth.v $(ECO_BUILD)/synth.v $(ECO_BUILD)/layout.inputs
-	$(call ECO_STAGE,eco/layout.tcl,layout)
+	export ECO_START=$(FLOW_BUILD)/final.odb ECO_OLD_NETLIST=$(FLOW_BUILD)/synth.v ECO_NEW_NETLIST=$(ECO_BUILD)/synth.v; \
+	  $(call ECO_STAGE,eco/layout.tcl,layout)
 
 # Last repair on extracted parasitics, the 1.0 ECO stage on the ECO build
 $(ECO_BUILD)/eco1.odb: $(ECO_BUILD)/route.odb $(FLOW_BUILD)/eco.inputs
