@@ -81,9 +81,15 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb $(FLOW_BUILD)/klayout.lyt
 eco-gds: $(ECO_BUILD)/final.gds
 
 # the project's own checks on the ECO layout
-eco-checks: $(ECO_BUILD)/final.odb
-	export CHECK_DB=$(ECO_BUILD)/final.odb; $(call ECO_STAGE,flow/scripts/checks.tcl,checks)
-	export CHECK_DB=$(ECO_BUILD)/final.odb; $(call ECO_STAGE,scripts/check_floorplan.tcl,check_floorplan)
+# The floorplan check reads a placed database, as in the 1.0 flow: it takes
+# every cell for logic and every wire for a signal route, so the ECO layout
+# goes to it without fill and signal wires.
+$(ECO_BUILD)/placed.odb: $(ECO_BUILD)/final.odb eco/placed.tcl
+	export ECO_FINAL=$(ECO_BUILD)/final.odb ECO_PLACED=$@; $(call ECO_STAGE,eco/placed.tcl,placed)
+
+eco-checks: $(ECO_BUILD)/placed.odb
+	export CHECK_DB=$(ECO_BUILD)/placed.odb; $(call ECO_STAGE,flow/scripts/checks.tcl,checks)
+	export CHECK_DB=$(ECO_BUILD)/placed.odb; $(call ECO_STAGE,scripts/check_floorplan.tcl,check_floorplan)
 
 eco-scan-flush: $(ECO_BUILD)/final.odb
 	cd $(CURDIR) && BUILD=$(ECO_BUILD) bash scripts/scan_flush.sh $(ECO_BUILD)/final.v
