@@ -41,12 +41,20 @@ $(ECO_SRC)/.patched: $(ECO_BUILD)/src.inputs
 	for patch in $(ECO_PATCHES); do \
 	  patch -p1 --forward --no-backup-if-mismatch -r - -d $(ECO_SRC) < $$patch || exit 1; \
 	done
+	@cat $(ECO_SRC)/rtl/*.sv | md5sum > $(ECO_BUILD)/rtl.inputs.new
+	@if cmp -s $(ECO_BUILD)/rtl.inputs.new $(ECO_BUILD)/rtl.inputs; then rm $(ECO_BUILD)/rtl.inputs.new; \
+	  else mv $(ECO_BUILD)/rtl.inputs.new $(ECO_BUILD)/rtl.inputs; echo "eco rtl inputs changed"; fi
 	touch $@
+
+# Synthesis follows the bytes of the patched RTL alone, so that a change of
+# the bench does not build the layout again.
+$(ECO_BUILD)/rtl.inputs: $(ECO_SRC)/.patched
+	@test -f $@
 
 eco-src: $(ECO_SRC)/.patched
 
 # synthesis of the copy with the 1.0 settings
-$(ECO_BUILD)/synth.v: $(ECO_SRC)/.patched flow/config.mk
+$(ECO_BUILD)/synth.v: $(ECO_BUILD)/rtl.inputs flow/config.mk
 	rm -rf $(ECO_ORFS)
 	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk RTL_DIR=$(abspath $(ECO_SRC))/rtl \
 	  WORK_HOME=$(ECO_ORFS) NUM_CORES=$(THREADS) synth
