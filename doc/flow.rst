@@ -380,8 +380,14 @@ fanout limit of 8 gets a ``sg13g2_buf_4`` for the new sinks and the old sinks
 nearest to them, as few as bring it back to the limit.
 
 The new cells start at the mean of the cells that they connect to and are
-legalized by ``detailed_placement`` with every other cell locked. Before
-routing, the script writes the connectivity of the edited database and proves
+legalized by ``detailed_placement`` with every other cell locked. Their setup
+is then repaired by sizing alone, with every old cell kept as it is and a
+margin of 0.8 ns on placement estimates. The new nets route around a finished
+layout, and on the first ECO layout the pairing compare in the sequencer (38
+gates from ``u_l5_link.info`` to ``state_code``) read 0.56 ns slower
+extracted than estimated, so the 1.0 ECO stage, with its 0.05 ns margin on
+estimates, left it at -0.146 ns (run record "ECO 1.1 on the 1.0 layout").
+Before routing, the script writes the connectivity of the edited database and proves
 it equal to the new netlist at every endpoint, with the scan pins left out, in
 the same way. It stops on any difference. The nets whose pins changed lose
 their wires, and incremental global routing, detailed routing with up to three

@@ -43,14 +43,10 @@ dump_connectivity $build_dir/layout_start.dump
 puts [exec {*}$cone_copy --old $::env(ECO_OLD_NETLIST) --db $build_dir/layout_start.dump \
   --work $build_dir/layout_diff --plan $build_dir/layout_plan.txt 2>@1]
 
-# Every cell of the start database is locked, so that only the new ones
-# move. They are kept by name, since a destroyed cell's handle is given to
-# the next cell made.
-set locked {}
+# Every cell of the start database is locked, so that only the new ones move.
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
-    lappend locked [$inst getName]
   }
 }
 
@@ -60,7 +56,7 @@ set touched {}
 set channel [open $build_dir/layout_plan.txt]
 while {[gets $channel line] >= 0} {
   set fields [split $line " "]
-  lassign $fields action first second third fourth
+  lassign $fields action first second third
   switch $action {
     net { odb::dbNet_create $block $first }
     inst { odb::dbInst_create $block [$db findMaster $second] $first }
@@ -80,13 +76,39 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 
-# new cells legalized around the locked ones
+# New cells legalized around the locked ones. These are kept by name, after
+# the plan renamed some, since a destroyed cell's handle is given to the next
+# cell made.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    lappend locked [$inst getName]
+  }
+}
+detailed_placement
+
+# Setup of the new cones, repaired by sizing on placement estimates with
+# only the new cells free. The margin is 0.8 ns, because the new nets route
+# around a finished layout: on the first ECO layout the new pairing compare
+# (38 gates from u_l5_link.info to the sequencer state) read 0.56 ns slower
+# extracted than estimated here, and the 1.0 ECO stage after this one, which
+# repairs with 0.05 ns on estimates of the nets that it changes, left it at
+# -0.146 ns. Buffering and cloning are left out, since they reroute old nets.
+read_constraints func
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach name $locked {
+  [$block findInst $name] setDoNotTouch 1
+}
+report_worst_slack -max -digits 3
+repair_timing -setup -setup_margin 0.8 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+report_worst_slack -max -digits 3
+foreach name $locked {
+  [$block findInst $name] setDoNotTouch 0
+}
 detailed_placement
 foreach name $locked {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL"} {
-    $inst setPlacementStatus PLACED
-  }
+  [$block findInst $name] setPlacementStatus PLACED
 }
 check_placement -verbose
 global_connect

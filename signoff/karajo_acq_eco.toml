@@ -28,6 +28,31 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 start = "build/flow/final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
 
+# Size of the ECO. The cone copy of the pairing patch adds 1,386 cells (208
+# registers, 1,082 gates of the new cones, 22 clock leaf buffers, 67 fanout
+# buffers and 7 ties), removes 203 and touches 1,976 nets. The bounds leave
+# 15% more for the repair rounds, twice the touched nets for the neighbours
+# that detailed routing moves, and moves only for cells that repair resizes.
+[[goal]]
+figure = "cells_added"
+max = 1600
+
+[[goal]]
+figure = "cells_removed"
+max = 240
+
+[[goal]]
+figure = "cells_resized"
+max = 100
+
+[[goal]]
+figure = "cells_moved"
+max = 100
+
+[[goal]]
+figure = "nets_rerouted"
+max = 4000
+
 [power]
 mode = "func"
 workload = "test=workload"
