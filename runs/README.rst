@@ -33,6 +33,8 @@ run  record                stage  WNS       TNS       hold      overflow  DRC  c
 21   20_eco_rounds         eco    +0.120 s  0.000 s   -0.091 s  0         0    1,219,872
 22   20_eco_rounds         eco    +0.080 s  0.000 s   +0.070 s  0         0    1,215,450
 23   21_release_1_0        eco    +0.080 s  0.000 s   +0.070 s  0         0    1,215,450
+24   22_eco_1_1_layout     eco    -0.146 s  -0.538 s  +0.064 s  0         \-   \-
+25   22_eco_1_1_layout     eco    +0.089 s  0.000 s   +0.063 s  0         \-   \-
 ===  ====================  =====  ========  ========  ========  ========  ===  ===============
 
 Runs 1 to 6 are on earlier netlists, as the RTL changed between them; the cell
@@ -76,3 +78,9 @@ Run 23 is the release run of 1.0 (record "Release 1.0 from one clean run"):
 ``build/``, and ``signoff run --release`` on the same build. Its figures are
 equal to run 22's. ``signoff.csv`` is still the file that run 22 wrote, and
 run 23's ``record`` item held all 35 figures to it.
+
+Runs 24 and 25 are the first layouts of ECO 1.1 on a copy of run 23's final
+database, with the RTL patch of f07b641 (record "ECO 1.1 layout on the 1.0
+final database"); their figures are from ``signoff run
+signoff/karajo_acq_eco.toml --only frozen,equiv,electrical,slack,clocks``, and
+neither DRC nor LVS was run on them.
