@@ -11,7 +11,9 @@ ECO_CONFIG := signoff/karajo_acq_eco.toml
 ECO_OUT ?= $(BUILD)/signoff/karajo_acq_eco
 ECO_COPIED := $(RTL) $(sort $(wildcard tb/*.sv)) $(shell find tests/cases tests/xcheck -type f | sort)
 
-ECO_STAGE = cd $(CURDIR) && FLOW_BUILD=$(ECO_BUILD) $(OPENROAD) -exit -no_init -threads $(THREADS) \
+ECO_THREADS ?= 4
+
+ECO_STAGE = cd $(CURDIR) && FLOW_BUILD=$(ECO_BUILD) $(OPENROAD) -exit -no_init -threads $(ECO_THREADS) \
   -log $(ECO_BUILD)/$(2).log $(1)
 
 .PHONY: eco-src eco-synth eco-layout eco-gds eco-checks eco-scan-flush eco-sources eco-clock-report \
@@ -57,7 +59,7 @@ eco-src: $(ECO_SRC)/.patched
 $(ECO_BUILD)/synth.v: $(ECO_BUILD)/rtl.inputs flow/config.mk
 	rm -rf $(ECO_ORFS)
 	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk RTL_DIR=$(abspath $(ECO_SRC))/rtl \
-	  WORK_HOME=$(ECO_ORFS) NUM_CORES=$(THREADS) synth
+	  WORK_HOME=$(ECO_ORFS) NUM_CORES=$(ECO_THREADS) synth
 	cp $(ECO_ORFS)/results/ihp-sg13g2/karajo_acq/base/1_2_yosys.v $@
 	cp $(ECO_ORFS)/reports/ihp-sg13g2/karajo_acq/base/synth_stat.txt $(ECO_BUILD)/synth_stat.txt
 
@@ -108,7 +110,7 @@ eco-sources: $(ECO_BUILD)/final.odb
 	tail -n +2 $(ECO_BUILD)/sources.toml | diff -q - <(tail -n +2 signoff/karajo_acq.sources.toml)
 
 ECO_CLOCK_REPORT = cd $(CURDIR) && FLOW_BUILD=$(ECO_BUILD) CLOCK_MODE=$(1) \
-  CLOCK_SPEF=$(ECO_OUT)/parasitics/slow_1p08V_125C.spef $(OPENROAD) -exit -no_init -threads $(THREADS) \
+  CLOCK_SPEF=$(ECO_OUT)/parasitics/slow_1p08V_125C.spef $(OPENROAD) -exit -no_init -threads $(ECO_THREADS) \
   -log $(ECO_BUILD)/clock_report_$(1).log scripts/clock_report.tcl
 
 eco-clock-report: | $(ECO_BUILD)/.exists
@@ -123,7 +125,7 @@ eco-clock-report: | $(ECO_BUILD)/.exists
 # The 1.0 view rules, pointed at the ECO layout. Its GDS is made first, so
 # that they find it newer than the DEF and take it as it is.
 eco-views-check: $(ECO_BUILD)/final.gds
-	$(MAKE) FLOW_BUILD=$(ECO_BUILD) views-check
+	$(MAKE) FLOW_BUILD=$(ECO_BUILD) THREADS=$(ECO_THREADS) views-check
 
 # four-state run on the patched RTL, from the copy's root
 eco-xcheck: $(ECO_SRC)/.patched
@@ -136,7 +138,7 @@ eco-signoff: $(ECO_BUILD)/final.gds
 	$(MAKE) eco-checks || status=1; \
 	$(MAKE) eco-scan-flush || status=1; \
 	$(MAKE) eco-sources || status=1; \
-	signoff run $(ECO_CONFIG) -j $(THREADS) --out $(ECO_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(ECO_CONFIG) -j $(ECO_THREADS) --out $(ECO_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) eco-clock-report || status=1; \
 	$(MAKE) eco-views-check || status=1; \
 	$(MAKE) eco-xcheck || status=1; \
