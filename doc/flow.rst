@@ -336,7 +336,10 @@ target            script                           result
 ``eco-signoff``   ``signoff``, own scripts         sign-off of ``signoff/karajo_acq_eco.toml``
 ================  ===============================  ===========================================
 
-``make signoff`` runs ``eco-signoff`` after the 1.0 steps. It checks the ECO
+``make signoff`` starts ``eco-signoff`` as soon as the 1.0 final database and
+GDS exist, and runs it beside the 1.0 checks on ``ECO_THREADS`` threads. That
+branch takes the 1.0 database, netlist and stamps as they are (``make -o``),
+so the two never rewrite the same stamp file. It checks the ECO
 layout with the floorplan and placement checks, the scan shift simulation, the
 supply feed points, ``signoff run`` of the ECO configuration (into
 ``build/signoff/karajo_acq_eco``), the clock report on the parasitics that
