@@ -591,6 +591,14 @@ Not checked
   handshake.
 * The saturation of the counters in ``CORE_PASSES``, ``CORE_REPORTS`` and
   ``CORE_CAPTURES``, which no run of this length reaches.
+* The saturated noise scale. When the noise sum of a sweep is at most
+  ``LANES`` x 1024, the divider gives the largest scale, 65535. A run reaches
+  that branch, but no reported cell depends on the exact value. With the scale
+  planted as 0xF7FF in a scratch copy of the 1.1 RTL, all twelve runs still
+  passed. A model case with 64-word captures, ``PSUM_SHIFT_L1`` at 5 and one
+  strong satellite, in which every pass takes this scale, caught it
+  (``report 1 is 2c634900, expected 2c634b00``). It is not in this bench, so
+  release 1.1 goes out without it.
 * Mutants of other draws. The bench meets the all-modules bar for the CI
   draw, but with ``--seed 2`` it catches 23 of 30.
 * Unknown values in this bench. Verilator has two states, so its output check
