@@ -320,4 +320,7 @@ abstract and timing views were not used in a chip-level run. The known
 functional faults of 1.0 are listed in the README's Releases section and in
 the block's design review ("Review of the pairing fix" and "Review of release
 1.1"). Release 1.1 changes the L5 capture rules; until it is released, the
-interface specification describes 1.1 and says where 1.0 differs.
+interface specification describes 1.1 and says where 1.0 differs. The ECO
+layout of 1.1 writes the same views into ``build/eco/views/``
+(``make eco-views-check``). They were read back in run 27, but 1.1 is not
+signed off, so the views to integrate are still those of 1.0.

@@ -35,6 +35,8 @@ run  record                stage  WNS       TNS       hold      overflow  DRC  c
 23   21_release_1_0        eco    +0.080 s  0.000 s   +0.070 s  0         0    1,215,450
 24   22_eco_1_1_layout     eco    -0.146 s  -0.538 s  +0.064 s  0         \-   \-
 25   22_eco_1_1_layout     eco    +0.089 s  0.000 s   +0.063 s  0         \-   \-
+26   23_eco_1_1_signoff    eco    +0.088 s  0.000 s   +0.063 s  0         0    1,239,426
+27   23_eco_1_1_signoff    eco    +0.088 s  0.000 s   +0.063 s  0         0    1,239,426
 ===  ====================  =====  ========  ========  ========  ========  ===  ===============
 
 Runs 1 to 6 are on earlier netlists, as the RTL changed between them; the cell
@@ -84,3 +86,10 @@ database, with the RTL patch of f07b641 (record "ECO 1.1 layout on the 1.0
 final database"); their figures are from ``signoff run
 signoff/karajo_acq_eco.toml --only frozen,equiv,electrical,slack,clocks``, and
 neither DRC nor LVS was run on them.
+
+Run 26 lays out the current ECO patch, with the E1 gates, on a copy of run
+23's final database, and run 27 is one ``make signoff`` of 1.0 and ECO 1.1 in
+a fresh clone of 45c2ce3 (record "ECO 1.1 signed off from one clean run, but
+for its mutants"). Their rows give the ECO layout. Run 27's 1.0 databases have
+run 23's md5 sums, and its 1.0 sign-off ended in ``SIGNOFF PASS`` again. The
+ECO rows of ``signoff.csv`` were recorded from run 27's ECO layout.
