@@ -377,6 +377,13 @@ all twelve      26.0 s          26.5 s
 shortest of three. The bench check on the 1.1 copy with both patches counted
 30.5 s for the twelve runs, with no note of the 40 s limit.
 
+A second bench patch, ``eco/noise_scale_tb.patch``, lets the ``noise`` run go
+on to the model case ``quiet`` after a reset. Its files are written by
+``eco/quiet_case.py``, which also checks with the model that every pass of the
+case takes the saturated noise scale and that a scale of 0xF7FF would change
+the expected words (see Not checked). The bench check on the copy with all
+three patches passed the twelve runs in 40 s.
+
 On the same copy ``signoff run ... --only coverage -j 3`` passes with 98.75% of
 lines (2,363 of 2,393) and 97.31% of branches (1,051 of 1,080), and
 ``--only mutants -j 3`` fails the bar over all modules with 25 of 30 caught. In
@@ -591,14 +598,17 @@ Not checked
   handshake.
 * The saturation of the counters in ``CORE_PASSES``, ``CORE_REPORTS`` and
   ``CORE_CAPTURES``, which no run of this length reaches.
-* The saturated noise scale. When the noise sum of a sweep is at most
-  ``LANES`` x 1024, the divider gives the largest scale, 65535. A run reaches
-  that branch, but no reported cell depends on the exact value. With the scale
-  planted as 0xF7FF in a scratch copy of the 1.1 RTL, all twelve runs still
-  passed. A model case with 64-word captures, ``PSUM_SHIFT_L1`` at 5 and one
-  strong satellite, in which every pass takes this scale, caught it
-  (``report 1 is 2c634900, expected 2c634b00``). It is not in this bench, so
-  release 1.1 goes out without it.
+* The saturated noise scale in release 1.0. When the noise sum of a sweep is
+  at most ``LANES`` x 1024, the divider gives the largest scale, 65535. A run
+  reaches that branch, but no reported cell of the 1.0 bench depends on the
+  exact value, and with the scale planted as 0xF7FF all twelve runs still
+  pass. The 1.1 bench closes this. Its ``noise`` run goes on to the case
+  ``quiet`` (64-word captures, ``PSUM_SHIFT_L1`` at 5 and one strong
+  satellite), in which every pass takes the saturated scale. With the same
+  plant in a scratch copy of the 1.1 RTL it fails with ``report 0 is
+  2c533200, expected 2c533400``. Mutant 23 still survives it, because that
+  mutant inverts a bit which the division shifts out before the scale is
+  read.
 * Mutants of other draws. The bench meets the all-modules bar for the CI
   draw, but with ``--seed 2`` it catches 23 of 30.
 * Unknown values in this bench. Verilator has two states, so its output check

@@ -6,7 +6,7 @@
 ECO_BUILD := $(BUILD)/eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_ORFS := $(abspath $(ECO_BUILD))/orfs
-ECO_PATCHES := eco/l5_pairing_rtl.patch eco/l5_pairing_tb.patch
+ECO_PATCHES := eco/l5_pairing_rtl.patch eco/l5_pairing_tb.patch eco/noise_scale_tb.patch
 ECO_CONFIG := signoff/karajo_acq_eco.toml
 ECO_OUT ?= $(BUILD)/signoff/karajo_acq_eco
 ECO_COPIED := $(RTL) $(sort $(wildcard tb/*.sv)) $(shell find tests/cases tests/xcheck -type f | sort)
