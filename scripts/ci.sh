@@ -14,10 +14,11 @@ step() {
   passed=$((passed + 1))
 }
 
-# reference model and its generated cases
+# reference model and its generated cases, the ECO's case among them
 step "model self-test" python3 model/test_model.py
 step "generated cases are current" bash -c \
-  'python3 model/gen_cases.py --out build/ci_cases > build/ci_cases.log && diff -r build/ci_cases tests/cases'
+  'rm -rf build/ci_cases && python3 model/gen_cases.py --out build/ci_cases > build/ci_cases.log &&
+   python3 eco/quiet_case.py --out build/ci_cases >> build/ci_cases.log && diff -r build/ci_cases tests/cases'
 
 # bench and mutants on the RTL
 step "sign-off: lock, design, bench, coverage, mutants" \
