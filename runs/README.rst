@@ -37,6 +37,7 @@ run  record                stage  WNS       TNS       hold      overflow  DRC  c
 25   22_eco_1_1_layout     eco    +0.089 s  0.000 s   +0.063 s  0         \-   \-
 26   23_eco_1_1_signoff    eco    +0.088 s  0.000 s   +0.063 s  0         0    1,239,426
 27   23_eco_1_1_signoff    eco    +0.088 s  0.000 s   +0.063 s  0         0    1,239,426
+28   24_release_1_1        eco    +0.088 s  0.000 s   +0.063 s  0         0    1,239,426
 ===  ====================  =====  ========  ========  ========  ========  ===  ===============
 
 Runs 1 to 6 are on earlier netlists, as the RTL changed between them; the cell
@@ -93,3 +94,10 @@ a fresh clone of 45c2ce3 (record "ECO 1.1 signed off from one clean run, but
 for its mutants"). Their rows give the ECO layout. Run 27's 1.0 databases have
 run 23's md5 sums, and its 1.0 sign-off ended in ``SIGNOFF PASS`` again. The
 ECO rows of ``signoff.csv`` were recorded from run 27's ECO layout.
+
+Run 28 is the release run of 1.1 (record "Release 1.1 from one clean run"):
+``make signoff THREADS=8 ECO_THREADS=6`` in a fresh clone of a4b5a96 with an
+empty ``build/``, and ``signoff run signoff/karajo_acq_eco.toml --release``
+on the same build. Its row gives the ECO layout. Its 1.0 databases have run
+23's md5 sums and its ECO ``final.odb`` has run 27's, and the ``record`` item
+of each configuration held all 35 figures of ``signoff.csv``.
