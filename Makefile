@@ -221,20 +221,12 @@ scan-flush:
 
 # whole sign-off from the routed layout; takes hours, so it runs outside CI.
 # Every step runs, and the target fails at the end if any of them failed.
-# ECO 1.1 needs only the 1.0 final database, so its layout and sign-off run
-# beside the 1.0 checks (ECO_THREADS), with their output in build/eco_signoff.log.
-# That branch takes the 1.0 files as they are (make -o), so that the two never
-# rewrite the same content stamps at once.
-ECO_HOLD_1_0 = $(foreach file,final.odb synth.v eco.inputs klayout.lyt,-o $(FLOW_BUILD)/$(file))
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff: $(FLOW_BUILD)/final.gds
 	status=0; \
-	rm -f $(BUILD)/eco_signoff.status; \
-	{ $(MAKE) $(ECO_HOLD_1_0) eco-signoff > $(BUILD)/eco_signoff.log 2>&1; echo $$? > $(BUILD)/eco_signoff.status; } & \
-	eco_branch=$$!; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) scan-flush || status=1; \
 	cd $(CURDIR) && DB=$(FLOW_BUILD)/pdn.odb OUT=$(FLOW_BUILD)/sources.toml $(OPENROAD) -exit -no_init \
@@ -244,9 +236,4 @@ signoff: $(FLOW_BUILD)/final.gds
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) views-check || status=1; \
 	bash scripts/xcheck.sh || status=1; \
-	wait $$eco_branch; \
-	cat $(BUILD)/eco_signoff.log; \
-	test "$$(cat $(BUILD)/eco_signoff.status)" = 0 || status=1; \
 	exit $$status
-
-include eco/eco.mk

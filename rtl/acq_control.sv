@@ -38,6 +38,7 @@ module acq_control
   output logic              l5_release,
   input  logic              l5_lost,
   input  logic              l5_stopped,
+  input  logic              l5_linked,
   output logic              l5_in_use,
 
   // front
@@ -146,8 +147,10 @@ module acq_control
   logic        read_band;
 
   // capture words and checksums reach the ring from the capture side
+  // An L1 capture begins at its own boundary, so the dwell takes its epoch from
+  // the origin, and the copy in the boundary field is left for synthesis to drop.
   logic unused_info;
-  assign unused_info = ^{l1_info.words, l1_info.checksum, l1_info.origin[23:16],
+  assign unused_info = ^{l1_info.words, l1_info.checksum, l1_info.boundary_high, l1_info.boundary_low,
                          l5_info.words, l5_info.checksum, l5_info.origin[23:16]};
 
   assign arm         = busy;
@@ -173,17 +176,18 @@ module acq_control
     .l1_full        (l1_full),
     .l1_gen         (l1_info.gen),
     .l1_flagged     (l1_info.flagged),
-    .l1_boundary    (l1_info.boundary),
+    .l1_boundary    (l1_info.origin),
     .l1_release     (l1_release),
     .l1_lost        (l1_lost),
     .l1_in_use      (l1_in_use),
     .l5_full        (l5_full),
     .l5_gen         (l5_info.gen),
     .l5_flagged     (l5_info.flagged),
-    .l5_boundary    (l5_info.boundary),
+    .l5_boundary    ({l5_info.boundary_high, l5_info.boundary_low}),
     .l5_release     (l5_release),
     .l5_lost        (l5_lost),
     .l5_stopped     (l5_stopped),
+    .l5_linked      (l5_linked),
     .l5_in_use      (l5_in_use),
     .pass_start     (pass_start),
     .pass_band      (pass_band),

@@ -36,7 +36,7 @@ module capture_handoff
   input  logic [10:0]            complete_words,
   input  logic [31:0]            complete_checksum,
   input  logic [23:0]            complete_origin,
-  input  logic [1:0]             complete_boundary
+  input  logic [23:0]            complete_boundary
 );
 
   logic release_pointer_sync;
@@ -115,7 +115,8 @@ module capture_handoff
       info.words <= complete_words;
       info.checksum <= complete_checksum;
       info.origin <= complete_origin;
-      info.boundary <= complete_boundary;
+      info.boundary_high <= complete_boundary[23:2];
+      info.boundary_low <= complete_boundary[1:0];
     end
   end
 

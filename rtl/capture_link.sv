@@ -33,12 +33,12 @@ module capture_link
   output cap_info_t              info,
   input  logic                   release_buffer,
   output logic                   lost,
-  input  logic                   in_use
+  input  logic                   in_use,
+  output logic                   linked
 );
 
   logic clear;
   logic clear_seen;
-  logic linked;
   logic capture_pointer_sync;
   logic capture_pointer_seen;
 

@@ -72,7 +72,7 @@ module karajo_acq
   logic        l1_buf_wr_en;
   logic [8:0]  l1_buf_wr_addr;
   logic [31:0] l1_buf_wr_data;
-  logic [1:0]  l1_ms_count;
+  logic [23:0] l1_ms_count;
   logic [99:0] l1_status;
   logic [99:0] l1_status_ring;
 
@@ -129,6 +129,7 @@ module karajo_acq
   logic         l5_release;
   logic         l5_lost;
   logic         l5_stopped;
+  logic         l5_linked;
   logic         l5_in_use;
 
   // front, back and buffers
@@ -302,7 +303,10 @@ module karajo_acq
     .info            (l1_info),
     .release_buffer  (l1_release),
     .lost            (l1_lost),
-    .in_use          (l1_in_use)
+    .in_use          (l1_in_use),
+    // verilator lint_off PINCONNECTEMPTY
+    .linked          ()
+    // verilator lint_on PINCONNECTEMPTY
   );
 
   capture_link #(
@@ -327,7 +331,8 @@ module karajo_acq
     .info            (l5_info),
     .release_buffer  (l5_release),
     .lost            (l5_lost),
-    .in_use          (l5_in_use)
+    .in_use          (l5_in_use),
+    .linked          (l5_linked)
   );
 
   sync_2ff u_l5_stopped_sync (
@@ -459,6 +464,7 @@ module karajo_acq
     .l5_release      (l5_release),
     .l5_lost         (l5_lost),
     .l5_stopped      (l5_stopped),
+    .l5_linked       (l5_linked),
     .l5_in_use       (l5_in_use),
     .load_start      (load_start),
     .load_band       (load_band),

@@ -21,13 +21,16 @@ package karajo_pkg;
   } acq_cfg_t;
 
   // description of a complete capture, stable while it waits for the core
+  // The boundary epoch is split so that every field keeps its bit position of
+  // release 1.0, and its flops keep their names in the layout.
   typedef struct packed {
+    logic [21:0] boundary_high;
     logic        gen;
     logic        flagged;
     logic [10:0] words;
     logic [31:0] checksum;
     logic [23:0] origin;
-    logic [1:0]  boundary;
+    logic [1:0]  boundary_low;
   } cap_info_t;
 
   // core status words, ring addresses 0x20 to 0x28

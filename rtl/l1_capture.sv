@@ -1,8 +1,8 @@
 // L1 sample capture
 //
 // Takes a 2-bit I/Q sample on every l1_clk edge while out of reset and not
-// stopped, counts them into epochs of 32N-16 samples and steps the two-bit
-// Gray millisecond count at each epoch start. While armed, the first epoch that
+// stopped, counts them into epochs of 32N-16 samples and steps the Gray-coded
+// millisecond count at each epoch start. While armed, the first epoch that
 // finds u_l1_buf free is decimated by four, packed eight samples a word and
 // written to the buffer, then handed to the core with its word count, checksum,
 // epoch index and a flag set when the domain stopped during the capture.
@@ -17,7 +17,7 @@ module l1_capture
   input  logic [1:0]  l1_i,
   input  logic [1:0]  l1_q,
   output logic        safe,
-  output logic [1:0]  ms_count,
+  output logic [23:0] ms_count,
 
   // u_l1_buf write port
   output logic        wr_en,
@@ -56,6 +56,8 @@ module l1_capture
   logic [13:0] position;
   logic [13:0] next_position;
   logic [23:0] epoch;
+  logic [23:0] epoch_next;
+  logic [23:0] epoch_gray;
   logic        epoch_first;
   logic        epoch_end;
   logic        word_end;
@@ -132,7 +134,7 @@ module l1_capture
     .complete_words    (word_count_next),
     .complete_checksum (checksum_next),
     .complete_origin   (capture_epoch),
-    .complete_boundary (capture_epoch[1:0])
+    .complete_boundary (capture_epoch)
   );
 
   // epochs of 32N-16 taken samples
@@ -146,11 +148,15 @@ module l1_capture
   assign start_now = epoch_first & armed & free & ~arm_start & ~complete;
   assign in_capture = epoch_first ? start_now : capturing;
 
+  // epoch e shows the Gray code of e+1
+  assign epoch_next = epoch + 24'd1;
+  assign epoch_gray = epoch_next ^ (epoch_next >> 1);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       position <= '0;
       epoch <= '0;
-      ms_count <= 2'b00;
+      ms_count <= '0;
       capturing <= 1'b0;
       capture_flagged <= 1'b0;
       capture_epoch <= '0;
@@ -158,11 +164,10 @@ module l1_capture
       if (taken) begin
         position <= epoch_end ? 14'd0 : position + 14'd1;
         if (epoch_end) begin
-          epoch <= epoch + 24'd1;
+          epoch <= epoch_next;
         end
-        // Gray steps 00, 01, 11, 10, so epoch e shows the code of e+1 mod 4
         if (epoch_first) begin
-          ms_count <= {ms_count[0], ~ms_count[1]};
+          ms_count <= epoch_gray;
         end
         if (start_now) begin
           capture_flagged <= 1'b0;

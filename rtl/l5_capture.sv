@@ -6,7 +6,7 @@
 // L5_START_DELAY samples after the boundary sample. It keeps the sign bits of
 // 40N-20 samples, sixteen a word over the three buffers, and is handed to the
 // core with its word count, checksum, first sample index, stop flag and the
-// L1 epoch of its boundary (mod 4).
+// L1 epoch of its boundary.
 module l5_capture
   import karajo_pkg::*;
 (
@@ -21,7 +21,7 @@ module l5_capture
 
   // L1 millisecond count
   input  logic         l1_rst_n,
-  input  logic [1:0]   ms_count,
+  input  logic [23:0]  ms_count,
 
   // u_l5_buf0..2 write ports
   output logic [2:0]   wr_en,
@@ -58,9 +58,11 @@ module l5_capture
 
   logic        l1_rst_held_n;
   logic        l1_out_of_reset;
-  logic [1:0]  count_sync;
-  logic [1:0]  count_late;
-  logic [1:0]  reference;
+  logic [23:0] count_sync;
+  logic [23:0] count_late;
+  logic [23:0] reference;
+  logic [23:0] count_binary;
+  logic [1:0]  fill;
   logic        boundary;
   logic        start_ok;
 
@@ -82,7 +84,7 @@ module l5_capture
   logic        next_starts;
   logic        capture_flagged;
   logic [23:0] capture_origin;
-  logic [1:0]  capture_boundary;
+  logic [23:0] capture_boundary;
 
   logic [31:0] word;
   logic [31:0] word_next;
@@ -163,13 +165,11 @@ module l5_capture
     .q     (l1_out_of_reset)
   );
 
-  // Millisecond count. It is Gray coded, so one bit changes at a boundary and
-  // the two synchronizers never show a false code. The extra stage lets the L1
-  // reset clear arrive no later than a change caused by that reset. A change is
-  // a boundary only if the sample at that edge is taken; any other change,
-  // during a stop or an L1 reset, only moves the reference. After an L5 reset
-  // the first count seen cannot start a capture either, because the link to the
-  // core stays down for longer than this synchronizer takes to fill.
+  // Millisecond count. It is Gray coded and steps at most once in 124 us, so
+  // only one bit is ever in flight and the bitwise synchronizers never show a
+  // false code. The extra stage lets the L1 reset clear arrive no later than a
+  // change caused by that reset. Bits 0 and 1 keep the instance names of the
+  // two-bit count of release 1.0, so that the layout change finds their flops.
   sync_2ff u_count0_sync (
     .clk   (clk),
     .rst_n (rst_n),
@@ -184,17 +184,52 @@ module l5_capture
     .q     (count_sync[1])
   );
 
+  for (genvar i = 2; i < 24; i++) begin : g_count_sync
+    sync_2ff u_sync (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .d     (ms_count[i]),
+      .q     (count_sync[i])
+    );
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      count_late <= 2'b00;
-      reference <= 2'b00;
+      count_late <= '0;
+      reference <= '0;
     end else begin
       count_late <= count_sync;
       reference <= count_late;
     end
   end
 
-  assign boundary = l1_out_of_reset & taken & (count_late != reference);
+  // Gray to binary
+  always_comb begin
+    logic parity;
+    parity = 1'b0;
+    for (int i = 23; i >= 0; i--) begin
+      parity = parity ^ count_late[i];
+      count_binary[i] = parity;
+    end
+  end
+
+  // Fill gate. A change of the count is a boundary only after three taken
+  // samples in a row with the L1 domain out of reset, so that both compared
+  // words were sampled after the last L5 reset, L1 reset or stop. An L1 reset
+  // clears the count at once and can show any code here, and after an L5 reset
+  // the cleared reference is no count at all. The gate keeps both out of the
+  // compare.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill <= 2'd0;
+    end else if (!taken || !l1_out_of_reset) begin
+      fill <= 2'd0;
+    end else if (fill != 2'd3) begin
+      fill <= fill + 2'd1;
+    end
+  end
+
+  assign boundary = (fill == 2'd3) & l1_out_of_reset & taken & (count_late != reference);
   // A 512-word capture ends exactly at the next boundary, and its last word is
   // written before its pointer turns, so a completing capture blocks the start.
   assign start_ok = armed & free & ~arm_start & ~capturing & ~pending & ~complete;
@@ -231,7 +266,7 @@ module l5_capture
       capture_position <= '0;
       capture_flagged <= 1'b0;
       capture_origin <= '0;
-      capture_boundary <= 2'b00;
+      capture_boundary <= '0;
     end else begin
       pending <= pending_next & linked & ~arm_start;
       remaining <= remaining_next;
@@ -245,7 +280,7 @@ module l5_capture
         // the count shows epoch B+1 in the epoch that boundary B begins
         if (boundary && start_ok) begin
           capture_flagged <= 1'b0;
-          capture_boundary <= {count_late[1], count_late[1] ^ count_late[0]} - 2'd1;
+          capture_boundary <= count_binary - 24'd1;
         end
       end else begin
         // a gap after the boundary means the domain stopped

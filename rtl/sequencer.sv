@@ -31,17 +31,18 @@ module sequencer
   input  logic        l1_full,
   input  logic        l1_gen,
   input  logic        l1_flagged,
-  input  logic [1:0]  l1_boundary,
+  input  logic [23:0] l1_boundary,
   output logic        l1_release,
   input  logic        l1_lost,
   output logic        l1_in_use,
   input  logic        l5_full,
   input  logic        l5_gen,
   input  logic        l5_flagged,
-  input  logic [1:0]  l5_boundary,
+  input  logic [23:0] l5_boundary,
   output logic        l5_release,
   input  logic        l5_lost,
   input  logic        l5_stopped,
+  input  logic        l5_linked,
   output logic        l5_in_use,
 
   // front
@@ -145,11 +146,14 @@ module sequencer
   logic        l5_accept;
   logic        l5_available;
   logic        l5_drop;
-  logic [1:0]  dwell_boundary;
-  logic [1:0]  l5_lag;
+  logic [23:0] dwell_boundary;
+  logic [23:0] l5_lag;
   logic        l5_fits;
+  logic        l5_newer;
   logic        l5_wanted;
   logic        l5_stale;
+  logic        l5_held;
+  logic        l5_absent;
 
   // passes of the current phase
   logic        phase_band;
@@ -220,16 +224,22 @@ module sequencer
 
   // capture rules
   // An L5 capture pairs with the dwell's L1 capture of epoch E only when it
-  // began at boundary E or E+1. While the dwell can still take L5 evidence,
-  // any other capture is given back unread. After that, a capture of boundary
-  // E or E+1 is given back too, because every later dwell has an L1 epoch of
-  // E+2 or more. Boundaries are compared modulo 4, which is enough because no
-  // capture waits more than about two epochs for this decision.
+  // began at boundary E or E+1. While the dwell can still take L5 evidence, an
+  // older capture is given back unread, and a newer one makes the dwell skip
+  // but stays for a later dwell. After that, a capture of boundary E+1 or
+  // older is given back too, because every later dwell has an L1 epoch of E+2
+  // or more. The lag is exact while a capture waits less than 2^23 epochs.
   assign l5_lag       = l5_boundary - dwell_boundary;
-  assign l5_fits      = !l5_lag[1];
+  assign l5_fits      = l5_lag[23:1] == 23'd0;
+  assign l5_newer     = !l5_lag[23] && !l5_fits;
   assign l5_wanted    = state == S_L1 || state == S_WAIT_L5;
   assign l5_stale     = busy && l5_full && !l5_gone && !l5_release && !l5_owned && l5_gen == arm_gen
-                     && (l5_wanted ? !l5_fits : l5_fits);
+                     && (l5_wanted ? l5_lag[23] : !l5_newer);
+  assign l5_held      = busy && l5_full && !l5_gone && !l5_release && !l5_owned && l5_gen == arm_gen
+                     && l5_newer;
+  // The L5 domain in reset, or never out of it because l5_clk has not run, raises no
+  // stop acknowledge, so the link being down counts as absent as well as a stop.
+  assign l5_absent    = l5_stopped || !l5_linked;
   assign l5_available = l5_full && !l5_gone && !l5_release && !l5_owned && l5_gen == arm_gen && l5_fits;
   assign l1_accept    = state == S_WAIT_L1 && !stop_now && l1_full && !l1_gone && !l1_release
                      && !l1_owned && l1_gen == arm_gen;
@@ -285,7 +295,7 @@ module sequencer
 
   // after the L1 passes of a list dwell
   assign to_l5   = arm_l5 && select_count != 6'd0 && !l5_skip;
-  assign l5_drop = state == S_L1 && phase_complete && !to_l5;
+  assign l5_drop = state == S_L1 && phase_complete && !to_l5 && !l5_newer;
 
   assign dwell_next = (dwell == 8'd255) ? dwell : dwell + 8'd1;
 
@@ -328,7 +338,7 @@ module sequencer
       l5_release     <= 1'b0;
       l1_use_flagged <= 1'b0;
       l5_use_flagged <= 1'b0;
-      dwell_boundary <= 2'b00;
+      dwell_boundary <= '0;
       l1_taken       <= 1'b0;
       l5_taken       <= 1'b0;
       l1_unread      <= 1'b0;
@@ -613,7 +623,7 @@ module sequencer
           S_WAIT_L5: begin
             if (l5_accept) begin
               state <= S_L5;
-            end else if (l5_skip || l5_stale || (!l5_available && l5_stopped)) begin
+            end else if (l5_skip || l5_stale || l5_held || (!l5_available && l5_absent)) begin
               l5_skipped <= 1'b1;
               state      <= S_PRE_COMPACT;
             end

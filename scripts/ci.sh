@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks: model, bench, coverage and mutants, the ECO's bench, flow through
+# Landing checks: model, bench, coverage and mutants, flow through
 # placement, early sign-off, floorplan rules and the four-state run. Any failure stops here.
 set -euo pipefail
 cd "$(dirname "$0")/.."
@@ -14,11 +14,11 @@ step() {
   passed=$((passed + 1))
 }
 
-# reference model and its generated cases, the ECO's case among them
+# reference model and its generated cases
 step "model self-test" python3 model/test_model.py
 step "generated cases are current" bash -c \
   'rm -rf build/ci_cases && python3 model/gen_cases.py --out build/ci_cases > build/ci_cases.log &&
-   python3 eco/quiet_case.py --out build/ci_cases >> build/ci_cases.log && diff -r build/ci_cases tests/cases'
+   python3 model/quiet_case.py --out build/ci_cases >> build/ci_cases.log && diff -r build/ci_cases tests/cases'
 
 # bench and mutants on the RTL
 step "sign-off: lock, design, bench, coverage, mutants" \
@@ -26,11 +26,6 @@ step "sign-off: lock, design, bench, coverage, mutants" \
 
 # four-state run
 step "four-state run" scripts/xcheck.sh
-
-# ECO 1.1: patched copy, then the bench on it
-step "ECO patched copy" make eco-src
-step "ECO sign-off: lock, design, bench" \
-  signoff run signoff/karajo_acq_eco.toml --only lock,design,bench --out build/ci_eco_signoff
 
 # synthesis through global and detailed placement, with the flow's own checks
 step "flow through placement" make ci-flow THREADS="$threads"

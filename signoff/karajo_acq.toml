@@ -45,7 +45,7 @@ reason = "arm levels and link handshake states, each bit Gray-stepped and taken 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node.start_toggle", "u_ring_node.abort_toggle", "u_ring_link.done_toggle", "u_ring_link.aborted_toggle", "u_ring_link.l1_reset_toggle", "u_ring_link.busy_level", "u_l1_capture.ms_count"]
-reason = "event toggles and status levels between ring and core, and the two-bit Gray millisecond count of L1 into the L5 domain"
+reason = "event toggles and status levels between ring and core, and the 24-bit Gray epoch count of L1 into the L5 domain, which steps at most once in 124 us"
 
 [[crossing]]
 scheme = "synchroniser"
