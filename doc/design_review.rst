@@ -111,7 +111,7 @@ Review of the pairing fix
 ====  =====================================================  ========  ===================================================  ======================================
 id    failing case                                           severity  fix in release 1.1                                   covered by
 ====  =====================================================  ========  ===================================================  ======================================
-P1    A capture of boundary E+2 is given back by dwell E.    high      Fixed by the 1.1 patch. The full epoch is compared   ECO bench cases for P1 to P4
+P1    A capture of boundary E+2 is given back by dwell E.    high      Fixed by the 1.1 patch. The full epoch is compared   1.1 bench cases for P1 to P4
       With 512-word captures and L5 back on 0.1 ms into                exactly, and a capture of lag 2 or more makes dwell  (verification plan, section on the
       dwell 8's passes, capture 10 is given back, L5 next              E skip its L5 evidence but stays for the next        1.1 cases)
       captures 12, dwell 10 meets 12 and skips, and so on:             dwell, which pairs it.
@@ -119,15 +119,15 @@ P1    A capture of boundary E+2 is given back by dwell E.    high      Fixed by 
       of over about 43 us during 11 L5 passes, or 64-word
       captures with 11 L5 passes and ``L5_START_DELAY``
       200, lead to the same.
-P2    An ``l5_clk`` stop between the boundary and the first  medium    Already held in 1.0: a gap while a capture waits     ECO bench cases for P1 to P4
+P2    An ``l5_clk`` stop between the boundary and the first  medium    Already held in 1.0: a gap while a capture waits     1.1 bench cases for P1 to P4
       captured sample delays the capture by the stop and               out ``L5_START_DELAY`` flags it, as a stop inside a  (verification plan, section on the
       leaves it unflagged, so its lanes sit off the                    capture does. 1.1 states the rule in the interface   1.1 cases)
       planned phases.                                                  specification.
-P3    After an L5 reset the reference can be the cleared     medium    Held in 1.0 by margin only, because the link to the  ECO bench cases for P1 to P4
+P3    After an L5 reset the reference can be the cleared     medium    Held in 1.0 by margin only, because the link to the  1.1 bench cases for P1 to P4
       count 00, so the first count seen (11 in epoch 6)                core came up two L5 edges after the cleared          (verification plan, section on the
       starts a capture in mid-epoch.                                   reference was compared. The fill gate of 1.1 takes   1.1 cases)
                                                                        the reference from codes sampled after the reset.
-P4    The modulo-4 compare relies on no capture waiting      medium    Fixed by the 1.1 patch: a 24-bit Gray count,         ECO bench cases for P1 to P4
+P4    The modulo-4 compare relies on no capture waiting      medium    Fixed by the 1.1 patch: a 24-bit Gray count,         1.1 bench cases for P1 to P4
       more than about two epochs, but ``core_clk`` may                 compared exactly while a capture waits less than     (verification plan, section on the
       stop for longer: a capture of E+4 then pairs with                2^23 epochs (E9).                                    1.1 cases)
       dwell E.
@@ -162,7 +162,7 @@ open faults carry the fix that is proposed for them.
 ====  =====================================================  ========  ===================================================  ======================================
 id    failing case                                           severity  fix                                                  covered by
 ====  =====================================================  ========  ===================================================  ======================================
-E1    A list dwell waits for an L5 capture while the L5      high      Fixed by the 1.1 patch. The sequencer also skips     ECO bench case E1 in ``reset_each``
+E1    A list dwell waits for an L5 capture while the L5      high      Fixed by the 1.1 patch. The sequencer also skips     1.1 bench case E1 in ``reset_each``
       domain is in reset or has never left it, because                 when the core side of the L5 link is down, at no     (verification plan, section on the
       such a domain raises no stop acknowledge. With the               flop and a few gates.                                1.1 cases), with ``l5_rst_n`` held
       reset configuration (L5 on, four passes) and                                                                          low and then with ``l5_clk`` stopped

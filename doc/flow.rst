@@ -313,92 +313,11 @@ ECO 1.1
 =======
 
 Release 1.1 fixes the L5 pairing (the design review, "Review of the pairing
-fix", P1 to P4) as a change of the 1.0 layout. The RTL and the bench of 1.0
-stay as they were frozen, and so do the flow scripts and the stage rules
-above, so ``make`` still builds the 1.0 database and
-``signoff/karajo_acq.toml`` still judges it. The ECO's rules are in
-``eco/eco.mk``, which the Makefile includes, and its build lies in
-``build/eco/``.
-
-================  ===============================  ===========================================
-target            script                           result
-================  ===============================  ===========================================
-``eco-src``       ``patch``                        ``src/``: ``rtl/``, ``tb/``, ``tests/cases``,
-                                                   ``tests/xcheck`` and ``design.json``, with the
-                                                   patches of ``eco/`` applied
-``eco-synth``     ORFS, ``config.mk``              ``synth.v``, the patched RTL with the 1.0
-                                                   settings (``RTL_DIR`` set to the copy)
-``eco-layout``    ``eco/layout.tcl``               ``route.odb``, the changed cones in the 1.0
-                                                   ``final.odb``, placed and routed
-                  ``extract.tcl``, ``eco.tcl``     ``eco1.odb``, ``final.odb``, DEF and netlist
-                                                   (the 1.0 ECO stage, twice)
-``eco-gds``       KLayout                          ``final.gds``
-``eco-signoff``   ``signoff``, own scripts         sign-off of ``signoff/karajo_acq_eco.toml``
-================  ===============================  ===========================================
-
-``make signoff`` starts ``eco-signoff`` as soon as the 1.0 final database and
-GDS exist, and runs it beside the 1.0 checks on ``ECO_THREADS`` threads. That
-branch takes the 1.0 database, netlist and stamps as they are (``make -o``),
-so the two never rewrite the same stamp file. It checks the ECO
-layout with the floorplan and placement checks, the scan shift simulation, the
-supply feed points, ``signoff run`` of the ECO configuration (into
-``build/signoff/karajo_acq_eco``), the clock report on the parasitics that
-this run extracted, the views and their read-back, and the four-state run on
-the patched RTL. Every step runs, and the target fails at the end if any of
-them failed.
-
-Cone copy
----------
-
-No tool computes a functional patch, so ``eco/cone_copy.py`` compares the
-synthesized netlist of the patched RTL with the one of 1.0, and
-``eco/layout.tcl`` applies what it finds to the database. A small change of
-the RTL makes ABC map the whole design differently, and gate and net names
-never match, so the two netlists are compared by function at their
-endpoints: the inputs of every register, macro and clock gate, and the output
-ports. Both are written as logic over the same leaves (register and macro
-outputs, input ports), and ABC proves each endpoint in a miter. An endpoint
-that it does not prove counts as changed.
-
-Registers keep their RTL names. Where a widened field of a packed structure
-shifts the bits above it, a register can hold another bit under its old name.
-The script pairs such registers by simulation, with the leaves of the pairs
-shared, and the database cells take their new names, so that their logic stays
-as it is. The RTL patch keeps every field of 1.0 in its place, and only two
-registers of ``dwell_boundary`` were paired so.
-
-The new cone of every changed endpoint is copied from the new netlist without
-its buffers, as the floorplan stage removes them. It stops at register and
-macro outputs, ports and constants, and at nets that the database already has:
-a net of the new netlist that simulation pairs with an existing net, and ABC
-then proves equal to it (or to its complement, through an inverter). The old
-cone is swept afterwards, gate by gate, where a gate drives nothing. New
-registers become scan flops. Each joins the nearest clock leaf of its own
-clock that has room for one more sink, within 150 um, and the others get
-leaf buffers of the kind the tree uses, eight registers at most within 100 um,
-on the nearest net that drives leaves of that clock. Each new register goes
-into the chain of its own domain after the nearest scan flop that is not the
-last of its chain, so chain ends stay. A net that the ECO takes over the
-fanout limit of 8 gets a ``sg13g2_buf_4`` for the new sinks and the old sinks
-nearest to them, as few as bring it back to the limit.
-
-The new cells start at the mean of the cells that they connect to and are
-legalized by ``detailed_placement`` with every other cell locked. Their setup
-is then repaired by sizing alone, with every old cell kept as it is and a
-margin of 0.8 ns on placement estimates. The new nets route around a finished
-layout, and on the first ECO layout the pairing compare in the sequencer (38
-gates from ``u_l5_link.info`` to ``state_code``) read 0.56 ns slower
-extracted than estimated, so the 1.0 ECO stage, with its 0.05 ns margin on
-estimates, left it at -0.146 ns (run record "ECO 1.1 on the 1.0 layout").
-Before routing, the script writes the connectivity of the edited database and proves
-it equal to the new netlist at every endpoint, with the scan pins left out, in
-the same way. It stops on any difference. The nets whose pins changed lose
-their wires, and incremental global routing, detailed routing with up to three
-antenna rounds, fill and the supply connections follow. The 1.0 ECO stage then
-runs twice on the ECO build, as it does on the 1.0 build.
-
-The ECO configuration ``signoff/karajo_acq_eco.toml`` includes the same
-limits and feed points as 1.0, names the patched copy through
-``eco/design.json``, and has a ``[frozen]`` table whose start is the 1.0 final
-database, with the ports, pins and outline kept. Its goals bound the frozen
-figures by the size of the patch.
+fix", P1 to P4, and "Review of release 1.1", E1). It was built as an ECO on
+the 1.0 layout, with the changed logic copied into the 1.0 final database and
+its RTL and bench changes kept as patches. Those changes are now in ``rtl/``
+and ``tb/``, so the stages above build the 1.1 RTL from synthesis and
+``signoff/karajo_acq.toml`` judges it. ``make signoff`` in a clone of commit
+a4b5a96 (tag ``v1.1``) rebuilds 1.0 and the ECO layout of 1.1 on it (run
+records "ECO 1.1 layout on the 1.0 final database" and "Release 1.1 from one
+clean run").

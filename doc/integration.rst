@@ -320,9 +320,10 @@ abstract and timing views were not used in a chip-level run. The known
 functional faults of 1.0 are listed in the README's Releases section and in
 the block's design review ("Review of the pairing fix" and "Review of release
 1.1"). Release 1.1 (tag ``v1.1``) changes the L5 capture rules, and the
-interface specification describes 1.1 and says where 1.0 differs. The ECO
-layout of 1.1 writes the same views into ``build/eco/views/``
-(``make eco-views-check``), and they were read back in run 28. Release 1.1 is
-not signed off, because its bench misses the mutant bar by one (README,
-section 1.1). Every layout check of 1.1 passes, and its views are the ones
-with the pairing fixes. The views of 1.0 are the last signed-off ones.
+interface specification describes 1.1 and says where 1.0 differs. The views of
+1.1 came from its ECO on the 1.0 layout and were read back in run 28.
+``make views`` now writes every view into ``build/flow/views/``, and the views
+of 1.1 are rebuilt by ``make signoff`` in a clone of its commit, a4b5a96.
+Release 1.1 is not signed off, because its bench misses the mutant bar by one
+(README, section 1.1). Every layout check of 1.1 passes, and its views are the
+ones with the pairing fixes. The views of 1.0 are the last signed-off ones.

@@ -640,29 +640,28 @@ The RTL is frozen at commit 614baba. The last changes before the freeze came
 from the first whole sign-off runs: the report queue and the FFT delay line
 became packed arrays, because Yosys widened the unpacked arrays into longer
 rows whose flop names the ``rtl`` check paired wrongly, and ``TEST`` now
-resets with ``ACCEPT_TH`` 100, as the interface specification gives it. A
-later change to the function is made as an ECO on the frozen design, with its
-RTL change as a patch, so that the build of the frozen design stays as it is.
+resets with ``ACCEPT_TH`` 100, as the interface specification gives it.
 
-One change went into ``rtl/`` after the freeze, because the bench's L5 pairing
-check failed on the frozen RTL: the Gray millisecond count and the pairing of
-L5 captures described under L5 evidence. It touches ``karajo_pkg``,
-``capture_handoff``, ``l1_capture``, ``l5_capture``, ``karajo_acq``,
-``acq_control`` and ``sequencer``, and it was made in the RTL itself rather
-than as an ECO patch, so every netlist and layout built before it is out of
-date.
+The first change after the freeze went into ``rtl/`` before release 1.0,
+because the bench's L5 pairing check failed on the frozen RTL: the Gray
+millisecond count and the pairing of L5 captures described under L5 evidence.
+It touches ``karajo_pkg``, ``capture_handoff``, ``l1_capture``,
+``l5_capture``, ``karajo_acq``, ``acq_control`` and ``sequencer``, and it was
+made in the RTL itself rather than as an ECO patch, so every netlist and
+layout built before it is out of date.
 
-Release 1.1 changes the same crossing and rules again, as the ECO patch
-``eco/l5_pairing_rtl.patch``. Its base is the RTL of release 1.0, which is the
-frozen RTL of 614baba with the pairing fix of 9c1516f. That is what ``rtl/``
-holds and what the release run built, and the patch does not apply to 614baba
-alone. It carries the 24-bit epoch count to L5, the full boundary epoch in each
-capture description, the exact lag in the sequencer and the fill gate in
-``l5_capture``. Every register of release 1.0 keeps its name, so that the
-layout change can find it. The upper 22 bits of the boundary epoch lie above
-the other fields of the capture description for that reason, and the two low
-count synchronizers of the pairing fix keep their instances. The flat synthesis
-of the patched RTL adds these flops:
+Release 1.1 changes the same crossing and rules again. It was built as an ECO
+on the layout of 1.0, with its RTL change kept as a patch, and ``rtl/`` now
+holds that change, which the flow builds from synthesis. Its base is the RTL
+of release 1.0, which is the frozen RTL of 614baba with the pairing fix of
+9c1516f and what the release run of 1.0 built, and the change does not apply
+to 614baba alone. It carries the 24-bit epoch count to L5, the full boundary
+epoch in each capture description, the exact lag in the sequencer and the fill
+gate in ``l5_capture``. Every register of release 1.0 keeps its name, so that
+the layout change could find it. The upper 22 bits of the boundary epoch lie
+above the other fields of the capture description for that reason, and the two
+low count synchronizers of the pairing fix keep their instances. The flat
+synthesis of the 1.1 RTL adds these flops:
 
 =============================  =========================================  =====
 unit                           registers                                  flops
@@ -681,10 +680,10 @@ total                                                                     208
 
 The dwell takes the epoch of an L1 capture from its origin, so synthesis drops
 the copy in the boundary field. The flow's synthesis of release 1.0, from the
-release run, has 9,408 flops. That of the patched RTL has 9,616 flops, 208 more,
+release run, has 9,408 flops. That of the 1.1 RTL has 9,616 flops, 208 more,
 and about 770 more cells without buffers, part of which is a different mapping
 that ABC finds for the whole design. Run 16 synthesized the frozen RTL without
-the pairing fix, so its 9,395 flops under Size are not the base of the patch.
+the pairing fix, so its 9,395 flops under Size are not the base of the change.
 With the hierarchy kept (``scripts/unit_cells.py``) the three units that change
 grow by 1,096 cells, while units that do not change move by up to about 100
 cells either way.

@@ -226,15 +226,15 @@ floorplan and the cell count and are covered outside this bench.
 Pairing cases of release 1.1
 ============================
 
-Release 1.1 is an ECO on the frozen design for the faults P1 to P4 of the
-design review (section "Review of the pairing fix") and for fault E1 of its
-review of release 1.1. The L5 domain receives the whole 24-bit L1 epoch index,
+Release 1.1 fixes the faults P1 to P4 of the design review (section "Review
+of the pairing fix") and fault E1 of its review of release 1.1. It was built
+as an ECO on the layout of 1.0, and its RTL and bench are now ``rtl/`` and
+``tb/`` themselves. The L5 domain receives the whole 24-bit L1 epoch index,
 each L5 capture carries the epoch of its boundary, and a dwell compares it
 exactly with the epoch of its L1 capture. A list dwell that waits for its L5
 capture also skips while the core side of the L5 capture link is down. The
-cases that check the new rules are a patch of the bench,
-``eco/l5_pairing_tb.patch``, which is applied with the RTL patch to the copy
-that the ECO builds. Sign-off allows no more than the twelve runs, so each case
+cases that check the new rules were first kept as a patch of the bench and are
+now part of it. Sign-off allows no more than the twelve runs, so each case
 is a phase at the end of an existing run.
 
 ====  ==============  ============================================  ============================================
@@ -269,7 +269,7 @@ E1    ``reset_each``  An acquisition with L5 on, four L5 passes,    Each list dw
                       domain has not left reset in list dwell 2.    the run, and an ``ABORT`` then ends it.
 ====  ==============  ============================================  ============================================
 
-One check of every run changes with the patch. A stop of ``l5_clk`` after the
+One check of every run changes in release 1.1. A stop of ``l5_clk`` after the
 boundary sample of a capture now counts as a stop inside it, so the capture
 must be flagged. The boundary sample stays the one at the third ``l5_clk`` edge
 after the ``l1_clk`` edge that steps the count. The fourth edge, which the
@@ -286,10 +286,10 @@ one. After an L1 reset the L1 domain counts epochs of 512 words until a start
 arms it with the configured length, so a start long after the reset would put
 the epochs off the bench's grid.
 
-On the RTL of release 1.0 the patched bench fails P1, P4 and E1 and passes P2
+On the RTL of release 1.0 the bench of 1.1 fails P1, P4 and E1 and passes P2
 and P3. The lines are those of the bench check of
-``signoff run ... --only design,bench -j 3`` on a configuration whose bench is
-the patched copy:
+``signoff run ... --only design,bench -j 3`` with the bench of 1.1 on the RTL
+of 1.0:
 
 ====  ======  ==============================================================================
 case  result  run output on release 1.0
@@ -332,16 +332,16 @@ capture unit. Both cases stay, to hold the 1.1 RTL to the same behaviour.
 The runs that carry the cases pass every other check on release 1.0, and the
 nine other runs pass as before.
 
-With the RTL patch of release 1.1 (commit 9402eff) all twelve runs pass. In P1
-dwell 2 skips, and dwell 3 replays the kept capture of boundary 15 beside its
-L1 epoch 15 (``CORE_CAPTURES`` 0x01000104, ``CORE_PASSES`` 0x00080008). In P4
-the dwell of epoch 21 skips and the capture of boundary 25 is given back at the
-end (``CORE_CAPTURES`` 0x01000202, ``CORE_PASSES`` 0x00000004). P2 and P3 give
-the same lines as on release 1.0. In E1 both list dwells skip and the
-acquisition ends after three dwells (``reset_each: L5 domain down in both list
-dwells, status 00190382, core captures 02000003, passes 00000006``). The
-earlier patch of commit f07b641, without the E1 fix, fails E1 with the same
-four lines as release 1.0 and passes every other case.
+With the RTL of release 1.1 (the patch of commit 9402eff) all twelve runs
+pass. In P1 dwell 2 skips, and dwell 3 replays the kept capture of boundary 15
+beside its L1 epoch 15 (``CORE_CAPTURES`` 0x01000104, ``CORE_PASSES``
+0x00080008). In P4 the dwell of epoch 21 skips and the capture of boundary 25
+is given back at the end (``CORE_CAPTURES`` 0x01000202, ``CORE_PASSES``
+0x00000004). P2 and P3 give the same lines as on release 1.0. In E1 both list
+dwells skip and the acquisition ends after three dwells (``reset_each: L5
+domain down in both list dwells, status 00190382, core captures 02000003,
+passes 00000006``). The earlier patch of commit f07b641, without the E1 fix,
+fails E1 with the same four lines as release 1.0 and passes every other case.
 
 The cases add about 1.5 s to the bench. The table gives the simulator's wall
 time of the three runs that carry them, with the binaries of
@@ -358,7 +358,7 @@ all twelve      26.1 s       27.6 s              27.2 s
 ==============  ===========  ==================  ==================
 
 Under the full load of that machine the sign-off command itself reported 35 s
-to 43 s for the bench of release 1.0 and 38 s to 49 s for the patched bench,
+to 43 s for the bench of release 1.0 and 38 s to 49 s for the bench of 1.1,
 so its figure depends more on the other jobs than on the cases.
 
 The E1 phase adds about 0.8 ms of simulated time to ``reset_each``, most of it
@@ -374,31 +374,35 @@ all twelve      26.0 s          26.5 s
 ==============  ==============  ============
 
 ``reset_each`` is the shortest of nine runs each, the total the sum of the
-shortest of three. The bench check on the 1.1 copy with both patches counted
+shortest of three. The bench check of 1.1 before the case ``quiet`` counted
 30.5 s for the twelve runs, with no note of the 40 s limit.
 
-A second bench patch, ``eco/noise_scale_tb.patch``, lets the ``noise`` run go
-on to the model case ``quiet`` after a reset. Its files are written by
-``eco/quiet_case.py``, which also checks with the model that every pass of the
-case takes the saturated noise scale and that a scale of 0xF7FF would change
-the expected words (see Not checked). The bench check on the copy with all
-three patches passed the twelve runs in 40 s.
+In release 1.1 the ``noise`` run also goes on to the model case ``quiet`` after
+a reset. Its files are written by ``model/quiet_case.py``, beside the cases of
+``model/gen_cases.py``, and the script also checks with the model that every
+pass of the case takes the saturated noise scale and that a scale of 0xF7FF
+would change the expected words (see Not checked). The files still name
+``eco/quiet_case.py``, the script's earlier place, in their first line,
+because the bench and its cases must stay byte for byte as release 1.1 checked
+them. The bench check of 1.1 with this case passed the twelve runs in 40 s.
 
-On the same copy ``signoff run ... --only coverage -j 3`` passes with 98.75% of
-lines (2,363 of 2,393) and 97.31% of branches (1,051 of 1,080), and
-``--only mutants -j 3`` fails the bar over all modules with 25 of 30 caught. In
-control logic it catches 16 of 20. Over all modules the survivors are the four
-of release 1.0 (0, 13, 21 and 23, see below) and mutant 12, which loads the L5
-capture description in every cycle while the core side of the buffer is
-empty. The core reads the description only while the buffer is full, so no
-port changes. On release 1.0 the tool proves this mutant equivalent and draws
-another one, but on the 1.1 RTL its proof does not finish within the time
-limit. The bench without E1 on the patch of f07b641 gives the same 25 of 30
-with the same survivors, so the shortfall comes from the RTL patch, and no
-bench can catch the mutant. The same happens in control logic to a DFT start
-with no valid lane (108), which survives there. The same command on a clean
-checkout of release 1.0 gives the figures of the release column, with mutant
-12, that DFT start and a third control mutant proved equivalent.
+With that bench and the 1.1 RTL ``signoff run ... --only coverage -j 3``
+passes with 98.75% of lines (2,363 of 2,393) and 97.31% of branches (1,051 of
+1,080), and ``--only mutants -j 3`` fails the bar over all modules with 25 of
+30 caught. In control logic it catches 16 of 20. Over all modules the
+survivors are the four of release 1.0 (0, 13, 21 and 23, see below) and mutant
+12, which loads the L5 capture description in every cycle while the core side
+of the buffer is empty. The core reads the description only while the buffer
+is full, so no port changes. On release 1.0 the tool proves this mutant
+equivalent and draws another one, but on the 1.1 RTL its proof does not finish
+within the time limit. The bench without E1 on the patch of f07b641 gives the
+same 25 of 30 with the same survivors, so the shortfall comes from the RTL of
+1.1, and no bench can catch the mutant. The same happens in control logic to a
+DFT start with no valid lane (108), which survives there. The same command on
+a clean checkout of release 1.0 gives the figures of the release column, with
+mutant 12, that DFT start and a third control mutant proved equivalent. The
+missed bar stands as an open row in ``tb/pending`` under the key
+``karajo_acq:mutants:all``.
 
 Figures
 =======
@@ -438,8 +442,8 @@ is ``--only coverage,mutants --out build/so_mut``, and the one for f02fdd8 is
 ``--only design,bench,coverage,mutants --out build/so_final``, both with the
 default seed and both on RTL before the pairing fix. The release column is
 the release run (``make signoff`` at commit 35c0811, RTL with the pairing
-fix and the tests of f02fdd8). The 1.1 column is the copy with both patches
-of release 1.1, as described with the 1.1 cases above. The run of commit
+fix and the tests of f02fdd8). The 1.1 column is the RTL and bench of
+release 1.1, as described with the 1.1 cases above. The run of commit
 9c1516f, with the pairing check and fix but without the tests of f02fdd8,
 gave 98.65% of lines, 97.03% of branches and 26 of 30 and 14 of 20 mutants.
 The coverage gain comes from stimulus: a pass of one lane and repeated L5
