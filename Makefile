@@ -43,7 +43,7 @@ $(FLOW_BUILD)/pdn.inputs: $(SETUP) flow/scripts/pdn.tcl
 $(FLOW_BUILD)/place.inputs: $(SETUP) flow/scripts/place.tcl flow/scripts/scan_chains.tcl $(CONSTRAINTS)
 $(FLOW_BUILD)/cts.inputs: $(SETUP) flow/scripts/cts.tcl flow/scripts/clock_ports.tcl flow/scripts/clock_balance.tcl \
   flow/scripts/sram_clocks.tcl flow/scripts/clock_fanout.tcl \
-  flow/scripts/scan_clock.tcl $(CONSTRAINTS)
+  flow/scripts/scan_clock.tcl flow/scripts/clock_sizing.tcl flow/scripts/scan_order.tcl $(CONSTRAINTS)
 $(FLOW_BUILD)/grt.inputs: $(SETUP) flow/scripts/grt.tcl $(CONSTRAINTS)
 $(FLOW_BUILD)/drt.inputs: $(SETUP) flow/scripts/drt.tcl
 $(FLOW_BUILD)/eco.inputs: $(SETUP) flow/scripts/extract.tcl flow/scripts/eco.tcl flow/scripts/clock_rebalance.tcl $(CONSTRAINTS)
@@ -234,6 +234,7 @@ signoff: $(FLOW_BUILD)/final.gds
 	tail -n +2 $(FLOW_BUILD)/sources.toml | diff -q - <(tail -n +2 signoff/karajo_acq.sources.toml) || status=1; \
 	signoff run signoff/karajo_acq.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) clock-report || status=1; \
+	python3 scripts/goals.py --netlist $(FLOW_BUILD)/final.v --clock-report $(FLOW_BUILD)/clock_report.rpt || status=1; \
 	$(MAKE) views-check || status=1; \
 	bash scripts/xcheck.sh || status=1; \
 	exit $$status

@@ -94,6 +94,8 @@ padding on each side of a cell. The scan chains are then stitched by location
 ring, in rows that alternate direction, none ending on a synchronizer's first
 stage. ``scan_en`` and ``scan_mode`` are left free in the flow, so that repair
 buffers them like any other net, although both modes hold them constant.
+This first order only serves placement and repair, since the tree stage
+stitches the chains again by clock leaf (see "Clock trees").
 
 Every data port then gets a ``sg13g2_buf_4`` of its own beside its pin
 (``buffer_ports``), and the port nets are marked ``dont_touch`` so that
@@ -119,6 +121,23 @@ extracted resistance (0.44 ohm/um) is a fifth of the platform's Metal2
 figure, so repeaters every 600 um rather than 300 um took 0.18 ns off the core
 tree. Wider spacing gained nothing, because the builder buffers every branch
 point anyway.
+
+The builder and our own scripts place ``sg13g2_buf_16`` throughout, so in
+release 1.1 all 1,461 leaf drivers were ``sg13g2_buf_16`` with 36 fF of load
+on average, and the clock cells drew 9.47 of its 19.19 mW (run record
+"Power of release 1.1 by class"). ``clock_sizing.tcl`` therefore sizes every
+clock buffer for its load, right after the builder, from the leaves up. Each
+``sg13g2_buf_N`` reaches the same transition at N times the load of
+``sg13g2_buf_1``, so the rule is a load per unit of drive: 12 fF for a leaf
+and 4 fF above the leaves, at the slow corner with the placement estimate of
+the wire. Most leaves then come out as ``sg13g2_buf_4``, and the buffers
+above them keep their speed while their loads lose the leaves' large input
+pins. The builder's delay buffers keep their size, because their delay is
+their purpose. The bounds come from the insertion delay, not the slew:
+``scan_clk`` crosses the deepest tree in shift and had 23 ps left under its
+2.7 ns in release 1.1. Our trials at the tree stage are in the run record
+"Clock and hold power". The SRAM clock pairs and the
+fanout splits below are sized by the same rule.
 
 The builder moves each mux to the root of its tree, 0.6 to 1.3 mm from its
 port. ``clock_ports.tcl`` then puts a ``sg13g2_buf_16`` at each port and one
@@ -161,7 +180,7 @@ Read data leave an SRAM 6.56 ns after its clock at the slow corner, so each
 read port is clocked ahead of the flops that take its data. The builder hangs
 the SRAM clock pins on leaves of its macro tree, up to 1.1 mm away, and they
 came out up to 0.4 ns late. ``sram_clocks.tcl`` moves each SRAM port's clock
-pin to a pair of ``sg13g2_buf_16``, one at a tap and one beside the macro, fed
+pin to a pair of buffers, one at a tap and one beside the macro, fed
 from the ungated tree net nearest to the macro among those that arrive
 ahead of the port's flops by its lead: 0.3 ns for read ports and 0.1 ns for
 write ports.
@@ -171,10 +190,22 @@ over the fanout limit. ``clock_fanout.tcl`` splits the loads of every clock
 net over eight into groups by position, each behind a buffer.
 
 ``scan_clk`` is held low in func, so the builder leaves it alone.
-``scan_clock.tcl`` puts a ``sg13g2_buf_16`` at the port and gives each mux its
-own chain from there, one stage per 2 mm of the longest path (one on this
-floorplan), all chains with the same number of stages, so that the four
-arrivals differ only by their wire.
+``scan_clock.tcl`` gives each mux a route of its own, like a functional clock:
+a ``sg13g2_buf_16`` at the port and one more every 1.5 mm. Up to release 1.1
+a single port buffer drove the start of all four routes, a net of about
+2 mm, and each route had a second repeater halfway, so ``scan_clk`` reached
+the core mux 0.2 ns after ``core_clk`` did. The shift insertion is the core
+tree plus that route, and it had only 23 ps of room.
+
+Once the trees stand, ``scan_order.tcl`` stitches the chains again, each
+domain in the order of a walk down its tree: the flops of a leaf one after
+the other, then the branches of each net, nearest first. In release 1.1 the
+chains followed rows, and 5,637 of 9,592 hops joined flops on two different
+leaves, whose skew in shift was covered by hold delay cells on the SCD pins.
+In the new order about 85% of the hops stay on one leaf net and most of the
+rest join leaves with a common parent. Every chain keeps its ``scan_in`` and
+``scan_out`` bit and its domain, and the ``scan_out`` gate moves to the new
+last flop.
 
 The trunks have no wide rule. A rule of twice the width and spacing on
 Metal4 and Metal5 was given to every clock net that runs from clock buffer to
@@ -232,8 +263,17 @@ one. Slew, capacitance and setup are repaired under incremental global
 routing, since a long net that repair buffers reads far too short from
 placement, with margins of 20% on slew and capacitance and 0.3 ns on setup,
 because extraction reads long nets heavier than global routing does. Func
-hold follows with a margin of 0.1 ns, then a fresh global route with every
-buffer in place and a last setup round.
+hold follows, then a fresh global route with every buffer in place and a last
+setup round.
+
+Both hold repairs at this stage use a margin of 0.05 ns. The SDC already
+carries the 50 ps hold uncertainty and the 5% derates that sign-off applies,
+so a margin only covers the difference between these parasitics and
+extraction, and the ECO stage repairs whatever extraction still finds, with
+the same margin. Release 1.1 used 0.2 ns in func here. At that step its worst
+hold slack was -0.007 ns, yet 7,608 endpoints lay under the margin, and the
+repair gave them 6,862 of the layout's 7,584 hold delay cells, most on scan
+hops (run record "Power of release 1.1 by class").
 
 Antennas are then fixed with ``sg13g2_antennanp`` diodes, and filler cells
 (``sg13g2_fill_1`` and ``sg13g2_fill_2``, no decap, whose Metal1 breaks M1.b)
@@ -251,6 +291,38 @@ where such a strap crosses a block strap, not along the whole strap.
 ``scripts/power_sources.tcl`` writes the points from the power grid stage into
 ``signoff/karajo_acq.sources.toml``, and ``make signoff`` fails if the grid
 has moved since that file was written.
+
+Power and area goals
+====================
+
+Release 1.2 is the 1.1 design on a new layout that spends less power, with
+every limit of the specification still met. Its goals stand in the sign-off
+configuration, or in ``scripts/goals.py`` where ``signoff`` has no figure,
+which ``make signoff`` runs after the clock report.
+
+=====================  ============  =============================================
+goal                   bound         derivation
+=====================  ============  =============================================
+``power_mw``           16.3 mW       15% below the 19.19 mW of 1.1 (run 28)
+``clock_power_mw``     6.9 mW        25% below the 9.25 mW of 1.0 (run 23)
+``cell_area_um2``      1,239,425     below the 1,239,426 um2 of 1.1 (run 28)
+hold delay cells       3,792         half of the 7,584 of 1.1 (run 28)
+room in clock report   0.15 ns       under every insertion, skew, tree and
+                                     spread limit that the clock report checks
+=====================  ============  =============================================
+
+Nearly all of the power is clock. In 1.1 the clock cells drew 9.47 mW and the
+flops 8.63 mW, almost all of it internal power at their clock pins, so the
+sizes of the clock buffers decide the first goal and the second. Hold cells
+drew only 0.21 mW, so their count is a goal of its own, met by the margin and
+the scan order above. The room of 0.15 ns is what the clock report must keep
+for the drift between layouts of the same design. ``scripts/goals.py`` counts
+the hold delay cells of ``final.v`` and reads the room from
+``clock_report.rpt``. It fails on a missing file or a report that it cannot
+read, and a missed goal passes only while it is listed in ``tb/pending``
+under ``hold_cells`` or ``clock_room``. On the files of release 1.1 it fails
+with 7,584 hold cells and 23 ps of room under the ``scan_clk`` insertion
+limit.
 
 Last repair on extracted parasitics
 ===================================

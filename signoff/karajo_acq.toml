@@ -26,6 +26,21 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 mode = "func"
 workload = "test=workload"
 
+# Power and area of release 1.2 against release 1.1 (run 28: 19.19 mW in
+# all, 1,239,426 um2 of cells) and release 1.0 (run 23: 9.25 mW in the clock
+# network). The flow document, "Power and area goals", derives each bound.
+[[goal]]
+figure = "power_mw"
+max = 16.3
+
+[[goal]]
+figure = "clock_power_mw"
+max = 6.9
+
+[[goal]]
+figure = "cell_area_um2"
+max = 1239425
+
 # clock-domain crossings
 [[crossing]]
 scheme = "reset"

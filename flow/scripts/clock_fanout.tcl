@@ -1,12 +1,13 @@
 # Clock nets over the fanout limit, sourced by the tree stage
 # The tree builder left the roots of some gated branches with 32 loads, over
 # Liberty's limit of 8. Their loads are split by position into groups of at
-# most eight, each behind a buffer at its centre.
+# most eight, each behind a buffer at its centre, sized for its group.
 
 set fanout_limit 8
 set group_buffer [[ord::get_db] findMaster sg13g2_buf_16]
 set block [ord::get_db_block]
 set split 0
+set group_buffers {}
 
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -54,8 +55,12 @@ foreach net [$block getNets] {
     [$buffer findITerm X] connect $branch
     $buffer setLocation [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]
     $buffer setPlacementStatus PLACED
+    lappend group_buffers $buffer
     incr split
   }
   puts "clock fanout: [$net getName] $count loads in [llength $clusters] groups"
 }
 puts "clock fanout: $split buffers"
+if {[llength $group_buffers]} {
+  size_clock_buffers $group_buffers
+}

@@ -22,6 +22,10 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_
 # The builder moves each mux to the root of its tree, so the port repeaters
 # follow the tree.
 source [file join [file dirname [info script]] clock_ports.tcl]
+
+# every buffer of the trees sized for its load
+source [file join [file dirname [info script]] clock_sizing.tcl]
+size_clock_buffers
 detailed_placement
 save_stage cts_tree
 
@@ -31,6 +35,7 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 source [file join [file dirname [info script]] sram_clocks.tcl]
 source [file join [file dirname [info script]] clock_fanout.tcl]
 source [file join [file dirname [info script]] scan_clock.tcl]
+source [file join [file dirname [info script]] scan_order.tcl]
 detailed_placement
 
 # Shift hold

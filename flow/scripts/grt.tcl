@@ -51,10 +51,19 @@ pin_access
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/grt_congestion.rpt -verbose
 annotate_routed
 
+# Hold margin
+# The SDC already holds the 50 ps hold uncertainty and the 5% derates that
+# sign-off applies, so the margin only covers the gap between these
+# parasitics and extraction. The ECO stage repairs whatever extraction still
+# finds with the same 0.05 ns, with every routed cell in place. A margin of
+# 0.2 ns here padded 5,426 endpoints of release 1.1 whose worst slack was
+# -0.007 ns, most of its hold delay cells.
+set hold_margin 0.05
+
 # hold in shift
 # Every flop hangs on scan_clk here, so paths between the trees count.
 report_worst_slack -min -digits 3
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/grt_congestion_shift.rpt
 
@@ -84,7 +93,7 @@ estimate_parasitics -global_routing
 repair_setup
 annotate_routed
 report_worst_slack -min -digits 3
-repair_timing -hold -hold_margin 0.2
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/grt_congestion_final.rpt
 estimate_parasitics -global_routing

@@ -121,6 +121,7 @@ proc remove_unloaded {net} {
 estimate_parasitics -placement
 set flop_arrivals [flop_latencies]
 set moved 0
+set pair_buffers {}
 foreach sram [[ord::get_db_block] getInsts] {
   if {![[$sram getMaster] isBlock]} continue
   foreach port {A B} {
@@ -189,6 +190,7 @@ foreach sram [[ord::get_db_block] getInsts] {
       [$buffer findITerm X] connect $net
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
+      lappend pair_buffers $buffer
     }
     $clock_pin disconnect
     $clock_pin connect $net
@@ -200,3 +202,7 @@ foreach sram [[ord::get_db_block] getInsts] {
   }
 }
 puts "sram clocks: $moved ports moved"
+
+# The buffer beside the pin drives a single SRAM clock pin, so the pairs are
+# sized for their load like the rest of the tree.
+size_clock_buffers $pair_buffers
