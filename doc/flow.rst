@@ -128,9 +128,10 @@ on average, and the clock cells drew 9.47 of its 19.19 mW (run record
 "Power of release 1.1 by class"). ``clock_sizing.tcl`` therefore sizes every
 clock buffer for its load, right after the builder, from the leaves up. Each
 ``sg13g2_buf_N`` reaches the same transition at N times the load of
-``sg13g2_buf_1``, so the rule is a load per unit of drive: 12 fF for a leaf
+``sg13g2_buf_1``, so the rule is a load per unit of drive: 10 fF for a leaf
 and 4 fF above the leaves, at the slow corner with the placement estimate of
-the wire. Most leaves then come out as ``sg13g2_buf_4``, and the buffers
+the wire. Most leaves then come out as ``sg13g2_buf_4``, the heaviest as
+``sg13g2_buf_8``, and the buffers
 above them keep their speed while their loads lose the leaves' large input
 pins. The builder's delay buffers keep their size, because their delay is
 their purpose. The bounds come from the insertion delay, not the slew:
@@ -183,7 +184,9 @@ came out up to 0.4 ns late. ``sram_clocks.tcl`` moves each SRAM port's clock
 pin to a pair of buffers, one at a tap and one beside the macro, fed
 from the ungated tree net nearest to the macro among those that arrive
 ahead of the port's flops by its lead: 0.3 ns for read ports and 0.1 ns for
-write ports.
+write ports. A net that already drives eight loads is passed over, because
+the tap would make it nine and the fanout split would then add a stage to
+all of its branches.
 
 The builder also left the roots of eight gated branches with 32 loads each,
 over the fanout limit. ``clock_fanout.tcl`` splits the loads of every clock

@@ -5,9 +5,9 @@
 # at N times the load of sg13g2_buf_1 (0.16 ns at 23.4 fF a unit of drive at
 # the slow corner), and its internal energy and input capacitance grow with N
 # as well. Each buffer takes the smallest size whose load stays within a
-# share of its drive. A leaf may carry 12 fF a unit (0.10 ns of transition and
-# about 0.18 ns of delay at the slow corner), which puts most leaves on
-# sg13g2_buf_4. Buffers above the leaves carry 4 fF a unit, which keeps most
+# share of its drive. A leaf may carry 10 fF a unit (0.08 ns of transition and
+# about 0.17 ns of delay at the slow corner), which puts most leaves on
+# sg13g2_buf_4 and the heaviest, often the furthest, on sg13g2_buf_8. Buffers above the leaves carry 4 fF a unit, which keeps most
 # of them on sg13g2_buf_16 at about 0.13 ns a stage, because scan_clk crosses
 # the deepest tree in shift and has had only 23 ps left under its 2.7 ns of
 # insertion. Their loads still fall by the leaves' input pins (15.9 fF down to
@@ -16,7 +16,7 @@
 # leaf wire takes most of its share.
 
 set clock_buffer_sizes {2 4 8 16}
-set clock_leaf_load_per_drive 12.0e-15
+set clock_leaf_load_per_drive 10.0e-15
 set clock_tree_load_per_drive 4.0e-15
 
 proc clock_buffer_master {load height} {

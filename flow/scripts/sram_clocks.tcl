@@ -162,9 +162,17 @@ foreach sram [[ord::get_db_block] getInsts] {
     set pin_y [$box yMin]
     set best ""
     set best_distance ""
+    # A net that already drives eight loads is passed over, since the tap
+    # would make it nine and the fanout split after this script would then
+    # add a stage to every branch of it.
     foreach entry [tree_nets $clock] {
       lassign $entry net arrival
       if {$arrival > $target - 0.25 || $arrival < $target - 0.5} continue
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { incr loads }
+      }
+      if {$loads >= 8} continue
       lassign [[[$net getFirstOutput] getInst] getLocation] x y
       set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
       if {$best eq "" || $distance < $best_distance} {
