@@ -221,6 +221,16 @@ net extracted whole from the database before the ECO stage. The rule was
 taken out again, and the trunks keep the default width on Metal4 and Metal5.
 The run record "Clock trees by design" has the steps and figures.
 
+The rule was tried once more on the trees of release 1.2 (571 nets, run 36),
+with the ECO stage's tree rebalance left out, so that no clock net was among
+the nets that the ECO stage routes again. The trunks extracted whole from the
+routed database, but after the first ECO round 136 drivers were partly
+unannotated again, all of them trunks (``clknet_0_core_root_clk_regs`` among
+them), although none of them had been routed again. The wide segments are
+therefore lost in the ECO stage's incremental routing of other nets, not in a
+reroute of the trunks, and keeping the clock nets out of it does not help.
+The trunks keep the default width.
+
 The clock report takes each register clock pin's arrival as the mean of its
 early and late rise, as sign-off does. Insertion is the latest flop, skew the
 latest less the earliest flop, and a tree's own insertion is counted from its
