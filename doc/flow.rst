@@ -137,7 +137,12 @@ pins. The builder's delay buffers keep their size, because their delay is
 their purpose. The bounds come from the insertion delay, not the slew:
 ``scan_clk`` crosses the deepest tree in shift and had 23 ps left under its
 2.7 ns in release 1.1. Our trials at the tree stage are in the run record
-"Clock and hold power". The SRAM clock pairs and the
+"Clock and hold power". Before the sizing, every buffer that drives only
+registers is moved to the centre of its sinks when it lies more than 100 um
+from it. The builder had left 32 such buffers on the lane trees up to 553 um
+from their flops, across an SRAM strip from them, and in the release
+candidate (run 35) the routed wire gave 17 flops up to 196 ps of clock slew at
+typical, over the 150 ps limit. The SRAM clock pairs and the
 fanout splits below are sized by the same rule.
 
 The builder moves each mux to the root of its tree, 0.6 to 1.3 mm from its

@@ -104,3 +104,45 @@ proc size_clock_buffers {{insts {}}} {
   puts "clock sizing: $changed of [llength $buffers] clock buffers resized"
   return $changed
 }
+
+# Leaf buffers beside their sinks
+# The builder left some branch points of the gated lane trees driving flops
+# directly from up to 450 um away, and those flops saw 196 ps of clock slew
+# at typical after routing, over the 150 ps limit. A buffer that drives only
+# registers is moved to the centre of its sinks when it lies more than
+# 100 um (the cluster diameter) from it, so the long wire moves above it,
+# where a stronger buffer drives it.
+proc place_leaf_buffers {} {
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set net [clock_buffer_net $inst]
+    if {$net eq ""} continue
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {![$master isSequential] || [$master isBlock]} {
+        set leaf 0
+        break
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+    if {!$leaf || !$count} continue
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+    lassign [$inst getLocation] inst_x inst_y
+    if {abs($x - $inst_x) + abs($y - $inst_y) <= 100000} continue
+    puts [format "clock sizing: %s moved %.0f um to its %d sinks" [$inst getName] \
+      [expr {(abs($x - $inst_x) + abs($y - $inst_y)) / 1000.0}] $count]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  puts "clock sizing: $moved leaf buffers moved beside their sinks"
+}

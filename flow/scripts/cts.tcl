@@ -25,6 +25,7 @@ source [file join [file dirname [info script]] clock_ports.tcl]
 
 # every buffer of the trees sized for its load
 source [file join [file dirname [info script]] clock_sizing.tcl]
+place_leaf_buffers
 size_clock_buffers
 detailed_placement
 save_stage cts_tree
