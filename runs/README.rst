@@ -38,6 +38,15 @@ run  record                stage  WNS       TNS       hold      overflow  DRC  c
 26   23_eco_1_1_signoff    eco    +0.088 s  0.000 s   +0.063 s  0         0    1,239,426
 27   23_eco_1_1_signoff    eco    +0.088 s  0.000 s   +0.063 s  0         0    1,239,426
 28   24_release_1_1        eco    +0.088 s  0.000 s   +0.063 s  0         0    1,239,426
+29   26_clock_hold_power   grt    0.000     0.000     +0.158    0         \-   \-
+30   26_clock_hold_power   grt    0.000     0.000     +0.053    0         \-   \-
+31   26_clock_hold_power   cts    0.000     0.000     +0.031    \-        \-   \-
+32   26_clock_hold_power   cts    0.000     0.000     +0.031    \-        \-   \-
+33   26_clock_hold_power   cts    0.000     0.000     +0.031    \-        \-   \-
+34   26_clock_hold_power   cts    0.000     0.000     +0.030    \-        \-   \-
+35   27_candidate_1_2      eco    +0.060 s  0.000 s   +0.036 s  0         0    1,077,400
+36   27_candidate_1_2      eco    \-        \-        \-        \-        \-   \-
+37   27_candidate_1_2      grt    0.000     0.000     +0.044    0         \-   \-
 ===  ====================  =====  ========  ========  ========  ========  ===  ===============
 
 Runs 1 to 6 are on earlier netlists, as the RTL changed between them; the cell
@@ -101,3 +110,15 @@ empty ``build/``, and ``signoff run signoff/karajo_acq_eco.toml --release``
 on the same build. Its row gives the ECO layout. Its 1.0 databases have run
 23's md5 sums and its ECO ``final.odb`` has run 27's, and the ``record`` item
 of each configuration held all 35 figures of ``signoff.csv``.
+
+Runs 29 to 37 lay out the 1.1 RTL, now the main line, from synthesis. Run 29
+is commit 668f980 through global routing with the flow of release 1.1, and
+runs 30 to 34 are trials of the clock buffer sizing, the scan order and the
+hold margin on run 29's placement (record "Clock and hold power"), judged at
+the tree stage and, for run 30, at global routing. Run 35 is ``make signoff
+THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh clone of 50531e0 with an
+empty ``build/`` (record "Release candidate 1.2"); it failed ``signoff`` on
+clock slew. Run 36 tried the trunk rule again and was stopped after the first
+ECO round. Run 37 is commit 224f71c through global routing on run 29's
+placement, with the fix for run 35's clock slew. ``signoff.csv`` still holds
+the figures of runs 22 and 27, since run 35 is not a release.
