@@ -21,8 +21,11 @@ The tool's verdict and our goal script, in the same run::
 
 ``record`` is not applicable because the run wrote its 33 figures with
 ``--record``. That file was not committed, since the run is not a release.
-The floorplan check and the scan flush of all eight chains (1,581 cycles)
-passed, and so did DRC and LVS.
+The floorplan check, the scan flush of all eight chains (1,581 cycles), the
+supply feed points, the clock report (every limit met), the read-back of
+every view (``VIEWS CHECK PASS``) and the four-state run (``XCHECK PASS``)
+passed, and so did DRC and LVS. make exited with 2, on the ``signoff`` and
+``clock_room`` failures.
 
 The failing item::
 
@@ -77,7 +80,7 @@ coverage, lines and branches       98.75%, 97.31%      98.75%, 97.31%
 mutants caught, all and control    25 and 16           25 and 16
 scan shift through every chain     pass                pass (1,581 cycles)
 DRC, LVS                           clean, clean        clean, clean
-time, synthesis to last step       4 h 1 min (with     RUN_TIME
+time, synthesis to last step       4 h 1 min (with     3 h 27 min
                                    the ECO branch)
 =================================  ==================  ==================
 
