@@ -24,7 +24,7 @@ The tool's verdict and our goal script, in the same run::
 The floorplan check, the scan flush of all eight chains (1,581 cycles), the
 supply feed points, the clock report (every limit met), the read-back of
 every view (``VIEWS CHECK PASS``) and the four-state run (``XCHECK PASS``)
-passed, and so did DRC and LVS. make exited with 2, on the ``signoff`` and
+passed, and so did DRC and LVS. make ended with an error, from the ``signoff`` and
 ``clock_room`` failures.
 
 The failing item::
