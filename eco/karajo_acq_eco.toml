@@ -1,0 +1,162 @@
+# Karajo-ACQ ECO 1.1 sign-off configuration: the L5 pairing fix on the 1.0 layout
+include = ["signoff/karajo_acq.limits.toml", "signoff/karajo_acq.sources.toml"]
+design = "eco/design.json"
+patience = 4
+
+[files]
+synth = "build/eco/synth.v"
+odb = "build/eco/final.odb"
+gds = "build/eco/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/karajo_acq_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/karajo_acq_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# The ECO starts from the 1.0 final database, and only the changed cones,
+# their clock and scan hookup and the repair after them may differ.
+[frozen]
+start = "build/flow/final.odb"
+keep = ["ports", "pins", "pin_order", "outline"]
+
+# Size of the ECO. The cone copy of the pairing patch adds 1,386 cells (208
+# registers, 1,082 gates of the new cones, 22 clock leaf buffers, 67 fanout
+# buffers and 7 ties), removes 203 and touches 1,976 nets. The bounds leave
+# 15% more for the repair rounds, twice the touched nets for the neighbours
+# that detailed routing moves, and moves only for cells that repair resizes.
+[[goal]]
+figure = "cells_added"
+max = 1600
+
+[[goal]]
+figure = "cells_removed"
+max = 240
+
+[[goal]]
+figure = "cells_resized"
+max = 100
+
+[[goal]]
+figure = "cells_moved"
+max = 100
+
+[[goal]]
+figure = "nets_rerouted"
+max = 4000
+
+[power]
+mode = "func"
+workload = "test=workload"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "l1_rst_n", "l5_rst_n", "ring_rst_n"]
+reason = "each reset asserts asynchronously and releases through a two-stage reset_sync in every domain that it clears"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_l1_capture.u_handoff.capture_pointer", "u_l5_capture.u_handoff.capture_pointer", "u_l1_link.release_pointer", "u_l5_link.release_pointer"]
+reason = "one-entry queue pointers of the capture buffers, one bit each way through sync_2ff"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_l1_link.arm_level", "u_l5_link.arm_level", "u_l1_capture.u_handoff.u_link.state", "u_l5_capture.u_handoff.u_link.state", "u_l1_link.u_link.state", "u_l5_link.u_link.state", "u_ring_link.u_link.state", "u_ring_node.u_link.state"]
+reason = "arm levels and link handshake states, each bit Gray-stepped and taken through sync_2ff"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.start_toggle", "u_ring_node.abort_toggle", "u_ring_link.done_toggle", "u_ring_link.aborted_toggle", "u_ring_link.l1_reset_toggle", "u_ring_link.busy_level", "u_l1_capture.ms_count"]
+reason = "event toggles and status levels between ring and core, and the 24-bit Gray epoch count of L1 into the L5 domain, which steps at most once in 124 us"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_status_sync.request", "u_core_status_sync.acknowledge", "u_l1_status_sync.request", "u_l1_status_sync.acknowledge", "u_l5_status_sync.request", "u_l5_status_sync.acknowledge"]
+reason = "request and acknowledge of the status snapshots read over the ring"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_reset.u_l5_stop.ack"]
+reason = "L5 stopped level, taken by core and ring through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_status_sync.src_snapshot", "u_l1_status_sync.src_snapshot", "u_l5_status_sync.src_snapshot"]
+to = ["u_core_status_sync.dst_data", "u_l1_status_sync.dst_data", "u_l5_status_sync.dst_data"]
+reason = "snapshot held by the source from its request until the acknowledge returns, loaded on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_l1_capture.u_handoff.info", "u_l5_capture.u_handoff.info"]
+to = ["u_l1_link.info", "u_l5_link.info"]
+reason = "capture description held until the release is seen, loaded on the synchronized capture pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_l1_link.arm_gen_level", "u_l1_link.arm_config", "u_l5_link.arm_gen_level", "u_l5_link.arm_config"]
+to = ["u_l1_capture.u_handoff.generation", "u_l1_capture.u_handoff.config_out", "u_l5_capture.u_handoff.generation", "u_l5_capture.u_handoff.config_out"]
+reason = "arming data written only while disarmed, loaded on the rising edge of the synchronized arm level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.cfg"]
+to = ["u_control.u_sequencer.cfg", "u_control.u_sequencer.arm_l5", "u_control.u_sequencer.select_limit"]
+reason = "configuration registers are not written while busy, and the sequencer loads them on the synchronized start toggle"
+
+# scan added by the flow
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after placement; scan_out is tied low in the RTL and driven by the last flop of each chain, gated by scan_mode"
+
+# project faults, planted in the 1.0 RTL and run on its patched copy
+[[fault]]
+patch = "tests/faults/xcheck_queue_reset.patch"
+command = "make eco-xcheck"
+says = "XCHECK FAIL"
+
+[[fault]]
+patch = "tests/faults/xcheck_stop_count_reset.patch"
+command = "make eco-xcheck"
+says = "XCHECK FAIL"
+
+# registers that synthesis moved
+[[retimed]]
+registers = ["u_back.u_norm.pick_index"]
+reason = "Yosys folds the L5 increment table and its registered index into a ROM with a clocked read port, so the index has no flop of its own"
+
+# Coverage points that no input reaches
+[[coverage.exclude]]
+module = "acq_back"
+text = ["if (lanes >= 6'd30) begin"]
+reason = "With LANES at 24 a pass has at most 24 lanes, so three groups of ten never occur."
+
+[[coverage.exclude]]
+module = "sequencer"
+text = ["end else if (remaining == 11'd2) begin"]
+reason = "With LANES at 24 an L5 pass takes two phases, so two remaining phases always take the arm above."
+
+[[coverage.exclude]]
+module = "doppler_fft"
+text = ["if (lanes == 6'd0) begin"]
+reason = "The sequencer issues a pass only while phases remain, so every pass reaches the DFT with at least one valid lane."
+
+[[coverage.exclude]]
+module = "sequencer"
+text = ["default: begin"]
+reason = "The state register only takes the eleven enumerated codes from reset, so the arm for unused codes is never reached."
+
+[[coverage.exclude]]
+module = "phase_loader"
+text = ["default: begin"]
+reason = "The state register only takes the seven enumerated codes from reset, so the arm for the unused code is never reached."
