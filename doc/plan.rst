@@ -120,31 +120,61 @@ port repeaters, ties and the scan output gates.
 Numbers used throughout
 =======================
 
-==========================  ================================  ===========================
-quantity                    value                             derivation
-==========================  ================================  ===========================
+==========================  ===================================  ===========================
+quantity                    value                                derivation
+==========================  ===================================  ===========================
 core clock                  120 MHz, 8.333 ns
-L1 decimated rate           4.092 Msps                        16.368 Msps / 4
-L1 samples per millisecond  4,092                             2 per half-chip of C/A
-L5 samples per millisecond  20,460                            1 per L5 half-chip
-capture length ``N``        512 words (64 to 512, step 16)    register ``CAP_WORDS``
-L1 samples per capture      8N - 4 (4,092)                    8 samples per word
-L5 samples per capture      40N - 20 (20,460)                 5 times the L1 count
-L5 words per capture        ceil((40N - 20)/16) (1,279)       16 samples per word
-L1 pass                     4N - 2 cycles (2,046) + at most   54     2 samples a cycle
-L5 pass                     20N - 10 cycles (10,230) + overh  ead
-window                      up to 1,024 phases x 16 bins      register ``WIN_LEN``
-full-window dwell           ceil(WIN_LEN/LANES) L1 passes     43 at 24 lanes
-L5 phases per pass          G = floor(LANES/10)               2 at 24 lanes
-L5 passes per dwell         at most 11                        113,300 cycles, inside 1 ms
-==========================  ================================  ===========================
+L1 decimated rate           4.092 Msps                           16.368 Msps / 4
+L1 samples per millisecond  4,092                                2 per half-chip of C/A
+L5 samples per millisecond  20,460                               1 per L5 half-chip
+capture length ``N``        512 words (64 to 512, step 16)       register ``CAP_WORDS``
+L1 samples per capture      8N - 4 (4,092)                       8 samples per word
+L5 samples per capture      40N - 20 (20,460)                    5 times the L1 count
+L5 words per capture        ceil((40N - 20)/16) (1,279)          16 samples per word
+L1 pass, start to start     the longer of 4N + LANES/2 + 9       replay or back end, below
+                            and 32 LANES + 88 cycles (2,069)
+L5 pass                     20N - 10 cycles (10,230) + overhead  2 samples a cycle
+window                      up to 1,024 phases x 16 bins         register ``WIN_LEN``
+full-window dwell           ceil(WIN_LEN/LANES) L1 passes        43 at 24 lanes
+L5 phases per pass          G = floor(LANES/10)                  2 at 24 lanes
+L5 passes per dwell         at most 11                           113,300 cycles, inside 1 ms
+==========================  ===================================  ===========================
+
+An L1 pass is bound by its replay or by the back end, whichever is longer. The
+replay reads a word every four cycles and delivers ``4N - 2`` sample pairs, one
+a cycle. Its last partial sums are written ``LANES/2 + 11`` cycles after the
+last pair, when the partial-sum chain has drained, so the replay takes
+``4N + LANES/2 + 9`` cycles from start to start (2,069 at 24 lanes and 2,073 at
+32 lanes, at 512 words). When the last interval, ``N/4 - 2`` pairs, is shorter
+than the drain of ``LANES/2`` cycles, its capture waits for the difference. The DFT and test of a pass run during the next pass,
+and a pass starts only when the test of the pass two before it has ended.
+The back end of a pass takes ``32 LANES + 88`` cycles (856 at 24 lanes and
+1,112 at 32 lanes): two DFT sweeps of 16 cycles a lane, three idle frames of
+16 cycles between them while the last powers of the first sweep leave the DFT
+and the noise scale is divided, and 40 cycles from the end of the second sweep
+until its last cell is tested and the next pass starts. When the scale
+saturates at 65,535 the divider skips its 16 steps and the sweeps are two
+frames apart, 16 cycles less. The back end is the longer below 224 words
+at 24 lanes and below 272 words at 32 lanes. The second pass of a dwell starts
+after the replay of the first alone, because the back end is still empty, and
+where the back end is the longer the third starts one cycle later than the
+back end's figure (857 cycles at 24 lanes).
 
 A dwell uses one L1 capture and, in a list dwell with L5 on, one L5 capture. In
-the steady state an acquisition repeats every two milliseconds: L1 is captured in
-the even millisecond and replayed in the odd one, L5 is captured in the odd
-millisecond and replayed in the following even one. Both buffers are released as
-soon as their passes end, and a capture starts at the first millisecond boundary
-at which its buffer is free, so the block settles into this rhythm by itself.
+the steady state at 512 words an acquisition repeats every two milliseconds: L1
+is captured in the even millisecond and replayed in the odd one, L5 is captured
+in the odd millisecond and replayed in the following even one. Both buffers are
+released as soon as their passes end, and a capture starts at the first
+millisecond boundary at which its buffer is free, so the block settles into this
+rhythm by itself.
+
+At shorter captures the epoch shrinks with ``N`` while the back end of a pass
+does not, so a dwell of many passes spans more than one epoch and the next dwell
+takes a later capture. At 64 words an epoch is about 14,900 cycles, and a
+full-window dwell at 24 lanes (43 passes, nearly all of 856 cycles) releases its
+L1 buffer about 35,700 cycles, 2.4 epochs, after it starts. Its capture is
+epoch ``E``, so the buffer is free again only at boundary ``E+4``, and the next
+dwell takes epoch ``E+4``.
 
 Samples
 =======
