@@ -126,8 +126,9 @@ below 0 (older)    released unread                           released unread
                    evidence
 =================  ========================================  ======================
 
-Every later dwell has an L1 epoch at least two above the one before, so a kept
-capture is either replayed or released by a later dwell. It is also released
+Every later dwell has an L1 epoch at least one above the one before, and two
+above unless ``l1_clk`` stopped before the next epoch began, so a kept capture is
+either replayed or released by a later dwell. It is also released
 unread at the end of the acquisition, at the next start and at a reset of the
 core or the L5 domain. The block plan gives the reason for the rule.
 ``CORE_L1_READ`` and ``CORE_L5_READ`` show the pair that the last passes used.

@@ -547,12 +547,14 @@ capture stays for a later dwell, which may pair it. A dwell that finds an older
 capture while it waits skips as well, because boundary ``E+1`` has then passed
 with the buffer in use. Once the dwell can no longer take L5 evidence, a
 capture of lag 1 or less is given back unread, because every later dwell has an
-L1 epoch of ``E+2`` or more, and a newer one stays. The interface specification
+L1 epoch of ``E+2`` or more unless ``l1_clk`` stopped before epoch ``E+1``
+began, and a newer one stays. The interface specification
 gives the outcomes as a table (Samples, Pairing of L1 and L5 captures).
 
 A kept capture cannot hold the L5 buffer for good. Each dwell takes an L1
-capture at least two epochs after the one before, so the lag of a kept capture
-falls by two or more with every dwell until one pairs it or gives it back. The
+capture at least one epoch after the one before, and two unless ``l1_clk``
+stopped before the next epoch began, so the lag of a kept capture falls with
+every dwell until one pairs it or gives it back. The
 end of the acquisition, a start (through the arming generation) and a reset of
 the core or of the L5 domain give it back as well. The compare is exact while a
 capture waits less than 2^23 epochs, which only a long ``core_clk`` stop in the
