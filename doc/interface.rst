@@ -248,9 +248,10 @@ addr     name            acc   bits                                             
                                [26:16] ``WIN_LEN`` (1 to 1,024)
 0x04     ``DOPPLER``     RW    L1 NCO word, two's complement                          0
 0x05     ``CODE``        RW    [9:0] ``CA_G2_INIT``, [28:16] ``L5_XB_INIT``           0x0000_03FF
-0x06     ``TEST``        RW    [7:0] ``ACCEPT_TH``, [15:8] ``DISMISS_TH`` (signed),   0x0224_E064
-                               [19:16] ``L5_PASSES`` (0 to 11), [22:20]
-                               ``PSUM_SHIFT_L1``, [26:24] ``PSUM_SHIFT_L5``
+0x06     ``TEST``        RW    [7:0] ``ACCEPT_TH`` (signed), [15:8]                   0x0224_E064
+                               ``DISMISS_TH`` (signed), [19:16] ``L5_PASSES``
+                               (0 to 11), [22:20] ``PSUM_SHIFT_L1``, [26:24]
+                               ``PSUM_SHIFT_L5``
 0x07     ``CAPTURE``     RW    [9:0] ``CAP_WORDS`` (64 to 512, a multiple of 16),     0x0800_0200
                                [23:16] ``L5_START_DELAY``, [31:24] ``MAX_DWELLS``
 0x08     ``L5``          RW    [14:0] ``L5_PHASE_ADJ`` (0 to 20,459),                 0x0001_0000
@@ -261,7 +262,8 @@ The reset ``ACCEPT_TH`` of 100 lies above the largest L1 increment, so no cell
 is accepted on the evidence of one dwell. Values outside a field's range are taken as follows: ``WIN_START`` modulo
 2,046, ``WIN_LEN`` of 0 or above 1,024 as 1,024, ``L5_PASSES`` above 11 as 11,
 ``CAP_WORDS`` rounded down to a multiple of 16 and limited to 64 to 512,
-``L5_PHASE_ADJ`` modulo 20,460, and ``MAX_DWELLS`` of 0 as 1.
+``L5_PHASE_ADJ`` modulo 20,460, and ``MAX_DWELLS`` of 0 as 1. A read returns
+each field as taken, with unused bits 0.
 
 Capture and core status
 -----------------------
@@ -278,13 +280,17 @@ addr     name                   bits
                                 [25:16] words in the last capture
 0x11     ``L1_CHECKSUM``        checksum of the last capture
 0x12     ``L1_EPOCH``           [23:0] epoch of the last capture (mod 2^24)
-0x13     ``L1_MONITOR``         [15:0] set magnitude bits of I and Q in the last 16,368
-                                samples, [23:16] stops since the L1 reset (mod 256)
+0x13     ``L1_MONITOR``         [15:0] set magnitude bits of I and Q in the last complete
+                                block of 16,368 taken samples, blocks counted from the
+                                L1 reset, [23:16] stops since the L1 reset (mod 256),
+                                each counted when ``stop_l1_ack`` rises
 0x14     ``L5_CAPTURE``         as 0x10, for L5, with the word count in [26:16]
 0x15     ``L5_CHECKSUM``        checksum of the last L5 capture
 0x16     ``L5_START``           [23:0] index of the last capture's first sample (mod 2^24)
-0x17     ``L5_MONITOR``         [15:0] set magnitude bits in the last 20,460 samples,
-                                [23:16] stops since the L5 reset, [24] L5 stopped
+0x17     ``L5_MONITOR``         [15:0] set magnitude bits in the last complete block of
+                                20,460 taken samples, blocks counted from the L5 reset,
+                                [23:16] stops since the L5 reset, each counted when
+                                ``stop_l5_ack`` rises, [24] L5 stopped
 0x20     ``CORE_STATE``         [0] busy, [1] list mode, [7:4] sequencer state,
                                 [15:8] dwell number, [25:16] list length
 0x21     ``CORE_CAPTURES``      [7:0] L1 captures used, [15:8] captures released unread,
@@ -295,14 +301,17 @@ addr     name                   bits
 0x24     ``CORE_L5_READ``       [10:0] words read in the last L5 pass,
                                 [31:16] bits [15:0] of that capture's first sample
 0x25     ``CORE_L5_CHECKSUM``   checksum of the words read in the last L5 pass
-0x26     ``CORE_CYCLES``        [15:0] cycles of the last L1 pass, start to start,
-                                [31:16] cycles of the last compaction
+0x26     ``CORE_CYCLES``        [15:0] cycles between the starts of the last two L1
+                                passes of one dwell, [31:16] cycles of the last
+                                compaction
 0x27     ``CORE_REPORTS``       [15:0] reports transferred, [31:16] accepts deferred
                                 for a full queue
-0x28     ``CORE_PASSES``        [15:0] L1 passes, [31:16] L5 passes, since the start
+0x28     ``CORE_PASSES``        [15:0] L1 passes, [31:16] L5 passes
 =======  =====================  ============================================================
 
-An L5 capture kept for a later dwell is counted in ``CORE_CAPTURES[15:8]`` only
+``CORE_CAPTURES``, ``CORE_REPORTS`` and ``CORE_PASSES`` count from the last
+start, which clears them, and each count stops at its largest value. An L5
+capture kept for a later dwell is counted in ``CORE_CAPTURES[15:8]`` only
 if it is finally released unread. ``CORE_CAPTURES[31:24]`` counts each dwell
 that skipped its L5 evidence, for any of the reasons under Requests that meet.
 
