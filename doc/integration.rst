@@ -172,7 +172,9 @@ rules:
 
 * ``core_clk`` keeps running after an acquisition until ``BUSY`` reads low,
   because the last status copies reach the ring domain only then (about 12
-  ``ring_clk`` cycles).
+  ``ring_clk`` cycles). ``BUSY`` does not wait for the report queue, so the
+  controller waits for ``rpt_valid`` low as well before it stops ``core_clk``
+  or resets the core.
 * The ring master sends nothing while the ring domain is stopped or in reset.
 * A stop must neither cut a clock pulse short nor add a short one at the
   restart. The restart test only ever stops a clock after a falling edge.
@@ -204,8 +206,8 @@ reset             released on    minimum length
 The specification sets every minimum at 125 ns, two periods of ``l1_clk``,
 the slowest functional clock. No port accepts a transfer while the logic
 behind it is in reset. After a release the L1 and L5 domains take the sample
-at the third rising edge of their clock, and the ring takes a frame from its
-third edge.
+at the third rising edge of their clock, the ring takes a frame from its
+third edge, and the core acts from the fifth rising edge of ``core_clk``.
 
 The order is free: the four resets may be asserted and released in any order
 and at any time against each other, and a reset may arrive while any clock is

@@ -195,8 +195,9 @@ takes effect in the cycle after its last byte arrives. Frames may follow each
 other without gaps. The byte position is counted from the first byte after the
 ring reset.
 
-No byte is taken while the ring domain is in reset or stopped, and
-``ring_out_valid`` is then low. The ring master sends nothing in those states.
+No byte is taken while the ring domain is in reset or stopped, and in reset
+``ring_out_valid`` is low. A byte taken before ``stop_ring_ack`` rises still
+leaves two cycles later. The ring master sends nothing in those states.
 
 Registers
 =========
@@ -225,18 +226,23 @@ addr     name            acc   bits
 ``START`` while idle latches the configuration and starts an acquisition.
 ``START`` while ``BUSY`` is set is dropped and sets ``START_DROPPED``.
 ``ABORT`` while ``BUSY`` is set ends the acquisition and sets ``ABORTED``.
-Compaction and waiting stop at once, while a pass and a test already running
-finish first, so their reports may still leave. An ``ABORT`` while idle is dropped and sets
+Compaction and waiting stop at once. A pass that is still replaying or waits
+for its DFT ends untested, while a DFT and test already running finish, so
+their reports may still leave. An ``ABORT`` while idle is dropped and sets
 ``ABORT_DROPPED``. ``START`` and ``ABORT`` in one write act as ``ABORT``.
 The dwell number counts the dwells completed since the start, saturating at
 255, so during a dwell it is that dwell's index, as carried in its reports.
-``CLEAR`` clears bits [6:1]. ``DONE``, ``ABORTED`` and ``L1_RESET_ABORT`` are
-also cleared by the next start. ``BUSY`` falls when the core has stopped every
-unit and given back the capture buffers that it holds. It does not wait for a
-capture that a capture domain is still writing, even one whose clock is
-stopped. Such a capture is given back unread when it completes and the core
-sees it, and one that is still in progress when the next start arms its domain
-is dropped.
+``DONE`` is set by an end at an empty list or at ``MAX_DWELLS``, not by an
+abort or an L1 reset. ``CLEAR`` clears bits [6:1], and it acts before
+``START`` and ``ABORT`` of the same write. ``DONE``, ``ABORTED`` and
+``L1_RESET_ABORT`` are also cleared by the next start. ``BUSY`` falls when the
+core has stopped every unit and given back the capture buffers that it holds.
+It does not wait for a capture that a capture domain is still writing, even
+one whose clock is stopped. Such a capture is given back unread when it
+completes and the core sees it, and one that is still in progress when the
+next start arms its domain is dropped. ``BUSY`` does not wait for the report
+queue either, so a controller waits for ``rpt_valid`` low as well before it
+stops ``core_clk`` or resets the core.
 
 Configuration
 -------------
@@ -356,8 +362,11 @@ Resets
 ======
 
 Each domain has its own active-low reset. Assertion is asynchronous and release
-is synchronized to the domain's own clock. Every reset must be held low for at
-least 125 ns, two periods of the slowest functional clock. A reset of a domain
+is synchronized to the domain's own clock. The core acts from the fifth rising
+edge of ``core_clk`` after ``core_rst_n`` rises, and the ring domain from the
+third rising edge of ``ring_clk``, as the L1 and L5 domains do (see Samples).
+Every reset must be held low for at least 125 ns, two periods of the slowest
+functional clock. A reset of a domain
 clears all of its own state and the state of every crossing it shares, on both
 sides: each other domain receives the reset through its own synchronizer, uses
 it as a synchronous clear of its side, and keeps its side idle until the
@@ -393,12 +402,13 @@ reset              effect
                    capture in progress or waiting and capture again at the next
                    boundary once armed
 ``l1_rst_n``       clears the L1 domain, its epoch count and its status;
-                   an acquisition in progress is aborted with ``L1_RESET_ABORT``
-                   because the epochs restart
+                   an acquisition in progress ends as after an ``ABORT``, with
+                   ``L1_RESET_ABORT``, because the epochs restart
 ``l5_rst_n``       clears the L5 domain and its status; the core gives up a waiting
                    L5 capture, and the next one waits for a new millisecond
-                   boundary; a dwell before or waiting for its L5 passes skips
-                   its L5 evidence; a dwell in its L5 passes finishes the pass
+                   boundary; the current dwell, also one still waiting for its
+                   L1 capture, skips its L5 evidence unless its L5 passes have
+                   begun; a dwell in its L5 passes finishes the pass
                    that is running, whose test counts like the earlier ones, and
                    runs no further L5 pass; the core keeps the L5 buffers until
                    that pass ends, so the L5 domain writes none of them
