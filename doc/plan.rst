@@ -190,7 +190,11 @@ The L1 domain counts the samples it takes. A sample is taken on every rising
 edge of ``l1_clk`` while the domain is out of reset and not stopped (see the
 stop handshake in the interface specification). The taken samples are split into
 epochs of ``E1 = 32N - 16`` samples, numbered from 0 after the L1 reset, and an
-epoch is the block's L1 millisecond (16,368 samples at ``N`` = 512).
+epoch is the block's L1 millisecond (16,368 samples at ``N`` = 512). A start
+that arms the domain with another ``CAP_WORDS`` changes the epoch length at
+once: the epoch in progress ends at ``32N - 16`` taken samples of the new
+``N``, or at the next sample if it already has more. After an L1 reset the
+epochs are of 512 words until a start arms the domain.
 
 Decimated sample ``j`` of an epoch is the sum ``S`` of taken samples ``4j`` to
 ``4j+3``, done separately for I and Q. ``S`` is even and lies in -12 to +12. Its
@@ -222,6 +226,8 @@ sample, is given in the interface specification (Samples, Millisecond
 boundaries). The first sample of the capture is the one taken
 ``L5_START_DELAY`` samples after the boundary sample. A capture starts only at a
 boundary seen while the L5 buffer is free and the acquisition is armed for L5.
+A start arms L5 when ``L5_ENABLE`` is set and ``L5_PASSES`` is above 0,
+otherwise no L5 capture is made.
 The index of its first sample is kept for the status registers, and the full
 24-bit epoch of its boundary goes to the core with the capture so that the core
 can pair it with an L1 capture (see L5 evidence).
