@@ -126,8 +126,9 @@ below 0 (older)    released unread                           released unread
                    evidence
 =================  ========================================  ======================
 
-Every later dwell has an L1 epoch at least two above the one before, so a kept
-capture is either replayed or released by a later dwell. It is also released
+Every later dwell has an L1 epoch at least one above the one before, and two
+above unless ``l1_clk`` stopped before the next epoch began, so a kept capture is
+either replayed or released by a later dwell. It is also released
 unread at the end of the acquisition, at the next start and at a reset of the
 core or the L5 domain. The block plan gives the reason for the rule.
 ``CORE_L1_READ`` and ``CORE_L5_READ`` show the pair that the last passes used.
@@ -194,8 +195,9 @@ takes effect in the cycle after its last byte arrives. Frames may follow each
 other without gaps. The byte position is counted from the first byte after the
 ring reset.
 
-No byte is taken while the ring domain is in reset or stopped, and
-``ring_out_valid`` is then low. The ring master sends nothing in those states.
+No byte is taken while the ring domain is in reset or stopped, and in reset
+``ring_out_valid`` is low. A byte taken before ``stop_ring_ack`` rises still
+leaves two cycles later. The ring master sends nothing in those states.
 
 Registers
 =========
@@ -224,18 +226,23 @@ addr     name            acc   bits
 ``START`` while idle latches the configuration and starts an acquisition.
 ``START`` while ``BUSY`` is set is dropped and sets ``START_DROPPED``.
 ``ABORT`` while ``BUSY`` is set ends the acquisition and sets ``ABORTED``.
-Compaction and waiting stop at once, while a pass and a test already running
-finish first, so their reports may still leave. An ``ABORT`` while idle is dropped and sets
+Compaction and waiting stop at once. A pass that is still replaying or waits
+for its DFT ends untested, while a DFT and test already running finish, so
+their reports may still leave. An ``ABORT`` while idle is dropped and sets
 ``ABORT_DROPPED``. ``START`` and ``ABORT`` in one write act as ``ABORT``.
 The dwell number counts the dwells completed since the start, saturating at
 255, so during a dwell it is that dwell's index, as carried in its reports.
-``CLEAR`` clears bits [6:1]. ``DONE``, ``ABORTED`` and ``L1_RESET_ABORT`` are
-also cleared by the next start. ``BUSY`` falls when the core has stopped every
-unit and given back the capture buffers that it holds. It does not wait for a
-capture that a capture domain is still writing, even one whose clock is
-stopped. Such a capture is given back unread when it completes and the core
-sees it, and one that is still in progress when the next start arms its domain
-is dropped.
+``DONE`` is set by an end at an empty list or at ``MAX_DWELLS``, not by an
+abort or an L1 reset. ``CLEAR`` clears bits [6:1], and it acts before
+``START`` and ``ABORT`` of the same write. ``DONE``, ``ABORTED`` and
+``L1_RESET_ABORT`` are also cleared by the next start. ``BUSY`` falls when the
+core has stopped every unit and given back the capture buffers that it holds.
+It does not wait for a capture that a capture domain is still writing, even
+one whose clock is stopped. Such a capture is given back unread when it
+completes and the core sees it, and one that is still in progress when the
+next start arms its domain is dropped. ``BUSY`` does not wait for the report
+queue either, so a controller waits for ``rpt_valid`` low as well before it
+stops ``core_clk`` or resets the core.
 
 Configuration
 -------------
@@ -247,9 +254,10 @@ addr     name            acc   bits                                             
                                [26:16] ``WIN_LEN`` (1 to 1,024)
 0x04     ``DOPPLER``     RW    L1 NCO word, two's complement                          0
 0x05     ``CODE``        RW    [9:0] ``CA_G2_INIT``, [28:16] ``L5_XB_INIT``           0x0000_03FF
-0x06     ``TEST``        RW    [7:0] ``ACCEPT_TH``, [15:8] ``DISMISS_TH`` (signed),   0x0224_E064
-                               [19:16] ``L5_PASSES`` (0 to 11), [22:20]
-                               ``PSUM_SHIFT_L1``, [26:24] ``PSUM_SHIFT_L5``
+0x06     ``TEST``        RW    [7:0] ``ACCEPT_TH`` (signed), [15:8]                   0x0224_E064
+                               ``DISMISS_TH`` (signed), [19:16] ``L5_PASSES``
+                               (0 to 11), [22:20] ``PSUM_SHIFT_L1``, [26:24]
+                               ``PSUM_SHIFT_L5``
 0x07     ``CAPTURE``     RW    [9:0] ``CAP_WORDS`` (64 to 512, a multiple of 16),     0x0800_0200
                                [23:16] ``L5_START_DELAY``, [31:24] ``MAX_DWELLS``
 0x08     ``L5``          RW    [14:0] ``L5_PHASE_ADJ`` (0 to 20,459),                 0x0001_0000
@@ -260,7 +268,8 @@ The reset ``ACCEPT_TH`` of 100 lies above the largest L1 increment, so no cell
 is accepted on the evidence of one dwell. Values outside a field's range are taken as follows: ``WIN_START`` modulo
 2,046, ``WIN_LEN`` of 0 or above 1,024 as 1,024, ``L5_PASSES`` above 11 as 11,
 ``CAP_WORDS`` rounded down to a multiple of 16 and limited to 64 to 512,
-``L5_PHASE_ADJ`` modulo 20,460, and ``MAX_DWELLS`` of 0 as 1.
+``L5_PHASE_ADJ`` modulo 20,460, and ``MAX_DWELLS`` of 0 as 1. A read returns
+each field as taken, with unused bits 0.
 
 Capture and core status
 -----------------------
@@ -277,13 +286,17 @@ addr     name                   bits
                                 [25:16] words in the last capture
 0x11     ``L1_CHECKSUM``        checksum of the last capture
 0x12     ``L1_EPOCH``           [23:0] epoch of the last capture (mod 2^24)
-0x13     ``L1_MONITOR``         [15:0] set magnitude bits of I and Q in the last 16,368
-                                samples, [23:16] stops since the L1 reset (mod 256)
+0x13     ``L1_MONITOR``         [15:0] set magnitude bits of I and Q in the last complete
+                                block of 16,368 taken samples, blocks counted from the
+                                L1 reset, [23:16] stops since the L1 reset (mod 256),
+                                each counted when ``stop_l1_ack`` rises
 0x14     ``L5_CAPTURE``         as 0x10, for L5, with the word count in [26:16]
 0x15     ``L5_CHECKSUM``        checksum of the last L5 capture
 0x16     ``L5_START``           [23:0] index of the last capture's first sample (mod 2^24)
-0x17     ``L5_MONITOR``         [15:0] set magnitude bits in the last 20,460 samples,
-                                [23:16] stops since the L5 reset, [24] L5 stopped
+0x17     ``L5_MONITOR``         [15:0] set magnitude bits in the last complete block of
+                                20,460 taken samples, blocks counted from the L5 reset,
+                                [23:16] stops since the L5 reset, each counted when
+                                ``stop_l5_ack`` rises, [24] L5 stopped
 0x20     ``CORE_STATE``         [0] busy, [1] list mode, [7:4] sequencer state,
                                 [15:8] dwell number, [25:16] list length
 0x21     ``CORE_CAPTURES``      [7:0] L1 captures used, [15:8] captures released unread,
@@ -294,14 +307,17 @@ addr     name                   bits
 0x24     ``CORE_L5_READ``       [10:0] words read in the last L5 pass,
                                 [31:16] bits [15:0] of that capture's first sample
 0x25     ``CORE_L5_CHECKSUM``   checksum of the words read in the last L5 pass
-0x26     ``CORE_CYCLES``        [15:0] cycles of the last L1 pass, start to start,
-                                [31:16] cycles of the last compaction
+0x26     ``CORE_CYCLES``        [15:0] cycles between the starts of the last two L1
+                                passes of one dwell, [31:16] cycles of the last
+                                compaction
 0x27     ``CORE_REPORTS``       [15:0] reports transferred, [31:16] accepts deferred
                                 for a full queue
-0x28     ``CORE_PASSES``        [15:0] L1 passes, [31:16] L5 passes, since the start
+0x28     ``CORE_PASSES``        [15:0] L1 passes, [31:16] L5 passes
 =======  =====================  ============================================================
 
-An L5 capture kept for a later dwell is counted in ``CORE_CAPTURES[15:8]`` only
+``CORE_CAPTURES``, ``CORE_REPORTS`` and ``CORE_PASSES`` count from the last
+start, which clears them, and each count stops at its largest value. An L5
+capture kept for a later dwell is counted in ``CORE_CAPTURES[15:8]`` only
 if it is finally released unread. ``CORE_CAPTURES[31:24]`` counts each dwell
 that skipped its L5 evidence, for any of the reasons under Requests that meet.
 
@@ -346,8 +362,11 @@ Resets
 ======
 
 Each domain has its own active-low reset. Assertion is asynchronous and release
-is synchronized to the domain's own clock. Every reset must be held low for at
-least 125 ns, two periods of the slowest functional clock. A reset of a domain
+is synchronized to the domain's own clock. The core acts from the fifth rising
+edge of ``core_clk`` after ``core_rst_n`` rises, and the ring domain from the
+third rising edge of ``ring_clk``, as the L1 and L5 domains do (see Samples).
+Every reset must be held low for at least 125 ns, two periods of the slowest
+functional clock. A reset of a domain
 clears all of its own state and the state of every crossing it shares, on both
 sides: each other domain receives the reset through its own synchronizer, uses
 it as a synchronous clear of its side, and keeps its side idle until the
@@ -383,12 +402,13 @@ reset              effect
                    capture in progress or waiting and capture again at the next
                    boundary once armed
 ``l1_rst_n``       clears the L1 domain, its epoch count and its status;
-                   an acquisition in progress is aborted with ``L1_RESET_ABORT``
-                   because the epochs restart
+                   an acquisition in progress ends as after an ``ABORT``, with
+                   ``L1_RESET_ABORT``, because the epochs restart
 ``l5_rst_n``       clears the L5 domain and its status; the core gives up a waiting
                    L5 capture, and the next one waits for a new millisecond
-                   boundary; a dwell before or waiting for its L5 passes skips
-                   its L5 evidence; a dwell in its L5 passes finishes the pass
+                   boundary; the current dwell, also one still waiting for its
+                   L1 capture, skips its L5 evidence unless its L5 passes have
+                   begun; a dwell in its L5 passes finishes the pass
                    that is running, whose test counts like the earlier ones, and
                    runs no further L5 pass; the core keeps the L5 buffers until
                    that pass ends, so the L5 domain writes none of them
