@@ -29,6 +29,7 @@ module acq_front
   input  logic [31:0]       pass_nco,
   input  logic [2:0]        pass_shift,
   input  logic              pass_half,
+  input  logic              epoch_load,
   output logic              pass_busy,
   output logic              pass_done,
   output logic [10:0]       pass_words,
@@ -172,7 +173,6 @@ module acq_front
   // partial-sum capture and write
   logic        capture;
   logic        drain;
-  logic        finish;
   logic [51:0] head;
 
   psum_writer #(.LANES(LANES)) u_psum_writer (
@@ -186,7 +186,6 @@ module acq_front
     .pair_final   (wiped_final),
     .capture      (capture),
     .drain        (drain),
-    .finish       (finish),
     .head         (head),
     .psum_wr_en   (psum_wr_en),
     .psum_wr_addr (psum_wr_addr),
@@ -206,7 +205,7 @@ module acq_front
   logic [3:0]      group_first;
   logic [3:0]      group_capture;
   logic [3:0]      group_drain;
-  logic [3:0]      group_finish;
+  logic [3:0]      group_epoch_load;
   logic [3:0]      group_shift;
   logic [3:0][3:0] group_interval;
   logic [3:0][5:0] group_sum_i;
@@ -230,7 +229,7 @@ module acq_front
     .step_odd       (pair_odd),
     .capture        (capture),
     .drain          (drain),
-    .finish         (finish),
+    .epoch_load     (epoch_load),
     .shift          (walker_shift),
     .group_start    (group_start),
     .group_step     (group_step),
@@ -240,7 +239,7 @@ module acq_front
     .group_first    (group_first),
     .group_capture  (group_capture),
     .group_drain    (group_drain),
-    .group_finish   (group_finish),
+    .group_epoch_load (group_epoch_load),
     .group_shift    (group_shift),
     .group_interval (group_interval),
     .group_sum_i    (group_sum_i),
@@ -264,7 +263,7 @@ module acq_front
     .first      (group_first),
     .capture    (group_capture),
     .drain      (group_drain),
-    .finish     (group_finish),
+    .epoch_load (group_epoch_load),
     .shift      (group_shift),
     .interval   (group_interval),
     .sum_i      (group_sum_i),

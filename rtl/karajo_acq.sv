@@ -144,6 +144,7 @@ module karajo_acq
   logic [31:0]            pass_nco;
   logic [2:0]             pass_shift;
   logic                   pass_half;
+  logic                   epoch_load;
   logic                   pass_busy;
   logic                   pass_done;
   logic [10:0]            pass_words;
@@ -477,6 +478,7 @@ module karajo_acq
     .pass_nco        (pass_nco),
     .pass_shift      (pass_shift),
     .pass_half       (pass_half),
+    .epoch_load      (epoch_load),
     .pass_busy       (pass_busy),
     .pass_done       (pass_done),
     .pass_words      (pass_words),
@@ -530,6 +532,7 @@ module karajo_acq
     .pass_nco      (pass_nco),
     .pass_shift    (pass_shift),
     .pass_half     (pass_half),
+    .epoch_load    (epoch_load),
     .pass_busy     (pass_busy),
     .pass_done     (pass_done),
     .pass_words    (pass_words),

@@ -21,7 +21,7 @@ module lane (
   input  logic        step_odd,
   input  logic        first,
   input  logic        capture,
-  input  logic        finish,
+  input  logic        epoch_load,
   input  logic [3:0]  interval,
   input  logic [5:0]  sum_i,
   input  logic [5:0]  sum_q,
@@ -158,7 +158,8 @@ module lane (
   end
 
   // partial-sum chain
-  // The chain clock also pulses at finish, when the chain is already empty.
+  // The chain clock also pulses at an epoch load, which comes only while no
+  // captured sums wait in the chain.
   always_ff @(posedge clk_chain) begin
     if (capture) begin
       chain_out <= {acc_q, acc_i};
@@ -178,11 +179,13 @@ module lane (
     end
   end
 
+  // epoch of the pass under DFT
+  // Only an L5 DFT reads it, so an L1 pass loads it unused.
   always_ff @(posedge clk_chain or negedge rst_n) begin
     if (!rst_n) begin
       epoch <= 4'd15;
-    end else if (finish) begin
-      epoch <= band_l5 ? epoch_pass : 4'd15;
+    end else if (epoch_load) begin
+      epoch <= epoch_pass;
     end
   end
 

@@ -23,7 +23,7 @@ module lane_array
   input  logic [3:0]           first,
   input  logic [3:0]           capture,
   input  logic [3:0]           drain,
-  input  logic [3:0]           finish,
+  input  logic [3:0]           epoch_load,
   input  logic [3:0]           shift,
   input  logic [3:0][3:0]      interval,
   input  logic [3:0][5:0]      sum_i,
@@ -82,7 +82,7 @@ module lane_array
 
     clock_gate u_gate_chain (
       .clk     (clk),
-      .en      (capture[g] | drain[g] | finish[g]),
+      .en      (capture[g] | drain[g] | epoch_load[g]),
       .scan_en (scan_en),
       .gclk    (clk_chain[g])
     );
@@ -114,7 +114,7 @@ module lane_array
       .step_odd    (step_odd[G]),
       .first       (first[G]),
       .capture     (capture[G]),
-      .finish      (finish[G]),
+      .epoch_load  (epoch_load[G]),
       .interval    (interval[G]),
       .sum_i       (sum_i[G]),
       .sum_q       (sum_q[G]),

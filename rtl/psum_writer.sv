@@ -21,7 +21,6 @@ module psum_writer
   // lane controls, at the broadcast input
   output logic        capture,
   output logic        drain,
-  output logic        finish,
 
   // partial sums of lanes 1 and 0, {Q1, I1, Q0, I0}
   input  logic [51:0] head,
@@ -38,7 +37,6 @@ module psum_writer
   localparam int WORDS = (LANES + 1) / 2;
   localparam logic [4:0] GAP = 5'(WORDS - 1);
   localparam logic [3:0] LAST_WORD = 4'(WORDS - 1);
-  localparam logic [3:0] FINISH_WORD = 4'(WORDS - 2);
 
   // sat8(value >>> amount)
   function automatic logic [7:0] scale(input logic [12:0] value, input logic [2:0] amount);
@@ -142,7 +140,6 @@ module psum_writer
   assign write_now = head_ready[2] || writing;
   assign write_final = head_ready[2] ? head_final[2] : writing_final;
   assign word = head_ready[2] ? 4'd0 : word_next;
-  assign finish = write_now && write_final && word == FINISH_WORD;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

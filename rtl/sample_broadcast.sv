@@ -22,7 +22,7 @@ module sample_broadcast (
   input  logic            step_odd,
   input  logic            capture,
   input  logic            drain,
-  input  logic            finish,
+  input  logic            epoch_load,
   input  logic            shift,
 
   // one copy per group
@@ -34,7 +34,7 @@ module sample_broadcast (
   output logic [3:0]      group_first,
   output logic [3:0]      group_capture,
   output logic [3:0]      group_drain,
-  output logic [3:0]      group_finish,
+  output logic [3:0]      group_epoch_load,
   output logic [3:0]      group_shift,
   output logic [3:0][3:0] group_interval,
   output logic [3:0][5:0] group_sum_i,
@@ -52,7 +52,7 @@ module sample_broadcast (
   logic       s1_first;
   logic       s1_capture;
   logic       s1_drain;
-  logic       s1_finish;
+  logic       s1_epoch_load;
   logic       s1_shift;
   logic [3:0] s1_interval;
   logic [5:0] s1_sum_i;
@@ -69,7 +69,7 @@ module sample_broadcast (
       s1_first <= 1'b0;
       s1_capture <= 1'b0;
       s1_drain <= 1'b0;
-      s1_finish <= 1'b0;
+      s1_epoch_load <= 1'b0;
       s1_shift <= 1'b0;
     end else begin
       s1_start <= start;
@@ -79,7 +79,7 @@ module sample_broadcast (
       s1_first <= pair_first;
       s1_capture <= capture;
       s1_drain <= drain;
-      s1_finish <= finish;
+      s1_epoch_load <= epoch_load;
       s1_shift <= shift;
     end
   end
@@ -106,7 +106,7 @@ module sample_broadcast (
       group_first <= '0;
       group_capture <= '0;
       group_drain <= '0;
-      group_finish <= '0;
+      group_epoch_load <= '0;
       group_shift <= '0;
     end else begin
       group_start <= {4{s1_start}};
@@ -116,7 +116,7 @@ module sample_broadcast (
       group_first <= {4{s1_first}};
       group_capture <= {4{s1_capture}};
       group_drain <= {4{s1_drain}};
-      group_finish <= {4{s1_finish}};
+      group_epoch_load <= {4{s1_epoch_load}};
       group_shift <= {4{s1_shift}};
     end
   end

@@ -51,6 +51,7 @@ module sequencer
   output logic [31:0] pass_nco,
   output logic [2:0]  pass_shift,
   output logic        pass_half,
+  output logic        epoch_load,
   input  logic        pass_busy,
   input  logic        pass_done,
   input  logic        load_done,
@@ -288,6 +289,15 @@ module sequencer
                  && load_fed && load_done && !load_go && (!pass_busy || pass_done)
                  && (!run_valid || run_ending) && !pass_start && (!wait_valid || fft_go)
                  && half_free[half];
+
+  // lane epoch load
+  // The second sweep of an L5 DFT reads the lane epochs while the next pass runs,
+  // and at 30 lanes it can outlast that pass. The lanes load the epochs of a pass
+  // once it has ended and the DFT before it has left the other half of u_psum_buf,
+  // so the epochs change with their half. A pass issued in the same cycle clears
+  // its lanes' epochs two cycles after the load, because its start has two more
+  // register stages.
+  assign epoch_load = (run_ending && (half_free[!run_half] || fft_free)) || (fft_free && wait_valid);
 
   assign engine_empty   = !run_valid && !wait_valid && !test_busy;
   assign phase_complete = engine_empty && load_idle && list_idle
