@@ -149,6 +149,7 @@ module sequencer
   logic        l5_drop;
   logic [23:0] dwell_boundary;
   logic [23:0] l5_lag;
+  logic        l5_next;
   logic        l5_fits;
   logic        l5_newer;
   logic        l5_wanted;
@@ -224,18 +225,21 @@ module sequencer
   assign stop_now   = abort_req || l1_lost;
 
   // capture rules
-  // An L5 capture pairs with the dwell's L1 capture of epoch E only when it
-  // began at boundary E or E+1. While the dwell can still take L5 evidence, an
-  // older capture is given back unread, and a newer one makes the dwell skip
-  // but stays for a later dwell. After that, a capture of boundary E+1 or
-  // older is given back too, because every later dwell has an L1 epoch of E+2
+  // An L5 capture pairs with the dwell's L1 capture of epoch E when it began at
+  // boundary E, or at E+1 with 512-word captures. Below 512 words an epoch is no
+  // code period, so a capture of E+1 is off the planned L5 phases by 40N-20 half
+  // chips. While the dwell can still take L5 evidence, an older capture or one
+  // of E+1 that does not pair is given back unread, and a newer one makes the
+  // dwell skip but stays for a later dwell. After that, a capture of boundary E+1
+  // or older is given back too, because every later dwell has an L1 epoch of E+2
   // or more. The lag is exact while a capture waits less than 2^23 epochs.
   assign l5_lag       = l5_boundary - dwell_boundary;
-  assign l5_fits      = l5_lag[23:1] == 23'd0;
-  assign l5_newer     = !l5_lag[23] && !l5_fits;
+  assign l5_next      = l5_lag == 24'd1;
+  assign l5_fits      = l5_lag == 24'd0 || (l5_next && cfg.cap_words == 10'd512);
+  assign l5_newer     = !l5_lag[23] && l5_lag[23:1] != 23'd0;
   assign l5_wanted    = state == S_L1 || state == S_WAIT_L5;
   assign l5_stale     = busy && l5_full && !l5_gone && !l5_release && !l5_owned && l5_gen == arm_gen
-                     && (l5_wanted ? l5_lag[23] : !l5_newer);
+                     && (l5_wanted ? !l5_fits && !l5_newer : !l5_newer);
   assign l5_held      = busy && l5_full && !l5_gone && !l5_release && !l5_owned && l5_gen == arm_gen
                      && l5_newer;
   // The L5 domain in reset, or never out of it because l5_clk has not run, raises no
@@ -552,6 +556,10 @@ module sequencer
         clear_busy <= 1'b0;
       end
       if (busy && l5_lost) begin
+        l5_skip <= 1'b1;
+      end
+      // no capture of E or E+1 can follow one of E+1
+      if (l5_stale && l5_wanted && l5_next) begin
         l5_skip <= 1'b1;
       end
 
