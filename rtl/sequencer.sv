@@ -156,6 +156,8 @@ module sequencer
   logic        l5_stale;
   logic        l5_held;
   logic        l5_absent;
+  logic [17:0] l5_wait_count;
+  logic        l5_overdue;
 
   // passes of the current phase
   logic        phase_band;
@@ -245,6 +247,12 @@ module sequencer
   // The L5 domain in reset, or never out of it because l5_clk has not run, raises no
   // stop acknowledge, so the link being down counts as absent as well as a stop.
   assign l5_absent    = l5_stopped || !l5_linked;
+  // The L1 domain steps to epoch E+1 before the core sees the L1 capture of E
+  // complete. An L5 capture of boundary E+1, if one began, is then seen complete
+  // within 235N + 1,420 cycles of that (start delay, 40N-20 samples, synchronizers)
+  // while l5_clk runs. So 256N + 2,048 cycles after the dwell took its L1 capture,
+  // no capture that pairs can still come, even while l1_clk is stopped before E+2.
+  assign l5_overdue   = l5_wait_count >= {cfg.cap_words, 8'd0} + 18'd2048;
   assign l5_available = l5_full && !l5_gone && !l5_release && !l5_owned && l5_gen == arm_gen && l5_fits;
   assign l1_accept    = state == S_WAIT_L1 && !stop_now && l1_full && !l1_gone && !l1_release
                      && !l1_owned && l1_gen == arm_gen;
@@ -353,6 +361,7 @@ module sequencer
       l1_use_flagged <= 1'b0;
       l5_use_flagged <= 1'b0;
       dwell_boundary <= '0;
+      l5_wait_count  <= '0;
       l1_taken       <= 1'b0;
       l5_taken       <= 1'b0;
       l1_unread      <= 1'b0;
@@ -375,6 +384,12 @@ module sequencer
         l5_gone <= 1'b1;
       end else if (!l5_full) begin
         l5_gone <= 1'b0;
+      end
+
+      if (l1_accept) begin
+        l5_wait_count <= '0;
+      end else if (busy && !l5_overdue) begin
+        l5_wait_count <= l5_wait_count + 18'd1;
       end
 
       if (l1_lost || l1_free_now) begin
@@ -641,7 +656,7 @@ module sequencer
           S_WAIT_L5: begin
             if (l5_accept) begin
               state <= S_L5;
-            end else if (l5_skip || l5_stale || l5_held || (!l5_available && l5_absent)) begin
+            end else if (l5_skip || l5_stale || l5_held || (!l5_available && (l5_absent || l5_overdue))) begin
               l5_skipped <= 1'b1;
               state      <= S_PRE_COMPACT;
             end
