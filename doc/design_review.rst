@@ -156,8 +156,9 @@ specification of 1.1, and worked cases through them. Each finding was then
 checked against the RTL of 1.1, with a short simulation where that was cheap.
 Four are faults of the design (E1, E3, E6 and E8), and all four were in
 release 1.0 already. The others were wrong or unclear text, which the plan and
-the interface specification now correct. The 1.1 patch fixes E1, and the other
-open faults carry the fix that is proposed for them.
+the interface specification now correct. The 1.1 patch fixes E1, the RTL now
+fixes E6 and E8 as the fix column says, and E3 carries the fix that is proposed
+for it.
 
 ====  =====================================================  ========  ===================================================  ======================================
 id    failing case                                           severity  fix                                                  covered by
@@ -189,22 +190,24 @@ E5    Each step changes a different code bit, and each of    low       Text only
       the 24 paths is bounded only by the maximum delay of             exact to within three L5 samples (interface          of the 24 code paths)
       48.876 ns, so the boundary window widens by the                  specification, Millisecond boundaries).
       spread between the paths, to 98 to 196 ns.
-E6    A dwell of epoch E waits for an L5 capture after       low       Open, as in 1.0. Proposed: the sequencer notes that  not covered, open
-      boundary E+1 has passed without one, for example                 the L5 buffer stayed with the core, or L5 stayed
-      when the previous dwell's L5 passes held the buffer              stopped or down, for 64 cycles after the L1 capture
-      over E and E+1. A stop of ``l1_clk`` before step E+2             of E is seen complete, and the dwell of E then
-      then keeps the last dwell, and ``BUSY``, up for as               skips at once (9 flops).
-      long as the stop lasts.
+E6    A dwell of epoch E waits for an L5 capture after       low       Fixed. A dwell skips its L5 evidence when no         bench
+      boundary E+1 has passed without one, for example                 capture that pairs has come 256N + 2,048 core
+      when the previous dwell's L5 passes held the buffer              cycles after it took its L1 capture, by which time
+      over E and E+1. A stop of ``l1_clk`` before step E+2             a capture of E+1 that began is complete (18
+      then keeps the last dwell, and ``BUSY``, up for as               flops). The proposed 64-cycle window left the
+      long as the stop lasts.                                          wait open when a release or an L5 restart fell
+                                                                       inside it (interface specification, Pairing of L1
+                                                                       and L5 captures).
 E7    An L5 reset during the L5 passes of a dwell had no     low       Text only: the running pass finishes on its intact   not covered, open
       stated outcome.                                                  buffer and its test counts, the rest are left out,
                                                                        and the L5 domain cannot write the buffers until
                                                                        the pass ends (interface specification, Resets).
-E8    Below 512 words a capture of lag 1 is replayed at the  low       Text in 1.1, open as in 1.0. Proposed: lag 1 pairs   not covered, open
-      phases planned for boundary E, 40N - 20 half-chips               only at 512 words and is otherwise given back
-      off, so its L5 increments are those of noise. With               unread, at no flop. In the same case only one of
-      64-word captures, 11 L5 passes and                               13 list dwells then pairs. Keeping the evidence
-      ``L5_START_DELAY`` 200, four of the nine pairs in 14             needs 40N - 20 added to the L5 phases, and so the
-      dwells had lag 1.                                                lag before the first L5 phases are loaded.
+E8    Below 512 words a capture of lag 1 is replayed at the  low       Fixed as proposed. Lag 1 pairs only at 512 words.    bench
+      phases planned for boundary E, 40N - 20 half-chips               Below that, the capture is given back unread and
+      off, so its L5 increments are those of noise. With               the dwell skips its L5 evidence at once, at no
+      64-word captures, 11 L5 passes and                               flop (block plan, Pairing with the L1 capture).
+      ``L5_START_DELAY`` 200, four of the nine pairs in 14
+      dwells had lag 1.
 E9    The limit of 2^23 epochs was given at 512 words only.  low       Text only: the limit at both lengths and what        not covered, open
       At 64 words it is 17.4 minutes, and beyond it an                 happens beyond it (interface specification, Pairing
       older capture looks newer and holds the L5 buffer                of L1 and L5 captures).

@@ -121,10 +121,19 @@ while it waits for its L5 capture, and the outcome is this:
 lag                while the dwell can take L5 evidence      after that
 =================  ========================================  ======================
 below 0 (older)    released unread                           released unread
-0 or 1             replayed by the dwell                     released unread
+0                  replayed by the dwell                     released unread
+1                  replayed by the dwell at 512 words;       released unread
+                   below 512 words released unread, and
+                   the dwell skips its L5 evidence
 2 or more (newer)  kept, and the dwell skips its L5          kept for a later dwell
                    evidence
 =================  ========================================  ======================
+
+A dwell waits for a capture that it can replay for at most ``256N + 2,048``
+``core_clk`` cycles after it takes its L1 capture, ``N`` being ``CAP_WORDS``
+(133,120 cycles at 512 words, 18,432 at 64), and then skips its L5 evidence. A
+capture of boundary ``E`` or ``E+1`` that began is complete within that time
+while ``l5_clk`` runs. Cycles in which ``core_clk`` is stopped do not count.
 
 Every later dwell has an L1 epoch at least two above the one before, so a kept
 capture is either replayed or released by a later dwell. It is also released
@@ -336,11 +345,10 @@ the case while the L5 domain is in reset, while it has not left reset because
 after an L5 reset. Such a domain raises no acknowledge, so in release 1.0 a
 list dwell with L5 evidence waited for as long as the domain stayed so.
 
-Otherwise a dwell that waits for its L5 capture waits until a capture
-completes. When boundary ``E+1`` has passed without a capture, the dwell of
-epoch ``E`` waits for the capture of ``E+2``, and it waits for as long as
-``l1_clk`` is stopped before that step. This is an open fault of release 1.1,
-as of 1.0 (design review, Review of release 1.1, E6). ``ABORT`` ends the wait.
+Otherwise a dwell that waits for its L5 capture waits until a capture that it
+can replay completes, or until the time limit under Pairing of L1 and L5
+captures runs out. A stop of ``l1_clk`` therefore never holds the last dwell,
+or ``BUSY``, up. ``ABORT`` ends the wait as well.
 
 Resets
 ======

@@ -342,6 +342,14 @@ computes each lane twice, once as read and once with partial sums ``e+1`` to 15
 negated, because the pilot's secondary code can change sign at the epoch. The
 negation is exact, so -128 becomes +128.
 
+The epoch indices are held with their half of ``u_psum_buf``. The second sweep
+of a pass runs while the next pass writes the other half, and at 30 lanes or
+more an L5 DFT (about 1,440 cycles) outlasts a 64-word L5 pass (1,270 cycles).
+The lanes therefore load the indices of a pass only when the pass has ended and
+the DFT of the pass before it has released the other half. The next pass needs
+that half before it can start, so the indices stay unchanged until the DFT of
+their own pass has read its last partial sum.
+
 Noise estimate and increments
 =============================
 
@@ -481,9 +489,10 @@ Pairing with the L1 capture
 ---------------------------
 
 A dwell whose L1 capture is epoch ``E`` replays only an L5 capture that began
-at boundary ``E`` or ``E+1``. Normally the L5 capture begins at the same
-boundary as the L1 capture. It begins one epoch later when the previous
-dwell's L5 passes still hold the buffer at boundary ``E``.
+at boundary ``E``, and with 512-word captures also one that began at ``E+1``.
+Normally the L5 capture begins at the same boundary as the L1 capture. It
+begins one epoch later when the previous dwell's L5 passes still hold the
+buffer at boundary ``E``.
 
 The rule follows from what an L5 lane measures. Its phase ``q`` is derived
 from the L1 phase ``p``, which counts from the first sample of the L1
@@ -499,19 +508,20 @@ capture is flagged, and the ten lanes look beside the signal. This is the
 drift of review findings R5 and R8, between two captures instead of inside one
 or across a start. A capture from ``E+2`` or later has the same gap after the
 L1 capture. At shorter captures an epoch is not a code period. A capture from
-boundary ``E+1`` is still paired, but it is replayed at the phases planned for
-boundary ``E`` while its code has moved on by ``40N - 20`` L5 half-chips, so
-its L5 increments are those of noise even on a true cell. With 64-word
-captures, 11 L5 passes and ``L5_START_DELAY`` 200, the pairs alternate between
-lag 0 and lag 1, so nearly half of the L5 evidence is of this kind. Such
-captures serve tests only, and a test that judges L5 evidence below 512 words
-must expect it. This is an open fault (design review, Review of release 1.1,
-E8).
+boundary ``E+1`` would be replayed at the phases planned for boundary ``E``
+while its code has moved on by ``40N - 20`` L5 half-chips, so its L5
+increments would be those of noise even on a true cell. Below 512 words it is
+therefore given back unread, and the dwell skips its L5 evidence at once,
+because no capture of boundary ``E`` or ``E+1`` can follow it. Short captures,
+which serve tests, thus give L5 evidence in fewer dwells. With 64-word
+captures, 11 L5 passes and ``L5_START_DELAY`` 200, most list dwells skip their
+L5 evidence.
 
 An L5 capture carries the full epoch ``B`` of its boundary, and the sequencer
 takes the lag ``B - E`` as a signed 24-bit number. While a dwell runs its L1
 passes or waits for an L5 capture, it gives back unread every complete L5
-capture of a negative lag. A capture of lag 2 or more is newer than the dwell
+capture of a negative lag, and below 512 words one of lag 1, after which it
+skips its L5 evidence. A capture of lag 2 or more is newer than the dwell
 can use. A dwell that finds one while it waits skips its L5 evidence, and the
 capture stays for a later dwell, which may pair it. A dwell that finds an older
 capture while it waits skips as well, because boundary ``E+1`` has then passed
@@ -519,6 +529,20 @@ with the buffer in use. Once the dwell can no longer take L5 evidence, a
 capture of lag 1 or less is given back unread, because every later dwell has an
 L1 epoch of ``E+2`` or more, and a newer one stays. The interface specification
 gives the outcomes as a table (Samples, Pairing of L1 and L5 captures).
+
+A dwell waits for a capture that pairs no longer than such a capture can take.
+When the core sees the L1 capture of ``E`` complete, the L1 domain has already
+stepped to epoch ``E+1``. An L5 capture of boundary ``E+1``, if one began, is
+then complete and seen by the core after at most four L5 edges of
+synchronizers, 255 samples of ``L5_START_DELAY``, ``40N - 20`` samples and two
+core cycles, about ``235N + 1,420`` core cycles while ``l5_clk`` runs. The
+sequencer counts ``core_clk`` cycles from the moment the dwell takes its L1
+capture, and a dwell that has no capture that pairs after ``256N + 2,048``
+cycles (133,120 at 512 words, 18,432 at 64) skips its L5 evidence. When
+boundary ``E+1`` passed without a capture, the next capture is that of ``E+2``,
+which a stop of ``l1_clk`` can put off for any time, so without the limit the
+last dwell and ``BUSY`` would stay up for as long as the stop. While ``l5_clk``
+is stopped the dwell skips at once, as above.
 
 A kept capture cannot hold the L5 buffer for good. Each dwell takes an L1
 capture at least two epochs after the one before, so the lag of a kept capture
