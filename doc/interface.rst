@@ -131,9 +131,12 @@ below 0 (older)    released unread                           released unread
 
 A dwell waits for a capture that it can replay for at most ``256N + 2,048``
 ``core_clk`` cycles after it takes its L1 capture, ``N`` being ``CAP_WORDS``
-(133,120 cycles at 512 words, 18,432 at 64), and then skips its L5 evidence. A
-capture of boundary ``E`` or ``E+1`` that began is complete within that time
-while ``l5_clk`` runs. Cycles in which ``core_clk`` is stopped do not count.
+(133,120 cycles at 512 words, 18,432 at 64), and then skips its L5 evidence.
+Cycles in which ``core_clk`` is stopped do not count. While ``l5_clk`` runs, a
+capture of boundary ``E`` or ``E+1`` that began is complete within that time,
+except a capture of ``E+1`` when ``l1_clk`` stopped between the last sample of
+epoch ``E`` and the first of ``E+1``, which can complete after the limit and
+is then given back unread.
 
 Every later dwell has an L1 epoch at least two above the one before, so a kept
 capture is either replayed or released by a later dwell. It is also released

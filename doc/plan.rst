@@ -532,17 +532,20 @@ gives the outcomes as a table (Samples, Pairing of L1 and L5 captures).
 
 A dwell waits for a capture that pairs no longer than such a capture can take.
 When the core sees the L1 capture of ``E`` complete, the L1 domain has already
-stepped to epoch ``E+1``. An L5 capture of boundary ``E+1``, if one began, is
-then complete and seen by the core after at most four L5 edges of
-synchronizers, 255 samples of ``L5_START_DELAY``, ``40N - 20`` samples and two
-core cycles, about ``235N + 1,420`` core cycles while ``l5_clk`` runs. The
-sequencer counts ``core_clk`` cycles from the moment the dwell takes its L1
-capture, and a dwell that has no capture that pairs after ``256N + 2,048``
-cycles (133,120 at 512 words, 18,432 at 64) skips its L5 evidence. When
-boundary ``E+1`` passed without a capture, the next capture is that of ``E+2``,
-which a stop of ``l1_clk`` can put off for any time, so without the limit the
-last dwell and ``BUSY`` would stay up for as long as the stop. While ``l5_clk``
-is stopped the dwell skips at once, as above.
+stepped to epoch ``E+1``, unless ``l1_clk`` stopped just before the first sample
+of ``E+1``. An L5 capture of boundary ``E`` or ``E+1``, if one began, is then
+complete and seen by the core after at most four L5 edges of synchronizers, 255
+samples of ``L5_START_DELAY``, ``40N - 20`` samples and two core cycles, about
+``235N + 1,420`` core cycles while ``l5_clk`` runs. The sequencer counts
+``core_clk`` cycles from the moment the dwell takes its L1 capture, and a dwell
+that has no capture that pairs after ``256N + 2,048`` cycles (133,120 at 512
+words, 18,432 at 64) skips its L5 evidence. When boundary ``E+1`` passed
+without a capture, the next capture is that of ``E+2``, which a stop of
+``l1_clk`` can put off for any time, so without the limit the last dwell and
+``BUSY`` would stay up for as long as the stop. For the same reason the dwell
+does not wait for step ``E+1`` when ``l1_clk`` stopped just before it, and a
+capture of ``E+1`` that completes after the limit is given back unread when it
+completes. While ``l5_clk`` is stopped the dwell skips at once, as above.
 
 A kept capture cannot hold the L5 buffer for good. Each dwell takes an L1
 capture at least two epochs after the one before, so the lag of a kept capture

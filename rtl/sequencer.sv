@@ -248,10 +248,11 @@ module sequencer
   // stop acknowledge, so the link being down counts as absent as well as a stop.
   assign l5_absent    = l5_stopped || !l5_linked;
   // The L1 domain steps to epoch E+1 before the core sees the L1 capture of E
-  // complete. An L5 capture of boundary E+1, if one began, is then seen complete
-  // within 235N + 1,420 cycles of that (start delay, 40N-20 samples, synchronizers)
-  // while l5_clk runs. So 256N + 2,048 cycles after the dwell took its L1 capture,
-  // no capture that pairs can still come, even while l1_clk is stopped before E+2.
+  // complete, unless l1_clk stopped just before the first sample of E+1. An L5
+  // capture of boundary E or E+1, if one began, is then seen complete within
+  // 235N + 1,420 cycles (start delay, 40N-20 samples, synchronizers) while l5_clk
+  // runs. So the dwell skips 256N + 2,048 cycles after it took its L1 capture,
+  // and never waits on a stopped l1_clk for a later step.
   assign l5_overdue   = l5_wait_count >= {cfg.cap_words, 8'd0} + 18'd2048;
   assign l5_available = l5_full && !l5_gone && !l5_release && !l5_owned && l5_gen == arm_gen && l5_fits;
   assign l1_accept    = state == S_WAIT_L1 && !stop_now && l1_full && !l1_gone && !l1_release
