@@ -51,6 +51,7 @@ module sequencer
   output logic [31:0] pass_nco,
   output logic [2:0]  pass_shift,
   output logic        pass_half,
+  output logic        epoch_load,
   input  logic        pass_busy,
   input  logic        pass_done,
   input  logic        load_done,
@@ -148,12 +149,15 @@ module sequencer
   logic        l5_drop;
   logic [23:0] dwell_boundary;
   logic [23:0] l5_lag;
+  logic        l5_next;
   logic        l5_fits;
   logic        l5_newer;
   logic        l5_wanted;
   logic        l5_stale;
   logic        l5_held;
   logic        l5_absent;
+  logic [17:0] l5_wait_count;
+  logic        l5_overdue;
 
   // passes of the current phase
   logic        phase_band;
@@ -223,23 +227,33 @@ module sequencer
   assign stop_now   = abort_req || l1_lost;
 
   // capture rules
-  // An L5 capture pairs with the dwell's L1 capture of epoch E only when it
-  // began at boundary E or E+1. While the dwell can still take L5 evidence, an
-  // older capture is given back unread, and a newer one makes the dwell skip
-  // but stays for a later dwell. After that, a capture of boundary E+1 or
-  // older is given back too, because every later dwell has an L1 epoch of E+2
+  // An L5 capture pairs with the dwell's L1 capture of epoch E when it began at
+  // boundary E, or at E+1 with 512-word captures. Below 512 words an epoch is no
+  // code period, so a capture of E+1 is off the planned L5 phases by 40N-20 half
+  // chips. While the dwell can still take L5 evidence, an older capture or one
+  // of E+1 that does not pair is given back unread, and a newer one makes the
+  // dwell skip but stays for a later dwell. After that, a capture of boundary E+1
+  // or older is given back too, because every later dwell has an L1 epoch of E+2
   // or more. The lag is exact while a capture waits less than 2^23 epochs.
   assign l5_lag       = l5_boundary - dwell_boundary;
-  assign l5_fits      = l5_lag[23:1] == 23'd0;
-  assign l5_newer     = !l5_lag[23] && !l5_fits;
+  assign l5_next      = l5_lag == 24'd1;
+  assign l5_fits      = l5_lag == 24'd0 || (l5_next && cfg.cap_words == 10'd512);
+  assign l5_newer     = !l5_lag[23] && l5_lag[23:1] != 23'd0;
   assign l5_wanted    = state == S_L1 || state == S_WAIT_L5;
   assign l5_stale     = busy && l5_full && !l5_gone && !l5_release && !l5_owned && l5_gen == arm_gen
-                     && (l5_wanted ? l5_lag[23] : !l5_newer);
+                     && (l5_wanted ? !l5_fits && !l5_newer : !l5_newer);
   assign l5_held      = busy && l5_full && !l5_gone && !l5_release && !l5_owned && l5_gen == arm_gen
                      && l5_newer;
   // The L5 domain in reset, or never out of it because l5_clk has not run, raises no
   // stop acknowledge, so the link being down counts as absent as well as a stop.
   assign l5_absent    = l5_stopped || !l5_linked;
+  // The L1 domain steps to epoch E+1 before the core sees the L1 capture of E
+  // complete, unless l1_clk stopped just before the first sample of E+1. An L5
+  // capture of boundary E or E+1, if one began, is then seen complete within
+  // 235N + 1,420 cycles (start delay, 40N-20 samples, synchronizers) while l5_clk
+  // runs. So the dwell skips 256N + 2,048 cycles after it took its L1 capture,
+  // and never waits on a stopped l1_clk for a later step.
+  assign l5_overdue   = l5_wait_count >= {cfg.cap_words, 8'd0} + 18'd2048;
   assign l5_available = l5_full && !l5_gone && !l5_release && !l5_owned && l5_gen == arm_gen && l5_fits;
   assign l1_accept    = state == S_WAIT_L1 && !stop_now && l1_full && !l1_gone && !l1_release
                      && !l1_owned && l1_gen == arm_gen;
@@ -288,6 +302,15 @@ module sequencer
                  && load_fed && load_done && !load_go && (!pass_busy || pass_done)
                  && (!run_valid || run_ending) && !pass_start && (!wait_valid || fft_go)
                  && half_free[half];
+
+  // lane epoch load
+  // The second sweep of an L5 DFT reads the lane epochs while the next pass runs,
+  // and at 30 lanes it can outlast that pass. The lanes load the epochs of a pass
+  // once it has ended and the DFT before it has left the other half of u_psum_buf,
+  // so the epochs change with their half. A pass issued in the same cycle clears
+  // its lanes' epochs two cycles after the load, because its start has two more
+  // register stages.
+  assign epoch_load = (run_ending && (half_free[!run_half] || fft_free)) || (fft_free && wait_valid);
 
   assign engine_empty   = !run_valid && !wait_valid && !test_busy;
   assign phase_complete = engine_empty && load_idle && list_idle
@@ -339,6 +362,7 @@ module sequencer
       l1_use_flagged <= 1'b0;
       l5_use_flagged <= 1'b0;
       dwell_boundary <= '0;
+      l5_wait_count  <= '0;
       l1_taken       <= 1'b0;
       l5_taken       <= 1'b0;
       l1_unread      <= 1'b0;
@@ -361,6 +385,12 @@ module sequencer
         l5_gone <= 1'b1;
       end else if (!l5_full) begin
         l5_gone <= 1'b0;
+      end
+
+      if (l1_accept) begin
+        l5_wait_count <= '0;
+      end else if (busy && !l5_overdue) begin
+        l5_wait_count <= l5_wait_count + 18'd1;
       end
 
       if (l1_lost || l1_free_now) begin
@@ -544,6 +574,10 @@ module sequencer
       if (busy && l5_lost) begin
         l5_skip <= 1'b1;
       end
+      // no capture of E or E+1 can follow one of E+1
+      if (l5_stale && l5_wanted && l5_next) begin
+        l5_skip <= 1'b1;
+      end
 
       // next pass: its load follows its start at once
       if (issue_go) begin
@@ -623,7 +657,7 @@ module sequencer
           S_WAIT_L5: begin
             if (l5_accept) begin
               state <= S_L5;
-            end else if (l5_skip || l5_stale || l5_held || (!l5_available && l5_absent)) begin
+            end else if (l5_skip || l5_stale || l5_held || (!l5_available && (l5_absent || l5_overdue))) begin
               l5_skipped <= 1'b1;
               state      <= S_PRE_COMPACT;
             end
