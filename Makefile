@@ -219,6 +219,12 @@ SCAN_NETLIST ?= $(FLOW_BUILD)/final.v
 scan-flush:
 	cd $(CURDIR) && BUILD=$(BUILD) bash scripts/scan_flush.sh $(SCAN_NETLIST)
 
+# bench run lanes32 on a copy of the RTL with 32 lanes, which the sign-off
+# bench cannot build since it overrides no parameter
+.PHONY: lanes32
+lanes32:
+	cd $(CURDIR) && BUILD=$(BUILD) bash scripts/lanes32.sh
+
 # whole sign-off from the routed layout; takes hours, so it runs outside CI.
 # Every step runs, and the target fails at the end if any of them failed.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
@@ -229,6 +235,7 @@ signoff: $(FLOW_BUILD)/final.gds
 	status=0; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) scan-flush || status=1; \
+	$(MAKE) lanes32 || status=1; \
 	cd $(CURDIR) && DB=$(FLOW_BUILD)/pdn.odb OUT=$(FLOW_BUILD)/sources.toml $(OPENROAD) -exit -no_init \
 	  scripts/power_sources.tcl > $(FLOW_BUILD)/power_sources.log 2>&1 || status=1; \
 	tail -n +2 $(FLOW_BUILD)/sources.toml | diff -q - <(tail -n +2 signoff/karajo_acq.sources.toml) || status=1; \

@@ -514,6 +514,50 @@ bench catches 23 of 30 of them over all modules, under the 85% bar, and 17 of
 20 in control logic. The run record lists the ten survivors of that draw,
 which we have not yet analysed.
 
+Bench at 32 lanes
+=================
+
+The sign-off bench builds the design once, at its default of 24 lanes, and
+may not override a parameter. The block plan accepts 24 to 32 lanes, so
+``make lanes32`` (``scripts/lanes32.sh``) copies ``rtl/`` to
+``build/lanes32/``, sets ``LANES`` to 32 in ``karajo_acq.sv`` and fails if
+that line is not found. It builds the same bench with the sign-off bench's
+Verilator options and runs ``+test=lanes32``, which is not one of the sign-off
+runs. It passes only when the run's last line is ``BENCH PASS``. CI and ``make
+signoff`` run it.
+
+The run makes eight acquisitions of two dwells on 64-word captures, each with
+a 33-phase window, 11 L5 passes, ``ACCEPT_TH`` 0 and ``DISMISS_TH`` -128. The
+bench stops ``l1_clk`` for 150 ns in the middle of every epoch, so every L1
+capture is flagged and no L1 update changes a cell. Every cell is still 0 when
+the list dwell ranks its L5 candidates, so its passes take the phases in window
+order, three groups a pass, and the third group uses lanes 20 to 29. A cell is
+then reported exactly when its L5 increment is 0 or more, with that increment
+as its value.
+
+The bench computes these increments itself from the L5 samples it drove, as
+the block plan defines them (Doppler power and L5 evidence): the partial sums
+of each lane, the first sweep and the second with partial sums ``e+1`` to 15
+negated, the pass's own noise scale, the largest power over ten lanes, both
+sweeps and bins ``lo`` and ``lo+1``, and the L5 table. It compares all 528
+cells of an acquisition with the reports. Each acquisition takes a random
+``WIN_START`` and ``L5_XB_INIT``, and an ``L5_PHASE_ADJ`` that puts chip 0 of
+every lane inside the capture, so that the epoch index ``e`` of every lane
+matters. ``+groups=2`` runs the same acquisitions on the default build, and
+``+runs=N`` sets their number. The watchdog allows this run 100 ms.
+
+On the 1.2 RTL (341a4b6) every acquisition has cells that differ, all in the
+third group, for example::
+
+  ERROR 689930.000 ns: lanes32 acquisition 0: cell (phase 318, bin 0), window index 2, L5 pass 0, group 2, reported with 14 where the definition gives -2
+  ERROR 1309810.000 ns: lanes32 acquisition 1: cell (phase 208, bin 13), window index 17, L5 pass 5, group 2, not reported although the definition gives 3
+  ERROR 4423848.332 ns: lanes32 acquisition 6: cell (phase 422, bin 2), window index 23, L5 pass 7, group 2, reported with 17 where the definition gives 13
+  lanes32: 8 of 8 acquisitions with cells that differ from the definition, 4224 cells compared
+
+The first two groups agree in every acquisition, and so do both groups of the
+default build with ``+groups=2`` (four acquisitions). The script takes about
+70 s: 45 s to build and 27 s for the 5 ms of the run.
+
 Build and wall time
 ===================
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks: model, bench, coverage and mutants, flow through
+# Landing checks: model, bench, coverage and mutants, the bench at 32 lanes, flow through
 # placement, early sign-off, floorplan rules and the four-state run. Any failure stops here.
 set -euo pipefail
 cd "$(dirname "$0")/.."
@@ -23,6 +23,9 @@ step "generated cases are current" bash -c \
 # bench and mutants on the RTL
 step "sign-off: lock, design, bench, coverage, mutants" \
   signoff run signoff/karajo_acq.toml --only lock,design,bench,coverage,mutants --out build/ci_signoff
+
+# bench at 32 lanes
+step "bench run lanes32" scripts/lanes32.sh
 
 # four-state run
 step "four-state run" scripts/xcheck.sh

@@ -2958,6 +2958,305 @@ module karajo_tb;
     $display("reset_cross: START survives ring resets from %0d cycles, all resets after %0.0f ns", taken_at, wait_ns);
   endtask
 
+  // L5 increments by the definition (block plan, Doppler power and L5
+  // evidence), computed from the samples the bench drove
+  localparam int L5_INCREMENT [64] = '{-28, -25, -23, -21, -19, -17, -15, -14, -12, -11, -10, -9, -8, -6, -5, -4,
+                                       -3, -2, -1, 0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 12, 13,
+                                       14, 15, 16, 17, 19, 20, 21, 22, 23, 24, 26, 27, 28, 29, 30, 31,
+                                       32, 33, 34, 35, 37, 38, 39, 40, 41, 42, 43, 44, 45, 46, 47, 52};
+  localparam int DFT_COS [16] = '{64, 59, 45, 24, 0, -24, -45, -59, -64, -59, -45, -24, 0, 24, 45, 59};
+  localparam int DFT_SIN [16] = '{0, 24, 45, 59, 64, 59, 45, 24, 0, -24, -45, -59, -64, -59, -45, -24};
+  localparam int L5_LOW [16] = '{0, 0, 1, 2, 2, 3, 4, 5, 10, 10, 11, 12, 13, 13, 14, 15};
+  localparam int OCTANT_COS [8] = '{2, 1, -1, -2, -2, -1, 1, 2};
+  localparam int OCTANT_SIN [8] = '{1, 2, 2, 1, -1, -2, -2, -1};
+
+  bit l5_chips [10230];
+  int l5_wiped_i [];
+  int l5_wiped_q [];
+
+  function automatic void make_l5_code(input logic [12:0] xb_init);
+    logic [12:0] xa;
+    logic [12:0] xb;
+    xa = 13'h1FFF;
+    xb = xb_init;
+    for (int c = 0; c < 10230; c++) begin
+      if (c == 8190) begin
+        xa = 13'h1FFF;
+      end
+      l5_chips[c] = xa[12] ^ xb[12];
+      xa = {xa[11:0], xa[8] ^ xa[9] ^ xa[11] ^ xa[12]};
+      xb = {xb[11:0], xb[0] ^ xb[2] ^ xb[3] ^ xb[5] ^ xb[6] ^ xb[7] ^ xb[11] ^ xb[12]};
+    end
+  endfunction
+
+  // Sign bits of the capture from sample first, with the L5 carrier wiped off
+  function automatic void wipe_l5_capture(input int first, input logic [31:0] doppler);
+    logic [31:0] word;
+    logic [31:0] phase;
+    logic [3:0] nibble;
+    int i;
+    int q;
+    word = 32'((longint'($signed(doppler)) * 39151) >>> 18);
+    l5_wiped_i = new[l5_len];
+    l5_wiped_q = new[l5_len];
+    for (int s = 0; s < l5_len; s++) begin
+      nibble = l5_raw(first + s);
+      i = nibble[3] ? -1 : 1;
+      q = nibble[1] ? -1 : 1;
+      phase = 32'(s) * word;
+      l5_wiped_i[s] = i * OCTANT_COS[phase[31:29]] + q * OCTANT_SIN[phase[31:29]];
+      l5_wiped_q[s] = q * OCTANT_COS[phase[31:29]] - i * OCTANT_SIN[phase[31:29]];
+    end
+  endfunction
+
+  function automatic longint dft_power(input int psum_i [16], input int psum_q [16], input int k);
+    longint re;
+    longint im;
+    re = 0;
+    im = 0;
+    for (int n = 0; n < 16; n++) begin
+      re += psum_i[n] * DFT_COS[(n * k) % 16] + psum_q[n] * DFT_SIN[(n * k) % 16];
+      im += psum_q[n] * DFT_COS[(n * k) % 16] - psum_i[n] * DFT_SIN[(n * k) % 16];
+    end
+    re = re >>> 6;
+    im = im >>> 6;
+    return re * re + im * im;
+  endfunction
+
+  // Increments of one L5 pass over the L1 phases given, one group each: the
+  // noise scale from the first sweep of all its lanes, then for each group
+  // and bin the largest power over ten lanes, both sweeps and bins lo, lo+1
+  function automatic void l5_pass_increments(input int l1_phases [$], input int adjust, input int shift,
+                                             output int increments [$]);
+    int lanes;
+    int phase;
+    int start;
+    int epoch;
+    int interval;
+    int psum_i [16];
+    int psum_q [16];
+    int flip_i [16];
+    int flip_q [16];
+    longint acc_i [16];
+    longint acc_q [16];
+    longint as_read [][16];
+    longint both [][16];
+    longint total;
+    longint scale;
+    longint best [16];
+    longint z5;
+    longint index;
+    int chip;
+    lanes = 10 * l1_phases.size();
+    interval = 5 * cap_words / 2;
+    as_read = new[lanes];
+    both = new[lanes];
+    total = 0;
+    for (int lane = 0; lane < lanes; lane++) begin
+      phase = (10 * l1_phases[lane / 10] + adjust + lane % 10 - 5 + 20460) % 20460;
+      foreach (acc_i[n]) begin
+        acc_i[n] = 0;
+        acc_q[n] = 0;
+      end
+      for (int s = 0; s < l5_len; s++) begin
+        chip = l5_chips[((s + phase) / 2) % 10230] ? -1 : 1;
+        acc_i[s / interval] += chip * l5_wiped_i[s];
+        acc_q[s / interval] += chip * l5_wiped_q[s];
+      end
+      start = (20460 - phase) % 20460;
+      epoch = start < l5_len ? start / interval : 15;
+      for (int n = 0; n < 16; n++) begin
+        acc_i[n] = acc_i[n] >>> shift;
+        acc_q[n] = acc_q[n] >>> shift;
+        psum_i[n] = int'(acc_i[n] > 127 ? 127 : acc_i[n] < -128 ? -128 : acc_i[n]);
+        psum_q[n] = int'(acc_q[n] > 127 ? 127 : acc_q[n] < -128 ? -128 : acc_q[n]);
+        flip_i[n] = n > epoch ? -psum_i[n] : psum_i[n];
+        flip_q[n] = n > epoch ? -psum_q[n] : psum_q[n];
+      end
+      for (int k = 0; k < 16; k++) begin
+        as_read[lane][k] = dft_power(psum_i, psum_q, k);
+        both[lane][k] = dft_power(flip_i, flip_q, k);
+        if (as_read[lane][k] > both[lane][k]) begin
+          both[lane][k] = as_read[lane][k];
+        end
+        total += as_read[lane][k];
+      end
+    end
+    scale = (longint'(lanes) << 26) / (total > 0 ? total : 1);
+    if (scale > 65535) begin
+      scale = 65535;
+    end
+    increments.delete();
+    for (int g = 0; g < l1_phases.size(); g++) begin
+      foreach (best[k]) begin
+        best[k] = 0;
+        for (int lane = 10 * g; lane < 10 * g + 10; lane++) begin
+          if (both[lane][k] > best[k]) begin
+            best[k] = both[lane][k];
+          end
+        end
+      end
+      for (int b = 0; b < 16; b++) begin
+        z5 = best[L5_LOW[b]] > best[(L5_LOW[b] + 1) % 16] ? best[L5_LOW[b]] : best[(L5_LOW[b] + 1) % 16];
+        index = (z5 * scale) >>> 20;
+        increments.push_back(L5_INCREMENT[index > 63 ? 63 : index]);
+      end
+    end
+  endfunction
+
+  // Stops l1_clk for a moment in the middle of every epoch, so that every L1
+  // capture is flagged and makes no update
+  bit l1_flagging = 1'b0;
+  int flag_series = 0;
+
+  task automatic flag_l1_epochs(input int series);
+    int epoch;
+    while (l1_flagging && series == flag_series) begin
+      epoch = l1_index / epoch_len;
+      wait_l1_sample(epoch * epoch_len + epoch_len / 2);
+      if (!l1_flagging || series != flag_series) begin
+        break;
+      end
+      stop_domain(L1, 150.0, random_gap(L1));
+      wait_l1_sample((epoch + 1) * epoch_len + 20);
+    end
+  endtask
+
+  // L5 increments at 32 lanes. Each acquisition has a flagged full-window
+  // dwell 0 and one list dwell whose L5 passes take the phases in window
+  // order, since every cell is still 0. L5_PHASE_ADJ puts chip 0 of every
+  // lane inside the capture, so the epoch index of each lane counts. With
+  // ACCEPT_TH 0 a cell is reported exactly when its increment is 0 or more.
+  int lanes32_groups = 3;
+  int lanes32_runs = 8;
+
+  task automatic run_lanes32();
+    logic [31:0] value;
+    logic [31:0] passes;
+    logic [31:0] counted;
+    logic [12:0] xb_init;
+    int l5_passes;
+    int window_start;
+    int window;
+    int origin;
+    int first;
+    int adjust;
+    int phases [$];
+    int increments [$];
+    int expected [int];
+    int got;
+    int key;
+    int wrong;
+    int failed_runs;
+    int cells;
+    int base;
+    int group_wrong [$];
+    string differ;
+    void'($value$plusargs("groups=%d", lanes32_groups));
+    void'($value$plusargs("runs=%d", lanes32_runs));
+    l5_passes = 11;
+    window = lanes32_groups * l5_passes;
+    failed_runs = 0;
+    cells = 0;
+    release_resets();
+    for (int run = 0; run < lanes32_runs; run++) begin
+      window_start = $urandom_range(0, 2045);
+      adjust = (20460 * 2 - 10 * window_start - 10 * window - 10 - $urandom_range(0, 2540 - 10 * window - 40)) % 20460;
+      xb_init = 13'($urandom_range(1, 8191));
+      reg_write(REG_CODE, {3'd0, xb_init, 16'h03FF});
+      configure(window_word(window_start, window), 32'h0, test_word(0, -128, l5_passes, 0, 0), capture_word(64, 200, 2),
+                l5_word(1'b1, adjust));
+      make_l5_code(xb_init);
+      base = reports.size();
+      start_acquisition();
+      poll_resume();
+      origin = l1_index / epoch_len;
+      l1_flagging = 1'b1;
+      flag_series++;
+      fork
+        flag_l1_epochs(flag_series);
+      join_none
+      idle_core_until((origin + 2) * epoch_len - 300);
+      wait_l1_sample((origin + 2) * epoch_len + 500);
+      idle_core_until((origin + 4) * epoch_len - 300);
+      finish_acquisition(2.0e6);
+      l1_flagging = 1'b0;
+      reg_read(REG_CORE_CAPTURES, value);
+      reg_read(REG_CORE_PASSES, passes);
+      reg_read(REG_CORE_REPORTS, counted);
+      check_reports(base, counted, 1'b1);
+      first = l5_from_low(last_core_l5[31:16]);
+      if (value[7:0] != 2 || value[23:16] != 2 || passes[31:16] != l5_passes || counted[31:16] != 0
+          || first < 0 || boundary_of(first) != origin + 3) begin
+        fail($sformatf("bench: lanes32 acquisition %0d ran with core captures %08h, passes %08h, reports %08h, L5 capture of boundary %0d; it needs two flagged L1 captures, %0d L5 passes from boundary %0d and no deferral",
+                       run, value, passes, counted, first < 0 ? -1 : boundary_of(first), l5_passes, origin + 3));
+        continue;
+      end
+
+      // expected reports of the list dwell, keyed by cell
+      wipe_l5_capture(first, 32'h0);
+      expected.delete();
+      for (int pass = 0; pass < l5_passes; pass++) begin
+        phases.delete();
+        for (int g = 0; g < lanes32_groups; g++) begin
+          phases.push_back((window_start + lanes32_groups * pass + g) % 2046);
+        end
+        l5_pass_increments(phases, adjust, 0, increments);
+        foreach (increments[k]) begin
+          expected[phases[k / 16] * 16 + k % 16] = increments[k];
+        end
+      end
+
+      wrong = 0;
+      group_wrong.delete();
+      for (int g = 0; g < lanes32_groups; g++) begin
+        group_wrong.push_back(0);
+      end
+      for (int k = base; k < reports.size(); k++) begin
+        key = int'(reports[k][30:16]);
+        got = int'($signed(reports[k][15:8]));
+        if (!reports[k][31] || reports[k][7:0] != 8'd1 || !expected.exists(key)) begin
+          fail($sformatf("lanes32 acquisition %0d: report %08h is no L5 report of a candidate of dwell 1", run,
+                         reports[k]));
+          wrong++;
+        end
+        else begin
+          if (got != expected[key]) begin
+            fail($sformatf("lanes32 acquisition %0d: cell (phase %0d, bin %0d), window index %0d, L5 pass %0d, group %0d, reported with %0d where the definition gives %0d",
+                           run, key / 16, key % 16, (key / 16 - window_start + 2046) % 2046,
+                           (key / 16 - window_start + 2046) % 2046 / lanes32_groups,
+                           (key / 16 - window_start + 2046) % 2046 % lanes32_groups, got, expected[key]));
+            wrong++;
+            group_wrong[(key / 16 - window_start + 2046) % 2046 % lanes32_groups]++;
+          end
+          expected[key] = -1000;
+        end
+      end
+      foreach (expected[key]) begin
+        if (expected[key] >= 0) begin
+          fail($sformatf("lanes32 acquisition %0d: cell (phase %0d, bin %0d), window index %0d, L5 pass %0d, group %0d, not reported although the definition gives %0d",
+                         run, key / 16, key % 16, (key / 16 - window_start + 2046) % 2046,
+                         (key / 16 - window_start + 2046) % 2046 / lanes32_groups,
+                         (key / 16 - window_start + 2046) % 2046 % lanes32_groups, expected[key]));
+          wrong++;
+          group_wrong[(key / 16 - window_start + 2046) % 2046 % lanes32_groups]++;
+        end
+      end
+      cells += window * 16;
+      if (wrong > 0) begin
+        failed_runs++;
+      end
+      differ = "";
+      foreach (group_wrong[g]) begin
+        differ = {differ, $sformatf(" %0d", group_wrong[g])};
+      end
+      $display("lanes32: acquisition %0d, WIN_START %0d, L5_PHASE_ADJ %0d, L5 capture from sample %0d, %0d reports, cells that differ by group:%s",
+               run, window_start, adjust, first, reports.size() - base, differ);
+    end
+    $display("lanes32: %0d of %0d acquisitions with cells that differ from the definition, %0d cells compared",
+             failed_runs, lanes32_runs, cells);
+  endtask
+
   // Run selection and watchdog
   real watchdog_ns = 2.0e7;
 
@@ -2967,6 +3266,9 @@ module karajo_tb;
     void'($value$plusargs("poll_ns=%f", poll_interval));
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
+    end
+    if (test_name == "lanes32") begin
+      watchdog_ns = 1.0e8;
     end
     fork
       poll_loop();
@@ -3011,6 +3313,7 @@ module karajo_tb;
       "stale": run_stale();
       "reset_each": run_reset_each();
       "reset_cross": run_reset_cross();
+      "lanes32": run_lanes32();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
