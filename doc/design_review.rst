@@ -199,8 +199,8 @@ E7    An L5 reset during the L5 passes of a dwell had no     low       Text only
       stated outcome.                                                  buffer and its test counts, the rest are left out,
                                                                        and the L5 domain cannot write the buffers until
                                                                        the pass ends (interface specification, Resets).
-E8    Below 512 words a capture of lag 1 is replayed at the  low       Text in 1.1, open as in 1.0. Proposed: lag 1 pairs   not covered, open
-      phases planned for boundary E, 40N - 20 half-chips               only at 512 words and is otherwise given back
+E8    Below 512 words a capture of lag 1 is replayed at the  low       Text in 1.1, open as in 1.0. Proposed: lag 1 pairs   ``evidence``, 64-word pairing (poller
+      phases planned for boundary E, 40N - 20 half-chips               only at 512 words and is otherwise given back        pairing check in every run)
       off, so its L5 increments are those of noise. With               unread, at no flop. In the same case only one of
       64-word captures, 11 L5 passes and                               13 list dwells then pairs. Keeping the evidence
       ``L5_START_DELAY`` 200, four of the nine pairs in 14             needs 40N - 20 added to the L5 phases, and so the

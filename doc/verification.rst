@@ -73,8 +73,11 @@ the pairing rule with it. When it first sees the core replay an L5 capture, it
 reads ``CORE_L1_READ`` again, and the epoch there is the dwell's own if it is
 the epoch that the previous poll read first, because no other dwell can have
 run an L1 pass in between. The capture must then come from boundary ``E`` or
-``E+1`` of that epoch ``E``. If the epoch moved, the pairing is undecided, and
-that fails as well. On the frozen RTL (614baba), with the bench of commit
+``E+1`` of that epoch ``E``, and below 512 words from boundary ``E`` alone,
+because there an epoch is no period of the L5 code and a capture from ``E+1``
+would be replayed 40N - 20 L5 half-chips off its planned phases (design
+review, E8). If the epoch moved, the pairing is undecided, and that fails as
+well. On the frozen RTL (614baba), with the bench of commit
 d6a334e, the check failed ``l5off`` three times::
 
   ERROR 525490.000 ns: dwell of L1 epoch 3 replays the L5 capture of boundary 2 (sample 2066)
@@ -87,6 +90,17 @@ passes. There the fourteen L5 captures that the twelve runs replay are all
 paired and none is undecided, at boundary ``E`` thirteen times and once at
 ``E+1``, in the first list dwell of ``l5off``. These counts are from the lines
 that ``+verbose`` prints in each run.
+
+The rule for captures below 512 words came with the 64-word pairing
+acquisition at the end of ``evidence``. On the 1.2 RTL (341a4b6) it fails two
+runs, both on a pair of lag 1::
+
+  ERROR 3342890.000 ns: dwell of L1 epoch 5 replays the L5 capture of boundary 6 (sample 15445) with 64-word captures, where only boundary 5 pairs
+  ERROR 637970.000 ns: dwell of L1 epoch 3 replays the L5 capture of boundary 4 (sample 6732) with 64-word captures, where only boundary 3 pairs
+
+The first is from ``evidence``, the second from the first list dwell of
+``l5off``, the ``E+1`` pair counted above. No run shows a pair of lag 1 at 512
+words, and none checks that such a pair is still made.
 
 Idle core clock
 ---------------
@@ -212,7 +226,11 @@ evidence        The model's ``evidence`` case: noise only on both bands, a 48-ph
                 period, with a secondary-code sign change, in interval 7 of lane 9 in
                 the first of two L5 passes, while lane 9 of the second pass sees no
                 period start. Its one report (dwell 1, value 105) needs the negated
-                variant of lane 9.
+                variant of lane 9. Then all four resets and three dwells on 64-word           E8
+                captures with 11 L5 passes and ``L5_START_DELAY`` 200. The L5 passes
+                of list dwell 1 still hold the buffer at the boundary of dwell 2's L1
+                epoch, so the next L5 capture lags that epoch by one, and the poller
+                fails the run if dwell 2 pairs it.
 stale           A first acquisition of two dwells with ``ACCEPT_TH`` 127 finds a              R8
                 satellite at phase 20, and every report must carry the clamped value
                 127 from dwell 1. After more than two idle epochs the satellite moves
@@ -607,7 +625,9 @@ total           27.5 s
 The times are the simulator's own wall times in the bench check of
 ``signoff run signoff/karajo_acq.toml --only design,bench,coverage,mutants -j 3``
 on commit f02fdd8, three runs at a time on a shared machine. They vary by
-about a fifth from one pass to the next.
+about a fifth from one pass to the next. The 64-word pairing acquisition at
+the end of ``evidence`` adds 1.0 ms of simulated time, and the run took 3.8 s
+against 2.8 s without it in two bench checks of the 1.2 RTL.
 
 Not checked
 ===========

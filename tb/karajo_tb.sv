@@ -1180,6 +1180,12 @@ module karajo_tb;
       fail($sformatf("dwell of L1 epoch %0d replays the L5 capture of boundary %0d (sample %0d)", epoch,
                      boundary_epoch, first));
     end
+
+    // Below 512 words an epoch is no code period, so boundary E+1 is off the planned phases
+    else if (cap_words < 512 && boundary_epoch != epoch) begin
+      fail($sformatf("dwell of L1 epoch %0d replays the L5 capture of boundary %0d (sample %0d) with %0d-word captures, where only boundary %0d pairs",
+                     epoch, boundary_epoch, first, cap_words, epoch));
+    end
   endtask
 
   task automatic poll_once();
@@ -2288,6 +2294,46 @@ module karajo_tb;
              origin + 3, origin + 7, value, passes);
   endtask
 
+  // Lag 1 below 512 words. With 64-word captures, 11 L5 passes and
+  // L5_START_DELAY 200, the L5 passes of list dwell 1 still hold the buffer
+  // at the boundary of dwell 2's L1 epoch, so the next L5 capture lags that
+  // epoch by one. The poller fails any pair that is not of lag 0.
+  task automatic run_short_pairing();
+    logic [31:0] value;
+    logic [31:0] passes;
+    int checks_before;
+    int origin;
+    string replayed;
+    string captured;
+    realtime started;
+    release_resets();
+    started = $realtime;
+    poll_interval = 4000.0;
+    checks_before = l5_pair_checks;
+    configure(window_word(100, 25), 32'h0, test_word(127, -128, 11, 0, 0), capture_word(64, 200, 3),
+              l5_word(1'b1, 0));
+    start_acquisition();
+    poll_resume();
+    origin = l1_index / epoch_len;
+    idle_core_until((origin + 2) * epoch_len - 300);
+    finish_acquisition(1.5e6);
+    reg_read(REG_CORE_CAPTURES, value);
+    reg_read(REG_CORE_PASSES, passes);
+    if (l5_pair_checks == checks_before || capture_of_boundary(origin + 3) < 0 || capture_of_boundary(origin + 6) < 0) begin
+      fail($sformatf("bench: %0d pairs seen, L5 captures of boundaries %0d and %0d: %0d and %0d; the run needs dwell 1 paired and a capture one epoch after dwell 2's",
+                     l5_pair_checks - checks_before, origin + 3, origin + 6, capture_of_boundary(origin + 3),
+                     capture_of_boundary(origin + 6)));
+    end
+    foreach (core_l1_epochs[k]) begin
+      replayed = {replayed, $sformatf(" %0d", core_l1_epochs[k])};
+    end
+    foreach (l5_starts[k]) begin
+      captured = {captured, $sformatf(" %0d", boundary_of(l5_starts[k]))};
+    end
+    $display("evidence: 64-word pairing in %0.0f us, L1 epochs%s replayed, L5 captures of boundaries%s, core captures %08h, passes %08h",
+             ($realtime - started) / 1000.0, replayed, captured, value, passes);
+  endtask
+
   // Waits until the L5 side sees the boundary of an epoch, and gives the sample
   // index taken at that edge
   task automatic wait_boundary_seen(input int epoch, output int sample);
@@ -3305,6 +3351,8 @@ module karajo_tb;
         run_case("evidence");
         reset_for_case();
         run_case("epoch");
+        reset_for_case();
+        run_short_pairing();
       end
       "restart": run_restart();
       "backpressure": run_backpressure();
