@@ -202,8 +202,8 @@ E7    An L5 reset during the L5 passes of a dwell had no     low       Text only
       stated outcome.                                                  buffer and its test counts, the rest are left out,
                                                                        and the L5 domain cannot write the buffers until
                                                                        the pass ends (interface specification, Resets).
-E8    Below 512 words a capture of lag 1 is replayed at the  low       Fixed as proposed. Lag 1 pairs only at 512 words.    bench
-      phases planned for boundary E, 40N - 20 half-chips               Below that, the capture is given back unread and
+E8    Below 512 words a capture of lag 1 is replayed at the  low       Fixed as proposed. Lag 1 pairs only at 512 words.    ``evidence``, 64-word pairing (poller
+      phases planned for boundary E, 40N - 20 half-chips               Below that, the capture is given back unread and     pairing check in every run)
       off, so its L5 increments are those of noise. With               the dwell skips its L5 evidence at once, at no
       64-word captures, 11 L5 passes and                               flop (block plan, Pairing with the L1 capture).
       ``L5_START_DELAY`` 200, four of the nine pairs in 14

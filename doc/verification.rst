@@ -73,8 +73,11 @@ the pairing rule with it. When it first sees the core replay an L5 capture, it
 reads ``CORE_L1_READ`` again, and the epoch there is the dwell's own if it is
 the epoch that the previous poll read first, because no other dwell can have
 run an L1 pass in between. The capture must then come from boundary ``E`` or
-``E+1`` of that epoch ``E``. If the epoch moved, the pairing is undecided, and
-that fails as well. On the frozen RTL (614baba), with the bench of commit
+``E+1`` of that epoch ``E``, and below 512 words from boundary ``E`` alone,
+because there an epoch is no period of the L5 code and a capture from ``E+1``
+would be replayed 40N - 20 L5 half-chips off its planned phases (design
+review, E8). If the epoch moved, the pairing is undecided, and that fails as
+well. On the frozen RTL (614baba), with the bench of commit
 d6a334e, the check failed ``l5off`` three times::
 
   ERROR 525490.000 ns: dwell of L1 epoch 3 replays the L5 capture of boundary 2 (sample 2066)
@@ -87,6 +90,17 @@ passes. There the fourteen L5 captures that the twelve runs replay are all
 paired and none is undecided, at boundary ``E`` thirteen times and once at
 ``E+1``, in the first list dwell of ``l5off``. These counts are from the lines
 that ``+verbose`` prints in each run.
+
+The rule for captures below 512 words came with the 64-word pairing
+acquisition at the end of ``evidence``. On the 1.2 RTL (341a4b6) it fails two
+runs, both on a pair of lag 1::
+
+  ERROR 3342890.000 ns: dwell of L1 epoch 5 replays the L5 capture of boundary 6 (sample 15445) with 64-word captures, where only boundary 5 pairs
+  ERROR 637970.000 ns: dwell of L1 epoch 3 replays the L5 capture of boundary 4 (sample 6732) with 64-word captures, where only boundary 3 pairs
+
+The first is from ``evidence``, the second from the first list dwell of
+``l5off``, the ``E+1`` pair counted above. No run shows a pair of lag 1 at 512
+words, and none checks that such a pair is still made.
 
 Idle core clock
 ---------------
@@ -212,7 +226,11 @@ evidence        The model's ``evidence`` case: noise only on both bands, a 48-ph
                 period, with a secondary-code sign change, in interval 7 of lane 9 in
                 the first of two L5 passes, while lane 9 of the second pass sees no
                 period start. Its one report (dwell 1, value 105) needs the negated
-                variant of lane 9.
+                variant of lane 9. Then all four resets and three dwells on 64-word           E8
+                captures with 11 L5 passes and ``L5_START_DELAY`` 200. The L5 passes
+                of list dwell 1 still hold the buffer at the boundary of dwell 2's L1
+                epoch, so the next L5 capture lags that epoch by one, and the poller
+                fails the run if dwell 2 pairs it.
 stale           A first acquisition of two dwells with ``ACCEPT_TH`` 127 finds a              R8
                 satellite at phase 20, and every report must carry the clamped value
                 127 from dwell 1. After more than two idle epochs the satellite moves
@@ -514,6 +532,50 @@ bench catches 23 of 30 of them over all modules, under the 85% bar, and 17 of
 20 in control logic. The run record lists the ten survivors of that draw,
 which we have not yet analysed.
 
+Bench at 32 lanes
+=================
+
+The sign-off bench builds the design once, at its default of 24 lanes, and
+may not override a parameter. The block plan accepts 24 to 32 lanes, so
+``make lanes32`` (``scripts/lanes32.sh``) copies ``rtl/`` to
+``build/lanes32/``, sets ``LANES`` to 32 in ``karajo_acq.sv`` and fails if
+that line is not found. It builds the same bench with the sign-off bench's
+Verilator options and runs ``+test=lanes32``, which is not one of the sign-off
+runs. It passes only when the run's last line is ``BENCH PASS``. CI and ``make
+signoff`` run it.
+
+The run makes eight acquisitions of two dwells on 64-word captures, each with
+a 33-phase window, 11 L5 passes, ``ACCEPT_TH`` 0 and ``DISMISS_TH`` -128. The
+bench stops ``l1_clk`` for 150 ns in the middle of every epoch, so every L1
+capture is flagged and no L1 update changes a cell. Every cell is still 0 when
+the list dwell ranks its L5 candidates, so its passes take the phases in window
+order, three groups a pass, and the third group uses lanes 20 to 29. A cell is
+then reported exactly when its L5 increment is 0 or more, with that increment
+as its value.
+
+The bench computes these increments itself from the L5 samples it drove, as
+the block plan defines them (Doppler power and L5 evidence): the partial sums
+of each lane, the first sweep and the second with partial sums ``e+1`` to 15
+negated, the pass's own noise scale, the largest power over ten lanes, both
+sweeps and bins ``lo`` and ``lo+1``, and the L5 table. It compares all 528
+cells of an acquisition with the reports. Each acquisition takes a random
+``WIN_START`` and ``L5_XB_INIT``, and an ``L5_PHASE_ADJ`` that puts chip 0 of
+every lane inside the capture, so that the epoch index ``e`` of every lane
+matters. ``+groups=2`` runs the same acquisitions on the default build, and
+``+runs=N`` sets their number. The watchdog allows this run 100 ms.
+
+On the 1.2 RTL (341a4b6) every acquisition has cells that differ, all in the
+third group, for example::
+
+  ERROR 689930.000 ns: lanes32 acquisition 0: cell (phase 318, bin 0), window index 2, L5 pass 0, group 2, reported with 14 where the definition gives -2
+  ERROR 1309810.000 ns: lanes32 acquisition 1: cell (phase 208, bin 13), window index 17, L5 pass 5, group 2, not reported although the definition gives 3
+  ERROR 4423848.332 ns: lanes32 acquisition 6: cell (phase 422, bin 2), window index 23, L5 pass 7, group 2, reported with 17 where the definition gives 13
+  lanes32: 8 of 8 acquisitions with cells that differ from the definition, 4224 cells compared
+
+The first two groups agree in every acquisition, and so do both groups of the
+default build with ``+groups=2`` (four acquisitions). The script takes about
+70 s: 45 s to build and 27 s for the 5 ms of the run.
+
 Build and wall time
 ===================
 
@@ -563,7 +625,9 @@ total           27.5 s
 The times are the simulator's own wall times in the bench check of
 ``signoff run signoff/karajo_acq.toml --only design,bench,coverage,mutants -j 3``
 on commit f02fdd8, three runs at a time on a shared machine. They vary by
-about a fifth from one pass to the next.
+about a fifth from one pass to the next. The 64-word pairing acquisition at
+the end of ``evidence`` adds 1.0 ms of simulated time, and the run took 3.8 s
+against 2.8 s without it in two bench checks of the 1.2 RTL.
 
 Not checked
 ===========
