@@ -19,6 +19,8 @@ module acq_control
   output logic              end_done,
   output logic              end_aborted,
   output logic              end_l1_reset,
+  output logic              start_dropped,
+  output logic              abort_dropped,
   output core_status_t      status,
   output acq_cfg_t          cfg,
 
@@ -168,6 +170,8 @@ module acq_control
     .end_done       (end_done),
     .end_aborted    (end_aborted),
     .end_l1_reset   (end_l1_reset),
+    .start_dropped  (start_dropped),
+    .abort_dropped  (abort_dropped),
     .cfg            (cfg),
     .state_code     (state_code),
     .dwell          (dwell),

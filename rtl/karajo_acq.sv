@@ -101,6 +101,8 @@ module karajo_acq
   logic         done_toggle;
   logic         aborted_toggle;
   logic         l1_reset_toggle;
+  logic         start_dropped_toggle;
+  logic         abort_dropped_toggle;
   acq_cfg_t     ring_cfg;
   core_status_t core_status_ring;
   logic         core_status_update;
@@ -116,6 +118,8 @@ module karajo_acq
   logic         end_done;
   logic         end_aborted;
   logic         end_l1_reset;
+  logic         start_dropped;
+  logic         abort_dropped;
   logic         arm;
   logic         arm_gen;
   logic         arm_l5;
@@ -355,12 +359,16 @@ module karajo_acq
     .done_toggle     (done_toggle),
     .aborted_toggle  (aborted_toggle),
     .l1_reset_toggle (l1_reset_toggle),
+    .start_dropped_toggle (start_dropped_toggle),
+    .abort_dropped_toggle (abort_dropped_toggle),
     .start           (start),
     .abort           (abort),
     .busy            (busy),
     .end_done        (end_done),
     .end_aborted     (end_aborted),
-    .end_l1_reset    (end_l1_reset)
+    .end_l1_reset    (end_l1_reset),
+    .start_dropped   (start_dropped),
+    .abort_dropped   (abort_dropped)
   );
 
   // status copies for the ring
@@ -429,6 +437,8 @@ module karajo_acq
     .done_toggle        (done_toggle),
     .aborted_toggle     (aborted_toggle),
     .l1_reset_toggle    (l1_reset_toggle),
+    .start_dropped_toggle (start_dropped_toggle),
+    .abort_dropped_toggle (abort_dropped_toggle),
     .core_status        (core_status_ring),
     .core_status_update (core_status_update),
     .l1_status          (l1_status_ring),
@@ -449,6 +459,8 @@ module karajo_acq
     .end_done        (end_done),
     .end_aborted     (end_aborted),
     .end_l1_reset    (end_l1_reset),
+    .start_dropped   (start_dropped),
+    .abort_dropped   (abort_dropped),
     .status          (status),
     .cfg             (cfg),
     .arm             (arm),

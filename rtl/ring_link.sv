@@ -2,7 +2,8 @@
 //
 // Start and abort arrive as toggles from the ring domain and leave as
 // one-cycle pulses, with the configuration held by the ring while busy. The
-// ends of an acquisition go back as toggles and busy as a level.
+// ends of an acquisition and the requests that the sequencer dropped go back
+// as toggles, and busy as a level.
 module ring_link (
   input  logic       clk,
   input  logic       rst_n,
@@ -18,6 +19,8 @@ module ring_link (
   output logic       done_toggle,
   output logic       aborted_toggle,
   output logic       l1_reset_toggle,
+  output logic       start_dropped_toggle,
+  output logic       abort_dropped_toggle,
 
   // sequencer
   output logic       start,
@@ -25,7 +28,9 @@ module ring_link (
   input  logic       busy,
   input  logic       end_done,
   input  logic       end_aborted,
-  input  logic       end_l1_reset
+  input  logic       end_l1_reset,
+  input  logic       start_dropped,
+  input  logic       abort_dropped
 );
 
   logic clear;
@@ -67,6 +72,7 @@ module ring_link (
 
   // Requests from the ring: a start and an abort seen together leave as a
   // start followed by an abort, so the abort ends the started acquisition.
+  // The sequencer takes or drops each of them.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_seen <= 1'b0;
@@ -85,7 +91,7 @@ module ring_link (
         abort_reference <= 1'b0;
       end else if (start_seen != start_reference) begin
         start_reference <= start_seen;
-        start <= ~busy & ~busy_level;
+        start <= 1'b1;
       end else if (abort_seen != abort_reference) begin
         abort_reference <= abort_seen;
         abort <= 1'b1;
@@ -93,8 +99,9 @@ module ring_link (
     end
   end
 
-  // Ends of an acquisition. The toggles are cleared when a ring reset is
-  // first seen; an end after that reaches the ring once it is linked again.
+  // Ends of an acquisition and dropped requests. The toggles are cleared when
+  // a ring reset is first seen; an event after that reaches the ring once it
+  // is linked again.
   assign end_any = end_done | end_aborted | end_l1_reset;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -104,9 +111,11 @@ module ring_link (
       done_toggle <= 1'b0;
       aborted_toggle <= 1'b0;
       l1_reset_toggle <= 1'b0;
+      start_dropped_toggle <= 1'b0;
+      abort_dropped_toggle <= 1'b0;
     end else begin
       clear_seen <= clear;
-      if (start) begin
+      if (start && !busy) begin
         busy_level <= 1'b1;
       end else if (end_any) begin
         busy_level <= 1'b0;
@@ -115,10 +124,14 @@ module ring_link (
         done_toggle <= 1'b0;
         aborted_toggle <= 1'b0;
         l1_reset_toggle <= 1'b0;
+        start_dropped_toggle <= 1'b0;
+        abort_dropped_toggle <= 1'b0;
       end else begin
         done_toggle <= done_toggle ^ end_done;
         aborted_toggle <= aborted_toggle ^ end_aborted;
         l1_reset_toggle <= l1_reset_toggle ^ end_l1_reset;
+        start_dropped_toggle <= start_dropped_toggle ^ start_dropped;
+        abort_dropped_toggle <= abort_dropped_toggle ^ abort_dropped;
       end
     end
   end

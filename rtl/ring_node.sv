@@ -30,6 +30,8 @@ module ring_node
   input  logic         done_toggle,
   input  logic         aborted_toggle,
   input  logic         l1_reset_toggle,
+  input  logic         start_dropped_toggle,
+  input  logic         abort_dropped_toggle,
 
   // status copies
   input  core_status_t core_status,
@@ -88,6 +90,9 @@ module ring_node
   logic        busy;
   logic        busy_flag;
   logic        busy_seen;
+  logic        busy_unlinked;
+  logic        busy_held;
+  logic        abort_wait;
   logic        done;
   logic        aborted;
   logic        l1_reset_abort;
@@ -111,6 +116,10 @@ module ring_node
   logic [2:0]  end_seen;
   logic [2:0]  end_reference;
   logic [2:0]  end_change;
+  logic [1:0]  dropped_sync;
+  logic [1:0]  dropped_seen;
+  logic [1:0]  dropped_reference;
+  logic [1:0]  dropped_change;
 
   // capture status fields
   logic [7:0]  l1_count;
@@ -382,33 +391,62 @@ module ring_node
     .q     (end_sync[2])
   );
 
+  sync_2ff u_start_dropped_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (start_dropped_toggle),
+    .q     (dropped_sync[0])
+  );
+
+  sync_2ff u_abort_dropped_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (abort_dropped_toggle),
+    .q     (dropped_sync[1])
+  );
+
   // Busy takes one stage more than the end toggles, so it never falls before
   // the end that goes with it is seen.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_seen <= 1'b1;
       busy_late <= '0;
+      busy_held <= 1'b0;
       end_seen <= '0;
       end_reference <= '0;
+      dropped_seen <= '0;
+      dropped_reference <= '0;
     end else begin
       clear_seen <= clear;
       busy_late <= {busy_late[0], busy_sync};
+      busy_held <= busy_unlinked | (busy_held & ~linked & ~clear);
       end_seen <= end_sync;
+      dropped_seen <= dropped_sync;
       if (!linked) begin
         end_reference <= '0;
+        dropped_reference <= '0;
       end else begin
         end_reference <= end_seen;
+        dropped_reference <= dropped_seen;
       end
     end
   end
 
   assign end_change = linked ? (end_seen ^ end_reference) : 3'd0;
+  assign dropped_change = linked ? (dropped_seen ^ dropped_reference) : 2'd0;
   assign busy_seen = linked & busy_late[1];
+
+  // While the link to the core is down after a ring reset, busy follows the
+  // core's level from its first synchronized value and is held until the link
+  // is up, so that an end made meanwhile is seen before it falls.
+  assign busy_unlinked = ~linked & ~clear & busy_sync;
 
   // BUSY is set by the start itself. At an end it falls together with the
   // end's status bit, after two status copies, so a read that finds it low
-  // also finds the final dwell number and list length.
-  assign busy = busy_flag | end_pending | busy_seen;
+  // also finds the final dwell number and list length. An abort sent to the
+  // core holds it and the end's status bit until the end or the drop that
+  // answers the abort.
+  assign busy = busy_flag | end_pending | busy_seen | busy_unlinked | busy_held | abort_wait;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -424,6 +462,7 @@ module ring_node
       cfg_dropped <= 1'b0;
       start_dropped <= 1'b0;
       abort_dropped <= 1'b0;
+      abort_wait <= 1'b0;
       start_toggle <= 1'b0;
       abort_toggle <= 1'b0;
     end else begin
@@ -431,6 +470,7 @@ module ring_node
         // core reset: the acquisition ends without a status bit
         busy_flag <= 1'b0;
         end_pending <= 1'b0;
+        abort_wait <= 1'b0;
         start_toggle <= 1'b0;
         abort_toggle <= 1'b0;
       end else begin
@@ -441,7 +481,7 @@ module ring_node
           end_aborted <= end_change[1];
           end_l1_reset <= end_change[2];
           updates_left <= 2'd2;
-        end else if (end_pending && core_status_update) begin
+        end else if (end_pending && core_status_update && (updates_left != 2'd1 || !abort_wait)) begin
           updates_left <= updates_left - 2'd1;
           if (updates_left == 2'd1) begin
             end_pending <= 1'b0;
@@ -449,6 +489,10 @@ module ring_node
             aborted <= aborted | end_aborted;
             l1_reset_abort <= l1_reset_abort | end_l1_reset;
           end
+        end
+
+        if (end_change[1] || end_change[2] || dropped_change[1]) begin
+          abort_wait <= 1'b0;
         end
 
         if (write_now && address == 8'h01) begin
@@ -463,6 +507,7 @@ module ring_node
           if (write_data[1]) begin
             if (busy) begin
               abort_toggle <= ~abort_toggle;
+              abort_wait <= 1'b1;
             end else begin
               abort_dropped <= 1'b1;
             end
@@ -481,6 +526,14 @@ module ring_node
 
         if (write_now && busy && address >= 8'h03 && address <= 8'h08) begin
           cfg_dropped <= 1'b1;
+        end
+
+        // requests that the core dropped
+        if (dropped_change[0]) begin
+          start_dropped <= 1'b1;
+        end
+        if (dropped_change[1]) begin
+          abort_dropped <= 1'b1;
         end
       end
     end

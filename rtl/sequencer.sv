@@ -21,6 +21,8 @@ module sequencer
   output logic        end_done,
   output logic        end_aborted,
   output logic        end_l1_reset,
+  output logic        start_dropped,
+  output logic        abort_dropped,
   output acq_cfg_t    cfg,
   output logic [3:0]  state_code,
   output logic [7:0]  dwell,
@@ -482,6 +484,18 @@ module sequencer
       if (fft_free) begin
         half_free[test_half] <= 1'b1;
       end
+    end
+  end
+
+  // Requests that the sequencer drops go back to the ring: a start that finds
+  // it busy, and an abort that finds it idle, already stopping or ending.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_dropped <= 1'b0;
+      abort_dropped <= 1'b0;
+    end else begin
+      start_dropped <= start && (state != S_IDLE || abort_req);
+      abort_dropped <= abort_req && (!busy || state == S_DRAIN || state == S_FINISH);
     end
   end
 

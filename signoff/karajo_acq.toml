@@ -64,6 +64,11 @@ reason = "event toggles and status levels between ring and core, and the 24-bit 
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_ring_link.start_dropped_toggle", "u_ring_link.abort_dropped_toggle"]
+reason = "event toggles from core to ring for a start or abort that the sequencer dropped, taken through sync_2ff like the end toggles"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_core_status_sync.request", "u_core_status_sync.acknowledge", "u_l1_status_sync.request", "u_l1_status_sync.acknowledge", "u_l5_status_sync.request", "u_l5_status_sync.acknowledge"]
 reason = "request and acknowledge of the status snapshots read over the ring"
 
@@ -144,3 +149,8 @@ reason = "The state register only takes the eleven enumerated codes from reset, 
 module = "phase_loader"
 text = ["default: begin"]
 reason = "The state register only takes the seven enumerated codes from reset, so the arm for the unused code is never reached."
+
+[[coverage.exclude]]
+module = "ring_node"
+text = ["if (dropped_change[0]) begin"]
+reason = "The ring node sends a start only while BUSY reads low, and BUSY covers the core's busy level from the first frame after a ring reset, so no start reaches a busy sequencer and none comes back dropped."
