@@ -229,7 +229,13 @@ addr     name            acc   bits
 Compaction and waiting stop at once. A pass that is still replaying or waits
 for its DFT ends untested, while a DFT and test already running finish, so
 their reports may still leave. An ``ABORT`` while idle is dropped and sets
-``ABORT_DROPPED``. ``START`` and ``ABORT`` in one write act as ``ABORT``.
+``ABORT_DROPPED``. So is an ``ABORT`` that reaches the core after the
+acquisition has ended, while ``BUSY`` still reads set, or while the acquisition
+is already stopping for an earlier ``ABORT`` or an L1 reset. The acquisition
+then keeps the status bit of its own end. ``BUSY`` stays set until the core has
+taken or dropped the ``ABORT``, so a read that finds ``BUSY`` low also finds the
+outcome of every request written before it. ``START`` and ``ABORT`` in one
+write act as ``ABORT``.
 The dwell number counts the dwells completed since the start, saturating at
 255, so during a dwell it is that dwell's index, as carried in its reports.
 ``DONE`` is set by an end at an empty list or at ``MAX_DWELLS``, not by an
@@ -418,6 +424,18 @@ reset              effect
                    bits; a start or abort in flight is dropped; an acquisition
                    in progress continues with the configuration it latched
 =================  =================================================================
+
+After a ring reset ``BUSY`` shows the core's state from the first frame. Until
+the link to the core is up again it reads set while an acquisition is in
+progress, also while ``core_clk`` is stopped, so a ``START`` then is dropped
+with ``START_DROPPED``, and an ``ABORT`` is sent to the core, which takes or
+drops it once ``core_clk`` runs. The core copies (``STATUS`` [25:7] and 0x20 to
+0x28) read 0 until the first copy after the reset arrives, at the seventh
+rising edge of ``ring_clk`` after ``ring_rst_n`` rises while ``core_clk`` runs.
+A read in the first frame after a ring reset therefore finds them 0, and while
+``core_clk`` is stopped they can read 0 until it runs again. If a ring reset
+falls into a stop of ``core_clk`` and the acquisition ends at one of the first
+two rising edges after the restart, it ends without a status bit.
 
 No port accepts a transfer while the logic behind it is in reset: no sample is
 taken, no ring byte is taken and ``rpt_valid`` is low. A request made while the
