@@ -2113,6 +2113,126 @@ module karajo_tb;
     expect_reg(REG_STATUS, 32'h0000_0001, 32'h0, "STATUS with core_clk stopped");
     resume(CORE, random_gap(CORE), 1'b1);
     $display("ring: compaction %0d cycles, abort %0.0f ns after the last pass of dwell 2", length, abort_at - end_of_epoch);
+
+    abort_sweep_at_end();
+  endtask
+
+  // Sends a frame by hand once ring_clk has risen target times since a
+  // reference. now counts those edges, and ring_send takes seven of them.
+  task automatic ring_send_at(inout int now, input int target, input logic [47:0] frame);
+    while (now < target) begin
+      @(posedge ring_clk);
+      now++;
+    end
+    ring_send(frame, 0);
+    now += 7;
+  endtask
+
+  // One acquisition of one dwell and one L1 pass on 64-word captures, started
+  // 500 samples ahead of a boundary. core_clk stops while the core only
+  // waits. Returns at the l1_clk edge that takes the capture's last sample.
+  task automatic short_acquisition();
+    int epoch;
+    epoch = l1_index / epoch_len + 1;
+    if (l1_index > epoch * epoch_len - 700) begin
+      epoch++;
+    end
+    halt(CORE);
+    wait_l1_sample(epoch * epoch_len - 500);
+    resume(CORE, random_gap(CORE), 1'b1);
+    ring_write(REG_CONTROL, CLEAR);
+    start_acquisition();
+    #(2000.0);
+    halt(CORE);
+    wait_l1_sample((epoch + 1) * epoch_len - 100);
+    resume(CORE, random_gap(CORE), 1'b1);
+    wait_l1_sample((epoch + 1) * epoch_len);
+  endtask
+
+  // ABORT in steps of one ring cycle around the natural end of an acquisition.
+  // Whether the ring node or the core decides, each ABORT must end as ABORTED
+  // or as ABORT_DROPPED, never as a plain DONE. The first run finds the edge
+  // at which STATUS first reads BUSY low, by back-to-back reads. l5_clk stays
+  // stopped, which the L5-off acquisitions allow, to keep the sweep short.
+  task automatic abort_sweep_at_end();
+    logic [47:0] frame;
+    logic [47:0] read_before;
+    logic [47:0] read_after;
+    logic [31:0] status;
+    int now;
+    int low;
+    int at;
+    int aborted;
+    int dropped;
+    string outcomes;
+    configure(window_word(0, 16), 32'h0, test_word(127, -128, 0, 0, 0), capture_word(64, 0, 1), l5_word(1'b0, 0));
+    halt(L5);
+    short_acquisition();
+    ring_take();
+    now = 0;
+    for (int f = 0; f < 60; f++) begin
+      ring_send_at(now, now, make_frame(2'd0, NODE, REG_STATUS, 32'h0));
+    end
+    low = -1;
+    for (int f = 0; f < 60; f++) begin
+      ring_collect(frame);
+      if (low < 0 && !frame[16]) begin
+        low = 7 * f;
+      end
+    end
+    ring_give();
+    wait_idle(50000.0, status);
+    if (low < 40) begin
+      fail($sformatf("bench: a one-pass acquisition read BUSY low %0d ring cycles after its capture, expected 40 to 420",
+                     low));
+      resume(L5, random_gap(L5), 1'b1);
+      return;
+    end
+
+    // A read samples STATUS four edges after its frame begins, and a write
+    // acts eight edges after, so step j puts the ABORT j edges after the read
+    // that first found BUSY low.
+    aborted = 0;
+    dropped = 0;
+    outcomes = "";
+    for (int j = -24; j <= 2; j++) begin
+      short_acquisition();
+      at = low - 4 + j;
+      ring_take();
+      now = 0;
+      ring_send_at(now, at - 9, make_frame(2'd0, NODE, REG_STATUS, 32'h0));
+      ring_send_at(now, at, make_frame(2'd1, NODE, REG_CONTROL, ABORT));
+      ring_send_at(now, now, make_frame(2'd0, NODE, REG_STATUS, 32'h0));
+      ring_collect(read_before);
+      ring_collect(frame);
+      ring_collect(read_after);
+      ring_give();
+      wait_idle(50000.0, status);
+      if (status[2] == status[6]) begin
+        fail($sformatf("ABORT %0d ring cycles from the end: status %08h, expected ABORTED or ABORT_DROPPED (STATUS %08h before, %08h after the ABORT)",
+                       j, status, read_before[47:16], read_after[47:16]));
+        outcomes = {outcomes, "x"};
+      end
+      else if (status[2]) begin
+        aborted++;
+        outcomes = {outcomes, "A"};
+      end
+      else begin
+        dropped++;
+        outcomes = {outcomes, "D"};
+      end
+      if (!read_before[16] && !status[6]) begin
+        fail($sformatf("ABORT %0d ring cycles from the end, after STATUS read %08h: status %08h, expected ABORT_DROPPED",
+                       j, read_before[47:16], status));
+      end
+    end
+    if (aborted == 0 || dropped == 0) begin
+      fail($sformatf("bench: ABORT sweep around the end gave %0d ABORTED and %0d ABORT_DROPPED, so it missed the end",
+                     aborted, dropped));
+    end
+    ring_write(REG_CONTROL, CLEAR);
+    resume(L5, random_gap(L5), 1'b1);
+    $display("ring: BUSY read low %0d ring cycles after the capture, ABORT outcomes from -24 to +2: %s", low, outcomes);
   endtask
 
   // L5 front end switched off and on
@@ -2286,6 +2406,78 @@ module karajo_tb;
     end
     $display("l5off: dwell of L1 epoch %0d beside the L5 capture of boundary %0d, core captures %08h, passes %08h",
              origin + 3, origin + 7, value, passes);
+
+    l5_wait_with_l1_stopped();
+  endtask
+
+  // Fault E6 of the design review. l5_clk is off across boundaries E and E+1
+  // of the last dwell's L1 epoch E and back on before that dwell ends its L1
+  // passes, so no capture can pair with it. l1_clk then stops before step
+  // E+2. The dwell may wait 256N + 2,048 core cycles after it takes its L1
+  // capture, and 20 us more cover the compaction and the status copy, so BUSY
+  // must fall by then without waiting for l1_clk.
+  task automatic l5_wait_with_l1_stopped();
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [31:0] passes;
+    logic [31:0] replayed;
+    logic [31:0] state;
+    int origin;
+    int epoch;
+    realtime stopped_at;
+    realtime deadline;
+    configure(window_word(0, 72), 32'h0, test_word(127, -128, 1, 0, 0), capture_word(64, 40, 2), l5_word(1'b1, 0));
+    origin = l1_index / epoch_len;
+    if (l1_index > (origin + 1) * epoch_len - 500) begin
+      wait_l1_sample((origin + 1) * epoch_len + 100);
+    end
+    start_acquisition();
+    poll_resume();
+    origin = l1_index / epoch_len;
+    epoch = origin + 3;
+    idle_core_until((origin + 2) * epoch_len - 300);
+
+    // Dwell 0 gives back the L5 capture of its boundary, and the boundary
+    // after it finds the buffer in use, so nothing is captured before the stop.
+    wait_l1_sample((origin + 2) * epoch_len + 1200);
+    halt(CORE);
+    wait_l1_sample(epoch * epoch_len - 200);
+    halt(L5);
+    wait_l1_sample((epoch + 1) * epoch_len - 300);
+    resume(CORE, random_gap(CORE), 1'b1);
+    wait_l1_sample((epoch + 1) * epoch_len);
+    deadline = $realtime + (256.0 * cap_words + 2048.0) * CORE_PERIOD + 20000.0;
+    wait_l1_sample((epoch + 1) * epoch_len + 80);
+    resume(L5, random_gap(L5), 1'b1);
+    poll_pause();
+    halt(L1);
+    stopped_at = $realtime;
+    reg_read(REG_STATUS, status);
+    while (status[0] && $realtime < deadline) begin
+      #(2000.0);
+      reg_read(REG_STATUS, status);
+    end
+    reg_read(REG_CORE_L1_READ, replayed);
+    reg_read(REG_CORE_STATE, state);
+    reg_read(REG_CORE_CAPTURES, value);
+    reg_read(REG_CORE_PASSES, passes);
+    if (replayed[31:16] != 16'(epoch)) begin
+      fail($sformatf("bench: the last L1 pass read epoch %0d, expected %0d", replayed[31:16], epoch));
+    end
+    if (status[0]) begin
+      fail($sformatf("BUSY still high %0.0f ns after l1_clk stopped, past the L5 wait limit, with no L5 capture of boundaries %0d and %0d for the dwell of L1 epoch %0d (status %08h, sequencer state %0d, core captures %08h, passes %08h)",
+                     $realtime - stopped_at, epoch, epoch + 1, epoch, status, state[7:4], value, passes));
+      ring_write(REG_CONTROL, ABORT);
+      wait_idle(50000.0, state);
+    end
+    else if (status[3:1] != 3'b001 || passes[31:16] != 0 || value[31:24] != 8'd1) begin
+      fail($sformatf("dwell of L1 epoch %0d without an L5 capture, l1_clk stopped: status %08h, %0d L5 passes and %0d skips, expected DONE, none and one",
+                     epoch, status, passes[31:16], value[31:24]));
+    end
+    $display("l5off: l1_clk stopped in epoch %0d, status %08h %0.0f ns later, core captures %08h, passes %08h",
+             epoch + 1, status, $realtime - stopped_at, value, passes);
+    resume(L1, random_gap(L1), 1'b1);
+    ring_write(REG_CONTROL, CLEAR);
   endtask
 
   // Waits until the L5 side sees the boundary of an epoch, and gives the sample
@@ -2956,6 +3148,105 @@ module karajo_tb;
       fail("no L5 capture was replayed after the repeated L5 resets");
     end
     $display("reset_cross: START survives ring resets from %0d cycles, all resets after %0.0f ns", taken_at, wait_ns);
+
+    start_after_ring_reset();
+  endtask
+
+  // Ring reset while core_clk is stopped in dwell 0, a START in the first
+  // frame the node takes after the release and STATUS in the next. The
+  // acquisition goes on, so the START must either run after it or end as
+  // START_DROPPED, and STATUS must not show the acquisition as idle. l5_clk
+  // stays stopped, as the acquisition has L5 off, to keep the run short.
+  task automatic start_after_ring_reset();
+    logic [47:0] frame;
+    logic [47:0] frames [2];
+    logic [31:0] status;
+    int origin;
+    realtime released;
+    realtime deadline;
+    real hold;
+    ring_write(REG_CONTROL, CLEAR);
+    configure(window_word(0, 64), 32'h0, test_word(127, -128, 0, 0, 0), capture_word(64, 0, 3), l5_word(1'b0, 0));
+    halt(L5);
+    origin = l1_index / epoch_len;
+    if (l1_index > (origin + 1) * epoch_len - 500) begin
+      wait_l1_sample((origin + 1) * epoch_len + 100);
+    end
+    start_acquisition();
+    origin = l1_index / epoch_len;
+    idle_core_until((origin + 2) * epoch_len - 300);
+    wait_l1_sample((origin + 2) * epoch_len + 50);
+    halt(CORE);
+
+    // Reset, then bytes from the third ring_clk edge after the release
+    ring_take();
+    #(0.37 + real'($urandom_range(0, 997)) / 1000.0 * RING_PERIOD);
+    ring_rst_n = 1'b0;
+    #(RESET_MIN);
+    ring_rst_n = 1'b1;
+    released = $realtime;
+    shadow_reset();
+    frames[0] = make_frame(2'd1, NODE, REG_CONTROL, START);
+    frames[1] = make_frame(2'd0, NODE, REG_STATUS, 32'h0);
+    while (ring_live < 2) begin
+      @(negedge ring_clk);
+    end
+    for (int f = 0; f < 2; f++) begin
+      for (int k = 0; k < 6; k++) begin
+        ring_in = frames[f][8 * k +: 8];
+        ring_in_valid = 1'b1;
+        @(negedge ring_clk);
+      end
+    end
+    ring_in_valid = 1'b0;
+    ring_in = 8'h00;
+    ring_collect(frame);
+    if (frame !== make_frame(2'd3, NODE, REG_CONTROL, START)) begin
+      fail($sformatf("START in the first frame after a ring reset came back as %012h", frame));
+    end
+    ring_collect(frame);
+    ring_give();
+    #(20000.0);
+    expect_reg(REG_STATUS, 32'h0000_0001, 32'h0000_0001,
+               "STATUS 20 us after a START taken in the first frame after a ring reset, core_clk stopped in dwell 0");
+    hold = real'($urandom_range(40, 80)) * 1000.0;
+    if ($realtime < released + hold) begin
+      #(released + hold - $realtime);
+    end
+    resume(CORE, random_gap(CORE), 1'b1);
+
+    // The latched acquisition runs dwells 1 and 2 on epochs origin + 3 and
+    // origin + 5, with core_clk stopped while the core only waits.
+    wait_l1_sample((origin + 2) * epoch_len + 2100);
+    idle_core_until((origin + 4) * epoch_len - 300);
+    wait_l1_sample((origin + 4) * epoch_len + 600);
+    idle_core_until((origin + 6) * epoch_len - 300);
+    deadline = $realtime + 60000.0;
+    reg_read(REG_STATUS, status);
+    while (status[0] && $realtime < deadline) begin
+      #(2000.0);
+      reg_read(REG_STATUS, status);
+    end
+    if (!status[0]) begin
+      if (!status[5]) begin
+        fail($sformatf("START taken in the first frame after a ring reset, core_clk stopped in dwell 0: status %08h at the end, so the START neither ran nor set START_DROPPED",
+                       status));
+      end
+      if (status[3:1] != 3'b001 || status[15:8] != 8'd3) begin
+        fail($sformatf("status %08h after a ring reset in dwell 0, expected DONE after the 3 dwells latched", status));
+      end
+    end
+    else if (status[15:8] != 8'd0) begin
+      fail($sformatf("status %08h 60 us after the last dwell latched before the ring reset should have ended", status));
+    end
+    else begin
+      ring_write(REG_CONTROL, ABORT);
+      wait_idle(50000.0, status);
+    end
+    ring_write(REG_CONTROL, CLEAR);
+    resume(L5, random_gap(L5), 1'b1);
+    $display("reset_cross: START in the first frame after a ring reset read back %08h, core_clk restarted after %0.0f ns, status %08h",
+             frame[47:16], hold, status);
   endtask
 
   // Run selection and watchdog
