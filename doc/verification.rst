@@ -162,9 +162,15 @@ reset_cross     Core reset while ``core_clk`` is stopped with START written befo
                 resets together at a random point of an acquisition, then a second L5
                 reset 0 to 1,140 ns after a first one, twenty times, over the link-up
                 of the L5 crossing.
-                A last acquisition must capture epochs 1 and 3 and replay an L5
+                An acquisition after them must capture epochs 1 and 3 and replay an L5
                 capture. The windows have 25 phases, so every dwell ends with a
                 pass of one lane.
+                Last, a ring reset while ``core_clk`` is stopped in dwell 0 of a
+                three-dwell acquisition, START in the first frame after the release
+                and STATUS in the next. STATUS must read ``BUSY`` 20 us later.
+                ``core_clk`` returns 40 to 80 us after the release, and the
+                acquisition must end with ``DONE`` after its three dwells and with
+                ``START_DROPPED``, unless the START runs after it.
 backpressure    ``rpt_ready`` low from the start, so the eight-entry queue fills in dwell
                 0, then ready at random. Checks that accepts were deferred and counted,
                 that the first eight reports are those of dwell 0, no repeated cell,
@@ -182,11 +188,18 @@ ring            Reset values, ``ID``, the count, flag and waiting bit of ``L1_CA
                 the abort is timed from the compaction after dwell 1). Twelve STARTs
                 sent right behind another ABORT must all be dropped, so ``BUSY``
                 and ``ABORTED`` are never read together (a START that lands after
-                ``BUSY`` fell starts an acquisition, which is aborted again). Last,
+                ``BUSY`` fell starts an acquisition, which is aborted again). Then
                 the level monitors are read after 2.1 ms with ``core_clk`` stopped
                 while the samples have a known share of magnitude bits.
                 The busy acquisition runs with ``PSUM_SHIFT_L1`` 7, so the noise scale
                 of every pass saturates at 65,535.
+                Last, ABORT in steps of one ``ring_clk`` cycle over the natural end of
+                an acquisition of one dwell and one L1 pass, from 24 cycles before
+                the first STATUS read that finds ``BUSY`` low (timed by back-to-back
+                reads in a first acquisition) to 2 cycles after it. Every ABORT is
+                framed by STATUS reads and must end as ``ABORTED`` or
+                ``ABORT_DROPPED``, never as ``DONE`` alone, and one written after a
+                read of ``BUSY`` low must be dropped. ``l5_clk`` stays stopped.
 l5off           ``l5_clk`` stopped across boundary 1 while the L5 buffer is free (the         R5
                 next capture must start at boundary 2), stopped in the middle of a
                 capture (flagged), and stopped while a list dwell needs its capture
@@ -198,6 +211,14 @@ l5off           ``l5_clk`` stopped across boundary 1 while the L5 buffer is free
                 ends before the L5 capture of its boundary is complete, so that
                 capture must be given back, and dwell 1 must replay the one of its
                 own boundary.
+                Last, the case of fault E6: ``l5_clk`` stops before step E of the             E6
+                last dwell's L1 epoch E and returns 5 us after step E+1, within the
+                dwell's L1 passes, so no capture can pair with it. ``l1_clk`` then
+                stops before step E+2. With ``l1_clk`` still stopped, ``BUSY`` must
+                read low within 174 us of the capture's last sample (the L5 wait
+                limit of 18,432 core cycles at 64 words and 20 us for the compaction
+                and the status copy), with ``DONE``, no L5 pass and one skip in
+                ``CORE_CAPTURES[31:24]``.
 window          The model's ``window`` case: a 1,000-phase window with the satellite in
                 the last pass and an echo of it where only lanes beyond the window
                 look.
@@ -564,6 +585,16 @@ The times are the simulator's own wall times in the bench check of
 ``signoff run signoff/karajo_acq.toml --only design,bench,coverage,mutants -j 3``
 on commit f02fdd8, three runs at a time on a shared machine. They vary by
 about a fifth from one pass to the next.
+
+The last phases of ``ring``, ``reset_cross`` and ``l5off`` (the ABORT sweep
+over the end, the START after a ring reset and the case of fault E6) add
+6.4 ms, 0.7 ms and 0.6 ms of simulated time, most of it with ``core_clk``
+stopped.
+Run in turn with the binary of the bench without them, six times each on the
+shared machine, the shortest wall times grew by 2.0 s, 0.2 s and 0.2 s. In the
+bench check of ``signoff run ... --only design,bench -j 2`` the twelve runs
+took 32.3 s, against 34.7 s without them, because the load of the machine
+changed more than the runs did.
 
 Not checked
 ===========
