@@ -42,7 +42,8 @@
     "rtl/sram_2p_512x32.sv",
     "rtl/stop_control.sv",
     "rtl/survivor_list.sv",
-    "rtl/sync_2ff.sv"
+    "rtl/sync_2ff.sv",
+    "rtl/sync_3ff.sv"
   ],
   "inc": [],
   "clocks": [

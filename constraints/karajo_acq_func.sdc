@@ -91,5 +91,19 @@ set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] 40.0
 # ring_rst_n has no hold relation to any clock.
 set_false_path -hold -from [get_ports ring_rst_n]
 
+# partner resets into the core links
+# A reset of L1, L5 or the ring clears its side of a core link at once, and
+# the core must drop the link before the cleared pointer or toggle looks like
+# an event. The core's event synchronizers have three stages and its reset
+# clear two, so the clear wins when the reset reaches the link within one core
+# cycle. The bound leaves 2.3 ns for the clear arc, the gate and setup.
+set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_pins {u_ring_link.u_link.u_partner_rst.stage*/RESET_B}] 6.0
+set_max_delay -ignore_clock_latency -from [get_ports l1_rst_n] -to [get_pins {u_l1_link.u_link.u_partner_rst.stage*/RESET_B}] 6.0
+set_max_delay -ignore_clock_latency -from [get_ports l5_rst_n] -to [get_pins {u_l5_link.u_link.u_partner_rst.stage*/RESET_B}] 6.0
+# The L5 domain closes its epoch compare on its own copy of the L1 reset,
+# which must arrive within one L5 period of the cleared epoch count. Half a
+# period is kept for the clear arc, the gate and setup.
+set_max_delay -ignore_clock_latency -from [get_ports l1_rst_n] -to [get_pins {u_l5_capture.u_l1_rst.stage*/RESET_B}] 24.0
+
 # clock domain crossings
 source constraints/karajo_acq_crossings.sdc

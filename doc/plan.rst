@@ -658,6 +658,17 @@ reset in the same cycle and each stage has a whole cycle of recovery margin.
 The release stages are forced inactive by ``scan_mode`` and are kept off the
 scan chains.
 
+A reset of one domain clears its side of every crossing at once, and the other
+side drops the link through a partner-reset synchronizer of two stages. The
+pointers and event toggles of the links (capture and release pointers, start,
+abort, end and drop toggles) are taken through ``sync_3ff``, one stage more, so
+the link is down before a cleared pointer or toggle can look like an event.
+This holds when the reset reaches the partner-reset synchronizer within one
+period of the receiving clock. ``core_rst_n`` is bounded to 8.333 ns everywhere,
+and the constraints bound ``ring_rst_n``, ``l1_rst_n`` and ``l5_rst_n`` to 6.0
+ns at the core's links. The L5 domain's own copy of the L1 reset, which closes
+its epoch compare, is bounded to 24 ns, half an L5 period.
+
 Every functional tree is built to at most 2.4 ns from its mux and within 0.5 ns
 of the others. ``core_clk`` then meets its 3.0 ns insertion and 0.6 ns skew
 limits, and ``scan_clk``, which reaches every flop through the four trees, meets

@@ -56,14 +56,14 @@ module ring_link (
     .linked        (linked)
   );
 
-  sync_2ff u_start_sync (
+  sync_3ff u_start_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (start_toggle),
     .q     (start_sync)
   );
 
-  sync_2ff u_abort_sync (
+  sync_3ff u_abort_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (abort_toggle),

@@ -363,42 +363,42 @@ module ring_node
     .linked        (linked)
   );
 
-  sync_2ff u_busy_sync (
+  sync_3ff u_busy_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (busy_level),
     .q     (busy_sync)
   );
 
-  sync_2ff u_done_sync (
+  sync_3ff u_done_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (done_toggle),
     .q     (end_sync[0])
   );
 
-  sync_2ff u_aborted_sync (
+  sync_3ff u_aborted_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (aborted_toggle),
     .q     (end_sync[1])
   );
 
-  sync_2ff u_l1_reset_sync (
+  sync_3ff u_l1_reset_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (l1_reset_toggle),
     .q     (end_sync[2])
   );
 
-  sync_2ff u_start_dropped_sync (
+  sync_3ff u_start_dropped_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (start_dropped_toggle),
     .q     (dropped_sync[0])
   );
 
-  sync_2ff u_abort_dropped_sync (
+  sync_3ff u_abort_dropped_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (abort_dropped_toggle),
