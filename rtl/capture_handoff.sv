@@ -2,7 +2,8 @@
 //
 // Holds the capture pointer and the description of the last capture, which
 // stays stable from completion until the core's release is seen. Arming and
-// its data are taken from the core when the synchronized arm level rises.
+// its data are taken from the core when the synchronized arm level rises, or
+// while armed when the synchronized arm generation differs from our own.
 module capture_handoff
   import karajo_pkg::*;
 #(
@@ -42,6 +43,8 @@ module capture_handoff
   logic release_pointer_sync;
   logic release_pointer_seen;
   logic arm_sync;
+  logic arm_gen_sync;
+  logic rearm;
   logic generation;
 
   // verilator lint_off PINCONNECTEMPTY
@@ -72,7 +75,20 @@ module capture_handoff
     .q     (arm_sync)
   );
 
-  // arming, data qualified by the synchronized level
+  sync_2ff u_arm_gen_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (arm_gen_level),
+    .q     (arm_gen_sync)
+  );
+
+  // An end and the next start inside one stop of our clock leave the level
+  // high in our view, so a new generation alone arms us again. The core loads
+  // the arming data only while its level is low, in the same cycle as the
+  // generation, so the data is stable once either change is seen here.
+  assign rearm = armed & arm_sync & (arm_gen_sync != generation);
+
+  // arming, data qualified by the synchronized level or generation
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       armed <= 1'b0;
@@ -81,9 +97,9 @@ module capture_handoff
       config_out <= CONFIG_RESET;
     end else begin
       armed <= arm_sync;
-      arm_start <= arm_sync & ~armed;
-      if (arm_sync && !armed) begin
-        generation <= arm_gen_level;
+      arm_start <= (arm_sync & ~armed) | rearm;
+      if ((arm_sync && !armed) || rearm) begin
+        generation <= arm_gen_sync;
         config_out <= arm_config;
       end
     end
