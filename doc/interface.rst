@@ -235,7 +235,11 @@ unit and given back the capture buffers that it holds. It does not wait for a
 capture that a capture domain is still writing, even one whose clock is
 stopped. Such a capture is given back unread when it completes and the core
 sees it, and one that is still in progress when the next start arms its domain
-is dropped.
+is dropped without being counted. Every capture counted in ``L1_CAPTURE`` and
+``L5_CAPTURE`` therefore holds the ``CAP_WORDS`` with which it began. A start
+arms each capture domain within four of its cycles, counted from the restart
+of its clock when the end and the start both fall inside one stop of it. The
+first capture that begins after that belongs to the new acquisition.
 
 Configuration
 -------------

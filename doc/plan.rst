@@ -547,9 +547,15 @@ Sequencer
 =========
 
 A start clears the cell store and the list, sets the dwell number to 0 and arms
-both captures. A capture that was completed before the start carries the old
-arming generation and is released unread, so the first dwell uses a millisecond
-that began after the start. Each dwell then
+both captures. The arming reaches each capture domain as a level, with a
+generation and the capture configuration as data that change only while the
+level is low. The domain takes a new arming when the synchronized level rises,
+or when the synchronized generation changes while it is armed, which is how it
+sees an end and a start that both fell inside one stop of its clock. A capture
+carries the generation under which it began. One that began before the start
+is released unread when it completes, and one still in progress when the new
+arming reaches its domain is dropped without writing another word, so the
+first dwell uses a millisecond that began after the start. Each dwell then
 
 1. waits for an L1 capture of the current generation,
 2. runs its L1 passes, overlapping the DFT and test of pass ``k`` with pass

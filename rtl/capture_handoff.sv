@@ -3,7 +3,8 @@
 // Holds the capture pointer and the description of the last capture, which
 // stays stable from completion until the core's release is seen. Arming and
 // its data are taken from the core when the synchronized arm level rises, or
-// while armed when the synchronized arm generation differs from our own.
+// while armed when the synchronized arm generation differs from our own, and
+// each capture carries the generation of the arming under which it began.
 module capture_handoff
   import karajo_pkg::*;
 #(
@@ -32,6 +33,7 @@ module capture_handoff
   output logic [CONFIG_BITS-1:0] config_out,
   output logic                   free,
   output logic                   waiting,
+  input  logic                   start,
   input  logic                   complete,
   input  logic                   complete_flagged,
   input  logic [10:0]            complete_words,
@@ -46,6 +48,7 @@ module capture_handoff
   logic arm_gen_sync;
   logic rearm;
   logic generation;
+  logic capture_generation;
 
   // verilator lint_off PINCONNECTEMPTY
   link_handshake u_link (
@@ -94,6 +97,7 @@ module capture_handoff
       armed <= 1'b0;
       arm_start <= 1'b0;
       generation <= 1'b0;
+      capture_generation <= 1'b0;
       config_out <= CONFIG_RESET;
     end else begin
       armed <= arm_sync;
@@ -101,6 +105,9 @@ module capture_handoff
       if ((arm_sync && !armed) || rearm) begin
         generation <= arm_gen_sync;
         config_out <= arm_config;
+      end
+      if (start) begin
+        capture_generation <= generation;
       end
     end
   end
@@ -126,7 +133,7 @@ module capture_handoff
   // description of the last capture
   always_ff @(posedge clk) begin
     if (linked && complete) begin
-      info.gen <= generation;
+      info.gen <= capture_generation;
       info.flagged <= complete_flagged;
       info.words <= complete_words;
       info.checksum <= complete_checksum;

@@ -62,6 +62,7 @@ module l1_capture
   logic        epoch_end;
   logic        word_end;
   logic        start_now;
+  logic        capture_start;
   logic        in_capture;
   logic        capturing;
   logic        next_capturing;
@@ -129,6 +130,7 @@ module l1_capture
     .config_out        (words),
     .free              (free),
     .waiting           (waiting),
+    .start             (capture_start),
     .complete          (complete),
     .complete_flagged  (wr_flagged),
     .complete_words    (word_count_next),
@@ -147,6 +149,7 @@ module l1_capture
   // next epoch, before its pointer turns, so a completing capture blocks the start.
   assign start_now = epoch_first & armed & free & ~arm_start & ~complete;
   assign in_capture = epoch_first ? start_now : capturing;
+  assign capture_start = taken & start_now;
 
   // epoch e shows the Gray code of e+1
   assign epoch_next = epoch + 24'd1;
@@ -226,7 +229,9 @@ module l1_capture
         acc_q <= sum_q;
         if (word_end) begin
           word <= '0;
-          wr_en <= in_capture & linked;
+          // A new arming drops the capture in progress, whose length may
+          // already lie past the new CAP_WORDS, so its word is not written.
+          wr_en <= in_capture & linked & ~arm_start;
           wr_last <= epoch_end;
           wr_flagged <= capture_flagged;
           wr_addr <= position[13:5];

@@ -139,6 +139,7 @@ module l5_capture
     .config_out        (arm_values),
     .free              (free),
     .waiting           (waiting),
+    .start             (start_now),
     .complete          (complete),
     .complete_flagged  (wr_flagged),
     .complete_words    (word_count_next),
@@ -325,7 +326,8 @@ module l5_capture
       if (taken && in_capture) begin
         if (word_end) begin
           word <= '0;
-          wr_en[sample_position[14:13]] <= linked;
+          // a new arming drops the capture in progress
+          wr_en[sample_position[14:13]] <= linked & ~arm_start;
           wr_first <= (sample_position[14:4] == 11'd0);
           wr_last <= last_sample;
           wr_flagged <= capture_flagged;
