@@ -258,9 +258,14 @@ core has stopped every unit and given back the capture buffers that it holds.
 It does not wait for a capture that a capture domain is still writing, even
 one whose clock is stopped. Such a capture is given back unread when it
 completes and the core sees it, and one that is still in progress when the
-next start arms its domain is dropped. ``BUSY`` does not wait for the report
-queue either, so a controller waits for ``rpt_valid`` low as well before it
-stops ``core_clk`` or resets the core.
+next start arms its domain is dropped without being counted. Every capture
+counted in ``L1_CAPTURE`` and ``L5_CAPTURE`` therefore holds the ``CAP_WORDS``
+with which it began. A start arms each capture domain within four of its
+cycles, counted from the restart of its clock when the end and the start both
+fall inside one stop of it. The first capture that begins after that belongs to
+the new acquisition. ``BUSY`` does not wait for the report queue either, so a
+controller waits for ``rpt_valid`` low as well before it stops ``core_clk`` or
+resets the core.
 
 Configuration
 -------------

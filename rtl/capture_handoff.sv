@@ -2,7 +2,9 @@
 //
 // Holds the capture pointer and the description of the last capture, which
 // stays stable from completion until the core's release is seen. Arming and
-// its data are taken from the core when the synchronized arm level rises.
+// its data are taken from the core when the synchronized arm level rises, or
+// while armed when the synchronized arm generation differs from our own, and
+// each capture carries the generation of the arming under which it began.
 module capture_handoff
   import karajo_pkg::*;
 #(
@@ -31,6 +33,7 @@ module capture_handoff
   output logic [CONFIG_BITS-1:0] config_out,
   output logic                   free,
   output logic                   waiting,
+  input  logic                   start,
   input  logic                   complete,
   input  logic                   complete_flagged,
   input  logic [10:0]            complete_words,
@@ -42,7 +45,10 @@ module capture_handoff
   logic release_pointer_sync;
   logic release_pointer_seen;
   logic arm_sync;
+  logic arm_gen_sync;
+  logic rearm;
   logic generation;
+  logic capture_generation;
 
   // verilator lint_off PINCONNECTEMPTY
   link_handshake u_link (
@@ -72,19 +78,36 @@ module capture_handoff
     .q     (arm_sync)
   );
 
-  // arming, data qualified by the synchronized level
+  sync_2ff u_arm_gen_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (arm_gen_level),
+    .q     (arm_gen_sync)
+  );
+
+  // An end and the next start inside one stop of our clock leave the level
+  // high in our view, so a new generation alone arms us again. The core loads
+  // the arming data only while its level is low, in the same cycle as the
+  // generation, so the data is stable once either change is seen here.
+  assign rearm = armed & arm_sync & (arm_gen_sync != generation);
+
+  // arming, data qualified by the synchronized level or generation
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       armed <= 1'b0;
       arm_start <= 1'b0;
       generation <= 1'b0;
+      capture_generation <= 1'b0;
       config_out <= CONFIG_RESET;
     end else begin
       armed <= arm_sync;
-      arm_start <= arm_sync & ~armed;
-      if (arm_sync && !armed) begin
-        generation <= arm_gen_level;
+      arm_start <= (arm_sync & ~armed) | rearm;
+      if ((arm_sync && !armed) || rearm) begin
+        generation <= arm_gen_sync;
         config_out <= arm_config;
+      end
+      if (start) begin
+        capture_generation <= generation;
       end
     end
   end
@@ -110,7 +133,7 @@ module capture_handoff
   // description of the last capture
   always_ff @(posedge clk) begin
     if (linked && complete) begin
-      info.gen <= generation;
+      info.gen <= capture_generation;
       info.flagged <= complete_flagged;
       info.words <= complete_words;
       info.checksum <= complete_checksum;
