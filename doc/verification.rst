@@ -220,6 +220,29 @@ stale           A first acquisition of two dwells with ``ACCEPT_TH`` 127 finds a
                 replay that epoch and report phase 90 and nothing near phase 20.
 ==============  ============================================================================  ==========
 
+The ``stale`` run goes on with starts that meet a capture of the previous
+arming, on 64-word captures and 25 phases. A one-dwell acquisition ends and the
+next START, with ``MAX_DWELLS`` 2, is written inside one 100 us stop of
+``l1_clk``, which begins as soon as ``L1_CAPTURE`` counts the dwell's capture.
+The same follows inside a stop of ``l5_clk`` that begins in the middle of an L5
+capture, with four L5 passes in dwell 1. Dwell 0 must replay the first L1
+capture after the restart, and the acquisition must end with ``DONE`` alone
+after two dwells, with at least one L5 pass in the second case, or the run
+fails and aborts it. Then a two-dwell acquisition ends while the L1 capture of
+the epoch after next is written, because dwell 1 runs eleven L5 passes after it
+gives back ``u_l1_buf``. The next START is written so that the ring takes its
+last byte 200 ns before that capture's last sample, and in a second such
+acquisition with ``core_clk`` stopped through its handshake and restarted 175
+ns before that sample. Both points lie in the middle of the spans (160 to 240
+ns and 150 to 200 ns) in which the new arming meets the capture's last word.
+Dwell 0 must replay an epoch that began after the START. Last, after an L1
+reset, an acquisition on 128-word captures is aborted about 100 words into its
+first capture, and CAPTURE is written at once with ``CAP_WORDS`` 64 before the
+START. Every count of ``L1_CAPTURE`` after the START must show 64 words, and
+dwell 0 must read 64 words of a later epoch. The new length moves the L1
+epochs off the bench's grid, so this case comes last and reads the registers
+without the poller.
+
 The review findings R3, R11, R12, R13 and R16 concern scan, clock trees, the
 floorplan and the cell count and are covered outside this bench.
 

@@ -2319,6 +2319,304 @@ module karajo_tb;
     return first;
   endfunction
 
+  // Starts an acquisition away from the end of an epoch, so that its first
+  // capture is that of the next epoch, and gives the epoch of the START
+  task automatic start_in_epoch(output int origin);
+    if (l1_index % epoch_len > epoch_len - 200) begin
+      wait_l1_sample((l1_index / epoch_len + 1) * epoch_len + 50);
+    end
+    start_acquisition();
+    origin = l1_index / epoch_len;
+  endtask
+
+  // Waits until BUSY reads low or the time is past deadline
+  task automatic wait_end(input realtime deadline, output logic [31:0] status);
+    reg_read(REG_STATUS, status);
+    while (status[0] && $realtime < deadline) begin
+      #(2000.0);
+      reg_read(REG_STATUS, status);
+    end
+  endtask
+
+  // Waits until the core's own copy of its state shows it busy
+  task automatic wait_core_busy(input string situation);
+    logic [31:0] state;
+    realtime deadline;
+    deadline = $realtime + 10000.0;
+    reg_read(REG_CORE_STATE, state);
+    while (!state[0] && $realtime < deadline) begin
+      reg_read(REG_CORE_STATE, state);
+    end
+    if (!state[0]) begin
+      fail($sformatf("bench: %s: the core did not take the START within 10 us", situation));
+    end
+  endtask
+
+  // Time of the l1_clk edge that will take sample index, with l1_clk running
+  task automatic l1_edge_time(input int index, output realtime at);
+    @(negedge l1_clk);
+    at = $realtime + 30.547 + real'(index - l1_index) * L1_PERIOD;
+  endtask
+
+  // Writes START so that the ring takes its last byte at the first ring_clk
+  // edge from at - 20 ns on, and gives the time of that edge
+  task automatic start_at(input realtime at, output realtime taken);
+    logic [47:0] frame;
+    latch_configuration();
+    ring_take();
+    @(posedge ring_clk);
+    while ($realtime + 7.0 * RING_PERIOD < at - 20.0) begin
+      @(posedge ring_clk);
+    end
+    taken = $realtime + 7.0 * RING_PERIOD;
+    ring_send(make_frame(2'd1, NODE, REG_CONTROL, START), 0);
+    ring_collect(frame);
+    ring_give();
+    if (frame !== make_frame(2'd3, NODE, REG_CONTROL, START)) begin
+      fail($sformatf("write of START came back as frame %012h", frame));
+    end
+  endtask
+
+  // An acquisition ends and the next START is written inside one stop of a
+  // capture clock. For l1_clk the stop follows the count of dwell 0's capture,
+  // for l5_clk it falls in the middle of an L5 capture. The new acquisition
+  // must take the first capture after the restart, run its two dwells (with
+  // L5 passes in dwell 1) and end.
+  task automatic end_and_start_in_stop(input int domain);
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [31:0] passes;
+    logic [31:0] count_before;
+    string situation;
+    realtime stopped_at;
+    int origin;
+    int dwell_base;
+    int boundary;
+    bit l5_on;
+    situation = {"end and START inside one ", domain_name(domain), "_clk stop"};
+    l5_on = domain == L5;
+    configure(window_word(300, 25), 32'h0, test_word(127, -128, l5_on ? 4 : 0, 0, 0), capture_word(64, 0, 1),
+              l5_word(l5_on, 0));
+    start_in_epoch(origin);
+    poll_resume();
+    halt(CORE);
+    if (domain == L1) begin
+      wait_l1_sample((origin + 2) * epoch_len - 300);
+      resume(CORE, random_gap(CORE), 1'b1);
+      poll_pause();
+      reg_read(REG_L1_CAPTURE, count_before);
+      reg_read(REG_L1_CAPTURE, value);
+      while (value[7:0] == count_before[7:0] && l1_index < (origin + 2) * epoch_len + 300) begin
+        reg_read(REG_L1_CAPTURE, value);
+      end
+      if (value[7:0] == count_before[7:0]) begin
+        fail($sformatf("bench: %s: L1_CAPTURE did not count the capture of epoch %0d", situation, origin + 1));
+      end
+      halt(L1);
+      stopped_at = $realtime;
+    end
+    else begin
+      wait_l1_sample((origin + 1) * epoch_len + epoch_len / 2);
+      boundary = -1;
+      foreach (boundaries[k]) begin
+        if (boundaries[k].epoch == origin + 1 && boundaries[k].first >= 0) begin
+          boundary = boundaries[k].first;
+        end
+      end
+      if (boundary < 0 || boundary > l5_index || boundary + l5_len < l5_index + 100) begin
+        fail($sformatf("bench: %s: no L5 capture of boundary %0d in progress", situation, origin + 1));
+      end
+      halt(L5);
+      stopped_at = $realtime;
+      wait_l1_sample((origin + 2) * epoch_len - 300);
+      resume(CORE, random_gap(CORE), 1'b1);
+      poll_pause();
+    end
+
+    // End during the stop, then the next START
+    wait_end(stopped_at + 90000.0, status);
+    if (status[1:0] != 2'b10) begin
+      fail($sformatf("bench: %s: the one-dwell acquisition did not end during the stop, status %08h", situation,
+                     status));
+    end
+    dwell_base = core_l1_epochs.size();
+    reg_write(REG_CAPTURE, capture_word(64, 0, 2));
+    start_acquisition();
+    wait_core_busy(situation);
+    halt(CORE);
+    if ($realtime < stopped_at + 100000.0) begin
+      #(stopped_at + 100000.0 - $realtime);
+    end
+    resume(domain, random_gap(domain), 1'b1);
+    poll_resume();
+
+    // Dwell 0 takes the next L1 capture, and dwell 1 the one two epochs on
+    origin = l1_index / epoch_len;
+    wait_l1_sample((origin + 2) * epoch_len - 300);
+    resume(CORE, random_gap(CORE), 1'b1);
+    wait_l1_sample((origin + 2) * epoch_len + 500);
+    idle_core_until((origin + 4) * epoch_len - 300);
+    wait_end($realtime + 1.5 * epoch_len * L1_PERIOD, status);
+    reg_read(REG_CORE_CAPTURES, value);
+    reg_read(REG_CORE_PASSES, passes);
+    if (status[0]) begin
+      fail($sformatf("%s: BUSY still high %0d epochs after the restart (status %08h, core captures %08h, passes %08h), the first capture after the restart must belong to the new acquisition, which runs its dwells and ends",
+                     situation, l1_index / epoch_len - origin, status, value, passes));
+      ring_write(REG_CONTROL, ABORT);
+      wait_idle(50000.0, status);
+    end
+    else begin
+      if (status[6:0] != 7'b000_0010 || status[15:8] != 8'd2) begin
+        fail($sformatf("%s: status %08h, expected DONE alone after 2 dwells", situation, status));
+      end
+      if (core_l1_epochs.size() <= dwell_base || core_l1_epochs[dwell_base] != origin + 1) begin
+        fail($sformatf("%s: dwell 0 did not replay epoch %0d, the first capture after the restart", situation,
+                       origin + 1));
+      end
+      if (l5_on && passes[31:16] == 0) begin
+        fail($sformatf("%s: dwell 1 ran no L5 pass (core captures %08h, passes %08h)", situation, value, passes));
+      end
+    end
+    poll_pause();
+    poll_once();
+    ring_write(REG_CONTROL, CLEAR);
+    $display("stale: %s, status %08h, core captures %08h, passes %08h", situation, status, value, passes);
+  endtask
+
+  // An acquisition that ends while the L1 domain writes a capture, then a
+  // START just before that capture's last sample. Dwell 1 of two runs eleven
+  // L5 passes after it gives back u_l1_buf, so the capture of the epoch after
+  // next is in progress at the end. The START is written so that the ring
+  // takes its last byte ahead ns before the capture's last sample, or, with
+  // core_stopped, while core_clk is stopped, and core_clk restarts ahead ns
+  // before that sample. Dwell 0 must replay an epoch that began after the START.
+  // The arming meets the last word of the capture when the last byte is taken
+  // 160 to 240 ns ahead or core_clk restarts 150 to 200 ns ahead, so the runs
+  // use the middle of each span.
+  task automatic start_at_capture_end(input bit core_stopped, input real ahead);
+    logic [31:0] status;
+    logic [31:0] value;
+    realtime last_at;
+    realtime taken;
+    int origin;
+    int epoch;
+    int dwell_base;
+    string situation;
+    if (core_stopped) begin
+      situation = $sformatf("START with core_clk stopped until %0.0f ns before the last sample of a capture of the previous arming",
+                            ahead);
+    end
+    else begin
+      situation = $sformatf("START %0.0f ns before the last sample of a capture of the previous arming", ahead);
+    end
+    configure(window_word(300, 25), 32'h0, test_word(127, -128, 11, 0, 0), capture_word(64, 0, 2), l5_word(1'b1, 0));
+    start_in_epoch(origin);
+    poll_resume();
+    idle_core_until((origin + 2) * epoch_len - 300);
+    wait_l1_sample((origin + 2) * epoch_len + 500);
+    idle_core_until((origin + 4) * epoch_len - 300);
+    wait_end($realtime + 3.0 * epoch_len * L1_PERIOD, status);
+    epoch = l1_index / epoch_len;
+    if (status[0] || core_l1_epochs.size() == 0 || core_l1_epochs[$] != epoch - 2) begin
+      fail($sformatf("bench: %s: no L1 capture in progress at the end (status %08h, epoch %0d)", situation, status,
+                     epoch));
+      ring_write(REG_CONTROL, ABORT);
+      wait_idle(50000.0, status);
+      return;
+    end
+    l1_edge_time((epoch + 1) * epoch_len - 1, last_at);
+    dwell_base = core_l1_epochs.size();
+    reg_write(REG_CAPTURE, capture_word(64, 0, 1));
+    halt(CORE);
+    if (!core_stopped) begin
+      wait_l1_sample((epoch + 1) * epoch_len - 300);
+      resume(CORE, random_gap(CORE), 1'b1);
+      #(last_at - ahead - 2000.0 - $realtime);
+      start_at(last_at - ahead, taken);
+    end
+    else begin
+      #(last_at - 20000.0 - $realtime);
+      start_at(last_at - 20000.0, taken);
+      #(last_at - ahead - half_low(CORE) - $realtime);
+      resume(CORE, half_low(CORE), 1'b1);
+    end
+    poll_resume();
+    #(2000.0);
+    idle_core_until((epoch + 2) * epoch_len - 300);
+    while (core_l1_epochs.size() == dwell_base && l1_index < (epoch + 4) * epoch_len) begin
+      #(2000.0);
+    end
+    if (core_l1_epochs.size() == dwell_base) begin
+      fail($sformatf("%s: dwell 0 read no L1 capture within three epochs", situation));
+    end
+    else if (core_l1_epochs[dwell_base] <= epoch) begin
+      fail($sformatf("%s (epoch %0d): dwell 0 replays epoch %0d, which began before the START, expected a millisecond that began after it",
+                     situation, epoch, core_l1_epochs[dwell_base]));
+    end
+    wait_idle(50000.0, status);
+    poll_pause();
+    poll_once();
+    $display("stale: %s, START taken %0.0f ns ahead, epoch %0d, dwell 0 replays epoch %0d", situation,
+             last_at - taken, epoch, core_l1_epochs.size() > dwell_base ? core_l1_epochs[dwell_base] : -1);
+  endtask
+
+  // A capture of the previous arming longer than the new CAP_WORDS: an
+  // acquisition on 128-word captures is aborted about 100 words into the
+  // capture of dwell 0, and CAPTURE is written at once with 64 words before
+  // the START. The L1 reset puts the 128-word epochs on the bench's grid, but
+  // the new length moves them off it, so the poller stays off and the checks
+  // read the registers themselves.
+  task automatic start_shorter_capture();
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [31:0] count_before;
+    logic [31:0] passes;
+    int aborted_epoch;
+    int counted;
+    realtime deadline;
+    pulse_reset(L1, RESET_MIN);
+    configure(window_word(300, 25), 32'h0, test_word(127, -128, 0, 0, 0), capture_word(128, 0, 2), l5_word(1'b0, 0));
+    start_acquisition();
+    aborted_epoch = l1_index / epoch_len + 1;
+    idle_core_until(aborted_epoch * epoch_len + 100 * 32 - 300);
+    wait_l1_sample(aborted_epoch * epoch_len + 100 * 32);
+    reg_read(REG_L1_CAPTURE, count_before);
+    ring_write(REG_CONTROL, ABORT);
+    wait_idle(20000.0, status);
+    reg_write(REG_CAPTURE, capture_word(64, 0, 1));
+    start_acquisition();
+
+    // Every capture counted from here on holds 64 words
+    counted = 0;
+    deadline = $realtime + 3.0 * epoch_len * L1_PERIOD;
+    reg_read(REG_CORE_PASSES, passes);
+    while (passes[15:0] < 2 && $realtime < deadline) begin
+      reg_read(REG_L1_CAPTURE, value);
+      if (value[7:0] != count_before[7:0]) begin
+        counted++;
+        if (value[25:16] != 10'd64) begin
+          fail($sformatf("START with CAP_WORDS 64 after an abort in a 128-word capture: L1_CAPTURE reads %08h, %0d words, which is no CAP_WORDS",
+                         value, value[25:16]));
+        end
+        count_before = value;
+      end
+      #(2000.0);
+      reg_read(REG_CORE_PASSES, passes);
+    end
+    reg_read(REG_CORE_L1_READ, value);
+    if (passes[15:0] < 2) begin
+      fail($sformatf("START with CAP_WORDS 64 after an abort in a 128-word capture: dwell 0 ran %0d L1 passes in three epochs",
+                     passes[15:0]));
+    end
+    else if (value[9:0] != 10'd64 || value[31:16] <= 16'(aborted_epoch)) begin
+      fail($sformatf("START with CAP_WORDS 64 after an abort in a 128-word capture of epoch %0d: dwell 0 read %0d words of epoch %0d, expected 64 words of a millisecond that began after the START",
+                     aborted_epoch, value[9:0], value[31:16]));
+    end
+    wait_idle(50000.0, status);
+    $display("stale: abort in a 128-word capture of epoch %0d, START with 64 words, dwell 0 read %08h, %0d captures counted",
+             aborted_epoch, value, counted);
+  endtask
+
   // Start after a long idle interval, satellite moved at the start
   task automatic run_stale();
     logic [31:0] counted;
@@ -2416,6 +2714,16 @@ module karajo_tb;
     reg_read(REG_CORE_CAPTURES, value);
     reg_read(REG_CORE_PASSES, passes);
     $display("stale: newer L5 capture kept, L1 epochs from %0d, core captures %08h, passes %08h", origin, value, passes);
+
+    // An end and the next START inside one stop of l1_clk, then of l5_clk
+    ring_write(REG_CONTROL, CLEAR);
+    end_and_start_in_stop(L1);
+    end_and_start_in_stop(L5);
+
+    // Starts that meet a capture of the previous arming
+    start_at_capture_end(1'b0, 200.0);
+    start_at_capture_end(1'b1, 175.0);
+    start_shorter_capture();
   endtask
 
   // Every L5 capture of boundary B is replayed by the first dwell whose L1
