@@ -64,7 +64,7 @@ module capture_handoff
   );
   // verilator lint_on PINCONNECTEMPTY
 
-  sync_2ff u_release_pointer_sync (
+  sync_3ff u_release_pointer_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (release_pointer),

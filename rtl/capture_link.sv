@@ -54,7 +54,7 @@ module capture_link
     .linked        (linked)
   );
 
-  sync_2ff u_capture_pointer_sync (
+  sync_3ff u_capture_pointer_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (capture_pointer),

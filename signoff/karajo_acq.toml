@@ -50,7 +50,7 @@ reason = "each reset asserts asynchronously and releases through a two-stage res
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_l1_capture.u_handoff.capture_pointer", "u_l5_capture.u_handoff.capture_pointer", "u_l1_link.release_pointer", "u_l5_link.release_pointer"]
-reason = "one-entry queue pointers of the capture buffers, one bit each way through sync_2ff"
+reason = "one-entry queue pointers of the capture buffers, one bit each way through sync_3ff, one stage more than the partner-reset clear of the link"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -60,12 +60,12 @@ reason = "arm levels, arm generations and link handshake states, each bit Gray-s
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node.start_toggle", "u_ring_node.abort_toggle", "u_ring_link.done_toggle", "u_ring_link.aborted_toggle", "u_ring_link.l1_reset_toggle", "u_ring_link.busy_level", "u_l1_capture.ms_count"]
-reason = "event toggles and status levels between ring and core, and the 24-bit Gray epoch count of L1 into the L5 domain, which steps at most once in 124 us"
+reason = "event toggles and the busy level between ring and core, taken through sync_3ff, one stage more than the partner-reset clear of the link, and the 24-bit Gray epoch count of L1 into the L5 domain through sync_2ff, which steps at most once in 124 us"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_link.start_dropped_toggle", "u_ring_link.abort_dropped_toggle"]
-reason = "event toggles from core to ring for a start or abort that the sequencer dropped, taken through sync_2ff like the end toggles"
+reason = "event toggles from core to ring for a start or abort that the sequencer dropped, taken through sync_3ff like the end toggles"
 
 [[crossing]]
 scheme = "synchroniser"
