@@ -157,8 +157,7 @@ checked against the RTL of 1.1, with a short simulation where that was cheap.
 Four are faults of the design (E1, E3, E6 and E8), and all four were in
 release 1.0 already. The others were wrong or unclear text, which the plan and
 the interface specification now correct. The 1.1 patch fixes E1, the RTL now
-fixes E6 and E8 as the fix column says, and E3 carries the fix that is proposed
-for it.
+fixes E6 and E8 and the constraints E3, as the fix column says.
 
 ====  =====================================================  ========  ===================================================  ======================================
 id    failing case                                           severity  fix                                                  covered by
@@ -174,9 +173,9 @@ E2    The specification let ``BUSY`` wait for a capture      low       Text only
       that is still being written, so that a stop of its               capture is given back unread when it completes, or
       clock would hold ``BUSY`` high after the end or an               dropped by the next start (interface
       abort. The RTL never waited.                                     specification, Registers).
-E3    (a) An L1 reset during a ``core_clk`` stop seemed to   low       (a) Text only. (b) Text in 1.1, open as in 1.0.      (a) ``reset_each``; (b) not covered,
-      go unseen, but the core's synchronizer holds it, and             Proposed: ``set_max_delay`` of 24 ns from            open
-      the acquisition ends with ``L1_RESET_ABORT`` after               ``l1_rst_n`` to the L5 domain's copy of that reset.
+E3    (a) An L1 reset during a ``core_clk`` stop seemed to   low       (a) Text only. (b) Bounded: ``set_max_delay`` of 24  (a) ``reset_each``; (b) the sign-off
+      go unseen, but the core's synchronizer holds it, and             ns from ``l1_rst_n`` to the L5 domain's copy of      timing report of that path
+      the acquisition ends with ``L1_RESET_ABORT`` after               that reset (constraints, partner resets).
       the restart. (b) The L5 domain's gate after an L1
       reset holds only while the reset arrives within one
       L5 period of the cleared code, which the constraints
@@ -190,8 +189,8 @@ E5    Each step changes a different code bit, and each of    low       Text only
       the 24 paths is bounded only by the maximum delay of             exact to within three L5 samples (interface          of the 24 code paths)
       48.876 ns, so the boundary window widens by the                  specification, Millisecond boundaries).
       spread between the paths, to 98 to 196 ns.
-E6    A dwell of epoch E waits for an L5 capture after       low       Fixed. A dwell skips its L5 evidence when no         bench
-      boundary E+1 has passed without one, for example                 capture that pairs has come 256N + 2,048 core
+E6    A dwell of epoch E waits for an L5 capture after       low       Fixed. A dwell skips its L5 evidence when no         ``l5off``, E6 case (``l1_clk`` stopped
+      boundary E+1 has passed without one, for example                 capture that pairs has come 256N + 2,048 core        before step E+2)
       when the previous dwell's L5 passes held the buffer              cycles after it took its L1 capture, by which time
       over E and E+1. A stop of ``l1_clk`` before step E+2             a capture of E+1 that began is complete (18
       then keeps the last dwell, and ``BUSY``, up for as               flops). The proposed 64-cycle window left the
@@ -216,4 +215,57 @@ E10   The plan put the patch on the frozen RTL of 614baba,   low       Text only
       but the patch needs the pairing fix of 9c1516f, and              9c1516f, whose synthesis has 9,408 flops, and the    of 9c1516f, and the flow's synthesis
       its flop counts did not add up against run 16                    patch adds 208 (block plan, RTL freeze).             of the patched RTL (9,616 flops)
       (9,395).
+====  =====================================================  ========  ===================================================  ======================================
+
+Found by port-level simulation after release 1.1
+================================================
+
+Simulations of the main line at 24 and 32 lanes, driven only through the
+ports, found D1 to D5 in the RTL of 341a4b6 and its constraints. Each fix has
+a bench check that fails on that RTL and passes after the fix, except D5,
+whose order no zero-delay simulation can reverse, so its cover is the timing
+report. D6 and D7 were found by reasoning about the fixes and are open.
+
+====  =====================================================  ========  ===================================================  ======================================
+id    failing case                                           severity  fix                                                  covered by
+====  =====================================================  ========  ===================================================  ======================================
+D1    An acquisition ends and the next START is written      high      The capture side arms again when its synchronized    ``stale``: end and START inside one
+      inside one stop of ``l1_clk``. The L1 domain never               copy of the core's arm generation differs from its   ``l1_clk`` stop, and inside one
+      sees the arm level low, keeps its old generation,                own while armed (two flops a domain).                ``l5_clk`` stop
+      and every later capture is given back unread, so
+      ``BUSY`` stays high until an ``ABORT``. The same
+      with ``l5_clk``.
+D2    A capture that completes in the cycles around an       medium    Each capture carries the generation of the arming    ``stale``: START 200 ns before the last
+      arming takes the new generation, and dwell 0                     under which it began (one flop a domain). An         sample, the same with ``core_clk``
+      replays a millisecond that began before the START.               arming cuts the word write, so a capture in          stopped, and ``CAP_WORDS`` 64 after
+      A capture left running by an ``ABORT`` and already               progress is dropped and never ends on a length that  an abort in a 128-word capture
+      past a shorter new ``CAP_WORDS`` ends at once with a             is no ``CAP_WORDS``.
+      partial count.
+D3    At 30 lanes and more the second sweep of an L5 DFT     medium    The lanes load their epoch index when their pass     ``make lanes32``: a 32-lane copy, eight
+      outlasts a 64-word pass, and the next pass's end                 has ended and the DFT before it has left the other   acquisitions, 4,224 cells against the
+      replaces the epochs of lanes 20 to 29 before they                half of ``u_psum_buf`` (no flop).                    definition
+      are read. Third-group increments use the wrong
+      negation.
+D4    The ring node takes or drops START and ABORT on its    medium    The core decides: the sequencer drops a START that   ``ring``: ABORT in steps of one ring
+      own ``BUSY``, which lags the core at an end and is               finds it busy and an ABORT that finds it idle or     cycle around the end; ``reset_cross``:
+      cleared by a ring reset. An ABORT in the last 15                 ending, and reports the drop back as a toggle that   START in the first frame after a ring
+      ring cycles before ``BUSY`` falls ends as a plain                sets ``START_DROPPED`` or ``ABORT_DROPPED``.         reset with ``core_clk`` stopped
+      ``DONE``, and a START after a ring reset during an               After a ring reset ``BUSY`` follows the core's
+      acquisition is lost while ``STATUS`` reads idle.                 level from the first frame (14 flops).
+D5    A reset of L1, L5 or the ring clears its side of a     medium    Pointers and event toggles cross through             sign-off timing report of the bounded
+      core link at once. If the reset reaches the core's               ``sync_3ff``, one stage more than the partner-reset  paths (runs table)
+      partner-reset synchronizer later than the cleared                clear, and ``ring_rst_n``, ``l1_rst_n`` and
+      toggle reaches its synchronizer, which the 40 ns                 ``l5_rst_n`` are bounded to 6.0 ns at the core
+      bound on ``ring_rst_n`` allows, the core sees a START            links' partner-reset synchronizers (block plan,
+      or ABORT that nobody wrote, or a completed capture.              Clocking). 12 flops.
+D6    START, ABORT and START inside one stop of a capture    low       Open. Proposed: a two-bit Gray generation that the   not covered, open
+      clock bring the one-bit arm generation back to its               capture side returns to the core, and a START
+      old value, so the capture side keeps its old arming,             dropped while the capture side is two generations
+      its ``CAP_WORDS`` and a capture in progress.                     behind.
+D7    After ``l1_clk`` stops right after the capture of      low       Open. No wrong evidence is used, only some is        not covered, open
+      epoch E, the next dwell can take epoch E+1. An L5                lost. Proposed: keep a capture of E+1 once the
+      capture of boundary E+1 that completes before that               dwell of E has ended, until the next dwell takes
+      dwell takes its L1 capture is given back by the rule             its L1 capture.
+      of dwell E, though the next dwell could pair it at
+      lag 0.
 ====  =====================================================  ========  ===================================================  ======================================
