@@ -92,7 +92,7 @@ paired and none is undecided, at boundary ``E`` thirteen times and once at
 that ``+verbose`` prints in each run.
 
 The rule for captures below 512 words came with the 64-word pairing
-acquisition at the end of ``evidence``. On the 1.2 RTL (341a4b6) it fails two
+acquisition at the end of ``evidence``. On the RTL of 341a4b6 it fails two
 runs, both on a pair of lag 1::
 
   ERROR 3342890.000 ns: dwell of L1 epoch 5 replays the L5 capture of boundary 6 (sample 15445) with 64-word captures, where only boundary 5 pairs
@@ -608,7 +608,7 @@ every lane inside the capture, so that the epoch index ``e`` of every lane
 matters. ``+groups=2`` runs the same acquisitions on the default build, and
 ``+runs=N`` sets their number. The watchdog allows this run 100 ms.
 
-On the 1.2 RTL (341a4b6) every acquisition has cells that differ, all in the
+On the RTL of 341a4b6 every acquisition has cells that differ, all in the
 third group, for example::
 
   ERROR 689930.000 ns: lanes32 acquisition 0: cell (phase 318, bin 0), window index 2, L5 pass 0, group 2, reported with 14 where the definition gives -2
@@ -671,7 +671,7 @@ The times are the simulator's own wall times in the bench check of
 on commit f02fdd8, three runs at a time on a shared machine. They vary by
 about a fifth from one pass to the next. The 64-word pairing acquisition at
 the end of ``evidence`` adds 1.0 ms of simulated time, and the run took 3.8 s
-against 2.8 s without it in two bench checks of the 1.2 RTL.
+against 2.8 s without it in two bench checks of the RTL of 341a4b6.
 
 The last phases of ``ring``, ``reset_cross`` and ``l5off`` (the ABORT sweep
 over the end, the START after a ring reset and the case of fault E6) add
