@@ -111,6 +111,66 @@ foreach inst [$block getInsts] {
 source [file join [file dirname [info script]] clock_rebalance.tcl]
 eco_parasitics
 
+# Clock sinks far from their leaf driver
+# The tree builder can put a flop into a leaf whose other sinks lie hundreds
+# of um away. On run 38 two lane flops hung 430 um from their leaf buffer and
+# saw 190 ps of clock slew at typical, over the limit of 150 ps, while every
+# other register clock pin stayed under 120 ps. A clock net with a register
+# pin over 0.16 ns at the slow corner (about 0.13 ns at typical) gets a
+# sg13g2_buf_8 at the centre of its loads that lie over 150 um from the
+# driver, and those loads move to it. Timing repair below accounts for the
+# added delay.
+set far_slew 0.16
+set far_distance 150.0
+set far_buffers 0
+set far_nets {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > $far_slew} {
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    dict set far_nets [$net getName] $net
+  }
+}
+dict for {name net} $far_nets {
+  set output [$net getFirstOutput]
+  if {$output eq "NULL"} {
+    puts "eco: clock net $name over $far_slew ns has no driving cell"
+    continue
+  }
+  lassign [$output getAvgXY] found driver_x driver_y
+  set far {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    set distance [ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+    if {$distance > $far_distance} {
+      lappend far $iterm
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  if {![llength $far]} {
+    puts "eco: clock net $name over $far_slew ns with no load over $far_distance um away"
+    continue
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] eco${eco_round}_far_clock_$far_buffers]
+  set branch [odb::dbNet_create $block eco${eco_round}_far_clock_net_$far_buffers]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $buffer setPlacementStatus PLACED
+  incr far_buffers
+  puts "eco: clock net $name, [llength $far] loads over $far_distance um moved behind [$buffer getName]"
+}
+puts "eco: $far_buffers buffers for far clock loads"
+eco_parasitics
+
 # Slew and capacitance on the extracted parasitics
 # repair_design is not used here. It judges a fix on the placement estimate
 # of the net, which reads long nets light, so it left the misses of run 17 as
