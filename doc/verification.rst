@@ -466,6 +466,12 @@ mutant 12, that DFT start and a third control mutant proved equivalent. The
 missed bar stands as an open row in ``tb/pending`` under the key
 ``karajo_acq:mutants:all``.
 
+With the capture buffer pointers taken through the three-stage synchronizer,
+``signoff run signoff/karajo_acq.toml --only mutants -j 2`` still catches 25
+of 30 over all modules and 15 of 20 in control logic. The five survivors over
+all modules are the same changes as on 1.1. The draw now numbers the lane mask
+mutant 20 instead of 21, so the survivors read 0, 12, 13, 20 and 23.
+
 Figures
 =======
 
@@ -554,7 +560,14 @@ the tool proved none of them, and these reasons come from reading the RTL:
   most 11 L5 passes (2,805 in all).
 * Bit 1 of the lane mask in ``llr_update`` set between cells. The mask is
   read only with ``lane_done_valid``, after bin 15, and the 16 cells of a lane
-  come in consecutive cycles.
+  come in consecutive cycles. The test pipeline passes ``cell_valid`` on
+  unchanged, and the gated test clock stays open for the whole pass. A new
+  band or pass reaches ``noise_norm`` only with a DFT start, which the
+  sequencer gives only after ``test_done``, and the back end and sequencer
+  enter and leave reset together. In a scratch copy of the RTL with the
+  mutant and a monitor, all twelve runs gave 10,336 lane results, 3,219 of
+  them with bin 1 decided, and no gap inside a lane. A copy that sets the bit
+  at bin 9 instead fails ``workload`` and ``list`` on the list length.
 * Bit 11 of the noise scale inverted when a division starts. The 16 quotient
   bits shift it out before ``ready`` rises, and only the second sweep, which
   waits for ``ready``, uses the scale.
