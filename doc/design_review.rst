@@ -269,3 +269,41 @@ D7    After ``l1_clk`` stops right after the capture of      low       Open. No 
       of dwell E, though the next dwell could pair it at
       lag 0.
 ====  =====================================================  ========  ===================================================  ======================================
+
+The fixes of D1 to D5 and of E6 and E8 change the capture arming, the requests
+between ring and core and the crossings, so they were reviewed in the same way:
+a reviewer who had no part in them got the requirements, the block plan and the
+interface specification, read the RTL and ran short port-level cases in a copy
+of the bench. No fault was found in the fixes of D3, D5, E6 and E8. The three
+below are open, because each fix changes the RTL after the layout of the fixes
+above had started (runs table, run 39). D8 and D9 were simulated at the ports,
+D10 was seen in an internal trace and finished by reasoning.
+
+====  =====================================================  ========  ===================================================  ======================================
+id    failing case                                           severity  fix                                                  covered by
+====  =====================================================  ========  ===================================================  ======================================
+D8    A core reset and one START inside one stop of a        high      Open. Proposed: the capture side disarms while its   not covered, open (the review's
+      capture clock keep the old arming. The reset sets                link is down, so every link-up takes a fresh         port-level case: core reset and START
+      the core's arm generation back to 0, and when the                arming.                                              with another ``CAP_WORDS`` inside an
+      parity of the STARTs since equals the capture                                                                         ``l1_clk`` and an ``l5_clk`` stop)
+      side's generation, neither a rising level nor a new
+      generation arms it. After a first acquisition of
+      64 words, a core reset and a START with 128 words
+      during an ``l1_clk`` stop, every capture holds 64
+      words, the core replays 128 from each and the
+      acquisition ends with ``DONE``. The same with L5.
+D9    Two ABORTs written while ``core_clk`` is stopped, or   high      Open. Proposed: the ring node drops an ABORT with    not covered, open (the review's case:
+      while the link to the core is down, flip the abort               ``ABORT_DROPPED`` while an earlier one waits for     one, two and three ABORTs inside one
+      toggle twice, so the core sees none. The ring node               its answer, and sends no toggle.                     ``core_clk`` stop)
+      waits for the answer to the first and holds
+      ``BUSY`` set after the acquisition ends, until a
+      further ABORT or a reset. Three ABORTs give
+      ``ABORTED`` alone, with no ``ABORT_DROPPED``.
+D10   After a ring reset during an acquisition, ``BUSY``     medium    Open. Proposed: the ring node sets its own busy      not covered, open (the RTL bench keeps
+      rests on the synchronized busy level, which falls                flag when the link comes up with the core busy, so   the good order in zero-delay
+      in the same ring cycle as the end toggle arrives.                that only an end clears ``BUSY``.                    simulation)
+      The two paths are bounded but not matched, so the
+      level can be seen a cycle before the end. ``BUSY``
+      then reads 0 for one cycle with no ``DONE``, and a
+      START written in that cycle is taken.
+====  =====================================================  ========  ===================================================  ======================================

@@ -407,13 +407,8 @@ the L1 reset through its own synchronizer, whose output closes the compare one
 register stage before the cleared code reaches it, and sees no boundary until
 three samples after that reset has ended. This holds while the reset reaches
 that synchronizer less than one L5 period after the first cleared code bit
-reaches its own first stage. The constraints bound the reset path only by
-61.095 ns and each code path by 48.876 ns, and nothing bounds the difference.
-In a layout where the reset arrives later, the cleared code can be taken as a
-boundary, and an armed L5 domain can start a capture from it. Such a capture is
-never replayed, because the L1 reset aborts the acquisition. It is given back
-unread when it completes, or dropped by the next start. Release 1.0 has the same
-dependence.
+reaches its own first stage, and the constraints bound the reset path to that
+synchronizer to 24 ns, half an L5 period.
 
 =================  =================================================================
 reset              effect
@@ -437,8 +432,11 @@ reset              effect
                    meanwhile; the dwell counts in ``CORE_CAPTURES[31:24]`` if any
                    of its L5 passes was left out
 ``ring_rst_n``     clears the ring node, the configuration and the sticky status
-                   bits; a start or abort in flight is dropped; an acquisition
-                   in progress continues with the configuration it latched
+                   bits; a start or abort that the core has not taken when
+                   the reset reaches the core link is dropped without a
+                   status bit, and one that it has taken is acted on, which
+                   ``BUSY`` after the reset shows; an acquisition in progress
+                   continues with the configuration it latched
 =================  =================================================================
 
 After a ring reset ``BUSY`` shows the core's state from the first frame. Until

@@ -240,8 +240,7 @@ compare. The rule thus holds by construction, and not because the link to the
 core happens to come up later than the synchronizers fill, as in release 1.0.
 For an L1 reset the counter is cleared through the L5 domain's copy of that
 reset, which must arrive less than one L5 period after the cleared code. The
-constraints do not bound that skew, and the interface specification (Resets)
-says what happens when it is exceeded.
+constraints bound that path to 24 ns (Clocking).
 Any number of steps during a stop is never taken as a boundary. A capture in
 progress when ``l5_clk`` stopped resumes at once and is flagged, and so is a
 capture that was waiting out its ``L5_START_DELAY``.
@@ -380,7 +379,7 @@ negation is exact, so -128 becomes +128.
 
 The epoch indices are held with their half of ``u_psum_buf``. The second sweep
 of a pass runs while the next pass writes the other half, and at 30 lanes or
-more an L5 DFT (about 1,440 cycles) outlasts a 64-word L5 pass (1,270 cycles).
+more an L5 DFT (1,488 cycles at 30 lanes, 93 frames of 16) outlasts a 64-word L5 pass (1,270 cycles).
 The lanes therefore load the indices of a pass only when the pass has ended and
 the DFT of the pass before it has released the other half. The next pass needs
 that half before it can start, so the indices stay unchanged until the DFT of
