@@ -10,10 +10,13 @@ on a valid/ready link. The chip clock controller can stop each of its four
 functional clocks through a request and acknowledge. These notes give what the
 chip needs to place, feed, clock and test the block.
 
-Every figure comes from the release run of 1.0 (run 23): ``make signoff
-THREADS=8`` in a fresh clone of commit b9a2de4 with an empty ``build/``, and
-``signoff run signoff/karajo_acq.toml --release`` on that build. The commands
-in each section give the figures again.
+Every figure comes from run 39, the layout of the main line with the repairs
+of faults D1 to D5, E6 and E8 of the design review: ``make signoff THREADS=8``
+in a fresh clone with an empty ``build/`` (runs table and record "Defect
+repairs and their layout"). That layout is not signed off, because the bench
+misses the mutant bar by one (README). The last signed-off layout is release
+1.0 (run 23, commit b9a2de4). The commands in each section give the figures
+again.
 
 Outline
 =======
@@ -86,9 +89,9 @@ The chip grid must land on these straps from TopMetal2 straps that run across
 them every 151.2 um, starting at y = 75.6 um, with a via stack at every
 crossing. That makes 384 feed points on VDD and 392 on VSS.
 ``scripts/power_sources.tcl`` writes them from the power-grid stage into
-``signoff/karajo_acq.sources.toml``, and the IR-drop check of the release run
-was fed at exactly those 776 points. It gave a static drop of 0.022% (0.263 mV)
-on VSS and 0.017% (0.209 mV) on VDD against the specification's 3%. The figure holds only with this
+``signoff/karajo_acq.sources.toml``, and the IR-drop check of run 39 was fed
+at exactly those 776 points. It gave a static drop of 0.019% (0.226 mV) on VSS
+and 0.018% (0.211 mV) on VDD against the specification's 3%. The figure holds only with this
 feed: a chip grid with wider TopMetal2 spacing, or one that lands on fewer
 straps, raises it. The chip's own drop up to the feed points comes on top of
 the block's, so the chip's share of the drop limit must leave the block its
@@ -129,22 +132,23 @@ which selects ``scan_clk`` while ``scan_mode`` is high. Setup uncertainty is 3%
 of the period and hold uncertainty 50 ps.
 
 The chip's clock trees must allow for the block's insertion delays. The clock
-report of the release run (``scripts/clock_report.tcl`` on the final layout, slow
+report of run 39 (``scripts/clock_report.tcl`` on the final layout, slow
 corner, the parasitics that sign-off extracted) gives:
 
 =============  ==========  =================  ===============  ==========================
 clock          period      insertion, port    skew             limits (insertion, skew)
                            to flops
 =============  ==========  =================  ===============  ==========================
-``core_clk``   8.333 ns    2.481 ns           0.439 ns         3.0 ns, 0.6 ns
-``l1_clk``     61.095 ns   1.976 ns           0.058 ns         2.7 ns, 0.8 ns
-``l5_clk``     48.876 ns   2.006 ns           0.186 ns         2.7 ns, 0.8 ns
-``ring_clk``   40.0 ns     2.104 ns           0.170 ns         2.7 ns, 0.8 ns
-``scan_clk``   40.0 ns     2.668 ns           0.589 ns         2.7 ns, 0.8 ns, over all trees
+``core_clk``   8.333 ns    2.328 ns           0.425 ns         3.0 ns, 0.6 ns
+``l1_clk``     61.095 ns   1.967 ns           0.099 ns         2.7 ns, 0.8 ns
+``l5_clk``     48.876 ns   2.000 ns           0.091 ns         2.7 ns, 0.8 ns
+``ring_clk``   40.0 ns     1.948 ns           0.100 ns         2.7 ns, 0.8 ns
+``scan_clk``   40.0 ns     2.463 ns           0.522 ns         2.7 ns, 0.8 ns, over all trees
 =============  ==========  =================  ===============  ==========================
 
-Timing of both modes met at every corner in the release run with these
-trees: the worst setup slack was +0.080 ns and the worst hold slack +0.070 ns.
+Timing of both modes met at every corner in run 39 with these trees: the
+worst setup slack was +0.170 ns (func, slow) and the worst hold slack +0.013
+ns (shift, fast).
 
 Stops and restarts
 ==================
@@ -226,23 +230,23 @@ Scan
 The block has eight scan chains. Chains never cross domains, so there are no
 lockup latches, and each chain shifts on the tree of its own domain, which
 carries ``scan_clk`` in shift. The lengths are from the scan shift simulation
-of the routed netlist of the release run (``bash scripts/scan_flush.sh
-build/flow/final.v``, all chains passed, 1,570 cycles):
+of the routed netlist of run 39 (``bash scripts/scan_flush.sh
+build/flow/final.v``, all chains passed, 1,586 cycles):
 
 =====  =====================================  ======  ======
 chain  ports                                  domain  flops
 =====  =====================================  ======  ======
-0      ``scan_in[0]``, ``scan_out[0]``        core    1,506
-1      ``scan_in[1]``, ``scan_out[1]``        core    1,506
-2      ``scan_in[2]``, ``scan_out[2]``        core    1,506
-3      ``scan_in[3]``, ``scan_out[3]``        core    1,506
-4      ``scan_in[4]``, ``scan_out[4]``        core    1,506
-5      ``scan_in[5]``, ``scan_out[5]``        l1      463
-6      ``scan_in[6]``, ``scan_out[6]``        l5      490
-7      ``scan_in[7]``, ``scan_out[7]``        ring    901
+0      ``scan_in[0]``, ``scan_out[0]``        core    1,522
+1      ``scan_in[1]``, ``scan_out[1]``        core    1,522
+2      ``scan_in[2]``, ``scan_out[2]``        core    1,522
+3      ``scan_in[3]``, ``scan_out[3]``        core    1,522
+4      ``scan_in[4]``, ``scan_out[4]``        core    1,520
+5      ``scan_in[5]``, ``scan_out[5]``        l1      489
+6      ``scan_in[6]``, ``scan_out[6]``        l5      628
+7      ``scan_in[7]``, ``scan_out[7]``        ring    917
 =====  =====================================  ======  ======
 
-The chains hold 9,384 flops in all. They are stitched by placement, so their
+The chains hold 9,642 flops in all. They are stitched by placement, so their
 order comes from the routed netlist, and the flush script traces it.
 
 ``scan_mode`` high selects ``scan_clk`` on all four trees and holds every reset

@@ -658,33 +658,35 @@ among them) must not stop the build. Each run is then
 ``build/tb/obj_dir/Vkarajo_tb +test=NAME`` from the repository root.
 
 The sign-off build adds ``--x-initial unique --x-assign unique``, so the bench
-judges no output before the first reset has acted (500 ns). The three runs on
-512-word captures take most of the budget, even with the idle stops:
+judges no output before the first reset has acted (500 ns). The runs on
+512-word captures and the added phases of ``ring``, ``stale`` and ``l5off``
+take most of the budget:
 
 ==============  ============  ==============
 run             wall time     simulated time
 ==============  ============  ==============
-workload        5.2 s         8 ms
-restart         1.2 s         0.6 ms
-list            4.3 s         6 ms
-noise           3.5 s         7 ms
-window          1.7 s         2 ms
-evidence        2.2 s         2.4 ms
-backpressure    0.9 s         1.1 ms
-ring            1.6 s         3 ms
-l5off           1.8 s         1.8 ms
-stale           1.0 s         1.0 ms
-reset_each      1.7 s         2.0 ms
-reset_cross     2.5 s         3 ms
-total           27.5 s
+workload        8.0 s         8 ms
+restart         1.0 s         0.6 ms
+list            3.9 s         6 ms
+noise           6.4 s         7 ms
+window          1.8 s         2 ms
+evidence        5.4 s         3 ms
+backpressure    1.5 s         1 ms
+ring            5.3 s         10 ms
+l5off           5.9 s         5 ms
+stale           5.9 s         6 ms
+reset_each      3.7 s         4 ms
+reset_cross     4.7 s         4 ms
+total           53.1 s
 ==============  ============  ==============
 
-The times are the simulator's own wall times in the bench check of
-``signoff run signoff/karajo_acq.toml --only design,bench,coverage,mutants -j 3``
-on commit f02fdd8, three runs at a time on a shared machine. They vary by
-about a fifth from one pass to the next. The 64-word pairing acquisition at
-the end of ``evidence`` adds 1.0 ms of simulated time, and the run took 3.8 s
-against 2.8 s without it in two bench checks of the RTL of 341a4b6.
+The times are the simulator's own wall times in the bench check of run 39
+(``make signoff THREADS=8``), eight checks at a time on a shared machine, so
+they read high. The bench check of ``signoff run --only design,bench,coverage
+-j 6`` on the same RTL, with less load, counted 41 s for the twelve runs. The
+64-word pairing acquisition at the end of ``evidence`` adds 1.0 ms of
+simulated time, and the run took 3.8 s against 2.8 s without it in two bench
+checks of the RTL of 341a4b6.
 
 The last phases of ``ring``, ``reset_cross`` and ``l5off`` (the ABORT sweep
 over the end, the START after a ring reset and the case of fault E6) add
