@@ -263,8 +263,8 @@ test ports (tied off inside the block) are not.
 Power
 =====
 
-The release run gave 18.75 mW at the typical corner on the activity of the workload
-run (a whole acquisition of both bands, simulated on the routed netlist, with
+Run 39 gave 15.63 mW at the typical corner, 6.08 mW of it in the clock
+network, on the activity of the workload run (a whole acquisition of both bands, simulated on the routed netlist, with
 activity on every pin). The bench stops ``core_clk`` while the core is idle
 between captures, as the clock controller would, so the figure is an average
 over such a run and not the power of continuous correlation.
@@ -287,7 +287,7 @@ Views
 ``build/flow/views/``, each timing view in a session of its own, and
 ``make views-check`` reads every one of them back in a fresh session and
 fails on any miss (run record "Hand-off views of run 16, each read back";
-the release run wrote and read them back again):
+run 39 wrote and read them back again):
 
 =====================================  =====================================================
 file                                   contents
@@ -315,21 +315,18 @@ SPEF and netlist, or allow that margin. The scan ports carry no arcs.
 Sign-off
 ========
 
-The release run of 1.0 (run 23 in the runs table) ended in ``SIGNOFF PASS``
-in ``make signoff`` and again in ``signoff run --release`` on the same build,
-with the clock report, the scan shift simulation, the floorplan check, the
-supply feed points, the read-back of every view and the four-state run
-passing after it.
+Run 39, the layout of the main line, ended in ``SIGNOFF OPEN`` in ``make
+signoff``: every check passed but the mutant bar, which the bench misses by
+one and which is listed as open. The clock report, the scan shift simulation,
+the floorplan check, the supply feed points, the read-back of every view and
+the four-state run passed on it. The main line's views are therefore not
+signed off. The last signed-off layout is release 1.0 (run 23, commit
+b9a2de4), whose ``make signoff`` and ``signoff run --release`` both ended in
+``SIGNOFF PASS``. Release 1.1 (commit a4b5a96) passed every layout check and
+missed the same mutant bar.
 
 DRC does not check density, the clock trunks have no wide rule, and the
-abstract and timing views were not used in a chip-level run. The known
-functional faults of 1.0 are listed in the README's Releases section and in
-the block's design review ("Review of the pairing fix" and "Review of release
-1.1"). Release 1.1 (tag ``v1.1``) changes the L5 capture rules, and the
-interface specification describes 1.1 and says where 1.0 differs. The views of
-1.1 came from its ECO on the 1.0 layout and were read back in run 28.
-``make views`` now writes every view into ``build/flow/views/``, and the views
-of 1.1 are rebuilt by ``make signoff`` in a clone of its commit, a4b5a96.
-Release 1.1 is not signed off, because its bench misses the mutant bar by one
-(README, section 1.1). Every layout check of 1.1 passes, and its views are the
-ones with the pairing fixes. The views of 1.0 are the last signed-off ones.
+abstract and timing views were not used in a chip-level run. The main line
+repairs faults D1 to D5, E6 and E8 of the design review. Its open faults, D6
+to D10, are listed there and in the README. The interface specification
+describes the main line.

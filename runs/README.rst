@@ -47,6 +47,8 @@ run  record                stage  WNS       TNS       hold      overflow  DRC  c
 35   27_candidate_1_2      eco    +0.060 s  0.000 s   +0.036 s  0         0    1,077,400
 36   27_candidate_1_2      eco    \-        \-        \-        \-        \-   \-
 37   27_candidate_1_2      grt    0.000     0.000     +0.044    0         \-   \-
+38   28_defect_repairs     eco    +0.135 s  0.000 s   +0.008 s  0         0    1,077,126
+39   28_defect_repairs     eco    +0.170 s  0.000 s   +0.013 s  0         0    1,081,215
 ===  ====================  =====  ========  ========  ========  ========  ===  ===============
 
 Runs 1 to 6 are on earlier netlists, as the RTL changed between them; the cell
@@ -122,3 +124,11 @@ clock slew. Run 36 tried the trunk rule again and was stopped after the first
 ECO round. Run 37 is commit 224f71c through global routing on run 29's
 placement, with the fix for run 35's clock slew. ``signoff.csv`` still holds
 the figures of runs 22 and 27, since run 35 is not a release.
+
+Run 38 is ``make signoff THREADS=6`` in a fresh clone of 341a4b6, the 1.2
+flow with the fix of 224f71c, as a pre-flight while the defect repairs were
+written; it failed ``signoff`` on clock slew at two lane flops 430 um from
+their leaf buffer. Run 39 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``
+of the repaired design in a fresh clone of a6b0f68, moved to 0ae2be3 before
+its ECO stage (record "Defect repairs and their layout"). Its figures are in
+``signoff.csv``.
