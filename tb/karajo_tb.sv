@@ -2855,6 +2855,155 @@ module karajo_tb;
              aborted_epoch, value, counted);
   endtask
 
+  // Follows an acquisition after the restart of a capture clock until it
+  // ends. Once the core has run a pass of the band, and a snapshot later, the
+  // band's capture register must show the CAP_WORDS of the latest START. At the
+  // end a capture counted after the stop must hold that length, the dwells must
+  // have run and the end must be DONE alone.
+  task automatic follow_new_arming(input int domain, input string situation, input int words, input int dwells,
+                                   input logic [31:0] count_before);
+    logic [31:0] status;
+    logic [31:0] passes;
+    logic [31:0] value;
+    logic [7:0] address;
+    realtime deadline;
+    realtime passed_at;
+    int expected;
+    int held;
+    bit wrong;
+    address = domain == L1 ? REG_L1_CAPTURE : REG_L5_CAPTURE;
+    expected = domain == L1 ? words : (40 * words - 20 + 15) / 16;
+    deadline = $realtime + real'(dwells + 3) * real'(32 * words - 16) * L1_PERIOD;
+    passed_at = -1.0;
+    wrong = 1'b0;
+    reg_read(REG_STATUS, status);
+    while (status[0] && $realtime < deadline) begin
+      reg_read(REG_CORE_PASSES, passes);
+      if (passed_at < 0 && (domain == L1 ? passes[15:0] : passes[31:16]) != 0) begin
+        passed_at = $realtime;
+      end
+
+      // the snapshot of the capture side may lag the core's by one refresh
+      if (passed_at >= 0 && $realtime > passed_at + 3000.0 && !wrong) begin
+        reg_read(address, value);
+        held = domain == L1 ? int'(value[25:16]) : int'(value[26:16]);
+        if (held != expected) begin
+          fail($sformatf("%s: %s_CAPTURE reads %08h after the first pass, %0d words, expected %0d from the latest START",
+                         situation, domain == L1 ? "L1" : "L5", value, held, expected));
+          wrong = 1'b1;
+        end
+      end
+      #(2000.0);
+      reg_read(REG_STATUS, status);
+    end
+    reg_read(REG_CORE_PASSES, passes);
+    reg_read(address, value);
+    held = domain == L1 ? int'(value[25:16]) : int'(value[26:16]);
+    if (status[0]) begin
+      fail($sformatf("%s: BUSY still high %0.0f us after the restart (status %08h, passes %08h)", situation,
+                     real'(dwells + 3) * real'(32 * words - 16) * L1_PERIOD / 1000.0, status, passes));
+      ring_write(REG_CONTROL, ABORT);
+      wait_idle(50000.0, status);
+    end
+    else if (status[6:0] != 7'b000_0010 || status[15:8] != 8'(dwells)) begin
+      fail($sformatf("%s: status %08h, expected DONE alone after %0d dwells", situation, status, dwells));
+    end
+    if (value[7:0] == count_before[7:0]) begin
+      fail($sformatf("%s: %s_CAPTURE counted no capture after the restart (%08h)", situation,
+                     domain == L1 ? "L1" : "L5", value));
+    end
+    else if (held != expected && !wrong) begin
+      fail($sformatf("%s: %s_CAPTURE reads %08h at the end, %0d words, expected %0d from the latest START",
+                     situation, domain == L1 ? "L1" : "L5", value, held, expected));
+    end
+    if (domain == L5 && passes[31:16] == 0) begin
+      fail($sformatf("%s: dwell 1 ran no L5 pass (passes %08h)", situation, passes));
+    end
+    ring_write(REG_CONTROL, CLEAR);
+    $display("stale: %s, status %08h, passes %08h, %s_CAPTURE %08h", situation, status, passes,
+             domain == L1 ? "L1" : "L5", value);
+  endtask
+
+  // First acquisition of the next two cases, with the capture side of domain
+  // armed when its clock stops. L5 evidence needs a list, so the L5 cases run
+  // two dwells.
+  task automatic arm_and_halt(input int domain, input int words, output logic [31:0] count_before);
+    bit l5_on;
+    l5_on = domain == L5;
+    configure(window_word(300, 25), 32'h0, test_word(127, -128, l5_on ? 4 : 0, 0, 0),
+              capture_word(words, 0, l5_on ? 2 : 1), l5_word(l5_on, 0));
+    ring_write(REG_CONTROL, CLEAR);
+    start_acquisition();
+    wait_core_busy("first acquisition before a capture clock stop");
+    #(1000.0);
+    reg_read(domain == L1 ? REG_L1_CAPTURE : REG_L5_CAPTURE, count_before);
+    halt(domain);
+  endtask
+
+  // A core reset and a START with another CAP_WORDS inside one stop of a
+  // capture clock. The reset before the first acquisition fixes the parity of
+  // the core's arm generation, so that the START in the stop brings back the
+  // generation of the arming that the capture side holds.
+  task automatic core_reset_in_stop(input int domain, input int words_before, input int words_after);
+    logic [31:0] count_before;
+    string situation;
+    situation = $sformatf("core reset and START with CAP_WORDS %0d (armed with %0d) inside one %s_clk stop",
+                          words_after, words_before, domain_name(domain));
+    pulse_reset(CORE, RESET_MIN);
+    #(2000.0);
+    arm_and_halt(domain, words_before, count_before);
+    #(2000.0);
+    pulse_reset(CORE, RESET_MIN);
+    #(2000.0);
+    reg_write(REG_CAPTURE, capture_word(words_after, 0, domain == L5 ? 2 : 1));
+    start_acquisition();
+    #(3000.0);
+    resume(domain, random_gap(domain), 1'b1);
+    follow_new_arming(domain, situation, words_after, domain == L5 ? 2 : 1, count_before);
+  endtask
+
+  // ABORT, CAPTURE with another CAP_WORDS, START, ABORT and START inside one
+  // stop of a capture clock, with the capture side armed when it stops. The
+  // last START may be taken, or dropped with START_DROPPED; if dropped, a
+  // START after the restart must take the new length instead.
+  task automatic start_abort_start_in_stop(input int domain, input int words_before, input int words_after);
+    logic [31:0] count_before;
+    logic [31:0] status;
+    string situation;
+    string last;
+    situation = $sformatf("START, ABORT, START with CAP_WORDS %0d (armed with %0d) inside one %s_clk stop",
+                          words_after, words_before, domain_name(domain));
+    arm_and_halt(domain, words_before, count_before);
+    ring_write(REG_CONTROL, ABORT);
+    wait_end($realtime + 50000.0, status);
+    if (status[0]) begin
+      fail($sformatf("%s: the first ABORT did not end the acquisition, status %08h", situation, status));
+    end
+    reg_write(REG_CAPTURE, capture_word(words_after, 0, domain == L5 ? 2 : 1));
+    start_acquisition();
+    #(3000.0);
+    ring_write(REG_CONTROL, ABORT);
+    wait_end($realtime + 50000.0, status);
+    if (status[0]) begin
+      fail($sformatf("%s: the second ABORT did not end the acquisition, status %08h", situation, status));
+    end
+    start_acquisition();
+    #(3000.0);
+    resume(domain, random_gap(domain), 1'b1);
+    reg_read(REG_STATUS, status);
+    last = "taken";
+    if (!status[0]) begin
+      if (!status[5]) begin
+        fail($sformatf("%s: the last START was neither taken nor dropped, status %08h", situation, status));
+      end
+      last = "dropped";
+      latch_configuration();
+      ring_write(REG_CONTROL, CLEAR | START);
+    end
+    follow_new_arming(domain, {situation, ", last START ", last}, words_after, domain == L5 ? 2 : 1,
+                      count_before);
+  endtask
+
   // Start after a long idle interval, satellite moved at the start
   task automatic run_stale();
     logic [31:0] counted;
@@ -2962,6 +3111,13 @@ module karajo_tb;
     start_at_capture_end(1'b0, 200.0);
     start_at_capture_end(1'b1, 175.0);
     start_shorter_capture();
+
+    // Arming of the latest START after a core reset, or after START, ABORT
+    // and START, inside one stop of a capture clock
+    core_reset_in_stop(L1, 64, 128);
+    start_abort_start_in_stop(L1, 128, 64);
+    core_reset_in_stop(L5, 128, 64);
+    start_abort_start_in_stop(L5, 128, 64);
   endtask
 
   // Every L5 capture of boundary B is replayed by the first dwell whose L1
