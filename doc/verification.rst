@@ -279,8 +279,21 @@ reset, an acquisition on 128-word captures is aborted about 100 words into its
 first capture, and CAPTURE is written at once with ``CAP_WORDS`` 64 before the
 START. Every count of ``L1_CAPTURE`` after the START must show 64 words, and
 dwell 0 must read 64 words of a later epoch. The new length moves the L1
-epochs off the bench's grid, so this case comes last and reads the registers
-without the poller.
+epochs off the bench's grid, so this case and the four after it come last and
+read the registers without the poller.
+
+The four cases after it rearm a capture side that is armed when its clock
+stops. In the first, the core is reset, an acquisition on 64-word captures
+starts, ``l1_clk`` stops, and inside the stop the core is reset again and
+CAPTURE is written with 128 words before a START. The second starts on 128-word
+captures and writes ABORT, CAPTURE with 64 words, START, ABORT and START inside
+one ``l1_clk`` stop. The third and fourth repeat these two inside an ``l5_clk``
+stop, from 128 to 64 words, with four L5 passes in dwell 1. The last START may
+be dropped with ``START_DROPPED``, and then a START after the restart takes its
+place. Once the core has run a pass of the stopped band, ``L1_CAPTURE`` or
+``L5_CAPTURE`` must show the new length, a capture must have been counted after
+the stop, and the acquisition must end with ``DONE`` alone, with an L5 pass in
+the ``l5_clk`` cases, or the run fails and aborts it.
 
 The review findings R3, R11, R12, R13 and R16 concern scan, clock trees, the
 floorplan and the cell count and are covered outside this bench.

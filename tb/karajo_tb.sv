@@ -2896,6 +2896,8 @@ module karajo_tb;
       #(2000.0);
       reg_read(REG_STATUS, status);
     end
+
+    // end of the acquisition
     reg_read(REG_CORE_PASSES, passes);
     reg_read(address, value);
     held = domain == L1 ? int'(value[25:16]) : int'(value[26:16]);
@@ -2952,6 +2954,8 @@ module karajo_tb;
     pulse_reset(CORE, RESET_MIN);
     #(2000.0);
     arm_and_halt(domain, words_before, count_before);
+
+    // inside the stop
     #(2000.0);
     pulse_reset(CORE, RESET_MIN);
     #(2000.0);
@@ -2974,6 +2978,8 @@ module karajo_tb;
     situation = $sformatf("START, ABORT, START with CAP_WORDS %0d (armed with %0d) inside one %s_clk stop",
                           words_after, words_before, domain_name(domain));
     arm_and_halt(domain, words_before, count_before);
+
+    // inside the stop
     ring_write(REG_CONTROL, ABORT);
     wait_end($realtime + 50000.0, status);
     if (status[0]) begin
@@ -2990,6 +2996,8 @@ module karajo_tb;
     start_acquisition();
     #(3000.0);
     resume(domain, random_gap(domain), 1'b1);
+
+    // last START taken or dropped
     reg_read(REG_STATUS, status);
     last = "taken";
     if (!status[0]) begin
