@@ -3504,6 +3504,7 @@ module karajo_tb;
     $display("reset_cross: START survives ring resets from %0d cycles, all resets after %0.0f ns", taken_at, wait_ns);
 
     start_after_ring_reset();
+    aborts_in_core_stop();
   endtask
 
   // Ring reset while core_clk is stopped in dwell 0, a START in the first
@@ -3601,6 +3602,90 @@ module karajo_tb;
     resume(L5, random_gap(L5), 1'b1);
     $display("reset_cross: START in the first frame after a ring reset read back %08h, core_clk restarted after %0.0f ns, status %08h",
              frame[47:16], hold, status);
+  endtask
+
+  // ABORTs written while the core cannot take them: one, two and three inside
+  // a core_clk stop, then two while the link to the core is down after a ring
+  // reset. The first ends the acquisition as ABORTED and every later one meets
+  // an ABORT that still waits for the core, so it sets ABORT_DROPPED. l5_clk
+  // stays stopped, as the acquisitions have L5 off, to keep the run short.
+  task automatic aborts_in_core_stop();
+    string situation;
+    realtime restarted;
+    ring_write(REG_CONTROL, CLEAR);
+    configure(window_word(0, 16), 32'h0, test_word(127, -128, 0, 0, 0), capture_word(64, 0, 255), l5_word(1'b0, 0));
+    halt(L5);
+    for (int count = 1; count <= 3; count++) begin
+      situation = $sformatf("%0d ABORTs in one core_clk stop", count);
+      start_acquisition();
+      #(3000.0 + 1000.0 * count);
+      halt(CORE);
+      for (int k = 0; k < count; k++) begin
+        ring_write(REG_CONTROL, ABORT);
+      end
+      expect_reg(REG_STATUS, 32'h0000_0001, 32'h0000_0001, {situation, ": STATUS before the restart"});
+      #(1000.0);
+      resume(CORE, random_gap(CORE), 1'b1);
+      restarted = $realtime;
+      abort_outcome(situation, restarted, count > 1);
+    end
+
+    // Ring reset with core_clk stopped keeps the link down until the restart
+    situation = "2 ABORTs with the link to the core down after a ring reset";
+    start_acquisition();
+    #(4000.0);
+    halt(CORE);
+    ring_take();
+    #(0.37 + real'($urandom_range(0, 997)) / 1000.0 * RING_PERIOD);
+    ring_rst_n = 1'b0;
+    #(RESET_MIN);
+    ring_rst_n = 1'b1;
+    ring_give();
+    shadow_reset();
+    wait (ring_live >= 3);
+    #(10.0 * RING_PERIOD);
+    ring_write(REG_CONTROL, ABORT);
+    ring_write(REG_CONTROL, ABORT);
+    expect_reg(REG_STATUS, 32'h0000_0001, 32'h0000_0001, {situation, ": STATUS before the restart"});
+    #(1000.0);
+    resume(CORE, random_gap(CORE), 1'b1);
+    restarted = $realtime;
+    abort_outcome(situation, restarted, 1'b1);
+    resume(L5, random_gap(L5), 1'b1);
+  endtask
+
+  // BUSY must fall within 60 us of the restart, which covers the drain of a
+  // running pass. A BUSY that stays set is failed, then ended by one more ABORT.
+  task automatic abort_outcome(input string situation, input realtime restarted, input bit dropped);
+    logic [31:0] status;
+    logic [31:0] expected;
+    reg_read(REG_STATUS, status);
+    while (status[0] && $realtime < restarted + 60000.0) begin
+      #(1000.0);
+      reg_read(REG_STATUS, status);
+    end
+    if (status[0]) begin
+      fail($sformatf("%s: BUSY still set 60 us after core_clk restarted, status %08h", situation, status));
+      ring_write(REG_CONTROL, ABORT);
+      reg_read(REG_STATUS, status);
+      while (status[0] && $realtime < restarted + 120000.0) begin
+        #(1000.0);
+        reg_read(REG_STATUS, status);
+      end
+      if (status[0]) begin
+        fail($sformatf("%s: BUSY still set after one more ABORT, status %08h", situation, status));
+      end
+    end
+    else begin
+      expected = dropped ? 32'h0000_0044 : 32'h0000_0004;
+      if ((status & 32'h0000_007F) != expected) begin
+        fail($sformatf("%s: status %08h, expected ABORTED%s", situation, status,
+                       dropped ? " and ABORT_DROPPED" : " alone"));
+      end
+      $display("reset_cross: %s, BUSY low %0.0f ns after the restart, status %08h", situation,
+               $realtime - restarted, status);
+    end
+    ring_write(REG_CONTROL, CLEAR);
   endtask
 
   // L5 increments by the definition (block plan, Doppler power and L5
