@@ -225,6 +225,12 @@ scan-flush:
 lanes32:
 	cd $(CURDIR) && BUILD=$(BUILD) bash scripts/lanes32.sh
 
+# ring node alone with the end toggle one ring_clk sample behind the busy
+# level, a skew that no zero-delay run of the whole block shows
+.PHONY: ring-node-end
+ring-node-end:
+	cd $(CURDIR) && BUILD=$(BUILD) bash scripts/ring_node_end.sh
+
 # whole sign-off from the routed layout; takes hours, so it runs outside CI.
 # Every step runs, and the target fails at the end if any of them failed.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.

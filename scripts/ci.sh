@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Landing checks: model, bench, coverage and mutants, the bench at 32 lanes, flow through
-# placement, early sign-off, floorplan rules and the four-state run. Any failure stops here.
+# placement, early sign-off, floorplan rules, the four-state run and the ring node end
+# test. Any failure stops here.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 threads=${THREADS:-8}
@@ -29,6 +30,9 @@ step "bench run lanes32" scripts/lanes32.sh
 
 # four-state run
 step "four-state run" scripts/xcheck.sh
+
+# ring node alone, end toggle and busy level resolved a sample apart
+step "ring node end" scripts/ring_node_end.sh
 
 # synthesis through global and detailed placement, with the flow's own checks
 step "flow through placement" make ci-flow THREADS="$threads"
