@@ -26,9 +26,10 @@ module acq_control
 
   // L1 capture link
   output logic              arm,
-  output logic              arm_gen,
+  output logic              arm_new,
   input  logic              l1_full,
   input  cap_info_t         l1_info,
+  input  logic              l1_current,
   output logic              l1_release,
   input  logic              l1_lost,
   output logic              l1_in_use,
@@ -37,6 +38,7 @@ module acq_control
   output logic              arm_l5,
   input  logic              l5_full,
   input  cap_info_t         l5_info,
+  input  logic              l5_current,
   output logic              l5_release,
   input  logic              l5_lost,
   input  logic              l5_stopped,
@@ -153,8 +155,8 @@ module acq_control
   // An L1 capture begins at its own boundary, so the dwell takes its epoch from
   // the origin, and the copy in the boundary field is left for synthesis to drop.
   logic unused_info;
-  assign unused_info = ^{l1_info.words, l1_info.checksum, l1_info.boundary_high, l1_info.boundary_low,
-                         l5_info.words, l5_info.checksum, l5_info.origin[23:16]};
+  assign unused_info = ^{l1_info.gen, l1_info.words, l1_info.checksum, l1_info.boundary_high, l1_info.boundary_low,
+                         l5_info.gen, l5_info.words, l5_info.checksum, l5_info.origin[23:16]};
 
   assign arm         = busy;
   assign taken_start = start && !abort && !busy;
@@ -176,17 +178,17 @@ module acq_control
     .cfg            (cfg),
     .state_code     (state_code),
     .dwell          (dwell),
-    .arm_gen        (arm_gen),
+    .arm_new        (arm_new),
     .arm_l5         (arm_l5),
     .l1_full        (l1_full),
-    .l1_gen         (l1_info.gen),
+    .l1_current     (l1_current),
     .l1_flagged     (l1_info.flagged),
     .l1_boundary    (l1_info.origin),
     .l1_release     (l1_release),
     .l1_lost        (l1_lost),
     .l1_in_use      (l1_in_use),
     .l5_full        (l5_full),
-    .l5_gen         (l5_info.gen),
+    .l5_current     (l5_current),
     .l5_flagged     (l5_info.flagged),
     .l5_boundary    ({l5_info.boundary_high, l5_info.boundary_low}),
     .l5_release     (l5_release),

@@ -1,10 +1,11 @@
 // Capture-domain side of a capture buffer crossing
 //
 // Holds the capture pointer and the description of the last capture, which
-// stays stable from completion until the core's release is seen. Arming and
-// its data are taken from the core when the synchronized arm level rises, or
-// while armed when the synchronized arm generation differs from our own, and
-// each capture carries the generation of the arming under which it began.
+// stays stable from completion until the core's release is seen. The arming
+// data is taken when the synchronized arm level rises, or while it is high when
+// the synchronized arm generation differs from our own. Our generation goes
+// back to the core, which sends no new arming until it has seen it, and each
+// capture carries the generation of the arming under which it began.
 module capture_handoff
   import karajo_pkg::*;
 #(
@@ -25,6 +26,7 @@ module capture_handoff
   input  logic                   arm_level,
   input  logic                   arm_gen_level,
   input  logic [CONFIG_BITS-1:0] arm_config,
+  output logic                   generation,
 
   // capture unit
   output logic                   linked,
@@ -46,8 +48,7 @@ module capture_handoff
   logic release_pointer_seen;
   logic arm_sync;
   logic arm_gen_sync;
-  logic rearm;
-  logic generation;
+  logic take;
   logic capture_generation;
 
   // verilator lint_off PINCONNECTEMPTY
@@ -85,13 +86,14 @@ module capture_handoff
     .q     (arm_gen_sync)
   );
 
-  // An end and the next start inside one stop of our clock leave the level
-  // high in our view, so a new generation alone arms us again. The core loads
-  // the arming data only while its level is low, in the same cycle as the
-  // generation, so the data is stable once either change is seen here.
-  assign rearm = armed & arm_sync & (arm_gen_sync != generation);
+  // The arming data changes with the generation, a cycle before the level
+  // rises, and not again until our generation is seen in the core, so it is
+  // stable when either change is seen here. Our generation follows the core's
+  // while linked, also while disarmed, so that a start never waits on us. The
+  // data is taken only with the level high: after a reset of our domain the
+  // epochs stay at the reset length until a start arms us.
+  assign take = linked & arm_sync & (~armed | (arm_gen_sync != generation));
 
-  // arming, data qualified by the synchronized level or generation
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       armed <= 1'b0;
@@ -100,10 +102,12 @@ module capture_handoff
       capture_generation <= 1'b0;
       config_out <= CONFIG_RESET;
     end else begin
-      armed <= arm_sync;
-      arm_start <= (arm_sync & ~armed) | rearm;
-      if ((arm_sync && !armed) || rearm) begin
+      armed <= arm_sync & linked;
+      arm_start <= take;
+      if (linked) begin
         generation <= arm_gen_sync;
+      end
+      if (take) begin
         config_out <= arm_config;
       end
       if (start) begin

@@ -3,8 +3,10 @@
 // The buffer is a one-entry queue between a capture domain and the core. The
 // capture side toggles its pointer when a capture is complete and the core
 // toggles its release pointer when it gives the buffer back; the capture
-// description crosses as data held stable between the two. Arming and the
-// capture length cross as levels and data that are frozen while armed.
+// description crosses as data held stable between the two. Each start sends a
+// new arming, a toggled generation with the capture length, once the capture
+// side has taken the one before; the arm level gates the capture side's
+// starts.
 module capture_link
   import karajo_pkg::*;
 #(
@@ -20,6 +22,7 @@ module capture_link
   output logic [1:0]             link_state,
   input  logic                   capture_pointer,
   input  cap_info_t              capture_info,
+  input  logic                   arm_gen_taken,
   output logic                   release_pointer,
   output logic                   arm_level,
   output logic                   arm_gen_level,
@@ -27,10 +30,11 @@ module capture_link
 
   // sequencer
   input  logic                   arm,
-  input  logic                   arm_gen,
+  input  logic                   arm_new,
   input  logic [CONFIG_BITS-1:0] config_in,
   output logic                   full,
   output cap_info_t              info,
+  output logic                   current,
   input  logic                   release_buffer,
   output logic                   lost,
   input  logic                   in_use,
@@ -41,6 +45,9 @@ module capture_link
   logic clear_seen;
   logic capture_pointer_sync;
   logic capture_pointer_seen;
+  logic arm_gen_taken_sync;
+  logic arm_pending;
+  logic arm_send;
 
   link_handshake u_link (
     .clk           (clk),
@@ -101,21 +108,46 @@ module capture_link
     end
   end
 
-  // Arming data is loaded only while disarmed, so it is frozen while the
-  // capture domain may sample it, and a core reset never changes it.
+  sync_2ff u_arm_gen_taken_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (arm_gen_taken),
+    .q     (arm_gen_taken_sync)
+  );
+
+  // A start that finds the previous arming not yet taken, because the capture
+  // clock is stopped or the link is down, waits here, so the capture side can
+  // never hold an older arming under the generation that is sent. The level
+  // stays low while an arming waits and rises after the data.
+  assign arm_send = arm_pending & linked & (arm_gen_taken_sync == arm_gen_level);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      arm_pending <= 1'b0;
       arm_level <= 1'b0;
+      arm_gen_level <= 1'b0;
     end else begin
-      arm_level <= arm;
+      if (arm_new) begin
+        arm_pending <= 1'b1;
+      end else if (arm_send) begin
+        arm_pending <= 1'b0;
+      end
+      arm_level <= arm & ~arm_pending & ~arm_new;
+      if (arm_send) begin
+        arm_gen_level <= ~arm_gen_level;
+      end
     end
   end
 
+  // The capture length has no reset, so a core reset never changes it while
+  // the capture side may be taking it.
   always_ff @(posedge clk) begin
-    if (!arm_level) begin
-      arm_gen_level <= arm_gen;
+    if (arm_send) begin
       arm_config <= config_in;
     end
   end
+
+  // capture made under the arming of the current start
+  assign current = (info.gen == arm_gen_level) & ~arm_pending;
 
 endmodule

@@ -68,6 +68,7 @@ module karajo_acq
   cap_info_t   l1_capture_info;
   logic        l1_arm_level;
   logic        l1_arm_gen_level;
+  logic        l1_arm_gen_taken;
   logic [9:0]  l1_arm_config;
   logic        l1_buf_wr_en;
   logic [8:0]  l1_buf_wr_addr;
@@ -84,6 +85,7 @@ module karajo_acq
   cap_info_t   l5_capture_info;
   logic        l5_arm_level;
   logic        l5_arm_gen_level;
+  logic        l5_arm_gen_taken;
   logic [17:0] l5_arm_config;
   logic [2:0]  l5_buf_wr_en;
   logic [8:0]  l5_buf_wr_addr;
@@ -121,15 +123,17 @@ module karajo_acq
   logic         start_dropped;
   logic         abort_dropped;
   logic         arm;
-  logic         arm_gen;
+  logic         arm_new;
   logic         arm_l5;
   logic         l1_full;
   cap_info_t    l1_info;
+  logic         l1_current;
   logic         l1_release;
   logic         l1_lost;
   logic         l1_in_use;
   logic         l5_full;
   cap_info_t    l5_info;
+  logic         l5_current;
   logic         l5_release;
   logic         l5_lost;
   logic         l5_stopped;
@@ -257,6 +261,7 @@ module karajo_acq
     .arm_level       (l1_arm_level),
     .arm_gen_level   (l1_arm_gen_level),
     .arm_config      (l1_arm_config),
+    .arm_gen_taken   (l1_arm_gen_taken),
     .status          (l1_status)
   );
 
@@ -282,6 +287,7 @@ module karajo_acq
     .arm_level       (l5_arm_level),
     .arm_gen_level   (l5_arm_gen_level),
     .arm_config      (l5_arm_config),
+    .arm_gen_taken   (l5_arm_gen_taken),
     .status          (l5_status)
   );
 
@@ -297,15 +303,17 @@ module karajo_acq
     .link_state      (l1_link_state),
     .capture_pointer (l1_capture_pointer),
     .capture_info    (l1_capture_info),
+    .arm_gen_taken   (l1_arm_gen_taken),
     .release_pointer (l1_release_pointer),
     .arm_level       (l1_arm_level),
     .arm_gen_level   (l1_arm_gen_level),
     .arm_config      (l1_arm_config),
     .arm             (arm),
-    .arm_gen         (arm_gen),
+    .arm_new         (arm_new),
     .config_in       (cfg.cap_words),
     .full            (l1_full),
     .info            (l1_info),
+    .current         (l1_current),
     .release_buffer  (l1_release),
     .lost            (l1_lost),
     .in_use          (l1_in_use),
@@ -325,15 +333,17 @@ module karajo_acq
     .link_state      (l5_link_state),
     .capture_pointer (l5_capture_pointer),
     .capture_info    (l5_capture_info),
+    .arm_gen_taken   (l5_arm_gen_taken),
     .release_pointer (l5_release_pointer),
     .arm_level       (l5_arm_level),
     .arm_gen_level   (l5_arm_gen_level),
     .arm_config      (l5_arm_config),
     .arm             (arm_l5),
-    .arm_gen         (arm_gen),
+    .arm_new         (arm_new),
     .config_in       ({cfg.l5_start_delay, cfg.cap_words}),
     .full            (l5_full),
     .info            (l5_info),
+    .current         (l5_current),
     .release_buffer  (l5_release),
     .lost            (l5_lost),
     .in_use          (l5_in_use),
@@ -465,15 +475,17 @@ module karajo_acq
     .status          (status),
     .cfg             (cfg),
     .arm             (arm),
-    .arm_gen         (arm_gen),
+    .arm_new         (arm_new),
     .l1_full         (l1_full),
     .l1_info         (l1_info),
+    .l1_current      (l1_current),
     .l1_release      (l1_release),
     .l1_lost         (l1_lost),
     .l1_in_use       (l1_in_use),
     .arm_l5          (arm_l5),
     .l5_full         (l5_full),
     .l5_info         (l5_info),
+    .l5_current      (l5_current),
     .l5_release      (l5_release),
     .l5_lost         (l5_lost),
     .l5_stopped      (l5_stopped),

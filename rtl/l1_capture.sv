@@ -34,6 +34,7 @@ module l1_capture
   input  logic        arm_level,
   input  logic        arm_gen_level,
   input  logic [9:0]  arm_config,
+  output logic        arm_gen_taken,
 
   // status: stops, level, epoch, checksum, words, waiting, flagged, count
   output logic [99:0] status
@@ -124,6 +125,7 @@ module l1_capture
     .arm_level         (arm_level),
     .arm_gen_level     (arm_gen_level),
     .arm_config        (arm_config),
+    .generation        (arm_gen_taken),
     .linked            (linked),
     .armed             (armed),
     .arm_start         (arm_start),

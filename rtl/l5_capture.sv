@@ -38,6 +38,7 @@ module l5_capture
   input  logic         arm_level,
   input  logic         arm_gen_level,
   input  logic [17:0]  arm_config,
+  output logic         arm_gen_taken,
 
   // status: stops, level, start index, checksum, words, waiting, flagged, count
   output logic [100:0] status
@@ -133,6 +134,7 @@ module l5_capture
     .arm_level         (arm_level),
     .arm_gen_level     (arm_gen_level),
     .arm_config        (arm_config),
+    .generation        (arm_gen_taken),
     .linked            (linked),
     .armed             (armed),
     .arm_start         (arm_start),

@@ -111,7 +111,7 @@ module ring_node
   logic        clear_seen;
   logic        linked;
   logic        busy_sync;
-  logic [1:0]  busy_late;
+  logic [2:0]  busy_late;
   logic [2:0]  end_sync;
   logic [2:0]  end_seen;
   logic [2:0]  end_reference;
@@ -405,8 +405,9 @@ module ring_node
     .q     (dropped_sync[1])
   );
 
-  // Busy takes one stage more than the end toggles, so it never falls before
-  // the end that goes with it is seen.
+  // Busy takes two stages more than the end toggles. Both leave the core in
+  // one cycle, and their synchronizers can resolve one sample apart, so busy
+  // still never falls before the end that goes with it is seen.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_seen <= 1'b1;
@@ -418,7 +419,7 @@ module ring_node
       dropped_reference <= '0;
     end else begin
       clear_seen <= clear;
-      busy_late <= {busy_late[0], busy_sync};
+      busy_late <= {busy_late[1:0], busy_sync};
       busy_held <= busy_unlinked | (busy_held & ~linked & ~clear);
       end_seen <= end_sync;
       dropped_seen <= dropped_sync;
@@ -434,7 +435,7 @@ module ring_node
 
   assign end_change = linked ? (end_seen ^ end_reference) : 3'd0;
   assign dropped_change = linked ? (dropped_seen ^ dropped_reference) : 2'd0;
-  assign busy_seen = linked & busy_late[1];
+  assign busy_seen = linked & busy_late[2];
 
   // While the link to the core is down after a ring reset, busy follows the
   // core's level from its first synchronized value and is held until the link
@@ -505,7 +506,9 @@ module ring_node
             abort_dropped <= 1'b0;
           end
           if (write_data[1]) begin
-            if (busy) begin
+            // A second toggle before the answer would cancel the first in the
+            // core's view, so an abort already on its way takes this one too.
+            if (busy && !abort_wait) begin
               abort_toggle <= ~abort_toggle;
               abort_wait <= 1'b1;
             end else begin

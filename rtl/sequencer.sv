@@ -28,17 +28,17 @@ module sequencer
   output logic [7:0]  dwell,
 
   // capture links
-  output logic        arm_gen,
+  output logic        arm_new,
   output logic        arm_l5,
   input  logic        l1_full,
-  input  logic        l1_gen,
+  input  logic        l1_current,
   input  logic        l1_flagged,
   input  logic [23:0] l1_boundary,
   output logic        l1_release,
   input  logic        l1_lost,
   output logic        l1_in_use,
   input  logic        l5_full,
-  input  logic        l5_gen,
+  input  logic        l5_current,
   input  logic        l5_flagged,
   input  logic [23:0] l5_boundary,
   output logic        l5_release,
@@ -242,9 +242,9 @@ module sequencer
   assign l5_fits      = l5_lag == 24'd0 || (l5_next && cfg.cap_words == 10'd512);
   assign l5_newer     = !l5_lag[23] && l5_lag[23:1] != 23'd0;
   assign l5_wanted    = state == S_L1 || state == S_WAIT_L5;
-  assign l5_stale     = busy && l5_full && !l5_gone && !l5_release && !l5_owned && l5_gen == arm_gen
+  assign l5_stale     = busy && l5_full && !l5_gone && !l5_release && !l5_owned && l5_current
                      && (l5_wanted ? !l5_fits && !l5_newer : !l5_newer);
-  assign l5_held      = busy && l5_full && !l5_gone && !l5_release && !l5_owned && l5_gen == arm_gen
+  assign l5_held      = busy && l5_full && !l5_gone && !l5_release && !l5_owned && l5_current
                      && l5_newer;
   // The L5 domain in reset, or never out of it because l5_clk has not run, raises no
   // stop acknowledge, so the link being down counts as absent as well as a stop.
@@ -256,15 +256,15 @@ module sequencer
   // runs. So the dwell skips 256N + 2,048 cycles after it took its L1 capture,
   // and never waits on a stopped l1_clk for a later step.
   assign l5_overdue   = l5_wait_count >= {cfg.cap_words, 8'd0} + 18'd2048;
-  assign l5_available = l5_full && !l5_gone && !l5_release && !l5_owned && l5_gen == arm_gen && l5_fits;
+  assign l5_available = l5_full && !l5_gone && !l5_release && !l5_owned && l5_current && l5_fits;
   assign l1_accept    = state == S_WAIT_L1 && !stop_now && l1_full && !l1_gone && !l1_release
-                     && !l1_owned && l1_gen == arm_gen;
+                     && !l1_owned && l1_current;
   assign l5_accept    = state == S_WAIT_L5 && !stop_now && !l5_lost && !l5_skip && l5_available;
 
   assign l1_unread_now = l1_full && !l1_gone && !l1_release && !l1_owned
-                      && (!busy || l1_gen != arm_gen || state == S_FINISH);
+                      && (!busy || !l1_current || state == S_FINISH);
   assign l5_unread_now = l5_full && !l5_gone && !l5_release && !l5_owned
-                      && (!busy || l5_gen != arm_gen || state == S_FINISH || l5_drop || l5_stale);
+                      && (!busy || !l5_current || state == S_FINISH || l5_drop || l5_stale);
   assign l1_free_now   = l1_owned && !l1_lost
                       && ((run_ending && run_last && !run_band) || state == S_FINISH);
   assign l5_free_now   = l5_owned && !l5_lost
@@ -544,7 +544,7 @@ module sequencer
       busy          <= 1'b0;
       stopped       <= 1'b0;
       stop_l1       <= 1'b0;
-      arm_gen       <= 1'b0;
+      arm_new       <= 1'b0;
       arm_l5        <= 1'b0;
       dwell         <= '0;
       end_done      <= 1'b0;
@@ -573,6 +573,7 @@ module sequencer
       end_done      <= 1'b0;
       end_aborted   <= 1'b0;
       end_l1_reset  <= 1'b0;
+      arm_new       <= 1'b0;
       clear_start   <= 1'b0;
       build_clear   <= 1'b0;
       build_commit  <= 1'b0;
@@ -615,7 +616,7 @@ module sequencer
               busy         <= 1'b1;
               stopped      <= 1'b0;
               stop_l1      <= 1'b0;
-              arm_gen      <= !arm_gen;
+              arm_new      <= 1'b1;
               arm_l5       <= cfg_in.l5_enable && cfg_in.l5_passes != 4'd0;
               select_limit <= 6'(GROUPS) * {2'b00, cfg_in.l5_passes};
               dwell        <= '0;

@@ -54,8 +54,8 @@ reason = "one-entry queue pointers of the capture buffers, one bit each way thro
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_l1_link.arm_level", "u_l5_link.arm_level", "u_l1_link.arm_gen_level", "u_l5_link.arm_gen_level", "u_l1_capture.u_handoff.u_link.state", "u_l5_capture.u_handoff.u_link.state", "u_l1_link.u_link.state", "u_l5_link.u_link.state", "u_ring_link.u_link.state", "u_ring_node.u_link.state"]
-reason = "arm levels, arm generations and link handshake states, each bit Gray-stepped and taken through sync_2ff"
+from = ["u_l1_link.arm_level", "u_l5_link.arm_level", "u_l1_link.arm_gen_level", "u_l5_link.arm_gen_level", "u_l1_capture.u_handoff.generation", "u_l5_capture.u_handoff.generation", "u_l1_capture.u_handoff.u_link.state", "u_l5_capture.u_handoff.u_link.state", "u_l1_link.u_link.state", "u_l5_link.u_link.state", "u_ring_link.u_link.state", "u_ring_node.u_link.state"]
+reason = "arm levels, arm generations sent by the core and taken back by the capture side, and link handshake states, each bit Gray-stepped and taken through sync_2ff"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -93,7 +93,7 @@ reason = "capture description held until the release is seen, loaded on the sync
 scheme = "qualified"
 from = ["u_l1_link.arm_config", "u_l5_link.arm_config"]
 to = ["u_l1_capture.u_handoff.config_out", "u_l5_capture.u_handoff.config_out"]
-reason = "arming configuration written only while the arm level is low, in the same cycle as the arm generation, and loaded when the synchronized arm level rises or the synchronized generation changes while armed"
+reason = "arming configuration written with the arm generation, while the arm level is low, and not again until the capture side's generation is seen back in the core; loaded when the synchronized arm level rises or the synchronized generation changes while it is high"
 
 [[crossing]]
 scheme = "qualified"

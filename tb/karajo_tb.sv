@@ -3352,6 +3352,18 @@ module karajo_tb;
     expect_reg(REG_CORE_L1_CHECKSUM, 32'hFFFF_FFFF, l1_checksum(restart_epoch),
                "words read by the L1 pass that met an L1 reset with core_clk stopped");
 
+    // No start has armed the L1 domain since the L1 reset above, so its epochs
+    // are of 512 words (block plan, L1 capture). A start and an abort just
+    // after another L1 reset arm it with 64 words inside its first epoch, which
+    // puts its epochs back on the bench's grid.
+    ring_write(REG_CONTROL, CLEAR);
+    pulse_reset(L1, RESET_MIN);
+    start_acquisition();
+    #(20000.0);
+    ring_write(REG_CONTROL, ABORT);
+    wait_idle(50000.0, status);
+    expect_reg(REG_STATUS, 32'h0000_007F, 32'h0000_0004, "abort of the start that puts the L1 epochs on the grid");
+
     // L5 reset in epoch 6, while armed with u_l5_buf0..2 free. The count
     // synchronizers refill with a count other than the cleared one, which is
     // no boundary, so the first capture starts at boundary 7.
