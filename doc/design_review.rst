@@ -224,7 +224,8 @@ Simulations of the main line at 24 and 32 lanes, driven only through the
 ports, found D1 to D5 in the RTL of 341a4b6 and its constraints. Each fix has
 a bench check that fails on that RTL and passes after the fix, except D5,
 whose order no zero-delay simulation can reverse, so its cover is the timing
-report. D6 and D7 were found by reasoning about the fixes and are open.
+report. D6 and D7 were found by reasoning about the fixes. D6 is mended
+together with D8 below, and D7 is open.
 
 ====  =====================================================  ========  ===================================================  ======================================
 id    failing case                                           severity  fix                                                  covered by
@@ -258,14 +259,16 @@ D5    A reset of L1, L5 or the ring clears its side of a     medium    Pointers 
       toggle reaches its synchronizer, which the 40 ns                 ``l5_rst_n`` are bounded to 6.0 ns at the core
       bound on ``ring_rst_n`` allows, the core sees a START            links' partner-reset synchronizers (block plan,
       or ABORT that nobody wrote, or a completed capture.              Clocking). 12 flops.
-D6    START, ABORT and START inside one stop of a capture    low       Open. Proposed: a two-bit Gray generation that the   not covered, open
-      clock bring the one-bit arm generation back to its               capture side returns to the core, and a START
-      old value, so the capture side keeps its old arming,             dropped while the capture side is two generations
-      its ``CAP_WORDS`` and a capture in progress.                     behind.
-D7    After ``l1_clk`` stops right after the capture of      low       Open. No wrong evidence is used, only some is        not covered, open
-      epoch E, the next dwell can take epoch E+1. An L5                lost. Proposed: keep a capture of E+1 once the
-      capture of boundary E+1 that completes before that               dwell of E has ended, until the next dwell takes
-      dwell takes its L1 capture is given back by the rule             its L1 capture.
+D6    START, ABORT and START inside one stop of a capture    low       Each START sends a new arming only once the capture  ``stale``: START, ABORT, START inside
+      clock bring the one-bit arm generation back to its               side has returned the last one (generation bit back  one ``l1_clk`` stop and inside one
+      old value, so the capture side keeps its old arming,             through sync_2ff), so the generation in force can    ``l5_clk`` stop, each with another
+      its ``CAP_WORDS`` and a capture in progress.                     never match an older arming. A START that meets a    ``CAP_WORDS``
+                                                                       stopped capture clock waits in the link (3 flops a
+                                                                       domain).
+D7    After ``l1_clk`` stops right after the capture of      low       Open. No wrong evidence is used, only some is lost.  not covered, open
+      epoch E, the next dwell can take epoch E+1. An L5                Proposed: keep a capture of E+1 once the dwell of E
+      capture of boundary E+1 that completes before that               has ended, until the next dwell takes its L1
+      dwell takes its L1 capture is given back by the rule             capture.
       of dwell E, though the next dwell could pair it at
       lag 0.
 ====  =====================================================  ========  ===================================================  ======================================
@@ -274,35 +277,44 @@ The fixes of D1 to D5 and of E6 and E8 change the capture arming, the requests
 between ring and core and the crossings, so they were reviewed in the same way:
 a reviewer who had no part in them got the requirements, the block plan and the
 interface specification, read the RTL and ran short port-level cases in a copy
-of the bench. No fault was found in the fixes of D3, D5, E6 and E8. The three
-below are open, because each fix changes the RTL after the layout of the fixes
-above had started (runs table, run 39). D8 and D9 were simulated at the ports,
-D10 was seen in an internal trace and finished by reasoning.
+of the bench. No fault was found in the fixes of D3, D5, E6 and E8. It found
+the three below, which are mended in the layout after run 39. D8 and D9 were
+simulated at the ports, D10 was seen in an internal trace and finished by
+reasoning. Each check in the table fails on the RTL of run 39 and passes after
+the fix.
+
+The fix of D6 and D8 changes one behaviour that the bench had taken from the
+RTL. After an L1 reset with ``core_clk`` stopped during an acquisition, the L1
+domain took the arming of the acquisition that the reset ends, from the arm
+level that was still high, and counted 64-word epochs. It now takes arming
+data only from a start, so it counts 512-word epochs until the next start, as
+the block plan states (L1 capture), and ``reset_each`` puts its epochs back on
+the bench's grid with a start and an abort after a further L1 reset.
 
 ====  =====================================================  ========  ===================================================  ======================================
 id    failing case                                           severity  fix                                                  covered by
 ====  =====================================================  ========  ===================================================  ======================================
-D8    A core reset and one START inside one stop of a        high      Open. Proposed: the capture side disarms while its   not covered, open (the review's
-      capture clock keep the old arming. The reset sets                link is down, so every link-up takes a fresh         port-level case: core reset and START
-      the core's arm generation back to 0, and when the                arming.                                              with another ``CAP_WORDS`` inside an
-      parity of the STARTs since equals the capture                                                                         ``l1_clk`` and an ``l5_clk`` stop)
-      side's generation, neither a rising level nor a new
+D8    A core reset and one START inside one stop of a        high      The acknowledged arming of D6. A core reset clears   ``stale``: core reset and START with
+      capture clock keep the old arming. The reset sets                the core's generation, and the link sends the next   another ``CAP_WORDS`` inside one
+      the core's arm generation back to 0, and when the                arming only once it sees that generation returned,   ``l1_clk`` stop and inside one
+      parity of the STARTs since equals the capture                    so the capture side takes the new ``CAP_WORDS``      ``l5_clk`` stop
+      side's generation, neither a rising level nor a new              after the restart.
       generation arms it. After a first acquisition of
       64 words, a core reset and a START with 128 words
       during an ``l1_clk`` stop, every capture holds 64
       words, the core replays 128 from each and the
       acquisition ends with ``DONE``. The same with L5.
-D9    Two ABORTs written while ``core_clk`` is stopped, or   high      Open. Proposed: the ring node drops an ABORT with    not covered, open (the review's case:
-      while the link to the core is down, flip the abort               ``ABORT_DROPPED`` while an earlier one waits for     one, two and three ABORTs inside one
-      toggle twice, so the core sees none. The ring node               its answer, and sends no toggle.                     ``core_clk`` stop)
-      waits for the answer to the first and holds
+D9    Two ABORTs written while ``core_clk`` is stopped, or   high      The ring node drops an ABORT with ``ABORT_DROPPED``  ``reset_cross``: one, two and three
+      while the link to the core is down, flip the abort               while an earlier one waits for its answer, and       ABORTs inside one ``core_clk`` stop,
+      toggle twice, so the core sees none. The ring node               sends no toggle (no flop).                           and two with the link down after a
+      waits for the answer to the first and holds                                                                           ring reset
       ``BUSY`` set after the acquisition ends, until a
       further ABORT or a reset. Three ABORTs give
       ``ABORTED`` alone, with no ``ABORT_DROPPED``.
-D10   After a ring reset during an acquisition, ``BUSY``     medium    Open. Proposed: the ring node sets its own busy      not covered, open (the RTL bench keeps
-      rests on the synchronized busy level, which falls                flag when the link comes up with the core busy, so   the good order in zero-delay
-      in the same ring cycle as the end toggle arrives.                that only an end clears ``BUSY``.                    simulation)
-      The two paths are bounded but not matched, so the
+D10   After a ring reset during an acquisition, ``BUSY``     medium    The busy level takes two stages more than the end    ``make ring-node-end``: the ring node
+      rests on the synchronized busy level, which falls                toggles, so an end toggle seen one sample late is    alone, end toggle 0 and 1 ``ring_clk``
+      in the same ring cycle as the end toggle arrives.                still seen before the level falls (1 flop).          samples behind the busy level, STATUS
+      The two paths are bounded but not matched, so the                                                                     reads and STARTs swept over the end
       level can be seen a cycle before the end. ``BUSY``
       then reads 0 for one cycle with no ``DONE``, and a
       START written in that cycle is taken.

@@ -243,8 +243,10 @@ for its DFT ends untested, while a DFT and test already running finish, so
 their reports may still leave. An ``ABORT`` while idle is dropped and sets
 ``ABORT_DROPPED``. So is an ``ABORT`` that reaches the core after the
 acquisition has ended, while ``BUSY`` still reads set, or while the acquisition
-is already stopping for an earlier ``ABORT`` or an L1 reset. The acquisition
-then keeps the status bit of its own end. ``BUSY`` stays set until the core has
+is already stopping for an earlier ``ABORT`` or an L1 reset, and an ``ABORT``
+written while an earlier one has not yet been answered by the core, for example
+while ``core_clk`` is stopped. The acquisition then keeps the status bit of its
+own end. ``BUSY`` stays set until the core has
 taken or dropped the ``ABORT``, so a read that finds ``BUSY`` low also finds the
 outcome of every request written before it. ``START`` and ``ABORT`` in one
 write act as ``ABORT``.
@@ -261,9 +263,12 @@ completes and the core sees it, and one that is still in progress when the
 next start arms its domain is dropped without being counted. Every capture
 counted in ``L1_CAPTURE`` and ``L5_CAPTURE`` therefore holds the ``CAP_WORDS``
 with which it began. A start arms each capture domain within four of its
-cycles, counted from the restart of its clock when the end and the start both
-fall inside one stop of it. The first capture that begins after that belongs to
-the new acquisition. ``BUSY`` does not wait for the report queue either, so a
+cycles, and within eight counted from the restart of its clock when the start
+falls inside one stop of it, whatever else fell inside that stop (an end, an
+abort and other starts). After a core reset the eight cycles count from the
+moment its crossing with the core is linked again. The first capture that begins after that
+belongs to the new acquisition, and it holds the ``CAP_WORDS`` of the last
+start. ``BUSY`` does not wait for the report queue either, so a
 controller waits for ``rpt_valid`` low as well before it stops ``core_clk`` or
 resets the core.
 
@@ -465,6 +470,8 @@ case                                       outcome
 configuration write while busy             dropped, ``CFG_DROPPED`` set
 start while busy                           dropped, ``START_DROPPED`` set
 abort while idle                           dropped, ``ABORT_DROPPED`` set
+abort while an earlier abort is not yet    dropped, ``ABORT_DROPPED`` set; the earlier one
+answered by the core                       ends the acquisition with ``ABORTED``
 abort during compaction                    compaction stops, the acquisition ends
 start and abort in one write               abort
 two reads or writes in consecutive frames  served in order, each in its own frame
