@@ -185,6 +185,11 @@ reset_cross     Core reset while ``core_clk`` is stopped with START written befo
                 ``core_clk`` returns 40 to 80 us after the release, and the
                 acquisition must end with ``DONE`` after its three dwells and with
                 ``START_DROPPED``, unless the START runs after it.
+                Then one, two and three ABORTs written while ``core_clk`` is
+                stopped through its handshake during an acquisition, and two
+                written while the link to the core is down after a ring reset. The
+                end must be ``ABORTED``, with ``ABORT_DROPPED`` for two or three,
+                and ``BUSY`` must fall within 60 us of the restart.
 backpressure    ``rpt_ready`` low from the start, so the eight-entry queue fills in dwell
                 0, then ready at random. Checks that accepts were deferred and counted,
                 that the first eight reports are those of dwell 0, no repeated cell,
@@ -509,14 +514,14 @@ root::
 
   signoff run signoff/karajo_acq.toml --only coverage,mutants -j 3
 
-=======================  =====  ===================  ===========  ===========  ===========  ==============
-figure                   bar    before ``evidence``  579a878      f02fdd8      release      1.1
-=======================  =====  ===================  ===========  ===========  ===========  ==============
-lines                    90%    97.4%                98.65%       98.69%       98.70%       98.75%
-branches                 90%    95.4%                97.03%       97.12%       97.12%       97.31%
-mutants, all modules     85%    22 of 30 (73%)       26 of 30     26 of 30     26 of 30     25 of 30 (83%)
-mutants, control logic   70%    14 of 20 (70%)       14 of 20     16 of 20     16 of 20     16 of 20
-=======================  =====  ===================  ===========  ===========  ===========  ==============
+=======================  =====  ===================  ===========  ===========  ===========  ==============  ==============
+figure                   bar    before ``evidence``  579a878      f02fdd8      release      1.1             c523176
+=======================  =====  ===================  ===========  ===========  ===========  ==============  ==============
+lines                    90%    97.4%                98.65%       98.69%       98.70%       98.75%          98.98%
+branches                 90%    95.4%                97.03%       97.12%       97.12%       97.31%          97.82%
+mutants, all modules     85%    22 of 30 (73%)       26 of 30     26 of 30     26 of 30     25 of 30 (83%)  26 of 30 (87%)
+mutants, control logic   70%    14 of 20 (70%)       14 of 20     16 of 20     16 of 20     16 of 20        15 of 20 (75%)
+=======================  =====  ===================  ===========  ===========  ===========  ==============  ==============
 
 The first column is the bench of eleven runs. The column for commit 579a878
 is ``--only coverage,mutants --out build/so_mut``, and the one for f02fdd8 is
@@ -524,7 +529,12 @@ is ``--only coverage,mutants --out build/so_mut``, and the one for f02fdd8 is
 default seed and both on RTL before the pairing fix. The release column is
 the release run (``make signoff`` at commit 35c0811, RTL with the pairing
 fix and the tests of f02fdd8). The 1.1 column is the RTL and bench of
-release 1.1, as described with the 1.1 cases above. The run of commit
+release 1.1, as described with the 1.1 cases above. The last column is
+``--only coverage,mutants -j 6 --out build/mut1`` on the RTL and bench of
+commit c523176, with the repairs of D1 to D10 (design review) and their
+checks. Its draw differs from that of 1.1 because the RTL changed, and the
+tool proves its mutant 12, the capture description loaded while the L5 buffer
+is empty, equivalent. The run of commit
 9c1516f, with the pairing check and fix but without the tests of f02fdd8,
 gave 98.65% of lines, 97.03% of branches and 26 of 30 and 14 of 20 mutants.
 The coverage gain comes from stimulus: a pass of one lane and repeated L5
@@ -560,7 +570,8 @@ next pass runs. The core resets just before the last sample of a capture in
 ``reset_cross`` catch an L1 capture count that ignores the link in the cycle
 after the last word.
 
-Four mutants over all modules and four in control logic survive. For each of
+Four mutants over all modules and five in control logic survive in the draw
+of c523176 (all: 0, 13, 21, 23; control: 91, 92, 103, 105, 107). For each of
 them we found no input that changes a port while ``scan_mode`` is low, but
 the tool proved none of them, and these reasons come from reading the RTL:
 
@@ -590,6 +601,10 @@ the tool proved none of them, and these reasons come from reading the RTL:
 * A bank enable of the cell store held on, in two forms. The extra accesses
   read the word of the current cell, and each cell takes the word read in its
   own cycle (or in the cycle before, when its bank writes), which is its own.
+* The DFT start taken with no valid lane (``lanes != 0`` held true in
+  ``doppler_fft``). The sequencer issues a pass only while phases remain, so
+  every pass reaches the DFT with at least one lane, which is also the reason
+  of the coverage exclusion of that branch.
 * Bit 15 of the occupancy of the L5 selection set by a clear. After m offers
   it sits at entry m + 15, above every entry in use, and ranks are read only
   below the count.
@@ -701,6 +716,12 @@ they read high. The bench check of ``signoff run --only design,bench,coverage
 simulated time, and the run took 3.8 s against 2.8 s without it in two bench
 checks of the RTL of 341a4b6.
 
+On c523176 the bench check of ``signoff run ... --only design,bench`` (folder
+``build/b1``) counted 46.8 s for the twelve runs, on a machine loaded by two
+other simulations. The four rearming cases at the end of ``stale`` add about
+2 ms of simulated time and 1.5 to 2.5 s of wall time, and the ABORT cases of
+``reset_cross`` about 0.04 ms.
+
 The last phases of ``ring``, ``reset_cross`` and ``l5off`` (the ABORT sweep
 over the end, the START after a ring reset and the case of fault E6) add
 6.4 ms, 0.7 ms and 0.6 ms of simulated time, most of it with ``core_clk``
@@ -765,6 +786,26 @@ Not checked
   for X never fires. The four-state Icarus run checks the outputs after reset
   and across 50 stops of each clock, on the RTL only (Karajo-ACQ restart test
   results, section "Unknown outputs").
+
+Ring node at an end
+===================
+
+``make ring-node-end`` (``scripts/ring_node_end.sh``, in CI) runs the ring node
+alone in Icarus, because the fault it checks (D10 in the design review) needs
+two synchronizers of the core crossing to resolve one ``ring_clk`` sample
+apart, which no zero-delay run of the whole block shows. The bench in
+``tests/unit/ring_node_end_tb.sv`` drives only the node's ports, with a small
+model of the core side: the link comes up after a ring reset with the core
+busy, and 30 ring cycles later the core ends. The end toggle follows the busy
+level by 0 or 1 samples, or leads it by 1 as a control. A STATUS read, and in
+a second sweep a START, is placed in each of 31 ring cycles around the end. No
+read may show ``BUSY`` low without ``DONE``, and a START must be dropped with
+``START_DROPPED`` or leave a later STATUS with ``BUSY`` set and ``DONE`` clear.
+Each sweep must also see both outcomes, so that it cannot pass by missing the
+end. On the RTL of c12faf6 (that of run 39) the skew of one sample fails at
+step 4 (STATUS ``00000000``, and a START taken before the end is recorded). On
+c523176 all 186 checks pass. The core side and the status copies are models,
+not ``ring_link`` and ``snapshot_sync``.
 
 Scan shift simulation
 =====================
