@@ -24,9 +24,9 @@ module capture_handoff
   output logic                   capture_pointer,
   output cap_info_t              info,
   input  logic                   arm_level,
-  input  logic                   arm_gen_level,
+  input  logic [1:0]             arm_gen_level,
   input  logic [CONFIG_BITS-1:0] arm_config,
-  output logic                   generation,
+  output logic [1:0]             generation,
 
   // capture unit
   output logic                   linked,
@@ -47,9 +47,9 @@ module capture_handoff
   logic release_pointer_sync;
   logic release_pointer_seen;
   logic arm_sync;
-  logic arm_gen_sync;
+  logic [1:0] arm_gen_sync;
   logic take;
-  logic capture_generation;
+  logic [1:0] capture_generation;
 
   // verilator lint_off PINCONNECTEMPTY
   link_handshake u_link (
@@ -79,11 +79,18 @@ module capture_handoff
     .q     (arm_sync)
   );
 
-  sync_2ff u_arm_gen_sync (
+  sync_2ff u_arm_gen_sync0 (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (arm_gen_level),
-    .q     (arm_gen_sync)
+    .d     (arm_gen_level[0]),
+    .q     (arm_gen_sync[0])
+  );
+
+  sync_2ff u_arm_gen_sync1 (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (arm_gen_level[1]),
+    .q     (arm_gen_sync[1])
   );
 
   // The arming data changes with the generation, a cycle before the level
@@ -98,12 +105,12 @@ module capture_handoff
     if (!rst_n) begin
       armed <= 1'b0;
       arm_start <= 1'b0;
-      generation <= 1'b0;
-      capture_generation <= 1'b0;
+      generation <= 2'b00;
+      capture_generation <= 2'b00;
       config_out <= CONFIG_RESET;
     end else begin
       armed <= arm_sync & linked;
-      arm_start <= take;
+      arm_start <= take | (linked & (arm_gen_sync != generation));
       if (linked) begin
         generation <= arm_gen_sync;
       end

@@ -22,10 +22,10 @@ module capture_link
   output logic [1:0]             link_state,
   input  logic                   capture_pointer,
   input  cap_info_t              capture_info,
-  input  logic                   arm_gen_taken,
+  input  logic [1:0]             arm_gen_taken,
   output logic                   release_pointer,
   output logic                   arm_level,
-  output logic                   arm_gen_level,
+  output logic [1:0]             arm_gen_level,
   output logic [CONFIG_BITS-1:0] arm_config,
 
   // sequencer
@@ -45,7 +45,7 @@ module capture_link
   logic clear_seen;
   logic capture_pointer_sync;
   logic capture_pointer_seen;
-  logic arm_gen_taken_sync;
+  logic [1:0] arm_gen_taken_sync;
   logic arm_pending;
   logic arm_send;
 
@@ -108,11 +108,18 @@ module capture_link
     end
   end
 
-  sync_2ff u_arm_gen_taken_sync (
+  sync_2ff u_arm_gen_taken_sync0 (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (arm_gen_taken),
-    .q     (arm_gen_taken_sync)
+    .d     (arm_gen_taken[0]),
+    .q     (arm_gen_taken_sync[0])
+  );
+
+  sync_2ff u_arm_gen_taken_sync1 (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (arm_gen_taken[1]),
+    .q     (arm_gen_taken_sync[1])
   );
 
   // A start that finds the previous arming not yet taken, because the capture
@@ -125,7 +132,7 @@ module capture_link
     if (!rst_n) begin
       arm_pending <= 1'b0;
       arm_level <= 1'b0;
-      arm_gen_level <= 1'b0;
+      arm_gen_level <= 2'b00;
     end else begin
       if (arm_new) begin
         arm_pending <= 1'b1;
@@ -133,8 +140,9 @@ module capture_link
         arm_pending <= 1'b0;
       end
       arm_level <= arm & ~arm_pending & ~arm_new;
+      // Gray steps 00, 01, 11, 10
       if (arm_send) begin
-        arm_gen_level <= ~arm_gen_level;
+        arm_gen_level <= {arm_gen_level[0], ~arm_gen_level[1]};
       end
     end
   end

@@ -67,8 +67,8 @@ module karajo_acq
   logic        l1_release_pointer;
   cap_info_t   l1_capture_info;
   logic        l1_arm_level;
-  logic        l1_arm_gen_level;
-  logic        l1_arm_gen_taken;
+  logic [1:0]  l1_arm_gen_level;
+  logic [1:0]  l1_arm_gen_taken;
   logic [9:0]  l1_arm_config;
   logic        l1_buf_wr_en;
   logic [8:0]  l1_buf_wr_addr;
@@ -84,8 +84,8 @@ module karajo_acq
   logic        l5_release_pointer;
   cap_info_t   l5_capture_info;
   logic        l5_arm_level;
-  logic        l5_arm_gen_level;
-  logic        l5_arm_gen_taken;
+  logic [1:0]  l5_arm_gen_level;
+  logic [1:0]  l5_arm_gen_taken;
   logic [17:0] l5_arm_config;
   logic [2:0]  l5_buf_wr_en;
   logic [8:0]  l5_buf_wr_addr;

@@ -21,11 +21,10 @@ package karajo_pkg;
   } acq_cfg_t;
 
   // description of a complete capture, stable while it waits for the core
-  // The boundary epoch is split so that every field keeps its bit position of
-  // release 1.0, and its flops keep their names in the layout.
+  // The boundary epoch is split in two fields, as the ECO of release 1.1 left it.
   typedef struct packed {
     logic [21:0] boundary_high;
-    logic        gen;
+    logic [1:0]  gen;
     logic        flagged;
     logic [10:0] words;
     logic [31:0] checksum;

@@ -32,9 +32,9 @@ module l1_capture
   output logic        capture_pointer,
   output cap_info_t   info,
   input  logic        arm_level,
-  input  logic        arm_gen_level,
+  input  logic [1:0]  arm_gen_level,
   input  logic [9:0]  arm_config,
-  output logic        arm_gen_taken,
+  output logic [1:0]  arm_gen_taken,
 
   // status: stops, level, epoch, checksum, words, waiting, flagged, count
   output logic [99:0] status

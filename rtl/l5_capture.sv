@@ -36,9 +36,9 @@ module l5_capture
   output logic         capture_pointer,
   output cap_info_t    info,
   input  logic         arm_level,
-  input  logic         arm_gen_level,
+  input  logic [1:0]   arm_gen_level,
   input  logic [17:0]  arm_config,
-  output logic         arm_gen_taken,
+  output logic [1:0]   arm_gen_taken,
 
   // status: stops, level, start index, checksum, words, waiting, flagged, count
   output logic [100:0] status

@@ -3012,6 +3012,88 @@ module karajo_tb;
                       count_before);
   endtask
 
+  // A capture of an older arming with the parity of the latest one. An L1
+  // capture of acquisition A is in progress when l1_clk stops. Inside the
+  // stop: ABORT, START (B) with 64 words, ABORT, START (C). core_clk then
+  // stops, l1_clk restarts and the capture of A completes while core_clk is
+  // stopped, after which core_clk restarts. Dwell 0 of C must not replay the
+  // capture of A, which began before the START and holds 128 words.
+  real stop_at = 0.0;
+
+  task automatic old_capture_after_stop(input bit core_stopped);
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [31:0] count_before;
+    logic [31:0] read;
+    realtime seen;
+    realtime deadline;
+    string situation;
+    situation = $sformatf("capture of A completing after START, ABORT, START in one l1_clk stop%s",
+                          core_stopped ? ", core_clk stopped" : "");
+    configure(window_word(300, 25), 32'h0, test_word(127, -128, 0, 0, 0), capture_word(128, 0, 8), l5_word(1'b0, 0));
+    ring_write(REG_CONTROL, CLEAR);
+    start_acquisition();
+    wait_core_busy(situation);
+    reg_read(REG_L1_CAPTURE, count_before);
+    reg_read(REG_L1_CAPTURE, value);
+    deadline = $realtime + 3.0e6;
+    while ((value[7:0] == count_before[7:0] || value[25:16] != 10'd128) && $realtime < deadline) begin
+      #(1000.0);
+      reg_read(REG_L1_CAPTURE, value);
+    end
+    if (value[25:16] != 10'd128) begin
+      fail($sformatf("%s: no 128-word capture of A counted, L1_CAPTURE %08h", situation, value));
+    end
+    seen = $realtime;
+    $display("review: first capture of A counted at %0.0f ns, L1_CAPTURE %08h", seen, value);
+    // the next capture runs over the following epoch of 4,080 samples
+    if (stop_at > 0.0) begin
+      #(stop_at - $realtime);
+    end
+    else begin
+      #(4080.0 * L1_PERIOD + 2000.0 * L1_PERIOD - ($realtime - seen));
+    end
+    reg_read(REG_L1_CAPTURE, count_before);
+    halt(L1);
+    $display("review: l1_clk stopped at %0.0f ns, sample %0d, L1_CAPTURE %08h", $realtime, l1_index, count_before);
+
+    ring_write(REG_CONTROL, ABORT);
+    wait_end($realtime + 50000.0, status);
+    reg_write(REG_CAPTURE, capture_word(64, 0, 1));
+    start_acquisition();
+    wait_core_busy(situation);
+    ring_write(REG_CONTROL, ABORT);
+    wait_end($realtime + 50000.0, status);
+    ring_write(REG_CONTROL, CLEAR);
+    start_acquisition();
+    wait_core_busy(situation);
+    if (core_stopped) begin
+      halt(CORE);
+    end
+    resume(L1, random_gap(L1), 1'b1);
+    #(2500.0 * L1_PERIOD);
+    reg_read(REG_L1_CAPTURE, value);
+    $display("review: after the l1_clk restart L1_CAPTURE %08h", value);
+    if (core_stopped) begin
+      resume(CORE, random_gap(CORE), 1'b1);
+    end
+    wait_end($realtime + 3.0e6, status);
+    reg_read(REG_CORE_L1_READ, read);
+    reg_read(REG_L1_CAPTURE, value);
+    $display("review: status %08h, CORE_L1_READ %08h, L1_CAPTURE %08h", status, read, value);
+    if (status[0]) begin
+      fail($sformatf("%s: still busy, status %08h", situation, status));
+    end
+    if (read[9:0] != 10'd64) begin
+      fail($sformatf("%s: dwell 0 read %0d words of epoch %0d, expected a 64-word capture begun after the START",
+                     situation, read[9:0], read[31:16]));
+    end
+    if (value[25:16] != 10'd64 || value[8]) begin
+      fail($sformatf("%s: L1_CAPTURE reads %08h at the end (%0d words, flagged %0d), dwell 0 read epoch %0d; the acquisition must take a 64-word capture begun after its START",
+                     situation, value, value[25:16], value[8], read[31:16]));
+    end
+  endtask
+
   // Start after a long idle interval, satellite moved at the start
   task automatic run_stale();
     logic [31:0] counted;
@@ -3126,6 +3208,7 @@ module karajo_tb;
     start_abort_start_in_stop(L1, 128, 64);
     core_reset_in_stop(L5, 128, 64);
     start_abort_start_in_stop(L5, 128, 64);
+    old_capture_after_stop(1'b1);
   endtask
 
   // Every L5 capture of boundary B is replayed by the first dwell whose L1
