@@ -283,6 +283,11 @@ simulated at the ports, D10 was seen in an internal trace and finished by
 reasoning. Each check in the table fails on the RTL of run 39 and passes after
 the fix.
 
+A second review of those fixes, in the same way, found D11, a gap in the fix of
+D6 that a ``core_clk`` stop opens, and simulated it at the ports. It found no
+fault in the fixes of D9 and D10, by reading and reasoning; those two are
+simulated only in the checks of the table.
+
 The fix of D6 and D8 changes one behaviour that the bench had taken from the
 RTL. After an L1 reset with ``core_clk`` stopped during an acquisition, the L1
 domain took the arming of the acquisition that the reset ends, from the arm
@@ -318,4 +323,13 @@ D10   After a ring reset during an acquisition, ``BUSY``     medium    The busy 
       level can be seen a cycle before the end. ``BUSY``
       then reads 0 for one cycle with no ``DONE``, and a
       START written in that cycle is taken.
+D11   START, ABORT and START inside one ``l1_clk`` stop      medium    The generation is two bits in Gray steps, and a      ``stale``: the same sequence with 128
+      while a capture of the running acquisition is in                 capture in progress is cut at every change of it,    and 64 words; on c523176 dwell 0 reads
+      progress, then ``core_clk`` stopped before ``l1_clk``            whatever the level (9 flops a domain). Only one      epoch 18 of the older arming
+      restarts. The L1 domain follows the generation of                arming can be sent before the core sees a capture
+      the first START without cutting the capture, the                 that completed under an older one, so no alias is
+      core sees that generation back before the capture's              left.
+      pointer and sends the next, which has the parity of
+      the capture's own, so dwell 0 replays the older,
+      flagged capture of 128 words instead of one of 64.
 ====  =====================================================  ========  ===================================================  ======================================

@@ -611,9 +611,9 @@ Sequencer
 =========
 
 A start clears the cell store and the list, sets the dwell number to 0 and arms
-both captures. Each capture link sends an arming as a generation bit with the
-capture configuration, and the capture domain returns the generation it has
-taken. A link sends a new arming only once it sees the last one returned, so a
+both captures. Each capture link sends an arming as a two-bit generation in
+Gray steps with the capture configuration, and the capture domain returns the
+generation it has taken. A link sends a new arming only once it sees the last one returned, so a
 start that meets a stopped capture clock or a link that is down waits in the
 link, and the domain never holds an older arming under the generation in force.
 The arm level, which lets the domain begin captures, is low while an arming
@@ -621,7 +621,8 @@ waits and rises one cycle after the data. The domain takes the arming data when
 the synchronized level rises, or when the synchronized generation changes while
 the level is high, which is how it sees an end and a start, or a core reset and
 a start, inside one stop of its clock. It takes no data while the level is low,
-so after its own reset it keeps the reset capture length until a start arms it.
+so after its own reset it keeps the reset capture length until a start arms it,
+but it drops a capture in progress at every change of generation.
 A capture carries the generation under which it began, and the core takes only
 a capture of the generation it last sent while no arming waits. One that began
 before the start is released unread when it completes, and one still in

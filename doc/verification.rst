@@ -287,7 +287,7 @@ dwell 0 must read 64 words of a later epoch. The new length moves the L1
 epochs off the bench's grid, so this case and the four after it come last and
 read the registers without the poller.
 
-The four cases after it rearm a capture side that is armed when its clock
+The five cases after it rearm a capture side that is armed when its clock
 stops. In the first, the core is reset, an acquisition on 64-word captures
 starts, ``l1_clk`` stops, and inside the stop the core is reset again and
 CAPTURE is written with 128 words before a START. The second starts on 128-word
@@ -298,7 +298,12 @@ be dropped with ``START_DROPPED``, and then a START after the restart takes its
 place. Once the core has run a pass of the stopped band, ``L1_CAPTURE`` or
 ``L5_CAPTURE`` must show the new length, a capture must have been counted after
 the stop, and the acquisition must end with ``DONE`` alone, with an L5 pass in
-the ``l5_clk`` cases, or the run fails and aborts it.
+the ``l5_clk`` cases, or the run fails and aborts it. The last case starts on
+128-word captures and stops ``l1_clk`` in the middle of a capture, writes
+ABORT, START with 64 words, ABORT and START inside the stop, and stops
+``core_clk`` before ``l1_clk`` restarts. Dwell 0 must read a 64-word capture
+begun after the START, not the flagged 128-word capture of the first
+acquisition.
 
 The review findings R3, R11, R12, R13 and R16 concern scan, clock trees, the
 floorplan and the cell count and are covered outside this bench.
@@ -515,12 +520,12 @@ root::
   signoff run signoff/karajo_acq.toml --only coverage,mutants -j 3
 
 =======================  =====  ===================  ===========  ===========  ===========  ==============  ==============
-figure                   bar    before ``evidence``  579a878      f02fdd8      release      1.1             c523176
+figure                   bar    before ``evidence``  579a878      f02fdd8      release      1.1             83c19af
 =======================  =====  ===================  ===========  ===========  ===========  ==============  ==============
 lines                    90%    97.4%                98.65%       98.69%       98.70%       98.75%          98.98%
 branches                 90%    95.4%                97.03%       97.12%       97.12%       97.31%          97.82%
 mutants, all modules     85%    22 of 30 (73%)       26 of 30     26 of 30     26 of 30     25 of 30 (83%)  26 of 30 (87%)
-mutants, control logic   70%    14 of 20 (70%)       14 of 20     16 of 20     16 of 20     16 of 20        15 of 20 (75%)
+mutants, control logic   70%    14 of 20 (70%)       14 of 20     16 of 20     16 of 20     16 of 20        16 of 20 (80%)
 =======================  =====  ===================  ===========  ===========  ===========  ==============  ==============
 
 The first column is the bench of eleven runs. The column for commit 579a878
@@ -530,11 +535,12 @@ default seed and both on RTL before the pairing fix. The release column is
 the release run (``make signoff`` at commit 35c0811, RTL with the pairing
 fix and the tests of f02fdd8). The 1.1 column is the RTL and bench of
 release 1.1, as described with the 1.1 cases above. The last column is
-``--only coverage,mutants -j 6 --out build/mut1`` on the RTL and bench of
-commit c523176, with the repairs of D1 to D10 (design review) and their
-checks. Its draw differs from that of 1.1 because the RTL changed, and the
-tool proves its mutant 12, the capture description loaded while the L5 buffer
-is empty, equivalent. The run of commit
+``--only coverage,mutants -j 4 --out build/mut2`` on the RTL and bench of
+commit 83c19af, with the repairs of D1 to D11 (design review) and their
+checks. Its draw differs from that of 1.1 because the RTL changed. The tool
+proves two of its mutants over all modules equivalent: 12, the capture
+description loaded while the L5 buffer is empty, and 14, a first synchronizer
+stage of the returned arm generation without reset. The run of commit
 9c1516f, with the pairing check and fix but without the tests of f02fdd8,
 gave 98.65% of lines, 97.03% of branches and 26 of 30 and 14 of 20 mutants.
 The coverage gain comes from stimulus: a pass of one lane and repeated L5
@@ -570,8 +576,8 @@ next pass runs. The core resets just before the last sample of a capture in
 ``reset_cross`` catch an L1 capture count that ignores the link in the cycle
 after the last word.
 
-Four mutants over all modules and five in control logic survive in the draw
-of c523176 (all: 0, 13, 21, 23; control: 91, 92, 103, 105, 107). For each of
+Four mutants over all modules and four in control logic survive in the draw
+of 83c19af (all: 0, 13, 22, 24; control: 91, 92, 103, 107). For each of
 them we found no input that changes a port while ``scan_mode`` is low, but
 the tool proved none of them, and these reasons come from reading the RTL:
 
@@ -601,10 +607,6 @@ the tool proved none of them, and these reasons come from reading the RTL:
 * A bank enable of the cell store held on, in two forms. The extra accesses
   read the word of the current cell, and each cell takes the word read in its
   own cycle (or in the cycle before, when its bank writes), which is its own.
-* The DFT start taken with no valid lane (``lanes != 0`` held true in
-  ``doppler_fft``). The sequencer issues a pass only while phases remain, so
-  every pass reaches the DFT with at least one lane, which is also the reason
-  of the coverage exclusion of that branch.
 * Bit 15 of the occupancy of the L5 selection set by a clear. After m offers
   it sits at entry m + 15, above every entry in use, and ranks are read only
   below the count.
@@ -718,8 +720,9 @@ checks of the RTL of 341a4b6.
 
 On c523176 the bench check of ``signoff run ... --only design,bench`` (folder
 ``build/b1``) counted 46.8 s for the twelve runs, on a machine loaded by two
-other simulations. The four rearming cases at the end of ``stale`` add about
-2 ms of simulated time and 1.5 to 2.5 s of wall time, and the ABORT cases of
+other simulations, and on 83c19af (``build/b3``) 52 s with a layout run
+beside it. The five rearming cases at the end of ``stale`` add about 2.5 ms of
+simulated time and 1.5 to 3.5 s of wall time, and the ABORT cases of
 ``reset_cross`` about 0.04 ms.
 
 The last phases of ``ring``, ``reset_cross`` and ``l5off`` (the ABORT sweep
