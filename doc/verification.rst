@@ -284,7 +284,7 @@ reset, an acquisition on 128-word captures is aborted about 100 words into its
 first capture, and CAPTURE is written at once with ``CAP_WORDS`` 64 before the
 START. Every count of ``L1_CAPTURE`` after the START must show 64 words, and
 dwell 0 must read 64 words of a later epoch. The new length moves the L1
-epochs off the bench's grid, so this case and the four after it come last and
+epochs off the bench's grid, so this case and the five after it come last and
 read the registers without the poller.
 
 The five cases after it rearm a capture side that is armed when its clock
