@@ -252,7 +252,11 @@ After the trees, the constraints are read again with ``clock_tree_built`` set,
 so port budgets count from the mean clock arrival. Hold is repaired first in
 shift, where every flop hangs on ``scan_clk`` and paths between trees and
 along the chains are timed, with port paths left to func. Setup and hold are
-then repaired in func at both corners with a hold margin of 0.03 ns. The func
+then repaired in func at both corners, setup with a margin of 0.3 ns and hold
+with 0.03 ns. Global routing reads the worst paths about 0.7 ns slower than
+placement does, and its repair left weak gates driving long wires in run 41
+(the test's stage-3 path, +0.12 ns here, -0.51 ns there), hence the setup
+margin. The func
 constraints leave the scan flops' SCD pins untimed, so the flow's own session
 re-enables those arcs for hold only.
 
@@ -293,7 +297,10 @@ hold slack was -0.007 ns, yet 7,608 endpoints lay under the margin, and the
 repair gave them 6,862 of the layout's 7,584 hold delay cells, most on scan
 hops (run record "Power of release 1.1 by class").
 
-Antennas are then fixed with ``sg13g2_antennanp`` diodes, and filler cells
+Antennas are then fixed with ``sg13g2_antennanp`` diodes, port nets included:
+the place stage keeps them from timing repair, and ``repair_antennas`` stops
+on a kept net (ODB-0373 on ``scan_en`` in run 41), so they are freed around it.
+Filler cells
 (``sg13g2_fill_1`` and ``sg13g2_fill_2``, no decap, whose Metal1 breaks M1.b)
 are placed before detailed routing. Detailed routing runs up to 64
 iterations, and a net that still breaks an antenna rule gets a diode and

@@ -70,7 +70,11 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # timing repair in func, both corners
-repair_timing -setup -repair_tns 100 -setup_margin 0.0
+# Global routing reads the worst paths about 0.7 ns slower than placement
+# does, and its repair, under incremental routing, did not recover weak gates
+# that drive long wires: in run 41 the test's stage-3 path read +0.12 ns here
+# and ended at -0.51 ns there. So setup is repaired here with 0.3 ns of margin.
+repair_timing -setup -repair_tns 100 -setup_margin 0.3
 repair_timing -hold -hold_margin 0.03
 detailed_placement
 check_placement -verbose

@@ -12,7 +12,7 @@ detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter 64 -drc_rep
 # leaves no room for the diodes, so it is taken out around the repair.
 for {set round 0} {$round < 3 && [check_antennas -report_file $build_dir/route_antennas.rpt]} {incr round} {
   remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 3
+  repair_antennas_all sg13g2_antennanp -iterations 3
   filler_placement {sg13g2_fill_2 sg13g2_fill_1}
   detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
 }

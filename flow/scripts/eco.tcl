@@ -337,7 +337,7 @@ global_route -end_incremental -congestion_report_file $build_dir/${result_stage}
 
 detailed_route -output_drc $build_dir/${result_stage}_drc.rpt -droute_end_iter 64 -verbose 1
 for {set round 0} {$round < 3 && [check_antennas -report_file $build_dir/${result_stage}_antennas.rpt]} {incr round} {
-  repair_antennas sg13g2_antennanp -iterations 3
+  repair_antennas_all sg13g2_antennanp -iterations 3
   detailed_route -output_drc $build_dir/${result_stage}_drc.rpt -droute_end_iter 64 -verbose 1
 }
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}

@@ -102,7 +102,7 @@ repair_setup
 report_worst_slack -min -digits 3
 
 # antennas
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+repair_antennas_all sg13g2_antennanp -iterations 5 -ratio_margin 10
 check_placement -verbose
 check_antennas -report_file $build_dir/grt_antennas.rpt
 

@@ -67,6 +67,23 @@ proc read_constraints {mode} {
   source [file join $::project_dir flow scripts wire_rc.tcl]
 }
 
+# Port nets are kept from timing repair (place stage), and repair_antennas
+# stops with ODB-0373 when it would put a diode on one, as on scan_en in
+# run 41. A diode there is harmless, so the nets are freed around the repair.
+proc repair_antennas_all {args} {
+  set kept {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} {
+      lappend kept $net
+      $net setDoNotTouch 0
+    }
+  }
+  repair_antennas {*}$args
+  foreach net $kept {
+    $net setDoNotTouch 1
+  }
+}
+
 proc save_stage {stage} {
   global build_dir
   write_db $build_dir/$stage.odb
