@@ -292,9 +292,11 @@ The fix of D6 and D8 changes one behaviour that the bench had taken from the
 RTL. After an L1 reset with ``core_clk`` stopped during an acquisition, the L1
 domain took the arming of the acquisition that the reset ends, from the arm
 level that was still high, and counted 64-word epochs. It now takes arming
-data only from a start, so it counts 512-word epochs until the next start, as
-the block plan states (L1 capture), and ``reset_each`` puts its epochs back on
-the bench's grid with a start and an abort after a further L1 reset.
+data only while the arm level is high once its link is up, so in that case it
+counts 512-word epochs until the next start, as the block plan states (L1
+capture), and ``reset_each`` puts its epochs back on the bench's grid with a
+start and an abort after a further L1 reset. D12 below is the case that is
+left.
 
 ====  =====================================================  ========  ===================================================  ======================================
 id    failing case                                           severity  fix                                                  covered by
@@ -332,4 +334,30 @@ D11   START, ABORT and START inside one ``l1_clk`` stop      medium    The gener
       pointer and sends the next, which has the parity of
       the capture's own, so dwell 0 replays the older,
       flagged capture of 128 words instead of one of 64.
+====  =====================================================  ========  ===================================================  ======================================
+
+A third review, of the RTL with the fix of D11, found no way left for a
+capture of an older arming to pass as current, and simulated the two faults
+below at the ports. Both are also seen on the RTL of run 39 (c12faf6), so no
+fix above made them. They are open, since the layout of the release had
+started.
+
+====  =====================================================  ========  ===================================================  ======================================
+id    failing case                                           severity  fix                                                  covered by
+====  =====================================================  ========  ===================================================  ======================================
+D12   An L1 reset during an acquisition, while the core      low       Open. Proposed: the L1 arm level falls as soon as    not covered, open (the review's port-
+      drains for longer than the L1 link takes to come up              the acquisition stops (busy and not stopping). A     level case)
+      again (during the cell store clear, or in an L1                  trial of this passed the twelve runs.
+      pass). The arm level is still high at the link-up,
+      so the L1 domain takes the arming of the acquisition
+      that the reset ends and counts its 64-word epochs,
+      where the block plan gives 512-word epochs until a
+      start. The next acquisition reads L1 epoch 21
+      instead of 3.
+D13   An L5 reset in the middle of an acquisition with L5    medium    Open. Cause not established; a lag-1 rhythm of the   not covered, open (the review's port-
+      evidence on 64-word captures. The L5 domain captures             L5 captures after the reset, which below 512 words   level case)
+      again, but no later dwell of that acquisition runs               are given back unread (E8), is suspected.
+      an L5 pass (CORE_CAPTURES 04000505, CORE_PASSES
+      0000000a), where only the dwell in progress should
+      skip its L5 evidence.
 ====  =====================================================  ========  ===================================================  ======================================

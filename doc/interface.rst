@@ -265,8 +265,9 @@ counted in ``L1_CAPTURE`` and ``L5_CAPTURE`` therefore holds the ``CAP_WORDS``
 with which it began. A start arms each capture domain within four of its
 cycles, and within eight counted from the restart of its clock when the start
 falls inside one stop of it, whatever else fell inside that stop (an end, an
-abort and other starts). After a core reset the eight cycles count from the
-moment its crossing with the core is linked again. The first capture that begins after that
+abort and other starts). When ``core_clk`` is stopped as well, they count
+from whichever of the two clocks restarts last, and after a core reset from
+the moment the crossing with the core is linked again. The first capture that begins after that
 belongs to the new acquisition, and it holds the ``CAP_WORDS`` of the last
 start. ``BUSY`` does not wait for the report queue either, so a
 controller waits for ``rpt_valid`` low as well before it stops ``core_clk`` or
