@@ -354,10 +354,13 @@ D12   An L1 reset during an acquisition, while the core      low       Open. Pro
       where the block plan gives 512-word epochs until a
       start. The next acquisition reads L1 epoch 21
       instead of 3.
-D13   An L5 reset in the middle of an acquisition with L5    medium    Open. Cause not established; a lag-1 rhythm of the   not covered, open (the review's port-
-      evidence on 64-word captures. The L5 domain captures             L5 captures after the reset, which below 512 words   level case)
-      again, but no later dwell of that acquisition runs               are given back unread (E8), is suspected.
-      an L5 pass (CORE_CAPTURES 04000505, CORE_PASSES
-      0000000a), where only the dwell in progress should
-      skip its L5 evidence.
+D13   An L5 reset in the middle of an acquisition with L5    medium    Open. Cause, from an internal trace of the review's  not covered, open (the review's port-
+      evidence on 64-word captures. The L5 domain captures             case: the first capture after the reset begins at    level case)
+      again, but no later dwell of that acquisition runs               an even boundary, and a 64-word L5 capture ends
+      an L5 pass (CORE_CAPTURES 04000505, CORE_PASSES                  just after the next boundary, so the domain
+      0000000a), where only the dwell in progress should               captures every second boundary, each one after the
+      skip its L5 evidence.                                            dwell's odd L1 epoch. Below 512 words such a
+                                                                       capture of lag 1 is given back unread (E8), and the
+                                                                       rhythm holds to the end. A fix must let the L5
+                                                                       domain fall back onto the dwells' boundaries.
 ====  =====================================================  ========  ===================================================  ======================================
