@@ -1,5 +1,5 @@
 =================================================
-Arming repairs and release 1.2 (runs 40 to 42)
+Arming repairs and release 1.2 (runs 40 to 43)
 =================================================
 
 A review of the fixes of run 39 found D8 (a core reset and a START inside one
@@ -9,8 +9,8 @@ fall one ring cycle before the end), and D6 (START, ABORT and START inside one
 capture-clock stop) was open from the review before. The design review lists
 them with their fixes. A second review of the first fix found D11. This
 record gives the bench checks that fail before the fixes, the layout run that
-was stopped when D11 was found (run 40), the run that stopped at global
-routing (run 41) and the release run (run 42).
+was stopped when D11 was found (run 40), two runs that stopped at global
+routing (runs 41 and 42) and the release run (run 43).
 
 Bench checks before and after
 =============================
@@ -87,7 +87,23 @@ had ended at +0.264 ns, and this path was the worst before the last one, at
 -0.051 ns. The tree stage now repairs setup with 0.3 ns of
 margin (flow document, "Clock trees").
 
-Run 42: release 1.2
+Run 42: stopped after global routing
+====================================
+
+The same in a fresh clone of 9fd1265. The tree stage, now with 0.3 ns of
+setup margin, left the stage-3 path at +0.307 ns on placement parasitics, but
+global routing read -5.006 ns before repair and -0.428 ns after it (tns -2.884
+ns, eight endpoints ``u_back.u_test.s3_value``), and the run was stopped at
+the start of detailed routing. On the global-route database the path reads
+-0.493 ns. It bounces between x = 1,630 and 2,310 um: ``_108733_`` (an
+``o21ai_1``) and ``_108735_`` (a ``nand3_1``) sit beside other logic at x =
+2,312 um that feeds them, and drive 0.080 and 0.087 pF at 1.2 ns of slew, and
+``_108752_`` (a ``nand3_1``) drives 0.051 pF. The kit has these gates in one
+size only, and setup repair had buffered the first wire only at its far end.
+Global-route repair now splits every wire over 200 um (flow document,
+"Routing").
+
+Run 43: release 1.2
 ===================
 
-RUN42_PENDING
+RUN43_PENDING
