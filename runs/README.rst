@@ -49,6 +49,9 @@ run  record                stage  WNS       TNS       hold      overflow  DRC  c
 37   27_candidate_1_2      grt    0.000     0.000     +0.044    0         \-   \-
 38   28_defect_repairs     eco    +0.135 s  0.000 s   +0.008 s  0         0    1,077,126
 39   28_defect_repairs     eco    +0.170 s  0.000 s   +0.013 s  0         0    1,081,215
+40   29_arming_repairs     place  \-        \-        \-        \-        \-   \-
+41   29_arming_repairs     grt    -0.514    -3.453    +0.049    \-        \-   \-
+42   29_arming_repairs     grt    -0.428    -2.884    +0.049    \-        \-   \-
 ===  ====================  =====  ========  ========  ========  ========  ===  ===============
 
 Runs 1 to 6 are on earlier netlists, as the RTL changed between them; the cell
@@ -132,3 +135,12 @@ their leaf buffer. Run 39 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``
 of the repaired design in a fresh clone of a6b0f68, moved to 0ae2be3 before
 its ECO stage (record "Defect repairs and their layout"). Its figures are in
 ``signoff.csv``.
+
+Runs 40 to 43 lay out the RTL with the arming repairs (record "Arming repairs
+and release 1.2"), each as ``make signoff THREADS=12 SIGNOFF_FLAGS="--release
+--record"`` in a fresh clone. Run 40 (d44905a) was stopped in placement when
+D11 was found. Run 41 (6537ef7) stopped at global routing with ODB-0373 on an
+antenna diode for ``scan_en``; its row is the global-route repair before that.
+Run 42 (9fd1265) was stopped after global routing on a setup miss of the
+test's stage-3 path. Run 43 (5b57e01) splits wires over 200 um at global
+routing; it had not finished when this table was last written.
