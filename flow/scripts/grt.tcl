@@ -37,7 +37,7 @@ proc annotate_routed {} {
 
 proc repair_setup {} {
   global_route -start_incremental
-  repair_design -max_wire_length $::max_wire_length
+  repair_design
   repair_timing -setup -repair_tns 100 -setup_margin 0.3
   detailed_placement
   global_route -end_incremental
@@ -81,18 +81,12 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 
-# Long wires are split at 200 um. The kit's NAND3 and OAI21 come in one
-# size only, and in run 42 three such gates in the test's stage-3 path each
-# drove 230 to 450 um of wire at 1.2 ns of slew, which setup repair only
-# buffered at the far end (-0.49 ns).
-set max_wire_length 200
-
 # Slew and capacitance first with margins, on the read-back parasitics, since
 # under incremental routing with the margins this step had not ended after
 # 20 minutes. Setup, then hold, then setup again on the routes that the hold
 # buffers moved.
 annotate_routed
-repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $max_wire_length
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/grt_congestion_design.rpt
 estimate_parasitics -global_routing
