@@ -284,7 +284,11 @@ that already has a reference pin, and the func constraints give every port
 one. Slew, capacitance and setup are repaired under incremental global
 routing, since a long net that repair buffers reads far too short from
 placement, with margins of 20% on slew and capacitance and 0.3 ns on setup,
-because extraction reads long nets heavier than global routing does. Func
+because extraction reads long nets heavier than global routing does. That
+repair sees a transition limit of 0.75 ns, against the kit's 2.5 ns, since the
+kit's NAND3 and OAI21 come in one size and in run 42 three of them drove 230
+to 450 um of wire each at 1.2 ns of slew on the test's stage-3 path, which
+setup repair only buffered at the far end (-0.49 ns). Func
 hold follows, then a fresh global route with every buffer in place and a last
 setup round.
 

@@ -81,6 +81,13 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 
+# Repair sees a transition limit of 0.75 ns in this session, against the
+# kit's 2.5 ns. The kit's NAND3 and OAI21 come in one size only, and in run 42
+# three such gates in the test's stage-3 path each drove 230 to 450 um of wire
+# at 1.2 ns of slew, which setup repair only buffered at the far end (-0.49
+# ns). The limit makes repair_design buffer them at the driver.
+set_max_transition 0.75 [current_design]
+
 # Slew and capacitance first with margins, on the read-back parasitics, since
 # under incremental routing with the margins this step had not ended after
 # 20 minutes. Setup, then hold, then setup again on the routes that the hold
