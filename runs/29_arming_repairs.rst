@@ -1,6 +1,6 @@
-=================================================
-Arming repairs and release 1.2 (runs 40 to 43)
-=================================================
+===============================================
+Arming repairs and their layout (runs 40 to 44)
+===============================================
 
 A review of the fixes of run 39 found D8 (a core reset and a START inside one
 stop of a capture clock keep the old arming), D9 (two ABORTs inside one
@@ -9,8 +9,9 @@ fall one ring cycle before the end), and D6 (START, ABORT and START inside one
 capture-clock stop) was open from the review before. The design review lists
 them with their fixes. A second review of the first fix found D11. This
 record gives the bench checks that fail before the fixes, the layout run that
-was stopped when D11 was found (run 40), two runs that stopped at global
-routing (runs 41 and 42) and the release run (run 43).
+was stopped when D11 was found (run 40), three runs that stopped at or after
+global routing (runs 41 to 43), and the flow fix judged at global routing in
+run 44. No clean run of this RTL reached sign-off.
 
 Bench checks before and after
 =============================
@@ -103,7 +104,33 @@ size only, and setup repair had buffered the first wire only at its far end.
 Global-route repair now splits every wire over 200 um (flow document,
 "Routing").
 
-Run 43: release 1.2
-===================
+Run 43: stopped in global routing
+=================================
 
-RUN43_PENDING
+The same in a fresh clone of 5b57e01, which split every wire over 200 um at
+global routing. The first repair put 5,407 buffers on 2,705 nets (2.5% of
+area), legalization moved cells up to 348 um, and the tool warned that
+buffering pays only beyond 3,068 um (``RSZ-0065``). The setup repair after it,
+under incremental routing, legalized once per move on one thread and had run
+for 45 minutes when the run was stopped. The split is taken out again
+(9208b60).
+
+Run 44: a transition limit at global routing
+============================================
+
+Global-route repair now works to a transition limit of 0.75 ns in its own
+session, against the kit's 2.5 ns (dcf7741), so that single-size gates that
+drive long wires are buffered at the driver. To judge it at global routing,
+run 42's build up to the tree database was copied into a clone of dcf7741,
+whose scripts up to that stage have the same content, and only global routing
+ran again (``make build/flow/grt.odb THREADS=12``). The first repair fixed
+1,387 slew violations with 1,018 buffers and 1,035 resized cells (0.7% of
+area). Setup then ended at +0.236 ns with no negative slack, against -0.428
+ns in run 42, and hold at -0.008 ns, which the ECO stage repairs on the
+extracted layout. The stage took 15 minutes.
+
+Global routing on dcf7741 met setup, but a clean run from synthesis through
+sign-off takes over three hours at twelve threads, more than was left, so
+release 1.2 was not made. The same build went on with ``make signoff
+THREADS=12 SIGNOFF_FLAGS=--record`` to test the rest of the flow. It is no
+release, since its stages before global routing come from another build.

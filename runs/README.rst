@@ -52,6 +52,8 @@ run  record                stage  WNS       TNS       hold      overflow  DRC  c
 40   29_arming_repairs     place  \-        \-        \-        \-        \-   \-
 41   29_arming_repairs     grt    -0.514    -3.453    +0.049    \-        \-   \-
 42   29_arming_repairs     grt    -0.428    -2.884    +0.049    \-        \-   \-
+43   29_arming_repairs     grt    stopped   \-        \-        \-        \-   \-
+44   29_arming_repairs     grt    +0.236    0.000     -0.008    \-        \-   \-
 ===  ====================  =====  ========  ========  ========  ========  ===  ===============
 
 Runs 1 to 6 are on earlier netlists, as the RTL changed between them; the cell
@@ -137,10 +139,12 @@ its ECO stage (record "Defect repairs and their layout"). Its figures are in
 ``signoff.csv``.
 
 Runs 40 to 43 lay out the RTL with the arming repairs (record "Arming repairs
-and release 1.2"), each as ``make signoff THREADS=12 SIGNOFF_FLAGS="--release
+and their layout"), each as ``make signoff THREADS=12 SIGNOFF_FLAGS="--release
 --record"`` in a fresh clone. Run 40 (d44905a) was stopped in placement when
 D11 was found. Run 41 (6537ef7) stopped at global routing with ODB-0373 on an
 antenna diode for ``scan_en``; its row is the global-route repair before that.
 Run 42 (9fd1265) was stopped after global routing on a setup miss of the
-test's stage-3 path. Run 43 (5b57e01) splits wires over 200 um at global
-routing; it had not finished when this table was last written.
+test's stage-3 path. Run 43 (5b57e01) split wires over 200 um at global
+routing and was stopped in a repair that ran on one thread. Run 44 is global
+routing of dcf7741 (a transition limit of 0.75 ns for repair) on run 42's tree
+database.
