@@ -134,3 +134,11 @@ sign-off takes over three hours at twelve threads, more than was left, so
 release 1.2 was not made. The same build went on with ``make signoff
 THREADS=12 SIGNOFF_FLAGS=--record`` to test the rest of the flow. It is no
 release, since its stages before global routing come from another build.
+Detailed routing ended with no violation and no antenna violation. The ECO
+stage started from setup +0.149 ns and hold -1.853 ns on the extracted
+layout (run 39: -0.298 and -1.552 ns), and its second round ended at setup
++0.106 ns and hold +0.050 ns, with no routing violation; these are the flow's
+own figures on its extracted parasitics, not sign-off's. The GDS was written
+about an hour after global routing. The scan flush then passed (1,589
+cycles). Sign-off of this build had not finished when this record was
+written, and its run ends with the working session.

@@ -54,6 +54,7 @@ run  record                stage  WNS       TNS       hold      overflow  DRC  c
 42   29_arming_repairs     grt    -0.428    -2.884    +0.049    \-        \-   \-
 43   29_arming_repairs     grt    stopped   \-        \-        \-        \-   \-
 44   29_arming_repairs     grt    +0.236    0.000     -0.008    \-        \-   \-
+44   29_arming_repairs     eco    +0.106    0.000     +0.050    0         0    \-
 ===  ====================  =====  ========  ========  ========  ========  ===  ===============
 
 Runs 1 to 6 are on earlier netlists, as the RTL changed between them; the cell
