@@ -158,7 +158,14 @@ frames apart, 16 cycles less. The back end is the longer below 224 words
 at 24 lanes and below 272 words at 32 lanes. The second pass of a dwell starts
 after the replay of the first alone, because the back end is still empty, and
 where the back end is the longer the third starts one cycle later than the
-back end's figure (857 cycles at 24 lanes).
+back end's figure (857 cycles at 24 lanes). The row's figure is the mean over
+a dwell. Where the replay ends within the last 37 cycles of the back end, that
+is where ``4N + LANES/2 + 9`` lies between ``32 LANES + 51`` and
+``32 LANES + 88``, a pass can start as soon as the DFT before it has released
+its half of the partial-sum buffer, and the pass after it then waits for the
+back end. Single intervals (``CORE_CYCLES[15:0]``) then alternate between the
+replay's figure and up to 40 cycles more, as at 208 words with 24 lanes
+(replay 853 cycles, back end 856).
 
 A dwell uses one L1 capture and, in a list dwell with L5 on, one L5 capture. In
 the steady state at 512 words an acquisition repeats every two milliseconds: L1
