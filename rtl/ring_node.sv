@@ -110,6 +110,7 @@ module ring_node
   logic        clear;
   logic        clear_seen;
   logic        linked;
+  logic        core_rst_held_n;
   logic        busy_sync;
   logic [2:0]  busy_late;
   logic [2:0]  end_sync;
@@ -363,9 +364,19 @@ module ring_node
     .linked        (linked)
   );
 
+  // The busy synchronizer is cleared by the core reset, like busy_level, and
+  // not by ours. It keeps sampling through a ring reset, so that a read in the
+  // first frame after it finds the core's level.
+  reset_sync u_core_rst_sync (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (core_rst_held_n)
+  );
+
   sync_3ff u_busy_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (core_rst_held_n),
     .d     (busy_level),
     .q     (busy_sync)
   );

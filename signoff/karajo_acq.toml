@@ -153,4 +153,4 @@ reason = "The state register only takes the seven enumerated codes from reset, s
 [[coverage.exclude]]
 module = "ring_node"
 text = ["if (dropped_change[0]) begin"]
-reason = "The ring node sends a start only while BUSY reads low, and BUSY covers the core's busy level from the first frame after a ring reset, so no start reaches a busy sequencer and none comes back dropped."
+reason = "The ring node sends a start only while BUSY reads low. The busy synchronizer is cleared by a core reset and not by a ring reset, so BUSY covers the core's busy level from the first frame after a ring reset, also while core_clk is stopped, and no start reaches a busy sequencer or comes back dropped."
