@@ -43,6 +43,8 @@ module ring_link (
   logic start_reference;
   logic abort_reference;
   logic end_any;
+  logic [4:0] events;
+  logic [1:0][4:0] events_before;
 
   link_handshake u_link (
     .clk           (clk),
@@ -99,10 +101,22 @@ module ring_link (
     end
   end
 
-  // Ends of an acquisition and dropped requests. The toggles are cleared when
-  // a ring reset is first seen; an event after that reaches the ring once it
-  // is linked again.
+  // Ends of an acquisition and dropped requests. The toggles restart when a
+  // ring reset is first seen, and an event after the reset reaches the ring
+  // once it is linked again. The clear comes two edges after the reset reaches
+  // us, or after core_clk restarts, so the toggles restart with the events of
+  // those two edges and of the clearing edge. Clearing them to 0 would lose an
+  // end made there while busy falls with it.
   assign end_any = end_done | end_aborted | end_l1_reset;
+  assign events = {abort_dropped, start_dropped, end_l1_reset, end_aborted, end_done};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      events_before <= '0;
+    end else begin
+      events_before <= {events_before[0], events};
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -121,11 +135,8 @@ module ring_link (
         busy_level <= 1'b0;
       end
       if (clear && !clear_seen) begin
-        done_toggle <= 1'b0;
-        aborted_toggle <= 1'b0;
-        l1_reset_toggle <= 1'b0;
-        start_dropped_toggle <= 1'b0;
-        abort_dropped_toggle <= 1'b0;
+        {abort_dropped_toggle, start_dropped_toggle, l1_reset_toggle, aborted_toggle, done_toggle}
+          <= events ^ events_before[0] ^ events_before[1];
       end else begin
         done_toggle <= done_toggle ^ end_done;
         aborted_toggle <= aborted_toggle ^ end_aborted;
