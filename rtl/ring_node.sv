@@ -488,11 +488,20 @@ module ring_node
       end else begin
         if (end_change != 3'd0) begin
           busy_flag <= 1'b0;
-          end_pending <= 1'b1;
-          end_done <= end_change[0];
-          end_aborted <= end_change[1];
-          end_l1_reset <= end_change[2];
-          updates_left <= 2'd2;
+          if (busy_flag || busy_seen || busy_held || abort_wait) begin
+            end_pending <= 1'b1;
+            end_done <= end_change[0];
+            end_aborted <= end_change[1];
+            end_l1_reset <= end_change[2];
+            updates_left <= 2'd2;
+          end else begin
+            // An end that the core made just before it saw a ring reset comes
+            // in once the link is up, when BUSY already reads the core idle.
+            // Its bit is set at once, so that BUSY does not rise again.
+            done <= done | end_change[0];
+            aborted <= aborted | end_change[1];
+            l1_reset_abort <= l1_reset_abort | end_change[2];
+          end
         end else if (end_pending && core_status_update && (updates_left != 2'd1 || !abort_wait)) begin
           updates_left <= updates_left - 2'd1;
           if (updates_left == 2'd1) begin
