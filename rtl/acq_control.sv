@@ -158,7 +158,6 @@ module acq_control
   assign unused_info = ^{l1_info.gen, l1_info.words, l1_info.checksum, l1_info.boundary_high, l1_info.boundary_low,
                          l5_info.gen, l5_info.words, l5_info.checksum, l5_info.origin[23:16]};
 
-  assign arm         = busy;
   assign taken_start = start && !abort && !busy;
 
   sequencer #(
@@ -179,7 +178,8 @@ module acq_control
     .state_code     (state_code),
     .dwell          (dwell),
     .arm_new        (arm_new),
-    .arm_l5         (arm_l5),
+    .l1_arm         (arm),
+    .l5_arm         (arm_l5),
     .l1_full        (l1_full),
     .l1_current     (l1_current),
     .l1_flagged     (l1_info.flagged),

@@ -29,7 +29,8 @@ module sequencer
 
   // capture links
   output logic        arm_new,
-  output logic        arm_l5,
+  output logic        l1_arm,
+  output logic        l5_arm,
   input  logic        l1_full,
   input  logic        l1_current,
   input  logic        l1_flagged,
@@ -132,6 +133,7 @@ module sequencer
   seq_state_t  state;
   logic        stopped;
   logic        stop_l1;
+  logic        arm_l5;
 
   // capture ownership
   logic        l1_owned;
@@ -152,6 +154,7 @@ module sequencer
   logic [23:0] dwell_boundary;
   logic [23:0] l5_lag;
   logic        l5_next;
+  logic        l5_previous;
   logic        l5_fits;
   logic        l5_newer;
   logic        l5_wanted;
@@ -160,6 +163,7 @@ module sequencer
   logic        l5_absent;
   logic [17:0] l5_wait_count;
   logic        l5_overdue;
+  logic        l5_rejoin;
 
   // passes of the current phase
   logic        phase_band;
@@ -224,6 +228,11 @@ module sequencer
   assign fft_band   = test_band;
   assign fft_half   = test_half;
 
+  // The arm levels fall as soon as the acquisition stops, so that a capture domain
+  // whose link comes up again during the drain keeps its reset capture length.
+  assign l1_arm = busy && !stopped;
+  assign l5_arm = arm_l5 && !stopped && !l5_rejoin;
+
   // the list is cleared with the start itself, so the first dwell set-up sees it empty
   assign list_clear = state == S_IDLE && start && !abort_req;
   assign stop_now   = abort_req || l1_lost;
@@ -234,16 +243,18 @@ module sequencer
   // code period, so a capture of E+1 is off the planned L5 phases by 40N-20 half
   // chips. While the dwell can still take L5 evidence, an older capture or one
   // of E+1 that does not pair is given back unread, and a newer one makes the
-  // dwell skip but stays for a later dwell. After that, a capture of boundary E+1
-  // or older is given back too, because every later dwell has an L1 epoch of E+2
-  // or more. The lag is exact while a capture waits less than 2^23 epochs.
+  // dwell skip but stays for a later dwell. After that, a capture of boundary E
+  // or older is given back too, and one of E+1 stays until the next dwell takes its
+  // L1 capture, which is of epoch E+1 when l1_clk stopped just before that epoch.
+  // The lag is exact while a capture waits less than 2^23 epochs.
   assign l5_lag       = l5_boundary - dwell_boundary;
   assign l5_next      = l5_lag == 24'd1;
+  assign l5_previous  = l5_lag == 24'hffffff;
   assign l5_fits      = l5_lag == 24'd0 || (l5_next && cfg.cap_words == 10'd512);
   assign l5_newer     = !l5_lag[23] && l5_lag[23:1] != 23'd0;
   assign l5_wanted    = state == S_L1 || state == S_WAIT_L5;
   assign l5_stale     = busy && l5_full && !l5_gone && !l5_release && !l5_owned && l5_current
-                     && (l5_wanted ? !l5_fits && !l5_newer : !l5_newer);
+                     && (l5_wanted ? !l5_fits && !l5_newer : !l5_newer && !l5_next);
   assign l5_held      = busy && l5_full && !l5_gone && !l5_release && !l5_owned && l5_current
                      && l5_newer;
   // The L5 domain in reset, or never out of it because l5_clk has not run, raises no
@@ -320,7 +331,7 @@ module sequencer
 
   // after the L1 passes of a list dwell
   assign to_l5   = arm_l5 && select_count != 6'd0 && !l5_skip;
-  assign l5_drop = state == S_L1 && phase_complete && !to_l5 && !l5_newer;
+  assign l5_drop = state == S_L1 && phase_complete && !to_l5 && !l5_newer && !l5_next;
 
   assign dwell_next = (dwell == 8'd255) ? dwell : dwell + 8'd1;
 
@@ -365,6 +376,7 @@ module sequencer
       l5_use_flagged <= 1'b0;
       dwell_boundary <= '0;
       l5_wait_count  <= '0;
+      l5_rejoin      <= 1'b0;
       l1_taken       <= 1'b0;
       l5_taken       <= 1'b0;
       l1_unread      <= 1'b0;
@@ -387,6 +399,17 @@ module sequencer
         l5_gone <= 1'b1;
       end else if (!l5_full) begin
         l5_gone <= 1'b0;
+      end
+
+      // An L5 reset before the dwell gives u_l1_buf back, or a capture given back one
+      // epoch off the dwell's own, leaves the L5 domain a boundary out of step with
+      // the L1 captures. Its arm level then stays low until the next u_l1_buf release,
+      // so that both domains start at the boundary of the next dwell.
+      if (!busy || l1_free_now) begin
+        l5_rejoin <= 1'b0;
+      end else if ((l5_lost && (state == S_SETUP || state == S_WAIT_L1 || l1_owned))
+                   || (l5_stale && (l5_next || l5_previous))) begin
+        l5_rejoin <= 1'b1;
       end
 
       if (l1_accept) begin
@@ -586,7 +609,7 @@ module sequencer
       if (clear_done) begin
         clear_busy <= 1'b0;
       end
-      if (busy && l5_lost) begin
+      if (busy && (l5_lost || l5_rejoin)) begin
         l5_skip <= 1'b1;
       end
       // no capture of E or E+1 can follow one of E+1
