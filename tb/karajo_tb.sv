@@ -2414,6 +2414,7 @@ module karajo_tb;
              origin + 3, origin + 7, value, passes);
 
     l5_wait_with_l1_stopped();
+    l5_capture_before_l1();
   endtask
 
   // Fault E6 of the design review. l5_clk is off across boundaries E and E+1
@@ -2483,6 +2484,84 @@ module karajo_tb;
     $display("l5off: l1_clk stopped in epoch %0d, status %08h %0.0f ns later, core captures %08h, passes %08h",
              epoch + 1, status, $realtime - stopped_at, value, passes);
     resume(L1, random_gap(L1), 1'b1);
+    ring_write(REG_CONTROL, CLEAR);
+  endtask
+
+  // Fault D7 of the design review. l1_clk stops between the last sample of
+  // epoch E, which list dwell 1 takes, and the first sample of E+1, until
+  // dwell 1 has run its L5 pass, so both buffers are free at boundary E+1 and
+  // dwell 2 takes L1 epoch E+1. A second stop late in epoch E+1 lets the L5
+  // capture of boundary E+1 complete while dwell 2 still waits for its L1
+  // capture. Dwell 2 must replay that L5 capture at lag 0.
+  task automatic l5_capture_before_l1();
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [31:0] passes;
+    int origin;
+    int epoch;
+    int first;
+    realtime deadline;
+    configure(window_word(40, 24), 32'h0, test_word(127, -128, 1, 0, 0), capture_word(64, 2, 3), l5_word(1'b1, 0));
+    start_in_epoch(origin);
+    poll_resume();
+    epoch = origin + 3;
+    idle_core_until((origin + 2) * epoch_len - 300);
+
+    // The stop request goes up in the last word of epoch E, which holds 16
+    // samples, so the acknowledge rises after its last sample. l1_clk keeps
+    // running under the acknowledge, because the domain writes that word and
+    // completes the capture one edge later.
+    wait_l1_sample((epoch + 1) * epoch_len - 12);
+    #1;
+    stop_req[L1] = 1'b1;
+    for (int k = 0; k < ack_limit(L1) + 4 && !stop_l1_ack; k++) begin
+      @(negedge l1_clk);
+    end
+    l1_stop_marks.push_back(l1_index);
+    if (l1_stop_marks[$] != (epoch + 1) * epoch_len) begin
+      fail($sformatf("bench: l1_clk stopped after sample %0d, not after the last sample %0d of epoch %0d",
+                     l1_stop_marks[$] - 1, (epoch + 1) * epoch_len - 1, epoch));
+    end
+    deadline = $realtime + 100000.0;
+    reg_read(REG_STATUS, status);
+    while (status[15:8] < 2 && $realtime < deadline) begin
+      #(2000.0);
+      reg_read(REG_STATUS, status);
+    end
+    reg_read(REG_CORE_PASSES, passes);
+    if (status[15:8] != 2 || passes[31:16] != 1) begin
+      fail($sformatf("bench: dwell 1 did not end with its L5 pass while l1_clk was stopped, status %08h, passes %08h",
+                     status, passes));
+    end
+    @(posedge l1_clk);
+    #1;
+    stop_req[L1] = 1'b0;
+    while (stop_l1_ack) begin
+      @(negedge l1_clk);
+    end
+    idle_core_until((epoch + 2) * epoch_len - 250);
+    wait_l1_sample((epoch + 2) * epoch_len - 200);
+    stop_domain(L1, 30000.0, random_gap(L1));
+    finish_acquisition(1.0e6);
+
+    first = capture_of_boundary(epoch + 1);
+    reg_read(REG_STATUS, status);
+    reg_read(REG_CORE_CAPTURES, value);
+    reg_read(REG_CORE_PASSES, passes);
+    if (core_l1_epochs.size() == 0 || core_l1_epochs[$] != epoch + 1) begin
+      fail($sformatf("bench: dwell 2 did not replay L1 epoch %0d", epoch + 1));
+    end
+    if (first < 0) begin
+      fail($sformatf("L5 capture of boundary %0d missing, although both buffers were free at that boundary",
+                     epoch + 1));
+    end
+    else if (!l5_replay_epoch.exists(first) || l5_replay_epoch[first] != epoch + 1 || passes[31:16] != 2
+             || value[31:24] != 0) begin
+      fail($sformatf("L5 capture of boundary %0d completed before dwell 2 took L1 epoch %0d and was not replayed by it: status %08h, core captures %08h, passes %08h",
+                     epoch + 1, epoch + 1, status, value, passes));
+    end
+    $display("l5off: l1_clk stopped after epoch %0d, L5 capture of boundary %0d from sample %0d, core captures %08h, passes %08h",
+             epoch, epoch + 1, first, value, passes);
     ring_write(REG_CONTROL, CLEAR);
   endtask
 
@@ -3543,6 +3622,118 @@ module karajo_tb;
     clock_run[L5] = 1'b1;
     $display("reset_each: L5 domain down in both list dwells, status %08h, core captures %08h, passes %08h", status,
              value, passes);
+
+    // L5 reset early, in the middle and late in 250 us from the start of dwell 4
+    l5_reset_in_dwell(real'($urandom_range(0, 100000)));
+    l5_reset_in_dwell(real'($urandom_range(100000, 200000)));
+    l5_reset_in_dwell(real'($urandom_range(200000, 250000)));
+
+    // L1 reset early in the cell store clear, which lasts about 4 us
+    l1_reset_in_clear(real'($urandom_range(1000, 2500)), real'($urandom_range(500000, 900000)));
+  endtask
+
+  // Fault D13 of the design review. An acquisition of twelve dwells on
+  // 64-word captures, one L1 and one L5 pass a dwell and nothing decided,
+  // with an L5 reset the given time after dwell 4 begins. Only the dwell
+  // current at the reset may lack its L5 pass.
+  task automatic l5_reset_in_dwell(input real after);
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [31:0] passes;
+    int origin;
+    int delay;
+    int dwell;
+    delay = $urandom_range(0, 20);
+    ring_write(REG_CONTROL, CLEAR);
+    configure(window_word(200, 24), 32'h0, test_word(127, -128, 1, 0, 0), capture_word(64, delay, 12),
+              l5_word(1'b1, 0));
+    start_in_epoch(origin);
+    poll_resume();
+
+    // STATUS shows the dwell number of the last acquisition until the next core copy
+    #(5000.0);
+    reg_read(REG_STATUS, status);
+    while (status[0] && status[15:8] < 4) begin
+      #(1000.0);
+      reg_read(REG_STATUS, status);
+    end
+    #(after);
+    reg_read(REG_STATUS, status);
+    dwell = status[15:8];
+
+    // CORE_L5_READ still shows a capture from before the reset, which the
+    // poller must not check again against the restarted L5 samples
+    poll_pause();
+    pulse_reset(L5, RESET_MIN);
+    l5_last_count = -1;
+    polling = 1'b1;
+    finish_acquisition(4.0e6);
+
+    reg_read(REG_STATUS, status);
+    reg_read(REG_CORE_CAPTURES, value);
+    reg_read(REG_CORE_PASSES, passes);
+    if (status[6:0] != 7'b000_0010 || status[15:8] != 8'd12) begin
+      fail($sformatf("L5 reset in dwell %0d: status %08h, expected DONE alone after 12 dwells", dwell, status));
+    end
+    if (passes[31:16] < 10 || value[31:24] > 1) begin
+      fail($sformatf("L5 reset %0.1f us after dwell 4 began (in dwell %0d, L5_START_DELAY %0d): %0d L5 passes and %0d skips in 11 list dwells, expected a skip at most for the dwell at the reset",
+                     after / 1000.0, dwell, delay, passes[31:16], value[31:24]));
+    end
+    $display("reset_each: L5 reset %0.1f us into dwell 4 (dwell %0d), L5_START_DELAY %0d, core captures %08h, passes %08h",
+             after / 1000.0, dwell, delay, value, passes);
+  endtask
+
+  // Fault D12 of the design review. An L1 reset the given time after a START,
+  // while the core clears its cell store, ends the acquisition. No start arms
+  // the L1 domain after that reset, so it counts 512-word epochs, and a START
+  // gap ns later ends epoch 0 at once. Dwell 0 must replay epoch 1 or 2.
+  task automatic l1_reset_in_clear(input real after, input real gap);
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [31:0] earlier;
+    realtime deadline;
+    ring_write(REG_CONTROL, CLEAR);
+    configure(window_word(200, 24), 32'h0, test_word(127, -128, 1, 0, 0), capture_word(64, 1, 2), l5_word(1'b0, 0));
+
+    // The bench's epoch grid does not hold until the L1 domain is armed again
+    poll_pause();
+    start_acquisition();
+    #(after);
+    set_reset(L1, 1'b0);
+    #(RESET_MIN);
+    set_reset(L1, 1'b1);
+    wait_idle(50000.0, status);
+    if (status[6:0] != 7'b000_1000) begin
+      fail($sformatf("L1 reset %0.1f us after START: status %08h, expected L1_RESET_ABORT alone", after / 1000.0,
+                     status));
+    end
+    #(gap);
+    ring_write(REG_CONTROL, CLEAR);
+    reg_read(REG_CORE_L1_READ, earlier);
+    start_acquisition();
+    deadline = $realtime + 400000.0;
+    reg_read(REG_CORE_L1_READ, value);
+    while ((value == earlier || value == 0) && $realtime < deadline) begin
+      #(2000.0);
+      reg_read(REG_CORE_L1_READ, value);
+    end
+    if (value[31:16] != 1 && value[31:16] != 2) begin
+      fail($sformatf("START %0.0f us after an L1 reset that fell %0.1f us after the previous START: dwell 0 read CORE_L1_READ %08h, epoch %0d, expected epoch 1 or 2 of 64 words after one of 512",
+                     gap / 1000.0, after / 1000.0, value, value[31:16]));
+    end
+    $display("reset_each: L1 reset %0.1f us after START, next START %0.0f us later, dwell 0 read %08h", after / 1000.0,
+             gap / 1000.0, value);
+    ring_write(REG_CONTROL, ABORT);
+    wait_idle(50000.0, status);
+
+    // Epochs back on the bench's grid
+    ring_write(REG_CONTROL, CLEAR);
+    pulse_reset(L1, RESET_MIN);
+    start_acquisition();
+    #(20000.0);
+    ring_write(REG_CONTROL, ABORT);
+    wait_idle(50000.0, status);
+    ring_write(REG_CONTROL, CLEAR);
   endtask
 
   // Resets across crossings, together, and while core_clk is stopped
