@@ -157,11 +157,22 @@ reset_each      Each reset alone at 125 ns: L5 reset in the capture a list dwell
                 (abort with ``L1_RESET_ABORT``, epochs restart at 0). Then an L1
                 reset while the ring is held in reset for 22 us. The end of the
                 acquisition must show as ``L1_RESET_ABORT`` alone within 10 us of
-                the ring's release. Last, an L1 reset while ``core_clk`` is stopped
+                the ring's release. Then an L1 reset while ``core_clk`` is stopped
                 in an L1 pass, a restart of six cycles and a second stop of two
                 epochs: the pass in flight must read its capture whole
                 (``CORE_L1_READ``, ``CORE_L1_CHECKSUM``) and ``L1_CAPTURE`` must
                 stay at 0.
+                Then three acquisitions of twelve dwells on 64-word captures, one L1 and one  D13
+                L5 pass a dwell, ``ACCEPT_TH`` 127 and ``DISMISS_TH`` -128, with an L5 reset
+                at a random moment 0 to 100, 100 to 200 and 200 to 250 us after dwell 4
+                begins. Each must end with ``DONE`` after 12 dwells, at least ten L5 passes
+                and at most one skip in ``CORE_CAPTURES[31:24]``, because only the dwell at
+                the reset may lose its L5 evidence.
+                Last, an L1 reset 1 to 2.5 us after a START, while the core clears its cell   D12
+                store, which must end the acquisition with ``L1_RESET_ABORT``, and a START
+                500 to 900 us later. No start has armed the L1 domain since the reset, so
+                its epochs are of 512 words until that START, and dwell 0 must read epoch 1
+                or 2 in ``CORE_L1_READ``.
 reset_cross     Core reset while ``core_clk`` is stopped with START written before the        R1
                 clock returns (the start must take effect). A ring reset swept over ten
                 ``ring_clk`` cycles behind a START write (dropped, then taken, never
@@ -230,7 +241,7 @@ l5off           ``l5_clk`` stopped across boundary 1 while the L5 buffer is free
                 ends before the L5 capture of its boundary is complete, so that
                 capture must be given back, and dwell 1 must replay the one of its
                 own boundary.
-                Last, the case of fault E6: ``l5_clk`` stops before step E of the             E6
+                Then the case of fault E6: ``l5_clk`` stops before step E of the             E6
                 last dwell's L1 epoch E and returns 5 us after step E+1, within the
                 dwell's L1 passes, so no capture can pair with it. ``l1_clk`` then
                 stops before step E+2. With ``l1_clk`` still stopped, ``BUSY`` must
@@ -238,6 +249,12 @@ l5off           ``l5_clk`` stopped across boundary 1 while the L5 buffer is free
                 limit of 18,432 core cycles at 64 words and 20 us for the compaction
                 and the status copy), with ``DONE``, no L5 pass and one skip in
                 ``CORE_CAPTURES[31:24]``.
+                Last, the case of fault D7: the ``l1_clk`` stop request rises in the last     D7
+                word of list dwell 1's L1 epoch E and stays high, with the clock running,
+                until the dwell has run its L5 pass, so that dwell 2 takes epoch E+1 and the
+                L5 domain captures boundary E+1. A stop of 30 us that begins 200 samples
+                before the end of epoch E+1 lets that L5 capture complete before the L1
+                capture, and dwell 2 must replay it, with two L5 passes in all and no skip.
 window          The model's ``window`` case: a 1,000-phase window with the satellite in
                 the last pass and an echo of it where only lanes beyond the window
                 look.
