@@ -122,9 +122,9 @@ lag                while the dwell can take L5 evidence      after that
 =================  ========================================  ======================
 below 0 (older)    released unread                           released unread
 0                  replayed by the dwell                     released unread
-1                  replayed by the dwell at 512 words;       released unread
-                   below 512 words released unread, and
-                   the dwell skips its L5 evidence
+1                  replayed by the dwell at 512 words;       kept until the next
+                   below 512 words released unread, and      dwell takes its L1
+                   the dwell skips its L5 evidence           capture
 2 or more (newer)  kept, and the dwell skips its L5          kept for a later dwell
                    evidence
 =================  ========================================  ======================
@@ -136,7 +136,14 @@ Cycles in which ``core_clk`` is stopped do not count. While ``l5_clk`` runs, a
 capture of boundary ``E`` or ``E+1`` that began is complete within that time,
 except a capture of ``E+1`` when ``l1_clk`` stopped between the last sample of
 epoch ``E`` and the first of ``E+1``, which can complete after the limit and
-is then given back unread.
+is then kept until the next dwell takes its L1 capture. That dwell replays it
+when its L1 capture is epoch ``E+1``.
+
+A capture released at lag -1, or at lag 1 below 512 words, shows that the L5
+domain captures one boundary out of step with the L1 domain. The core then
+holds the L5 arm level low until the dwell in progress releases ``u_l1_buf``,
+so that both domains take the next free boundary together, and that dwell skips
+its L5 evidence.
 
 Every later dwell has an L1 epoch at least one above the one before, and two
 above unless ``l1_clk`` stopped before the next epoch began, so a kept capture is
@@ -358,9 +365,11 @@ and acknowledge of a domain are synchronous to its own clock.
 
 1. The controller raises ``stop_X_req`` and keeps the clock running.
 2. The domain raises ``stop_X_ack`` at a safe point: the core and ring within
-   two cycles, L1 after the current word of a capture is written (at most 34
-   cycles), L5 likewise (at most 18 cycles). From the cycle in which the
-   acknowledge is high the domain takes no sample and no ring byte.
+   two cycles, L1 once the last sample of the current word of a capture is
+   taken (at most 34 cycles), L5 likewise (at most 18 cycles). That word is
+   written at the next rising edge, after the restart if the clock stops at
+   once. From the cycle in which the acknowledge is high the domain takes no
+   sample and no ring byte.
 3. The controller may then stop the clock for any time, and restarts it.
 4. The controller lowers ``stop_X_req``. The domain lowers ``stop_X_ack`` at the
    second rising edge after it sees the request low, and takes data again in
@@ -426,7 +435,9 @@ reset              effect
                    boundary once armed
 ``l1_rst_n``       clears the L1 domain, its epoch count and its status;
                    an acquisition in progress ends as after an ``ABORT``, with
-                   ``L1_RESET_ABORT``, because the epochs restart
+                   ``L1_RESET_ABORT``, because the epochs restart; the L1
+                   domain counts 512-word epochs until the next start, also
+                   when its link comes up while the core still drains
 ``l5_rst_n``       clears the L5 domain and its status; the core gives up a waiting
                    L5 capture, and the next one waits for a new millisecond
                    boundary; the current dwell, also one still waiting for its
@@ -436,7 +447,11 @@ reset              effect
                    runs no further L5 pass; the core keeps the L5 buffers until
                    that pass ends, so the L5 domain writes none of them
                    meanwhile; the dwell counts in ``CORE_CAPTURES[31:24]`` if any
-                   of its L5 passes was left out
+                   of its L5 passes was left out; a reset before the current
+                   dwell has released ``u_l1_buf`` keeps the L5 domain unarmed
+                   until that release, so that its next capture begins at the
+                   boundary of the next L1 capture and every later dwell pairs
+                   its captures as before the reset
 ``ring_rst_n``     clears the ring node, the configuration and the sticky status
                    bits; a start or abort that the core has not taken when
                    the reset reaches the core link is dropped without a
@@ -453,9 +468,10 @@ drops it once ``core_clk`` runs. The core copies (``STATUS`` [25:7] and 0x20 to
 0x28) read 0 until the first copy after the reset arrives, at the seventh
 rising edge of ``ring_clk`` after ``ring_rst_n`` rises while ``core_clk`` runs.
 A read in the first frame after a ring reset therefore finds them 0, and while
-``core_clk`` is stopped they can read 0 until it runs again. If a ring reset
-falls into a stop of ``core_clk`` and the acquisition ends at one of the first
-two rising edges after the restart, it ends without a status bit.
+``core_clk`` is stopped they can read 0 until it runs again. An end that the
+core makes after a ring reset has reached its link sets its status bit once the
+link is up. If ``BUSY`` already reads low then, the bit is set without ``BUSY``
+rising again.
 
 No port accepts a transfer while the logic behind it is in reset: no sample is
 taken, no ring byte is taken and ``rpt_valid`` is low. A request made while the

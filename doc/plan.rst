@@ -568,9 +568,10 @@ can use. A dwell that finds one while it waits skips its L5 evidence, and the
 capture stays for a later dwell, which may pair it. A dwell that finds an older
 capture while it waits skips as well, because boundary ``E+1`` has then passed
 with the buffer in use. Once the dwell can no longer take L5 evidence, a
-capture of lag 1 or less is given back unread, because every later dwell has an
-L1 epoch of ``E+2`` or more unless ``l1_clk`` stopped before epoch ``E+1``
-began, and a newer one stays. The interface specification
+capture of lag 0 or less is given back unread. One of lag 1 stays until the
+next dwell takes its L1 capture, which is of epoch ``E+1`` when ``l1_clk``
+stopped before that epoch began and of ``E+2`` or later otherwise, so that
+dwell pairs it or gives it back. A newer one stays. The interface specification
 gives the outcomes as a table (Samples, Pairing of L1 and L5 captures).
 
 A dwell waits for a capture that pairs no longer than such a capture can take.
@@ -587,8 +588,20 @@ without a capture, the next capture is that of ``E+2``, which a stop of
 ``l1_clk`` can put off for any time, so without the limit the last dwell and
 ``BUSY`` would stay up for as long as the stop. For the same reason the dwell
 does not wait for step ``E+1`` when ``l1_clk`` stopped just before it, and a
-capture of ``E+1`` that completes after the limit is given back unread when it
-completes. While ``l5_clk`` is stopped the dwell skips at once, as above.
+capture of ``E+1`` that completes after the limit stays for the next dwell.
+While ``l5_clk`` is stopped the dwell skips at once, as above.
+
+The L5 domain can fall one boundary out of step with the L1 captures, for
+example after an L5 reset while the dwell's L1 capture is in progress. Its
+next capture then begins one epoch after the next L1 capture. With 64-word
+captures an L5 capture lasts a whole epoch and keeps the buffer busy at the
+next boundary, so the domain would take every second boundary, always the one
+after each dwell's L1 epoch, to the end of the acquisition. Each such capture
+is given back at lag 1 below 512 words, or at lag -1 after the dwell. When the
+sequencer gives a capture back at one of these lags, or sees an L5 reset before
+the dwell has released ``u_l1_buf``, it holds the L5 arm level low until that
+release, and the dwell skips its L5 evidence. Both domains then begin their
+next captures at the same free boundary, and later dwells pair as before.
 
 A kept capture cannot hold the L5 buffer for good. Each dwell takes an L1
 capture at least one epoch after the one before, and two unless ``l1_clk``
@@ -629,7 +642,10 @@ the synchronized level rises, or when the synchronized generation changes while
 the level is high, which is how it sees an end and a start, or a core reset and
 a start, inside one stop of its clock. It takes no data while the level is low,
 so after its own reset it keeps the reset capture length until a start arms it,
-but it drops a capture in progress at every change of generation.
+but it drops a capture in progress at every change of generation. Both arm
+levels fall as soon as the acquisition stops, at an ``ABORT`` or an L1 reset,
+and not only at its end, so a domain whose link comes up while the core still
+drains takes no arming.
 A capture carries the generation under which it began, and the core takes only
 a capture of the generation it last sent while no arming waits. One that began
 before the start is released unread when it completes, and one still in
@@ -644,9 +660,9 @@ Each dwell then
    capture (or skips, see above), runs the L5 passes and releases the L5
    buffers,
 4. in a dwell without L5 passes, releases a complete L5 capture unread at the
-   end of its L1 passes unless it is newer, and a capture of its own boundary
-   or the next one when it completes later, so that L5 evidence never uses a
-   stale millisecond,
+   end of its L1 passes unless it is of the next boundary or newer, and a
+   capture of its own boundary or an older one when it completes later, so
+   that L5 evidence never uses a stale millisecond,
 5. compacts the list, or after a full-window dwell decides whether the list is
    complete,
 6. ends the acquisition when the list is empty or ``MAX_DWELLS`` is reached.
@@ -684,6 +700,11 @@ side drops the link through a partner-reset synchronizer of two stages. The
 pointers and event toggles of the links (capture and release pointers, start,
 abort, end and drop toggles) are taken through ``sync_3ff``, one stage more, so
 the link is down before a cleared pointer or toggle can look like an event.
+The core's ring link sees a ring reset two edges after it arrives, or two edges
+after ``core_clk`` restarts, and it restarts its end and drop toggles with the
+events of those edges, so that an end made after the reset is still reported.
+The ring node's copy of the core's busy level is cleared only by the core
+reset, so a read in the first frame after a ring reset finds that level.
 This holds when the reset reaches the partner-reset synchronizer within one
 period of the receiving clock. ``core_rst_n`` is bounded to 8.333 ns everywhere,
 and the constraints bound ``ring_rst_n``, ``l1_rst_n`` and ``l5_rst_n`` to 6.0
