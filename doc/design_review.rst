@@ -7,9 +7,9 @@ requirements and the plan, and again later on the same terms. Each row below is
 a fault they showed with a concrete case, the fix now in the specification, and
 the bench run or flow step that covers it. Runs are the ``+test=`` names of the
 top-level bench (see the verification plan). A third table holds a fault that
-the bench found after RTL freeze, in the same form, and the last two hold the
+the bench found after RTL freeze, in the same form, and the next two hold the
 reviews of its fix and of release 1.1, which also had the interface
-specification.
+specification. The last holds the faults found after release 1.1.
 
 First review
 ============
@@ -221,11 +221,12 @@ Found by port-level simulation after release 1.1
 ================================================
 
 Simulations of the main line at 24 and 32 lanes, driven only through the
-ports, found D1 to D5 in the RTL of 341a4b6 and its constraints. Each fix has
-a bench check that fails on that RTL and passes after the fix, except D5,
-whose order no zero-delay simulation can reverse, so its cover is the timing
-report. D6 and D7 were found by reasoning about the fixes. D6 is mended
-together with D8 below, and D7 is open.
+ports, found D1 to D5 in the RTL of 341a4b6 and its constraints, and D14 and
+D15 in the RTL of 0cd0edd. D6, D7 and D16 were found by reasoning about a fix,
+and D8 to D13 by reviews of the fixes on the same terms as the plan's, with
+the interface specification. Every fault is mended. Each fix has a bench check
+that fails on the RTL before it and passes after it, except D5, whose order no
+zero-delay simulation can reverse, so its cover is the timing report.
 
 ====  =====================================================  ========  ===================================================  ======================================
 id    failing case                                           severity  fix                                                  covered by
@@ -265,42 +266,12 @@ D6    START, ABORT and START inside one stop of a capture    low       Each STAR
       its ``CAP_WORDS`` and a capture in progress.                     never match an older arming. A START that meets a    ``CAP_WORDS``
                                                                        stopped capture clock waits in the link (3 flops a
                                                                        domain).
-D7    After ``l1_clk`` stops right after the capture of      low       Open. No wrong evidence is used, only some is lost.  not covered, open
-      epoch E, the next dwell can take epoch E+1. An L5                Proposed: keep a capture of E+1 once the dwell of E
-      capture of boundary E+1 that completes before that               has ended, until the next dwell takes its L1
-      dwell takes its L1 capture is given back by the rule             capture.
+D7    After ``l1_clk`` stops right after the capture of      low       Once a dwell can no longer take L5 evidence, a       ``l5off``: ``l1_clk`` stop request
+      epoch E, the next dwell can take epoch E+1. An L5                capture of lag 1 stays until the next dwell takes    held from the last word of epoch E,
+      capture of boundary E+1 that completes before that               its L1 capture, which pairs it at lag 0 or gives it  then a 30 us stop that lets the L5
+      dwell takes its L1 capture is given back by the rule             back at lag -1 (no flop).                            capture of E+1 complete first
       of dwell E, though the next dwell could pair it at
       lag 0.
-====  =====================================================  ========  ===================================================  ======================================
-
-The fixes of D1 to D5 and of E6 and E8 change the capture arming, the requests
-between ring and core and the crossings, so they were reviewed in the same way:
-a reviewer who had no part in them got the requirements, the block plan and the
-interface specification, read the RTL and ran short port-level cases in a copy
-of the bench. No fault was found in the fixes of D3, D5, E6 and E8. It found
-the three below, which are mended in the layout after run 39. D8 and D9 were
-simulated at the ports, D10 was seen in an internal trace and finished by
-reasoning. Each check in the table fails on the RTL of run 39 and passes after
-the fix.
-
-A second review of those fixes, in the same way, found D11, a gap in the fix of
-D6 that a ``core_clk`` stop opens, and simulated it at the ports. It found no
-fault in the fixes of D9 and D10, by reading and reasoning; those two are
-simulated only in the checks of the table.
-
-The fix of D6 and D8 changes one behaviour that the bench had taken from the
-RTL. After an L1 reset with ``core_clk`` stopped during an acquisition, the L1
-domain took the arming of the acquisition that the reset ends, from the arm
-level that was still high, and counted 64-word epochs. It now takes arming
-data only while the arm level is high once its link is up, so in that case it
-counts 512-word epochs until the next start, as the block plan states (L1
-capture), and ``reset_each`` puts its epochs back on the bench's grid with a
-start and an abort after a further L1 reset. D12 below is the case that is
-left.
-
-====  =====================================================  ========  ===================================================  ======================================
-id    failing case                                           severity  fix                                                  covered by
-====  =====================================================  ========  ===================================================  ======================================
 D8    A core reset and one START inside one stop of a        high      The acknowledged arming of D6. A core reset clears   ``stale``: core reset and START with
       capture clock keep the old arming. The reset sets                the core's generation, and the link sends the next   another ``CAP_WORDS`` inside one
       the core's arm generation back to 0, and when the                arming only once it sees that generation returned,   ``l1_clk`` stop and inside one
@@ -334,33 +305,40 @@ D11   START, ABORT and START inside one ``l1_clk`` stop      medium    The gener
       pointer and sends the next, which has the parity of
       the capture's own, so dwell 0 replays the older,
       flagged capture of 128 words instead of one of 64.
-====  =====================================================  ========  ===================================================  ======================================
-
-A third review, of the RTL with the fix of D11, found no way left for a
-capture of an older arming to pass as current, and simulated the two faults
-below at the ports. Both are also seen on the RTL of run 39 (c12faf6), so no
-fix above made them. They are open, since the layout of the release had
-started.
-
-====  =====================================================  ========  ===================================================  ======================================
-id    failing case                                           severity  fix                                                  covered by
-====  =====================================================  ========  ===================================================  ======================================
-D12   An L1 reset during an acquisition, while the core      low       Open. Proposed: the L1 arm level falls as soon as    not covered, open (the review's port-
-      drains for longer than the L1 link takes to come up              the acquisition stops (busy and not stopping). A     level case)
-      again (during the cell store clear, or in an L1                  trial of this passed the twelve runs.
-      pass). The arm level is still high at the link-up,
-      so the L1 domain takes the arming of the acquisition
+D12   An L1 reset during an acquisition, while the core      low       Both arm levels fall as soon as the acquisition      ``reset_each``: L1 reset 1 to 2.5 us
+      drains for longer than the L1 link takes to come up              stops (busy and not stopping), so no domain takes    after a START, next START 500 to 900
+      again (during the cell store clear, or in an L1                  an arming during the drain (no flop).                us later reads epoch 1 or 2
+      pass). The arm level is still high at the link-up, so
+      the L1 domain takes the arming of the acquisition
       that the reset ends and counts its 64-word epochs,
       where the block plan gives 512-word epochs until a
-      start. The next acquisition reads L1 epoch 21
-      instead of 3.
-D13   An L5 reset in the middle of an acquisition with L5    medium    Open. Cause, from an internal trace of the review's  not covered, open (the review's port-
-      evidence on 64-word captures. The L5 domain captures             case: the first capture after the reset begins at    level case)
-      again, but no later dwell of that acquisition runs               an even boundary, and a 64-word L5 capture ends
-      an L5 pass (CORE_CAPTURES 04000505, CORE_PASSES                  just after the next boundary, so the domain
-      0000000a), where only the dwell in progress should               captures every second boundary, each one after the
-      skip its L5 evidence.                                            dwell's odd L1 epoch. Below 512 words such a
-                                                                       capture of lag 1 is given back unread (E8), and the
-                                                                       rhythm holds to the end. A fix must let the L5
-                                                                       domain fall back onto the dwells' boundaries.
+      start. The next acquisition reads L1 epoch 6 or 7
+      instead of 1 or 2.
+D13   An L5 reset in the middle of an acquisition with L5    medium    The sequencer holds the L5 arm level low until the   ``reset_each``: L5 reset at three
+      evidence on 64-word captures. The first capture after            dwell releases ``u_l1_buf`` after an L5 reset        random moments in dwell 4 of 12 on
+      the reset begins one boundary after the dwell's L1               before that release, or after it gives back a        64-word captures, every later dwell
+      epoch, and a 64-word L5 capture keeps the buffer busy            capture at lag -1, or at lag 1 below 512 words.      runs its L5 pass; L5 reset while dwell
+      at the next boundary, so the domain captures every               That dwell skips its L5 evidence, and both domains   0 waits for its L1 capture
+      second boundary. Below 512 words each such capture is            start at the same boundary (1 flop).
+      given back at lag 1, so no later dwell runs an L5
+      pass, where only the dwell in progress should skip.
+D14   A STATUS read in the first frame after a ring reset    medium    The ring node's busy synchronizer is cleared by the  ``ring``: two STATUS reads from the
+      during an acquisition reads 0, so ``BUSY`` shows idle            core reset through its own ``reset_sync``, not by    first frame after four ring resets in
+      while the acquisition goes on. The ring reset cleared            the ring reset, so it holds the core's level         dwell 0, three with ``core_clk``
+      the ring node's copy of the core's busy level, which             through a ring reset (2 flops).                      running and one with it stopped
+      is valid only from the next sample.
+D15   A ring reset inside a ``core_clk`` stop, and an end    medium    At the late-seen clear the link restarts its end     ``ring``: ``core_clk`` stop requested
+      at one of the first two edges after the restart. The             and drop toggles with the events of the two edges    at each core cycle around the end of a
+      core's ring link sees the reset two edges after the              before it and of the clearing edge, instead of 0     one-pass acquisition, ring reset
+      restart and clears its end toggles then, after the               (10 flops).                                          inside the stop
+      end has flipped one, while the busy level falls with
+      it. ``STATUS`` then reads ``BUSY`` low with no
+      ``DONE``.
+D16   With the fix of D15 and ``core_clk`` running, an end   low       An end that arrives while the ring node shows idle   ``ring``: ring reset swept in steps of
+      made just after a ring reset reaches the core arrives            sets its status bit at once, without ``BUSY`` (no    one core cycle over the end of a
+      at the ring node once the link is up, after ``BUSY``             flop).                                               one-pass acquisition, ``STATUS`` read
+      has read low from the first frame. The node took it                                                                   in every frame after it
+      as the end of an acquisition that it showed busy, so
+      ``BUSY`` rose again for two status copies and then
+      fell with ``DONE``.
 ====  =====================================================  ========  ===================================================  ======================================
