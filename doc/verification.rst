@@ -219,6 +219,18 @@ ring            Reset values, ``ID``, the count, flag and waiting bit of ``L1_CA
                 framed by STATUS reads and must end as ``ABORTED`` or
                 ``ABORT_DROPPED``, never as ``DONE`` alone, and one written after a
                 read of ``BUSY`` low must be dropped. ``l5_clk`` stays stopped.
+                Then four ring resets in dwell 0 of an acquisition of three to five
+                dwells, the last with ``core_clk`` stopped. Each is followed by two
+                STATUS reads without a gap, the first one's header taken at the third
+                ``ring_clk`` edge after the release, and both must read ``BUSY``.
+                The acquisition must end with ``DONE`` after all its dwells.
+                Last, ``core_clk`` is stopped through its handshake around the natural
+                end of a one-pass acquisition, with a ring reset inside a stop of 4 to
+                12 us and STATUS read 30 ``ring_clk`` cycles after the release. Steps
+                of 12 core cycles from the ``l1_clk`` edge of the last sample find the
+                end, then every core cycle between the last stop that reads ``BUSY``
+                and the first that does not is tried. Each acquisition read as busy
+                must end with ``DONE`` after the restart.
 l5off           ``l5_clk`` stopped across boundary 1 while the L5 buffer is free (the         R5
                 next capture must start at boundary 2), stopped in the middle of a
                 capture (flagged), and stopped while a list dwell needs its capture

@@ -2121,6 +2121,8 @@ module karajo_tb;
     $display("ring: compaction %0d cycles, abort %0.0f ns after the last pass of dwell 2", length, abort_at - end_of_epoch);
 
     abort_sweep_at_end();
+    busy_in_first_frame();
+    ring_reset_in_stop_sweep();
   endtask
 
   // Sends a frame by hand once ring_clk has risen target times since a
@@ -2239,6 +2241,153 @@ module karajo_tb;
     ring_write(REG_CONTROL, CLEAR);
     resume(L5, random_gap(L5), 1'b1);
     $display("ring: BUSY read low %0d ring cycles after the capture, ABORT outcomes from -24 to +2: %s", low, outcomes);
+  endtask
+
+  // STATUS in the first frame after a ring reset in dwell 0, its header taken
+  // at the third ring_clk edge after the release, and a second read right
+  // behind it. BUSY must read set in both, with core_clk running and with it
+  // stopped. The core copies in STATUS may still read 0 in the first frame.
+  task automatic busy_in_first_frame();
+    logic [47:0] frame;
+    logic [47:0] reads [2];
+    logic [31:0] status;
+    string situation;
+    int dwells;
+    int origin;
+    dwells = $urandom_range(3, 5);
+    ring_write(REG_CONTROL, CLEAR);
+    configure(window_word(0, 64), 32'h0, test_word(127, -128, 0, 0, 0), capture_word(64, 0, dwells), l5_word(1'b0, 0));
+    halt(L5);
+    start_in_epoch(origin);
+    frame = make_frame(2'd0, NODE, REG_STATUS, 32'h0);
+    for (int k = 0; k < 4; k++) begin
+      situation = k < 3 ? "core_clk running" : "core_clk stopped";
+      #(real'($urandom_range(2000, 6000)));
+      if (k == 3) begin
+        halt(CORE);
+      end
+      ring_take();
+      pulse_reset(RING, RESET_MIN);
+      shadow_reset();
+      while (ring_live < 2) begin
+        @(negedge ring_clk);
+      end
+      for (int f = 0; f < 2; f++) begin
+        for (int b = 0; b < 6; b++) begin
+          ring_in = frame[8 * b +: 8];
+          ring_in_valid = 1'b1;
+          @(negedge ring_clk);
+        end
+      end
+      ring_in_valid = 1'b0;
+      ring_in = 8'h00;
+      ring_collect(reads[0]);
+      ring_collect(reads[1]);
+      ring_give();
+      for (int f = 0; f < 2; f++) begin
+        if (reads[f][15:0] !== {REG_STATUS, 2'd2, NODE}) begin
+          fail($sformatf("STATUS read %0d after a ring reset in dwell 0 came back as %012h", f + 1, reads[f]));
+        end
+        else if (!reads[f][16]) begin
+          fail($sformatf("STATUS in frame %0d after a ring reset in dwell 0, %s: reads %08h, expected BUSY",
+                         f + 1, situation, reads[f][47:16]));
+        end
+      end
+      if (k == 3) begin
+        resume(CORE, random_gap(CORE), 1'b1);
+      end
+    end
+    expect_reg(REG_STATUS, 32'h0000_FF7F, 32'h0000_0001, "STATUS after the ring resets in dwell 0");
+
+    // Dwell d replays epoch origin + 2d + 1, and core_clk stops while the
+    // core only waits for it.
+    for (int d = 0; d < dwells; d++) begin
+      idle_core_until((origin + 2 * d + 2) * epoch_len - 300);
+      wait_l1_sample((origin + 2 * d + 2) * epoch_len + 600);
+    end
+    wait_end($realtime + 400000.0, status);
+    if (status[6:0] != 7'h02 || status[15:8] != 8'(dwells)) begin
+      fail($sformatf("status %08h after ring resets in dwell 0, expected DONE after %0d dwells", status, dwells));
+    end
+    ring_write(REG_CONTROL, CLEAR);
+    resume(L5, random_gap(L5), 1'b1);
+    $display("ring: STATUS in the first two frames after a ring reset with core_clk stopped read %08h and %08h, %0d dwells ended with %08h",
+             reads[0][47:16], reads[1][47:16], dwells, status);
+  endtask
+
+  // core_clk stopped through its handshake around the natural end of a
+  // one-pass acquisition, with a ring reset inside the stop. An acquisition
+  // that STATUS shows in progress 30 ring cycles after the release must end
+  // with DONE once core_clk runs again. The stop request is placed a given
+  // number of core cycles after the l1_clk edge that takes the last sample,
+  // and running tells whether that STATUS read found BUSY set.
+  task automatic ring_reset_in_stop(input int cycle, output bit running);
+    logic [31:0] status;
+    logic [31:0] during;
+    realtime stopped;
+    real hold;
+    configure(window_word(0, 16), 32'h0, test_word(127, -128, 0, 0, 0), capture_word(64, 0, 1), l5_word(1'b0, 0));
+    latch_configuration();
+    short_acquisition();
+    repeat (cycle) @(posedge core_clk);
+    halt(CORE);
+    stopped = $realtime;
+    hold = real'($urandom_range(4000, 12000));
+
+    ring_take();
+    #(real'($urandom_range(500, 1500)));
+    pulse_reset(RING, RESET_MIN);
+    shadow_reset();
+    wait (ring_live >= 3);
+    repeat (27) @(posedge ring_clk);
+    ring_give();
+    reg_read(REG_STATUS, during);
+    if ($realtime < stopped + hold) begin
+      #(stopped + hold - $realtime);
+    end
+    resume(CORE, random_gap(CORE), 1'b1);
+    wait_idle(50000.0, status);
+    running = during[0];
+    if (running && status[6:0] != 7'h02) begin
+      fail($sformatf("core_clk stop requested %0d core cycles after the last sample, ring reset inside it: STATUS %08h in the stop, %08h at the end, expected DONE",
+                     cycle, during, status));
+    end
+    ring_write(REG_CONTROL, CLEAR);
+  endtask
+
+  // Steps of 12 core cycles find the end from a first guess, then every
+  // cycle between the last stop that found the acquisition running and the
+  // first that found it ended is tried. An end lost to the ring reset lies in
+  // the last few cycles of the running ones.
+  task automatic ring_reset_in_stop_sweep();
+    bit running;
+    bit first_running;
+    int cycle;
+    int low;
+    int high;
+    string outcomes;
+    halt(L5);
+    cycle = 860;
+    ring_reset_in_stop(cycle, first_running);
+    running = first_running;
+    for (int k = 0; k < 12 && running == first_running; k++) begin
+      cycle += first_running ? 12 : -12;
+      ring_reset_in_stop(cycle, running);
+    end
+    if (running == first_running) begin
+      fail($sformatf("bench: core_clk stops up to %0d core cycles after the last sample all found the acquisition %s",
+                     cycle, running ? "running" : "ended"));
+    end
+    low = first_running ? cycle - 12 : cycle;
+    high = first_running ? cycle : cycle + 12;
+    outcomes = "";
+    for (int c = low + 1; c < high; c++) begin
+      ring_reset_in_stop(c, running);
+      outcomes = {outcomes, running ? "R" : "-"};
+    end
+    resume(L5, random_gap(L5), 1'b1);
+    $display("ring: core_clk stops with a ring reset inside, requested %0d to %0d core cycles after the last sample: %s",
+             low + 1, high - 1, outcomes);
   endtask
 
   // L5 front end switched off and on
