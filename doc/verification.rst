@@ -231,6 +231,16 @@ ring            Reset values, ``ID``, the count, flag and waiting bit of ``L1_CA
                 end, then every core cycle between the last stop that reads ``BUSY``
                 and the first that does not is tried. Each acquisition read as busy
                 must end with ``DONE`` after the restart.
+                The same acquisition is then run with ``core_clk`` running and a ring
+                reset of 125 ns asserted a set number of core cycles after that
+                ``l1_clk`` edge. The end is found in steps of 12 core cycles, as above,
+                and every core cycle between the last reset that the end follows and
+                the first that it precedes is tried. STATUS is read in 12 frames back
+                to back, the first header taken at the third ``ring_clk`` edge after
+                the release. Once a read finds ``BUSY`` low, no later read may find it
+                set, and a last read with ``BUSY`` low may show ``DONE`` but no other
+                status bit. An acquisition still busy at the last read must end with
+                ``DONE``.
 l5off           ``l5_clk`` stopped across boundary 1 while the L5 buffer is free (the         R5
                 next capture must start at boundary 2), stopped in the middle of a
                 capture (flagged), and stopped while a list dwell needs its capture

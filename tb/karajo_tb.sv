@@ -2123,6 +2123,7 @@ module karajo_tb;
     abort_sweep_at_end();
     busy_in_first_frame();
     ring_reset_in_stop_sweep();
+    ring_reset_near_end_sweep();
   endtask
 
   // Sends a frame by hand once ring_clk has risen target times since a
@@ -2388,6 +2389,122 @@ module karajo_tb;
     resume(L5, random_gap(L5), 1'b1);
     $display("ring: core_clk stops with a ring reset inside, requested %0d to %0d core cycles after the last sample: %s",
              low + 1, high - 1, outcomes);
+  endtask
+
+  // Ring reset with core_clk running, asserted a given number of core cycles
+  // after the l1_clk edge that takes the last sample of a one-pass
+  // acquisition. STATUS is read in every frame from the first one after the
+  // release, so that the link to the core comes up and two status copies
+  // pass inside the reads. Once a read finds BUSY low, no later read may find
+  // it set, and an acquisition read as ended may show DONE and no other
+  // status bit. late tells whether the end came after the reset.
+  localparam int END_READS = 12;
+
+  task automatic ring_reset_near_end(input int cycle, output bit late);
+    logic [47:0] frame;
+    logic [47:0] reads [END_READS];
+    logic [31:0] last;
+    logic [31:0] status;
+    string busy;
+    bit fell;
+    bit rose;
+    configure(window_word(0, 16), 32'h0, test_word(127, -128, 0, 0, 0), capture_word(64, 0, 1), l5_word(1'b0, 0));
+    latch_configuration();
+    short_acquisition();
+    fork
+      ring_take();
+      repeat (cycle) @(posedge core_clk);
+    join
+    #1;
+    set_reset(RING, 1'b0);
+    #(RESET_MIN);
+    set_reset(RING, 1'b1);
+    shadow_reset();
+
+    // Header of the first frame at the third ring_clk edge after the release
+    frame = make_frame(2'd0, NODE, REG_STATUS, 32'h0);
+    while (ring_live < 2) begin
+      @(negedge ring_clk);
+    end
+    for (int f = 0; f < END_READS; f++) begin
+      for (int b = 0; b < 6; b++) begin
+        ring_in = frame[8 * b +: 8];
+        ring_in_valid = 1'b1;
+        @(negedge ring_clk);
+      end
+    end
+    ring_in_valid = 1'b0;
+    ring_in = 8'h00;
+    foreach (reads[f]) begin
+      ring_collect(reads[f]);
+    end
+    ring_give();
+
+    busy = "";
+    fell = 1'b0;
+    rose = 1'b0;
+    foreach (reads[f]) begin
+      if (reads[f][15:0] !== {REG_STATUS, 2'd2, NODE}) begin
+        fail($sformatf("STATUS read %0d after a ring reset %0d core cycles after the last sample came back as %012h",
+                       f + 1, cycle, reads[f]));
+      end
+      busy = {busy, reads[f][16] ? "1" : "0"};
+      if (fell && reads[f][16]) begin
+        rose = 1'b1;
+      end
+      if (!reads[f][16]) begin
+        fell = 1'b1;
+      end
+    end
+    last = reads[END_READS - 1][47:16];
+    $display("ring: ring reset %0d core cycles after the last sample, BUSY in frames 1 to %0d %s, STATUS %08h at the last read",
+             cycle, END_READS, busy, last);
+    if (rose) begin
+      fail($sformatf("ring reset %0d core cycles after the last sample: BUSY rises again after reading low, frames 1 to %0d read %s",
+                     cycle, END_READS, busy));
+    end
+    if (!last[0] && last[6:2] != 5'h0) begin
+      fail($sformatf("ring reset %0d core cycles after the last sample: STATUS %08h at the last read, expected DONE or no status bit",
+                     cycle, last));
+    end
+    late = last[0] || last[1];
+
+    // An acquisition still running at the last read must end with DONE
+    wait_idle(50000.0, status);
+    if (last[0] && status[6:0] != 7'h02) begin
+      fail($sformatf("ring reset %0d core cycles after the last sample: status %08h at the end, expected DONE",
+                     cycle, status));
+    end
+    ring_write(REG_CONTROL, CLEAR);
+  endtask
+
+  // Steps of 12 core cycles find the end as ring_reset_in_stop_sweep does,
+  // then every cycle between the last reset that the end followed and the
+  // first that it preceded is tried.
+  task automatic ring_reset_near_end_sweep();
+    bit late;
+    bit first_late;
+    int cycle;
+    int low;
+    int high;
+    halt(L5);
+    cycle = 880;
+    ring_reset_near_end(cycle, first_late);
+    late = first_late;
+    for (int k = 0; k < 12 && late == first_late; k++) begin
+      cycle += first_late ? 12 : -12;
+      ring_reset_near_end(cycle, late);
+    end
+    if (late == first_late) begin
+      fail($sformatf("bench: ring resets up to %0d core cycles after the last sample all came %s the end",
+                     cycle, late ? "before" : "after"));
+    end
+    low = first_late ? cycle - 12 : cycle;
+    high = first_late ? cycle : cycle + 12;
+    for (int c = low + 1; c < high; c++) begin
+      ring_reset_near_end(c, late);
+    end
+    resume(L5, random_gap(L5), 1'b1);
   endtask
 
   // L5 front end switched off and on
