@@ -3526,36 +3526,14 @@ module karajo_tb;
     wait_idle(50000.0, status);
     expect_reg(REG_STATUS, 32'h0000_007F, 32'h0000_0004, "abort of the start that puts the L1 epochs on the grid");
 
-    // L5 reset in epoch 6, while armed with u_l5_buf0..2 free. The count
-    // synchronizers refill with a count other than the cleared one, which is
-    // no boundary, so the first capture starts at boundary 7.
-    ring_write(REG_CONTROL, CLEAR);
-    configure(window_word(200, 25), 32'h0, test_word(127, -128, 1, 0, 0), capture_word(64, 1, 1), l5_word(1'b1, 0));
-    idle_core_until(6 * epoch_len + 100);
-    wait_l1_sample(6 * epoch_len + 200);
-    start_acquisition();
-    poll_resume();
-    wait_l1_sample(6 * epoch_len + 600);
-    poll_pause();
-    pulse_reset(L5, RESET_MIN);
-    poll_resume();
-    wait_l1_sample(6 * epoch_len + 700);
-    idle_core_until(8 * epoch_len - 300);
-    finish_acquisition(1.0e6);
-    if (l5_starts.size() == 0) begin
-      fail("no L5 capture after an L5 reset in epoch 6");
-    end
-    else begin
-      if (boundary_of(l5_starts[0]) != 7) begin
-        fail($sformatf("first L5 capture after an L5 reset in epoch 6 starts at sample %0d, boundary %0d, expected boundary 7",
-                       l5_starts[0], boundary_of(l5_starts[0])));
-      end
-      $display("reset_each: first L5 capture after the L5 reset in epoch 6 from sample %0d, boundary %0d", l5_starts[0],
-               boundary_of(l5_starts[0]));
-    end
+    // L5 reset in epoch 6 before dwell 0 has its L1 capture, then an L5
+    // reset in dwell 1 of the next acquisition after its L1 pass
+    l5_reset_before_release();
+    l5_reset_in_l5_wait();
 
     // L1 reset while armed with u_l5_buf0..2 free. The L1 count clears at
     // once, and an L5 capture that follows must still start at a boundary.
+    reg_write(REG_CAPTURE, capture_word(64, 1, 1));
     ring_write(REG_CONTROL, CLEAR);
     start_acquisition();
     poll_resume();
@@ -3681,6 +3659,156 @@ module karajo_tb;
     end
     $display("reset_each: L5 reset %0.1f us into dwell 4 (dwell %0d), L5_START_DELAY %0d, core captures %08h, passes %08h",
              after / 1000.0, dwell, delay, value, passes);
+  endtask
+
+  // L5 reset in epoch 6, while dwell 0 of a two-dwell acquisition waits for
+  // its L1 capture of epoch 7 and u_l5_buf0..2 are free. The L5 domain must
+  // stay unarmed until dwell 0 releases u_l1_buf, so that its first capture
+  // is that of dwell 1's L1 epoch, and dwell 1 must pair it.
+  task automatic l5_reset_before_release();
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [31:0] passes;
+    realtime deadline;
+    int first_epoch;
+    int next_epoch;
+    int released;
+    ring_write(REG_CONTROL, CLEAR);
+    configure(window_word(200, 25), 32'h0, test_word(127, -128, 1, 0, 0), capture_word(64, 1, 2), l5_word(1'b1, 0));
+    idle_core_until(6 * epoch_len + 100);
+    wait_l1_sample(6 * epoch_len + 200);
+    start_acquisition();
+    first_epoch = l1_index / epoch_len + 1;
+    poll_resume();
+    wait_l1_sample(6 * epoch_len + 600);
+    poll_pause();
+    pulse_reset(L5, RESET_MIN);
+    poll_resume();
+    wait_l1_sample(6 * epoch_len + 700);
+    idle_core_until(8 * epoch_len - 300);
+
+    // u_l1_buf is released once the L1 pass has read the capture
+    wait_l1_sample((first_epoch + 1) * epoch_len + 20);
+    poll_pause();
+    deadline = $realtime + 20000.0;
+    reg_read(REG_CORE_L1_READ, value);
+    while ((value[31:16] != 16'(first_epoch) || value[9:0] != cap_words[9:0]) && $realtime < deadline) begin
+      reg_read(REG_CORE_L1_READ, value);
+    end
+    released = l5_index;
+    if (value[31:16] != 16'(first_epoch)) begin
+      fail($sformatf("bench: dwell 0 read no L1 capture of epoch %0d, CORE_L1_READ %08h", first_epoch, value));
+    end
+    poll_resume();
+    #(5000.0);
+    idle_core_until((first_epoch + 3) * epoch_len - 300);
+    finish_acquisition(1.0e6);
+
+    reg_read(REG_STATUS, status);
+    reg_read(REG_CORE_CAPTURES, value);
+    reg_read(REG_CORE_PASSES, passes);
+    next_epoch = core_l1_epochs[$];
+    if (next_epoch <= first_epoch) begin
+      fail($sformatf("bench: no L1 pass of dwell 1 seen after the L5 reset in epoch 6, last L1 epoch read %0d",
+                     next_epoch));
+    end
+    if (l5_starts.size() == 0) begin
+      fail("no L5 capture after an L5 reset in epoch 6");
+    end
+    else begin
+      foreach (l5_starts[k]) begin
+        if (l5_starts[k] < released) begin
+          fail($sformatf("L5 capture from sample %0d (boundary %0d) began before dwell 0 released u_l1_buf at sample %0d",
+                         l5_starts[k], boundary_of(l5_starts[k]), released));
+        end
+      end
+      if (boundary_of(l5_starts[0]) != next_epoch) begin
+        fail($sformatf("first L5 capture after an L5 reset in epoch 6 starts at sample %0d, boundary %0d, expected boundary %0d of dwell 1",
+                       l5_starts[0], boundary_of(l5_starts[0]), next_epoch));
+      end
+      else if (!l5_replay_epoch.exists(l5_starts[0]) || l5_replay_epoch[l5_starts[0]] != next_epoch) begin
+        fail($sformatf("dwell 1 of L1 epoch %0d did not replay the L5 capture of its boundary (sample %0d)", next_epoch,
+                       l5_starts[0]));
+      end
+    end
+    if (status[6:0] != 7'b000_0010 || status[15:8] != 8'd2 || passes[31:16] != 1 || value[31:24] != 0) begin
+      fail($sformatf("L5 reset in epoch 6: status %08h, %0d L5 passes and %0d skips, expected DONE after 2 dwells, one L5 pass and no skip",
+                     status, passes[31:16], value[31:24]));
+    end
+    if (l5_starts.size() > 0) begin
+      $display("reset_each: L5 reset in epoch 6, u_l1_buf released at L5 sample %0d, first L5 capture from sample %0d, boundary %0d, dwell 1 of L1 epoch %0d, core captures %08h, passes %08h",
+               released, l5_starts[0], boundary_of(l5_starts[0]), next_epoch, value, passes);
+    end
+  endtask
+
+  // L5 reset while dwell 1 of a three-dwell acquisition waits for its L5
+  // capture after its L1 pass. The domain stays armed, and the reset drops the
+  // capture in progress, so u_l5_buf0..2 are free. The count synchronizers
+  // refill with a code other than the cleared one, which is no boundary, so
+  // the first capture must start at the next step of the L1 epoch, and dwell 2
+  // must pair it. L5_START_DELAY 200 holds the L5 capture of dwell 1 about
+  // 10 us past its L1 capture, which leaves room for the reset.
+  task automatic l5_reset_in_l5_wait();
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [31:0] passes;
+    realtime deadline;
+    int origin;
+    int reset_epoch;
+    ring_write(REG_CONTROL, CLEAR);
+    configure(window_word(200, 25), 32'h0, test_word(127, -128, 1, 0, 0), capture_word(64, 200, 3),
+              l5_word(1'b1, 0));
+    start_in_epoch(origin);
+    poll_resume();
+    idle_core_until((origin + 2) * epoch_len - 300);
+    wait_l1_sample((origin + 2) * epoch_len + 500);
+    idle_core_until((origin + 4) * epoch_len - 300);
+
+    // Reset once the L1 pass of dwell 1 has read its capture
+    wait_l1_sample((origin + 4) * epoch_len + 20);
+    poll_pause();
+    deadline = $realtime + 8000.0;
+    reg_read(REG_CORE_L1_READ, value);
+    while ((value[31:16] != 16'(origin + 3) || value[9:0] != cap_words[9:0]) && $realtime < deadline) begin
+      reg_read(REG_CORE_L1_READ, value);
+    end
+    if (value[31:16] != 16'(origin + 3)) begin
+      fail($sformatf("bench: dwell 1 read no L1 capture of epoch %0d, CORE_L1_READ %08h", origin + 3, value));
+    end
+    reset_epoch = l1_index / epoch_len;
+    pulse_reset(L5, RESET_MIN);
+
+    // CORE_L5_READ still shows the pass of the last acquisition
+    l5_last_count = -1;
+    polling = 1'b1;
+    wait_l1_sample((origin + 4) * epoch_len + 500);
+    idle_core_until((origin + 6) * epoch_len - 300);
+    finish_acquisition(1.0e6);
+
+    reg_read(REG_STATUS, status);
+    reg_read(REG_CORE_CAPTURES, value);
+    reg_read(REG_CORE_PASSES, passes);
+    if (l5_starts.size() == 0) begin
+      fail($sformatf("no L5 capture after an L5 reset in epoch %0d, in the L5 wait of dwell 1", reset_epoch));
+    end
+    else begin
+      if (boundary_of(l5_starts[0]) != reset_epoch + 1) begin
+        fail($sformatf("first L5 capture after an L5 reset in epoch %0d starts at sample %0d, boundary %0d, expected boundary %0d",
+                       reset_epoch, l5_starts[0], boundary_of(l5_starts[0]), reset_epoch + 1));
+      end
+      else if (!l5_replay_epoch.exists(l5_starts[0]) || l5_replay_epoch[l5_starts[0]] != reset_epoch + 1) begin
+        fail($sformatf("dwell 2 did not replay the L5 capture of boundary %0d (sample %0d) beside its L1 epoch",
+                       reset_epoch + 1, l5_starts[0]));
+      end
+    end
+    if (status[6:0] != 7'b000_0010 || status[15:8] != 8'd3 || passes[31:16] != 1 || value[31:24] != 1) begin
+      fail($sformatf("L5 reset in the L5 wait of dwell 1: status %08h, %0d L5 passes and %0d skips, expected DONE after 3 dwells, one L5 pass and one skip",
+                     status, passes[31:16], value[31:24]));
+    end
+    if (l5_starts.size() > 0) begin
+      $display("reset_each: L5 reset in epoch %0d, in the L5 wait of dwell 1, first L5 capture from sample %0d, boundary %0d, core captures %08h, passes %08h",
+               reset_epoch, l5_starts[0], boundary_of(l5_starts[0]), value, passes);
+    end
   endtask
 
   // Fault D12 of the design review. An L1 reset the given time after a START,
