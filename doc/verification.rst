@@ -162,6 +162,14 @@ reset_each      Each reset alone at 125 ns: L5 reset in the capture a list dwell
                 epochs: the pass in flight must read its capture whole
                 (``CORE_L1_READ``, ``CORE_L1_CHECKSUM``) and ``L1_CAPTURE`` must
                 stay at 0.
+                Then an L5 reset in L1 epoch 6, while dwell 0 of a two-dwell acquisition      P3, D13
+                waits for its L1 capture of epoch 7. No L5 capture may start before the L1
+                pass of dwell 0 has read epoch 7 (``CORE_L1_READ``), and the first one must
+                be that of dwell 1's boundary 9, which dwell 1 replays (one L5 pass, no
+                skip). Then an L5 reset in a three-dwell acquisition with ``L5_START_DELAY``
+                200, after the L1 pass of dwell 1 and before its L5 capture completes. The
+                dwell skips, and the first L5 capture must start at the next boundary and
+                be replayed by dwell 2.
                 Then three acquisitions of twelve dwells on 64-word captures, one L1 and one  D13
                 L5 pass a dwell, ``ACCEPT_TH`` 127 and ``DISMISS_TH`` -128, with an L5 reset
                 at a random moment 0 to 100, 100 to 200 and 200 to 250 us after dwell 4
@@ -353,10 +361,11 @@ P2    ``l5off``       ``L5_START_DELAY`` 200. ``l5_clk`` stops      The capture 
                       for 10 us, 60 samples after the boundary      read whole by one L5 pass and counted in
                       sample of the L5 capture that dwell 1         ``CORE_CAPTURES[23:16]``.
                       replays.
-P3    ``reset_each``  An L5 reset of 125 ns in L1 epoch 6, 24 us    The first L5 capture after the L5 reset
-                      after a START, while the acquisition is       starts at boundary 7. After the L1 reset
-                      armed and the L5 buffers are free. Then an    every L5 capture must still start at a
-                      L1 reset 20 us after a START.                 boundary.
+P3    ``reset_each``  An L5 reset of 125 ns while dwell 1 waits     The first L5 capture after the L5 reset
+                      for its L5 capture after its L1 pass, so      starts at the next boundary, and dwell 2
+                      that the L5 domain stays armed and the        replays it. After the L1 reset every L5
+                      reset frees the L5 buffers. Then an L1        capture must still start at a boundary.
+                      reset 20 us after a START.
 P4    ``l5off``       ``core_clk`` stops while dwell 1 waits for    The dwell runs no L5 pass and skips its L5
                       its L1 capture of epoch E, and ``l5_clk``     evidence once (``CORE_PASSES[31:16]`` is 0,
                       stops from before boundary E to after         ``CORE_CAPTURES[31:24]`` is 1). The pairing
