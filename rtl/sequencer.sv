@@ -155,6 +155,8 @@ module sequencer
   logic [23:0] l5_lag;
   logic        l5_next;
   logic        l5_previous;
+  logic        l5_short;
+  logic        l5_keep;
   logic        l5_fits;
   logic        l5_newer;
   logic        l5_wanted;
@@ -244,17 +246,20 @@ module sequencer
   // chips. While the dwell can still take L5 evidence, an older capture or one
   // of E+1 that does not pair is given back unread, and a newer one makes the
   // dwell skip but stays for a later dwell. After that, a capture of boundary E
-  // or older is given back too, and one of E+1 stays until the next dwell takes its
-  // L1 capture, which is of epoch E+1 when l1_clk stopped just before that epoch.
+  // or older is given back too. Below 512 words one of E+1 stays until the next
+  // dwell takes its L1 capture, which is of epoch E+1 when l1_clk stopped just
+  // before that epoch. At 512 words the next capture pairs at lag 1 anyway.
   // The lag is exact while a capture waits less than 2^23 epochs.
+  assign l5_short     = cfg.cap_words != 10'd512;
   assign l5_lag       = l5_boundary - dwell_boundary;
   assign l5_next      = l5_lag == 24'd1;
+  assign l5_keep      = l5_next && l5_short;
   assign l5_previous  = l5_lag == 24'hffffff;
-  assign l5_fits      = l5_lag == 24'd0 || (l5_next && cfg.cap_words == 10'd512);
+  assign l5_fits      = l5_lag == 24'd0 || (l5_next && !l5_short);
   assign l5_newer     = !l5_lag[23] && l5_lag[23:1] != 23'd0;
   assign l5_wanted    = state == S_L1 || state == S_WAIT_L5;
   assign l5_stale     = busy && l5_full && !l5_gone && !l5_release && !l5_owned && l5_current
-                     && (l5_wanted ? !l5_fits && !l5_newer : !l5_newer && !l5_next);
+                     && (l5_wanted ? !l5_fits && !l5_newer : !l5_newer && !l5_keep);
   assign l5_held      = busy && l5_full && !l5_gone && !l5_release && !l5_owned && l5_current
                      && l5_newer;
   // The L5 domain in reset, or never out of it because l5_clk has not run, raises no
@@ -331,7 +336,7 @@ module sequencer
 
   // after the L1 passes of a list dwell
   assign to_l5   = arm_l5 && select_count != 6'd0 && !l5_skip;
-  assign l5_drop = state == S_L1 && phase_complete && !to_l5 && !l5_newer && !l5_next;
+  assign l5_drop = state == S_L1 && phase_complete && !to_l5 && !l5_newer && !l5_keep;
 
   assign dwell_next = (dwell == 8'd255) ? dwell : dwell + 8'd1;
 
@@ -401,14 +406,15 @@ module sequencer
         l5_gone <= 1'b0;
       end
 
-      // An L5 reset before the dwell gives u_l1_buf back, or a capture given back one
-      // epoch off the dwell's own, leaves the L5 domain a boundary out of step with
-      // the L1 captures. Its arm level then stays low until the next u_l1_buf release,
-      // so that both domains start at the boundary of the next dwell.
+      // Below 512 words, an L5 reset before the dwell gives u_l1_buf back, or a
+      // capture given back one epoch off the dwell's own, leaves the L5 domain a
+      // boundary out of step with the L1 captures, and a capture of lag 1 does not
+      // pair. Its arm level then stays low until the next u_l1_buf release, so that
+      // both domains start at the boundary of the next dwell.
       if (!busy || l1_free_now) begin
         l5_rejoin <= 1'b0;
-      end else if ((l5_lost && (state == S_SETUP || state == S_WAIT_L1 || l1_owned))
-                   || (l5_stale && (l5_next || l5_previous))) begin
+      end else if (l5_short && ((l5_lost && (state == S_SETUP || state == S_WAIT_L1 || l1_owned))
+                                || (l5_stale && (l5_next || l5_previous)))) begin
         l5_rejoin <= 1'b1;
       end
 
