@@ -266,12 +266,12 @@ D6    START, ABORT and START inside one stop of a capture    low       Each STAR
       its ``CAP_WORDS`` and a capture in progress.                     never match an older arming. A START that meets a    ``CAP_WORDS``
                                                                        stopped capture clock waits in the link (3 flops a
                                                                        domain).
-D7    After ``l1_clk`` stops right after the capture of      low       Once a dwell can no longer take L5 evidence, a       ``l5off``: ``l1_clk`` stop request
-      epoch E, the next dwell can take epoch E+1. An L5                capture of lag 1 stays until the next dwell takes    held from the last word of epoch E,
-      capture of boundary E+1 that completes before that               its L1 capture, which pairs it at lag 0 or gives it  then a 30 us stop that lets the L5
-      dwell takes its L1 capture is given back by the rule             back at lag -1 (no flop).                            capture of E+1 complete first
-      of dwell E, though the next dwell could pair it at
-      lag 0.
+D7    After ``l1_clk`` stops right after the capture of      low       Below 512 words, once a dwell can no longer take L5  ``l5off``: ``l1_clk`` stop request
+      epoch E, the next dwell can take epoch E+1. An L5                evidence, a capture of lag 1 stays until the next    held from the last word of epoch E,
+      capture of boundary E+1 that completes before that               dwell takes its L1 capture, which pairs it at lag 0  then a 30 us stop that lets the L5
+      dwell takes its L1 capture is given back by the rule             or gives it back at lag -1 (no flop). At 512 words   capture of E+1 complete first
+      of dwell E, though the next dwell could pair it at               the next capture pairs at lag 1, so it is released
+      lag 0.                                                           as before.
 D8    A core reset and one START inside one stop of a        high      The acknowledged arming of D6. A core reset clears   ``stale``: core reset and START with
       capture clock keep the old arming. The reset sets                the core's generation, and the link sends the next   another ``CAP_WORDS`` inside one
       the core's arm generation back to 0, and when the                arming only once it sees that generation returned,   ``l1_clk`` stop and inside one
@@ -314,14 +314,16 @@ D12   An L1 reset during an acquisition, while the core      low       Both arm 
       where the block plan gives 512-word epochs until a
       start. The next acquisition reads L1 epoch 6 or 7
       instead of 1 or 2.
-D13   An L5 reset in the middle of an acquisition with L5    medium    The sequencer holds the L5 arm level low until the   ``reset_each``: L5 reset at three
-      evidence on 64-word captures. The first capture after            dwell releases ``u_l1_buf`` after an L5 reset        random moments in dwell 4 of 12 on
-      the reset begins one boundary after the dwell's L1               before that release, or after it gives back a        64-word captures, every later dwell
-      epoch, and a 64-word L5 capture keeps the buffer busy            capture at lag -1, or at lag 1 below 512 words.      runs its L5 pass; L5 reset while dwell
-      at the next boundary, so the domain captures every               That dwell skips its L5 evidence, and both domains   0 waits for its L1 capture
-      second boundary. Below 512 words each such capture is            start at the same boundary (1 flop).
-      given back at lag 1, so no later dwell runs an L5
-      pass, where only the dwell in progress should skip.
+D13   An L5 reset in the middle of an acquisition with L5    medium    Below 512 words, after an L5 reset before the dwell  ``reset_each``: L5 reset at three
+      evidence on 64-word captures. The first capture after            has released ``u_l1_buf``, or after a capture is     random moments in dwell 4 of 12 on
+      the reset begins one boundary after the dwell's L1               given back at lag -1 or lag 1, the sequencer holds   64-word captures, every later dwell
+      epoch, and a 64-word L5 capture keeps the buffer busy            the L5 arm level low until the next release of       runs its L5 pass; L5 reset while dwell
+      at the next boundary, so the domain captures every               ``u_l1_buf``. Every dwell that has not released it   0 waits for its L1 capture, no L5
+      second boundary. Below 512 words each such capture is            by then skips its L5 evidence, and both domains      capture before the release
+      given back at lag 1, so no later dwell runs an L5                start at the same boundary (1 flop). An L5 reset
+      pass, where only the dwell in progress should skip.              before the L1 capture has begun is held in the same
+                                                                       way, so the P3 case of ``reset_each`` moved to the
+                                                                       L5 wait of a dwell.
 D14   A STATUS read in the first frame after a ring reset    medium    The ring node's busy synchronizer is cleared by the  ``ring``: two STATUS reads from the
       during an acquisition reads 0, so ``BUSY`` shows idle            core reset through its own ``reset_sync``, not by    first frame after four ring resets in
       while the acquisition goes on. The ring reset cleared            the ring reset, so it holds the core's level         dwell 0, three with ``core_clk``

@@ -122,9 +122,10 @@ lag                while the dwell can take L5 evidence      after that
 =================  ========================================  ======================
 below 0 (older)    released unread                           released unread
 0                  replayed by the dwell                     released unread
-1                  replayed by the dwell at 512 words;       kept until the next
-                   below 512 words released unread, and      dwell takes its L1
-                   the dwell skips its L5 evidence           capture
+1                  replayed by the dwell at 512 words;       released unread at 512
+                   below 512 words released unread, and      words; below, kept
+                   the dwell skips its L5 evidence           until the next dwell
+                                                             takes its L1 capture
 2 or more (newer)  kept, and the dwell skips its L5          kept for a later dwell
                    evidence
 =================  ========================================  ======================
@@ -136,14 +137,15 @@ Cycles in which ``core_clk`` is stopped do not count. While ``l5_clk`` runs, a
 capture of boundary ``E`` or ``E+1`` that began is complete within that time,
 except a capture of ``E+1`` when ``l1_clk`` stopped between the last sample of
 epoch ``E`` and the first of ``E+1``, which can complete after the limit and
-is then kept until the next dwell takes its L1 capture. That dwell replays it
-when its L1 capture is epoch ``E+1``.
+is then released unread at 512 words, where the next capture pairs at lag 1.
+Below 512 words it is kept until the next dwell takes its L1 capture, which
+replays it when its L1 capture is epoch ``E+1``.
 
-A capture released at lag -1, or at lag 1 below 512 words, shows that the L5
+Below 512 words, a capture released at lag -1 or lag 1 shows that the L5
 domain captures one boundary out of step with the L1 domain. The core then
-holds the L5 arm level low until the dwell in progress releases ``u_l1_buf``,
-so that both domains take the next free boundary together, and that dwell skips
-its L5 evidence.
+holds the L5 arm level low until the next release of ``u_l1_buf``, so that both
+domains take the next free boundary together, and every dwell that has not
+released ``u_l1_buf`` by then skips its L5 evidence.
 
 Every later dwell has an L1 epoch at least one above the one before, and two
 above unless ``l1_clk`` stopped before the next epoch began, so a kept capture is
@@ -447,9 +449,10 @@ reset              effect
                    runs no further L5 pass; the core keeps the L5 buffers until
                    that pass ends, so the L5 domain writes none of them
                    meanwhile; the dwell counts in ``CORE_CAPTURES[31:24]`` if any
-                   of its L5 passes was left out; a reset before the current
-                   dwell has released ``u_l1_buf`` keeps the L5 domain unarmed
-                   until that release, so that its next capture begins at the
+                   of its L5 passes was left out; below 512 words, a reset
+                   before the current dwell has released ``u_l1_buf`` keeps the
+                   L5 domain unarmed until that release, so that its next
+                   capture begins at the
                    boundary of the next L1 capture and every later dwell pairs
                    its captures as before the reset
 ``ring_rst_n``     clears the ring node, the configuration and the sticky status

@@ -568,10 +568,11 @@ can use. A dwell that finds one while it waits skips its L5 evidence, and the
 capture stays for a later dwell, which may pair it. A dwell that finds an older
 capture while it waits skips as well, because boundary ``E+1`` has then passed
 with the buffer in use. Once the dwell can no longer take L5 evidence, a
-capture of lag 0 or less is given back unread. One of lag 1 stays until the
-next dwell takes its L1 capture, which is of epoch ``E+1`` when ``l1_clk``
-stopped before that epoch began and of ``E+2`` or later otherwise, so that
-dwell pairs it or gives it back. A newer one stays. The interface specification
+capture of lag 0 or less is given back unread, and so is one of lag 1 at 512
+words, since the next capture pairs at lag 1 there. Below 512 words one of lag
+1 stays until the next dwell takes its L1 capture, which is of epoch ``E+1``
+when ``l1_clk`` stopped before that epoch began and of ``E+2`` or later
+otherwise, so that dwell pairs it or gives it back. A newer one stays. The interface specification
 gives the outcomes as a table (Samples, Pairing of L1 and L5 captures).
 
 A dwell waits for a capture that pairs no longer than such a capture can take.
@@ -588,7 +589,8 @@ without a capture, the next capture is that of ``E+2``, which a stop of
 ``l1_clk`` can put off for any time, so without the limit the last dwell and
 ``BUSY`` would stay up for as long as the stop. For the same reason the dwell
 does not wait for step ``E+1`` when ``l1_clk`` stopped just before it, and a
-capture of ``E+1`` that completes after the limit stays for the next dwell.
+capture of ``E+1`` that completes after the limit stays for the next dwell
+below 512 words.
 While ``l5_clk`` is stopped the dwell skips at once, as above.
 
 The L5 domain can fall one boundary out of step with the L1 captures, for
@@ -597,11 +599,13 @@ next capture then begins one epoch after the next L1 capture. With 64-word
 captures an L5 capture lasts a whole epoch and keeps the buffer busy at the
 next boundary, so the domain would take every second boundary, always the one
 after each dwell's L1 epoch, to the end of the acquisition. Each such capture
-is given back at lag 1 below 512 words, or at lag -1 after the dwell. When the
-sequencer gives a capture back at one of these lags, or sees an L5 reset before
-the dwell has released ``u_l1_buf``, it holds the L5 arm level low until that
-release, and the dwell skips its L5 evidence. Both domains then begin their
-next captures at the same free boundary, and later dwells pair as before.
+is given back at lag 1 below 512 words, or at lag -1 after the dwell. Below
+512 words, when the sequencer gives a capture back at one of these lags, or
+sees an L5 reset before the dwell has released ``u_l1_buf``, it holds the L5
+arm level low until the next release of ``u_l1_buf``, and every dwell that has
+not released it by then skips its L5 evidence. Both domains then begin their
+next captures at the same free boundary, and later dwells pair as before. At
+512 words a capture of lag 1 pairs, so the block keeps no such hold there.
 
 A kept capture cannot hold the L5 buffer for good. Each dwell takes an L1
 capture at least one epoch after the one before, and two unless ``l1_clk``
@@ -660,9 +664,9 @@ Each dwell then
    capture (or skips, see above), runs the L5 passes and releases the L5
    buffers,
 4. in a dwell without L5 passes, releases a complete L5 capture unread at the
-   end of its L1 passes unless it is of the next boundary or newer, and a
-   capture of its own boundary or an older one when it completes later, so
-   that L5 evidence never uses a stale millisecond,
+   end of its L1 passes unless it is newer or, below 512 words, of the next
+   boundary, and likewise a capture that completes later, so that L5 evidence
+   never uses a stale millisecond,
 5. compacts the list, or after a full-window dwell decides whether the list is
    complete,
 6. ends the acquisition when the list is empty or ``MAX_DWELLS`` is reached.
