@@ -2871,6 +2871,75 @@ module karajo_tb;
              ($realtime - started) / 1000.0, replayed, captured, value, passes);
   endtask
 
+  // A 20 us stop of l5_clk while list dwell 2 (L1 epoch E) waits for the L5
+  // capture of boundary E+1. On 512-word captures, eleven L5 passes of dwell 1
+  // hold the buffer at boundary E, so the dwells run one boundary behind. Dwell
+  // 2 skips, and its flagged capture of E+1 completes after the dwell, at lag
+  // 1, so it must be given back then. The buffer is still busy at E+2, and
+  // dwell 3 (L1 epoch E+2) must pair the capture of E+3 and run its L5 passes.
+  task automatic l5_stop_in_late_wait();
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [31:0] passes;
+    logic [31:0] waiting;
+    int origin;
+    int epoch;
+    int first;
+    realtime started;
+    release_resets();
+    started = $realtime;
+    poll_interval = 20000.0;
+    configure(window_word(300, 200), 32'h0, test_word(127, -128, 11, 0, 0), capture_word(512, 2, 4),
+              l5_word(1'b1, 0));
+    start_in_epoch(origin);
+    poll_resume();
+    epoch = origin + 5;
+
+    // Idle core until the captures of dwells 0 and 1
+    idle_core_until((origin + 2) * epoch_len - 300);
+    wait_l1_sample((origin + 2) * epoch_len + 6000);
+    idle_core_until((origin + 4) * epoch_len - 300);
+
+    // Idle again once dwell 1 has run its L5 passes
+    wait_l1_sample((origin + 5) * epoch_len + 3000);
+    reg_read(REG_CORE_PASSES, passes);
+    while (passes[31:16] < 11 && l1_index < (origin + 6) * epoch_len - 2000) begin
+      #(5000.0);
+      reg_read(REG_CORE_PASSES, passes);
+    end
+    idle_core_until((origin + 6) * epoch_len - 300);
+
+    // Stop in dwell 2's wait, after its L1 passes
+    wait_l1_sample((epoch + 1) * epoch_len + 5000);
+    reg_read(REG_CORE_PASSES, waiting);
+    reg_read(REG_CORE_CAPTURES, value);
+    if (waiting != {16'd11, 16'd27} || value[31:24] != 0) begin
+      fail($sformatf("bench: dwell 1 did not run its L5 passes, or dwell 2 is not waiting after its L1 passes (passes %08h, core captures %08h)",
+                     waiting, value));
+    end
+    stop_domain(L5, 20000.0, random_gap(L5));
+    finish_acquisition(5.0e6);
+
+    reg_read(REG_STATUS, status);
+    reg_read(REG_CORE_CAPTURES, value);
+    reg_read(REG_CORE_PASSES, passes);
+    first = capture_of_boundary(epoch + 1);
+    if (capture_of_boundary(epoch) >= 0 || first < 0 || !l5_start_flagged.exists(first) || !l5_start_flagged[first]) begin
+      fail($sformatf("bench: the L5 captures do not lag dwell 2's L1 epoch %0d by one, or the stop missed the capture of boundary %0d",
+                     epoch, epoch + 1));
+    end
+    if (value[31:24] != 1 || passes[31:16] != 22 || status[3:1] != 3'b001) begin
+      fail($sformatf("l5_clk stopped in the L5 wait of the dwell of L1 epoch %0d: %0d skips and %0d L5 passes, status %08h, expected one skip, 22 passes and DONE",
+                     epoch, value[31:24], passes[31:16], status));
+    end
+    first = capture_of_boundary(epoch + 3);
+    if (first < 0 || !l5_replay_epoch.exists(first) || l5_replay_epoch[first] != epoch + 2) begin
+      fail($sformatf("dwell of L1 epoch %0d did not replay the L5 capture of boundary %0d", epoch + 2, epoch + 3));
+    end
+    $display("evidence: l5_clk stopped in the L5 wait of L1 epoch %0d, %0.0f us, core captures %08h, passes %08h",
+             epoch, ($realtime - started) / 1000.0, value, passes);
+  endtask
+
   // Waits until the L5 side sees the boundary of an epoch, and gives the sample
   // index taken at that edge
   task automatic wait_boundary_seen(input int epoch, output int sample);
@@ -4881,6 +4950,8 @@ module karajo_tb;
         run_case("epoch");
         reset_for_case();
         run_short_pairing();
+        reset_for_case();
+        l5_stop_in_late_wait();
       end
       "restart": run_restart();
       "backpressure": run_backpressure();
