@@ -304,6 +304,13 @@ evidence        The model's ``evidence`` case: noise only on both bands, a 48-ph
                 of list dwell 1 still hold the buffer at the boundary of dwell 2's L1
                 epoch, so the next L5 capture lags that epoch by one, and the poller
                 fails the run if dwell 2 pairs it.
+                Then all four resets and four dwells on 512-word captures, a 200-phase
+                window and 11 L5 passes, so that the L5 capture of list dwell 2 lags its L1
+                epoch E by one. ``l5_clk`` stops for 20 us while dwell 2 waits for the
+                capture of boundary E+1, after its L1 passes. Dwell 2 skips, and that
+                flagged capture completes after it and must be given back, so that dwell 3
+                pairs the capture of boundary E+3. The run checks one skip in
+                ``CORE_CAPTURES[31:24]``, 22 L5 passes and ``DONE``.
 stale           A first acquisition of two dwells with ``ACCEPT_TH`` 127 finds a              R8
                 satellite at phase 20, and every report must carry the clamped value
                 127 from dwell 1. After more than two idle epochs the satellite moves
