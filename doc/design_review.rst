@@ -223,8 +223,8 @@ Found by port-level simulation after release 1.1
 Simulations of the main line at 24 and 32 lanes, driven only through the
 ports, found D1 to D5 in the RTL of 341a4b6 and its constraints, and D14 and
 D15 in the RTL of 0cd0edd. D6, D7 and D16 were found by reasoning about a fix,
-and D8 to D13 by reviews of the fixes on the same terms as the plan's, with
-the interface specification. Every fault is mended. Each fix has a bench check
+and D8 to D13 and D17 by reviews of the fixes on the same terms as the plan's,
+with the interface specification. Every fault is mended. Each fix has a bench check
 that fails on the RTL before it and passes after it, except D5, whose order no
 zero-delay simulation can reverse, so its cover is the timing report.
 
@@ -343,4 +343,11 @@ D16   With the fix of D15 and ``core_clk`` running, an end   low       An end th
       as the end of an acquisition that it showed busy, so
       ``BUSY`` rose again for two status copies and then
       fell with ``DONE``.
+D17   With the fix of D7, 512-word captures in the rhythm    low       The keep of a lag-1 capture after the dwell, and     ``evidence``: ``l5_clk`` stopped for
+      in which each dwell pairs the capture of the boundary            the L5 rejoin, apply below 512 words only, where a   20 us in the L5 wait of a dwell on
+      after its L1 epoch, and ``l5_clk`` stopped while a               capture of lag 1 does not pair (no flop).            512-word captures, exactly one skip
+      dwell waits for its L5 capture. The flagged capture                                                                   and the next dwell's 11 L5 passes
+      of E+1 was kept after the dwell, the next dwell gave
+      it back at lag -1 and skipped as well, so two dwells
+      lost their L5 evidence where one should.
 ====  =====================================================  ========  ===================================================  ======================================
