@@ -706,7 +706,8 @@ abort, end and drop toggles) are taken through ``sync_3ff``, one stage more, so
 the link is down before a cleared pointer or toggle can look like an event.
 The core's ring link sees a ring reset two edges after it arrives, or two edges
 after ``core_clk`` restarts, and it restarts its end and drop toggles with the
-events of those edges, so that an end made after the reset is still reported.
+events of those two edges and of the edge at which it clears them, so that an
+end made after the reset is still reported.
 The ring node's copy of the core's busy level is cleared only by the core
 reset, so a read in the first frame after a ring reset finds that level.
 This holds when the reset reaches the partner-reset synchronizer within one
