@@ -143,7 +143,12 @@ restart         Short captures, a 64-phase window and ``ACCEPT_TH`` 12. Each fun
                 the report count against ``CORE_REPORTS``, and the flagged count in
                 ``CORE_CAPTURES[23:16]`` against the flagged captures the core read.
 list            The model's ``list`` case: a satellite halfway between two bins and a         R10
-                list built after dwell 0. Checks as ``workload``.
+                list built after dwell 0. Checks as ``workload``. Then all four resets
+                and a 100-phase window with ``ACCEPT_TH`` and ``DISMISS_TH`` both 127,
+                so that dwell 0 dismisses every cell, and ``MAX_DWELLS`` 200. The list
+                is complete and empty after that dwell, and ``STATUS`` must show
+                ``DONE`` and ``LIST_MODE`` at dwell number 1 with list length 0, with
+                no report and no L5 pass.
 noise           The model's ``noise`` case with L5 on. The model expects no report, and       R4, R7
                 its final list length only comes out when every pass, the first one
                 included, is normalized by its own estimate.

@@ -1598,6 +1598,47 @@ module karajo_tb;
     last_core_l5_sum = '0;
   endtask
 
+  // ACCEPT_TH 127 lies above every L1 increment and DISMISS_TH 127 takes
+  // every other value, so dwell 0 dismisses all 1,600 cells of its window.
+  // The list is then complete and empty, and the acquisition must end there
+  // with DONE, although MAX_DWELLS allows 200 dwells.
+  task automatic all_dismissed_in_first_dwell();
+    logic [31:0] status;
+    logic [31:0] counted;
+    logic [31:0] passes;
+    int origin;
+    release_resets();
+    poll_interval = 4000.0;
+    configure(window_word(1996, 100), 32'h0, test_word(127, 127, 0, 0, 0), capture_word(64, 0, 200),
+              l5_word(1'b0, 0));
+    start_in_epoch(origin);
+    poll_resume();
+    idle_core_until((origin + 2) * epoch_len - 300);
+    finish_acquisition(1.5e6);
+    reg_read(REG_STATUS, status);
+    reg_read(REG_CORE_REPORTS, counted);
+    reg_read(REG_CORE_PASSES, passes);
+    if (status[1:0] != 2'b10 || status[15:8] != 8'd1 || status[25:16] != 10'd0 || status[7] != 1'b1) begin
+      fail($sformatf("all dismissed in dwell 0: status %08h (dwell %0d, list %0d, LIST_MODE %0d, DONE %0d), expected DONE at dwell 1 with an empty list",
+                     status, status[15:8], status[25:16], status[7], status[1]));
+    end
+    if (status[6:2] != 0) begin
+      fail($sformatf("all dismissed in dwell 0: status %08h has error bits set", status));
+    end
+    if (reports.size() != 0 || counted[15:0] != 16'd0) begin
+      fail($sformatf("all dismissed in dwell 0: %0d reports taken, CORE_REPORTS %08h, expected none",
+                     reports.size(), counted));
+    end
+    if (passes[31:16] != 16'd0) begin
+      fail($sformatf("all dismissed in dwell 0: %0d L5 passes with L5 off", passes[31:16]));
+    end
+    if (core_l1_epochs.size() != 1) begin
+      fail($sformatf("all dismissed in dwell 0: the core replayed %0d L1 captures, expected one",
+                     core_l1_epochs.size()));
+    end
+    $display("list: all dismissed in dwell 0, status %08h, passes %08h", status, passes);
+  endtask
+
   // Register words
   function automatic logic [31:0] window_word(input int first, input int length);
     return {5'd0, 11'(length), 5'd0, 11'(first)};
@@ -4937,6 +4978,8 @@ module karajo_tb;
         if (compaction_figure == 0 || compaction_figure > 520) begin
           fail($sformatf("compaction took %0d cycles, limit 520", compaction_figure));
         end
+        reset_for_case();
+        all_dismissed_in_first_dwell();
       end
       "noise": begin
         run_case("noise");
