@@ -375,12 +375,7 @@ changed their wire (``u_llr_bank1.rd_data[11]`` went from 54.4 to 62.5 fF of
 wire). The session reads func, then shift, then func again. A port delay
 with a reference pin cannot be replaced once it is set, so the first two are
 read without the trees' reference pins, and only the last, for the timing
-repair, with them. Shift hold in the ECO stage is an exception: the shift
-constraints are read again after clearing the timer, with the trees'
-reference pins, so that its input port paths are repaired too. In run 45 a
-path from ``l5_q[1]`` missed shift hold by 51 ps at the fast corner, since the
-``scan_clk`` branch of its flop arrives after the mean, and the func repair
-did not cover it.
+repair, with them.
 
 Every net above 90% of its slew or capacitance limit on the extracted
 figures (97% in the second round), and every SRAM input above 0.5 ns (its
@@ -391,8 +386,8 @@ routed net, so only a stub is new. ``repair_design`` is not used, because it
 judges a fix on the placement estimate of the net and left the misses as
 they were, and because the timer counts antenna diodes as fanout and it
 split diode nets with weak buffers into met paths. A net already behind a
-``sg13g2_buf_16`` is left as it is. Shift hold is then repaired with output
-port paths left to func, and setup and hold in func, all with margins of 0.05
+``sg13g2_buf_16`` is left as it is. Shift hold is then repaired with port
+paths left to func, and setup and hold in func, all with margins of 0.05
 ns, with the routed cells locked except the ones that change. The nets whose pins changed, or that reach a cell that was
 added, resized or moved, lose their wires, incremental global routing gives
 only them new guides, and detailed routing follows, with up to three rounds
