@@ -92,6 +92,8 @@ module ring_node
   logic        busy_seen;
   logic        busy_unlinked;
   logic        busy_held;
+  logic        start_unlinked;
+  logic        end_stale;
   logic        abort_wait;
   logic        done;
   logic        aborted;
@@ -460,6 +462,12 @@ module ring_node
   // answers the abort.
   assign busy = busy_flag | end_pending | busy_seen | busy_unlinked | busy_held | abort_wait;
 
+  // A START taken while the link is down reaches the core only after the link
+  // is up, so every end that the first linked cycle brings in was made before
+  // it, for example one made during the ring reset, and belongs to no request
+  // that BUSY shows.
+  assign end_stale = start_unlinked & linked;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy_flag <= 1'b0;
@@ -477,6 +485,7 @@ module ring_node
       abort_wait <= 1'b0;
       start_toggle <= 1'b0;
       abort_toggle <= 1'b0;
+      start_unlinked <= 1'b0;
     end else begin
       if (clear && !clear_seen) begin
         // core reset: the acquisition ends without a status bit
@@ -485,8 +494,13 @@ module ring_node
         abort_wait <= 1'b0;
         start_toggle <= 1'b0;
         abort_toggle <= 1'b0;
+        start_unlinked <= 1'b0;
       end else begin
-        if (end_change != 3'd0) begin
+        if (linked) begin
+          start_unlinked <= 1'b0;
+        end
+
+        if (end_change != 3'd0 && !end_stale) begin
           busy_flag <= 1'b0;
           if (busy_flag || busy_seen || busy_held || abort_wait) begin
             end_pending <= 1'b1;
@@ -512,7 +526,7 @@ module ring_node
           end
         end
 
-        if (end_change[1] || end_change[2] || dropped_change[1]) begin
+        if (((end_change[1] || end_change[2]) && !end_stale) || dropped_change[1]) begin
           abort_wait <= 1'b0;
         end
 
@@ -540,6 +554,7 @@ module ring_node
             end else begin
               start_toggle <= ~start_toggle;
               busy_flag <= 1'b1;
+              start_unlinked <= ~linked;
               done <= 1'b0;
               aborted <= 1'b0;
               l1_reset_abort <= 1'b0;
