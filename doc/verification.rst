@@ -265,6 +265,16 @@ ring            Reset values, ``ID``, the count, flag and waiting bit of ``L1_CA
                 set, and a last read with ``BUSY`` low may show ``DONE`` but no other
                 status bit. An acquisition still busy at the last read must end with
                 ``DONE``.
+                The run ends with ``ring_rst_n`` and ``l1_rst_n`` pulled low together
+                in an acquisition of 64-word captures and 255 dwells with L5 off.
+                ``l1_rst_n`` rises after 125 ns, so the core ends the acquisition
+                with ``L1_RESET_ABORT`` inside the ring reset, and ``core_clk`` is
+                stopped through its handshake 5 us later, still inside it. The
+                first frame after the release writes START and the second reads
+                STATUS, which must show ``BUSY`` alone, as must a read 5 us later.
+                After the restart of ``core_clk`` eight STATUS reads 5 us apart must
+                show ``BUSY`` without ``L1_RESET_ABORT``, and an ABORT must then end
+                the acquisition with ``ABORTED`` alone (fault D18).
 l5off           ``l5_clk`` stopped across boundary 1 while the L5 buffer is free (the         R5
                 next capture must start at boundary 2), stopped in the middle of a
                 capture (flagged), and stopped while a list dwell needs its capture

@@ -2165,6 +2165,85 @@ module karajo_tb;
     busy_in_first_frame();
     ring_reset_in_stop_sweep();
     ring_reset_near_end_sweep();
+    start_before_link_up();
+  endtask
+
+  // An L1 reset inside a ring reset ends the acquisition, and core_clk is
+  // stopped before the ring reset ends, so the core link comes up only when
+  // core_clk runs again. A START in the first frame after the ring reset is
+  // taken, and the earlier end must not show as the end of its acquisition.
+  // STATUS must read BUSY alone while it runs and ABORTED alone after an ABORT.
+  task automatic start_before_link_up();
+    logic [47:0] frames [2];
+    logic [47:0] replies [2];
+    logic [31:0] status;
+    ring_write(REG_CONTROL, CLEAR);
+    configure(window_word(0, 64), 32'h0, test_word(127, -128, 0, 0, 0), capture_word(64, 0, 255), l5_word(1'b0, 0));
+    start_acquisition();
+    #(20000.0);
+    expect_reg(REG_STATUS, 32'h0000_007F, 32'h0000_0001, "STATUS before the ring and L1 resets");
+
+    // Ring and L1 resets together, core_clk stopped inside the ring reset
+    ring_take();
+    ring_rst_n = 1'b0;
+    l1_rst_n = 1'b0;
+    #(RESET_MIN);
+    l1_rst_n = 1'b1;
+    #(5000.0);
+    halt(CORE);
+    #(1000.0);
+    ring_rst_n = 1'b1;
+    shadow_reset();
+
+    // START in the first frame, STATUS in the second
+    frames[0] = make_frame(2'd1, NODE, REG_CONTROL, START);
+    frames[1] = make_frame(2'd0, NODE, REG_STATUS, 32'h0);
+    while (ring_live < 2) begin
+      @(negedge ring_clk);
+    end
+    foreach (frames[f]) begin
+      for (int b = 0; b < 6; b++) begin
+        ring_in = frames[f][8 * b +: 8];
+        ring_in_valid = 1'b1;
+        @(negedge ring_clk);
+      end
+    end
+    ring_in_valid = 1'b0;
+    ring_in = 8'h00;
+    ring_collect(replies[0]);
+    ring_collect(replies[1]);
+    ring_give();
+    if (replies[1][15:0] !== {REG_STATUS, 2'd2, NODE}) begin
+      fail($sformatf("STATUS read behind the START after a ring reset came back as %012h", replies[1]));
+    end
+    else if (replies[1][22:16] != 7'h01) begin
+      fail($sformatf("START in the first frame after a ring reset with core_clk stopped: STATUS in the second frame %08h, expected BUSY alone",
+                     replies[1][47:16]));
+    end
+    #(5000.0);
+    expect_reg(REG_STATUS, 32'h0000_007F, 32'h0000_0001, "STATUS after a START in the first frame, core_clk stopped");
+
+    // Link up with core_clk running again
+    resume(CORE, random_gap(CORE), 1'b1);
+    repeat (40) @(posedge ring_clk);
+    for (int k = 0; k < 8; k++) begin
+      reg_read(REG_STATUS, status);
+      if (status[6:0] != 7'h01) begin
+        fail($sformatf("START in the first frame after a ring reset in which an L1 reset ended the acquisition: STATUS %08h in read %0d after the core_clk restart, expected BUSY alone",
+                       status, k + 1));
+        break;
+      end
+      #(5000.0);
+    end
+    ring_write(REG_CONTROL, ABORT);
+    wait_idle(60000.0, status);
+    if (status[6:0] != 7'h04) begin
+      fail($sformatf("START in the first frame after a ring reset in which an L1 reset ended the acquisition: STATUS %08h after the ABORT, expected ABORTED alone",
+                     status));
+    end
+    ring_write(REG_CONTROL, CLEAR);
+    $display("ring: START in the first frame after ring and L1 resets, STATUS %08h in the second frame, %08h after the ABORT",
+             replies[1][47:16], status);
   endtask
 
   // Sends a frame by hand once ring_clk has risen target times since a
