@@ -224,10 +224,10 @@ Simulations of the main line at 24 and 32 lanes, driven only through the
 ports, found D1 to D5 in the RTL of 341a4b6 and its constraints, and D14 and
 D15 in the RTL of 0cd0edd. D6, D7 and D16 were found by reasoning about a fix,
 and D8 to D13, D17 and D18 by reviews of the fixes on the same terms as the
-plan's, with the interface specification. Every fault but D18 is mended. Each
-fix has a bench check that fails on the RTL before it and passes after it,
-except D5, whose order no zero-delay simulation can reverse, so its cover is
-the timing report.
+plan's, with the interface specification. Every fault is mended. Each fix has
+a bench check that fails on the RTL before it and passes after it, except D5,
+whose order no zero-delay simulation can reverse, so its cover is the timing
+report.
 
 ====  =====================================================  ========  ===================================================  ======================================
 id    failing case                                           severity  fix                                                  covered by
@@ -351,12 +351,12 @@ D17   With the fix of D7, 512-word captures in the rhythm    low       The keep 
       of E+1 was kept after the dwell, the next dwell gave
       it back at lag -1 and skipped as well, so two dwells
       lost their L5 evidence where one should.
-D18   A ring reset and an L1 reset together during an        medium    Open. Proposed: the ring node marks a START taken    not covered, open (the review's
-      acquisition. The core ends it with ``L1_RESET_ABORT``            while the link is down, and an end that it finds at  port-level case)
-      while the ring is still in reset, and ``core_clk`` is            link-up then belongs to the time before that START
-      stopped before the link is up again. A START written             and sets no status bit. The mend must not hide the
-      in the first frame after the ring reset is taken,                end of the START's own acquisition, which can
-      since ``BUSY`` reads the core idle, and when the link            follow quickly after an ABORT.
+D18   A ring reset and an L1 reset together during an        medium    The ring node marks a START taken while the link is  ``ring``: the review's case, STATUS
+      acquisition. The core ends it with ``L1_RESET_ABORT``            down. Every end that the first linked cycle brings   while the new acquisition runs and
+      while the ring is still in reset, and ``core_clk`` is            in was made before that START reached the core, so   after its ABORT
+      stopped before the link is up again. A START written             it sets no status bit and leaves ``BUSY`` as the
+      in the first frame after the ring reset is taken,                START set it (1 flop).
+      since ``BUSY`` reads the core idle, and when the link
       comes up the ring node takes the earlier end as the
       end of that START's acquisition. ``STATUS`` then
       reads ``BUSY`` and ``L1_RESET_ABORT`` while the new

@@ -474,7 +474,9 @@ A read in the first frame after a ring reset therefore finds them 0, and while
 ``core_clk`` is stopped they can read 0 until it runs again. An end that the
 core makes after a ring reset has reached its link sets its status bit once the
 link is up. If ``BUSY`` already reads low then, the bit is set without ``BUSY``
-rising again.
+rising again. If a START was written while the link was down, every end that
+arrives as the link comes up was made before that START and sets no status
+bit, since the START has cleared them.
 
 No port accepts a transfer while the logic behind it is in reset: no sample is
 taken, no ring byte is taken and ``rpt_valid`` is low. A request made while the
