@@ -286,7 +286,7 @@ l5off           ``l5_clk`` stopped across boundary 1 while the L5 buffer is free
                 ends before the L5 capture of its boundary is complete, so that
                 capture must be given back, and dwell 1 must replay the one of its
                 own boundary.
-                Then the case of fault E6: ``l5_clk`` stops before step E of the             E6
+                Then the case of fault E6: ``l5_clk`` stops before step E of the              E6
                 last dwell's L1 epoch E and returns 5 us after step E+1, within the
                 dwell's L1 passes, so no capture can pair with it. ``l1_clk`` then
                 stops before step E+2. With ``l1_clk`` still stopped, ``BUSY`` must

@@ -55,6 +55,10 @@ run  record                stage  WNS       TNS       hold      overflow  DRC  c
 43   29_arming_repairs     grt    stopped   \-        \-        \-        \-   \-
 44   29_arming_repairs     grt    +0.236    0.000     -0.008    \-        \-   \-
 44   29_arming_repairs     eco    +0.106    0.000     +0.050    0         0    \-
+45   30_second_repairs     eco    +0.105 s  0.000 s   -0.051 s  0         \-   \-
+46   30_second_repairs     grt    stopped   \-        \-        \-        \-   \-
+47   30_second_repairs     grt    +0.274    0.000     +0.038    0         \-   \-
+47   30_second_repairs     eco    +0.102 s  0.000 s   -0.005 s  0         \-   1,100,400
 ===  ====================  =====  ========  ========  ========  ========  ===  ===============
 
 Runs 1 to 6 are on earlier netlists, as the RTL changed between them; the cell
@@ -149,3 +153,12 @@ test's stage-3 path. Run 43 (5b57e01) split wires over 200 um at global
 routing and was stopped in a repair that ran on one thread. Run 44 is global
 routing of dcf7741 (a transition limit of 0.75 ns for repair) on run 42's tree
 database.
+
+Runs 45 to 47 are in the record "Second defect repairs and their layout".
+Run 45 is ``make signoff THREADS=8`` of 0cd0edd in a fresh clone; its flow
+repeated run 44's figures, and its sign-off refused ``--release`` together
+with ``--record``, so the timing and electrical checks were run alone on it.
+Run 46 (14e6bf2) was stopped at global routing when the fix of D17 changed
+the RTL. Run 47 is ``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` of the
+repaired RTL (d5393cc), whose ECO stage ran again at 3b25f5f after a flow
+change failed there.
