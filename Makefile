@@ -44,6 +44,7 @@ $(FLOW_BUILD)/place.inputs: $(SETUP) flow/scripts/place.tcl flow/scripts/scan_ch
 $(FLOW_BUILD)/cts.inputs: $(SETUP) flow/scripts/cts.tcl flow/scripts/clock_ports.tcl flow/scripts/clock_balance.tcl \
   flow/scripts/sram_clocks.tcl flow/scripts/clock_fanout.tcl \
   flow/scripts/scan_clock.tcl flow/scripts/clock_sizing.tcl flow/scripts/scan_order.tcl $(CONSTRAINTS)
+$(FLOW_BUILD)/port_hold.inputs: $(SETUP) flow/scripts/port_hold.tcl $(CONSTRAINTS)
 $(FLOW_BUILD)/grt.inputs: $(SETUP) flow/scripts/grt.tcl $(CONSTRAINTS)
 $(FLOW_BUILD)/drt.inputs: $(SETUP) flow/scripts/drt.tcl
 $(FLOW_BUILD)/eco.inputs: $(SETUP) flow/scripts/extract.tcl flow/scripts/eco.tcl flow/scripts/clock_rebalance.tcl $(CONSTRAINTS)
@@ -82,7 +83,10 @@ $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/pdn.odb $(FLOW_BUILD)/place.inputs
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/cts.inputs
 	$(call RUN_STAGE,cts)
 
-$(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/grt.inputs
+$(FLOW_BUILD)/port_hold.odb: $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/port_hold.inputs
+	$(call RUN_STAGE,port_hold)
+
+$(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/port_hold.odb $(FLOW_BUILD)/grt.inputs
 	$(call RUN_STAGE,grt)
 
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/grt.odb $(FLOW_BUILD)/drt.inputs

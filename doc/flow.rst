@@ -18,6 +18,7 @@ floorplan  ``floorplan.tcl``      L-shaped die and core, tracks
            ``pdn.tcl``            power grid
 place      ``place.tcl``          placement, chains, ties, repair
 cts        ``cts.tcl``            clock trees, balance, timing repair
+           ``port_hold.tcl``      shift hold of port paths
 route      ``grt.tcl``            global route, repair, antennas, fill
            ``drt.tcl``            detailed route, ``route.odb``
 eco        ``extract.tcl``        parasitics of ``route.odb``
@@ -96,6 +97,14 @@ stage. ``scan_en`` and ``scan_mode`` are left free in the flow, so that repair
 buffers them like any other net, although both modes hold them constant.
 This first order only serves placement and repair, since the tree stage
 stitches the chains again by clock leaf (see "Clock trees").
+
+Ahead of global placement every SRAM output (448 in all) gets a
+``sg13g2_buf_4`` of its own, whose input net is kept from repair, so that the
+placer puts the buffer in the rows beside the macro's halo. The outputs'
+limit is 64 fF at the slow corner. In run 47 they were buffered only by the
+ECO stage, when the rows beside the halo were already full, and two buffers
+were legalized 236 and 264 um from their pins, so that the stubs alone broke
+the limit.
 
 Every data port then gets a ``sg13g2_buf_4`` of its own beside its pin
 (``buffer_ports``), and the port nets are marked ``dont_touch`` so that
@@ -251,7 +260,13 @@ Timing repair
 After the trees, the constraints are read again with ``clock_tree_built`` set,
 so port budgets count from the mean clock arrival. Hold is repaired first in
 shift, where every flop hangs on ``scan_clk`` and paths between trees and
-along the chains are timed, with port paths left to func. Setup and hold are
+along the chains are timed, with port paths left out. Those are repaired in
+a session of their own (``port_hold.tcl``) once the trees stand, with the
+trees' reference pins and a margin of 0.1 ns, because OpenSTA takes only one
+set of reference-pin delays in a session and func needs its own. A shift
+budget counts from ``scan_clk``'s mean arrival at all the tester ports'
+registers, so a port path can meet func hold and miss shift hold (run 47,
+-4.5 ps from ``stop_l5_req``). Setup and hold are
 then repaired in func at both corners, setup with a margin of 0.3 ns and hold
 with 0.03 ns. Global routing reads the worst paths about 0.7 ns slower than
 placement does, and its repair left weak gates driving long wires in run 41
@@ -387,7 +402,7 @@ judges a fix on the placement estimate of the net and left the misses as
 they were, and because the timer counts antenna diodes as fanout and it
 split diode nets with weak buffers into met paths. A net already behind a
 ``sg13g2_buf_16`` is left as it is. Shift hold is then repaired with port
-paths left to func, and setup and hold in func, all with margins of 0.05
+paths left out, and setup and hold in func, all with margins of 0.05
 ns, with the routed cells locked except the ones that change. The nets whose pins changed, or that reach a cell that was
 added, resized or moved, lose their wires, incremental global routing gives
 only them new guides, and detailed routing follows, with up to three rounds

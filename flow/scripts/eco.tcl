@@ -266,8 +266,8 @@ puts "eco: [dict size $strengthened] nets strengthened on the extracted parasiti
 # parasitics are set up again as at the start (else EST-0104). The
 # strengthened nets keep their names and their extracted figures; the stubs
 # are estimated. Shift hold comes first, since the trees and the scan_clk
-# paths to the muxes may have changed above. Its port paths are left to
-# func, as in the tree stage.
+# paths to the muxes may have changed above. Its port paths are left out,
+# as in the global-route stage.
 eco_parasitics
 set_false_path -hold -from [all_inputs]
 set_false_path -hold -to [all_outputs]

@@ -1,11 +1,12 @@
 # Global route, timing repair on routed parasitics, antenna repair, fill
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $build_dir/cts.odb
+read_db $build_dir/port_hold.odb
 
 # Shift hold comes first. OpenSTA cannot replace an input delay that has a
 # reference pin, so the shift constraints are read before the func ones, as
-# before the tree, and their port paths are left to func.
+# before the tree. Their port paths were repaired in a session of their own
+# (port_hold.tcl).
 read_constraints shift
 set_propagated_clock [all_clocks]
 set_false_path -hold -from [all_inputs]

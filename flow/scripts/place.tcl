@@ -8,6 +8,35 @@ read_constraints func
 unset_case_analysis [get_ports {scan_en scan_mode}]
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 
+# SRAM output buffers
+# Every SRAM output gets a buffer of its own ahead of global placement, so
+# that the placer puts it beside the macro's halo while the rows there are
+# still free. Buffered only in the ECO stage, where those rows were full, two
+# outputs of run 47 got their buffers 236 and 264 um away and stayed above
+# their 64 fF limit. The stub net is kept from timing repair.
+set block [ord::get_db_block]
+set sram_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] sram_out_buffer_$sram_buffers]
+    set stub [odb::dbNet_create $block sram_out_net_$sram_buffers]
+    $iterm disconnect
+    $iterm connect $stub
+    [$buffer findITerm A] connect $stub
+    [$buffer findITerm X] connect $net
+    $stub setDoNotTouch 1
+    incr sram_buffers
+  }
+}
+puts "place: $sram_buffers SRAM output buffers"
+if {$sram_buffers == 0} {
+  error "place: no SRAM output found"
+}
+
 # global placement
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 save_stage global_place
