@@ -9,11 +9,11 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 
 # SRAM output buffers
-# Every SRAM output gets a buffer of its own ahead of global placement, so
-# that the placer puts it beside the macro's halo while the rows there are
-# still free. Buffered only in the ECO stage, where those rows were full, two
-# outputs of run 47 got their buffers 236 and 264 um away and stayed above
-# their 64 fF limit. The stub net is kept from timing repair.
+# Every SRAM output gets a buffer of its own while the rows beside the
+# macro's halo are still free. Buffered only in the ECO stage, where those
+# rows were full, two outputs of run 47 got their buffers 236 and 264 um away
+# and stayed above their 64 fF limit. The stub net is kept from timing
+# repair.
 set block [ord::get_db_block]
 set sram_buffers 0
 foreach inst [$block getInsts] {
@@ -40,6 +40,33 @@ if {$sram_buffers == 0} {
 # global placement
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 save_stage global_place
+
+# Wirelength leaves an SRAM output buffer anywhere between its pin and its
+# loads (287 of 448 more than 100 um from the pin in run 48), so each one is
+# put in front of its pin just past the halo, and detailed placement
+# legalizes it there.
+set gap [ord::microns_to_dbu [expr {$macro_halo + 2.0}]]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match sram_out_buffer_* [$inst getName]]} continue
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      set pin $iterm
+    }
+  }
+  lassign [$pin getAvgXY] found x y
+  set box [[$pin getInst] getBBox]
+  set edges [list \
+    [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $gap}] $y] \
+    [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $gap}] $y] \
+    [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $gap}]] \
+    [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $gap}]]]
+  lassign [lindex [lsort -integer -index 0 $edges] 0] distance x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr moved
+}
+puts "place: $moved SRAM output buffers moved to their pins"
 
 # scan chains
 source [file join [file dirname [info script]] scan_chains.tcl]
