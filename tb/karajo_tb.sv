@@ -433,11 +433,29 @@ module karajo_tb;
   boundary_t boundaries [$];
   int l5_candidates [$];
 
+  // Captures complete when the L5 reset fell. A pass already running at the
+  // reset finishes on its buffer, so the first core L5 read checked after the
+  // reset may still show one of them, numbered as before the reset.
+  typedef struct {
+    int first;
+    int epoch;
+  } old_capture_t;
+
+  old_capture_t l5_before_reset [$];
+  bit l5_old_read_open = 1'b0;
+
   always @(negedge l5_clk) begin
     l5_ack_seen = stop_l5_ack;
   end
 
   always @(negedge l5_rst_n) begin
+    l5_before_reset.delete();
+    foreach (boundaries[k]) begin
+      if (!boundaries[k].dropped && boundaries[k].first >= 0 && boundaries[k].first + l5_len <= l5_index) begin
+        l5_before_reset.push_back('{boundaries[k].first, boundaries[k].epoch});
+      end
+    end
+    l5_old_read_open = 1'b1;
     l5_index = 0;
     l5_live = 0;
     l5_stop_marks.delete();
@@ -1047,6 +1065,15 @@ module karajo_tb;
     return e;
   endfunction
 
+  function automatic bit l5_recorded(input logic [15:0] low);
+    foreach (l5_starts[k]) begin
+      if (l5_starts[k][15:0] == low) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   function automatic int l5_from_low(input logic [15:0] low);
     int s;
     for (int k = l5_starts.size() - 1; k >= 0; k--) begin
@@ -1156,23 +1183,30 @@ module karajo_tb;
   // poll, since no other dwell can have run an L1 pass in between; otherwise
   // the pairing is undecided, and that fails too.
   task automatic check_l5_pairing(input int first);
-    logic [31:0] l1_read;
-    int boundary_epoch;
     int epoch;
+    bit decided;
     if (l5_paired.exists(first)) begin
       return;
     end
     l5_paired[first] = 1'b1;
+    check_pair(first, boundary_of(first), epoch, decided);
+    if (decided) begin
+      l5_replay_epoch[first] = epoch;
+    end
+  endtask
+
+  task automatic check_pair(input int first, input int boundary_epoch, output int epoch, output bit decided);
+    logic [31:0] l1_read;
+    decided = 1'b0;
     reg_read(REG_CORE_L1_READ, l1_read);
-    boundary_epoch = boundary_of(first);
     epoch = epoch_from_low(l1_read[31:16]);
     if (!pair_epoch_valid || l1_read[31:16] != pair_epoch_low) begin
       fail($sformatf("L5 capture from sample %0d replayed while the L1 pass moved to epoch %0d, pairing undecided",
                      first, epoch));
       return;
     end
+    decided = 1'b1;
     l5_pair_checks++;
-    l5_replay_epoch[first] = epoch;
     if (verbose) begin
       $display("%0.0f ns: L5 capture of boundary %0d replayed beside L1 epoch %0d", $realtime, boundary_epoch, epoch);
     end
@@ -1198,6 +1232,8 @@ module karajo_tb;
     logic [31:0] l1_now;
     int epoch;
     int first;
+    int old_capture;
+    bit paired;
 
     // L1 side
     reg_read(REG_L1_CAPTURE, capture);
@@ -1276,13 +1312,37 @@ module karajo_tb;
         last_core_l5_sum = sum;
         first = l5_from_low(value[31:16]);
         core_l5_checks++;
+
+        // capture from before the last L5 reset
+        old_capture = -1;
+        if (l5_old_read_open && !l5_recorded(value[31:16])) begin
+          foreach (l5_before_reset[k]) begin
+            if (l5_before_reset[k].first[15:0] == value[31:16]) begin
+              old_capture = k;
+            end
+          end
+        end
+        l5_old_read_open = 1'b0;
+        if (old_capture >= 0) begin
+          first = l5_before_reset[old_capture].first;
+        end
+
         if (verbose) begin
-          $display("%0.0f ns: core read %0d L5 words from sample %0d, checksum %08h", $realtime, value[10:0], first, sum);
+          $display("%0.0f ns: core read %0d L5 words from sample %0d%s, checksum %08h", $realtime, value[10:0], first,
+                   old_capture >= 0 ? " before the L5 reset" : "", sum);
         end
         if (value[10:0] != l5_words[10:0]) begin
           fail($sformatf("core read %0d words in an L5 pass, expected %0d", value[10:0], l5_words));
         end
-        if (first < 0) begin
+        if (old_capture >= 0) begin
+          expected = l5_checksum(first);
+          if (sum !== expected) begin
+            fail($sformatf("core read L5 capture from %0d, before the L5 reset, with checksum %08h, expected %08h",
+                           first, sum, expected));
+          end
+          check_pair(first, l5_before_reset[old_capture].epoch, epoch, paired);
+        end
+        else if (first < 0) begin
           fail($sformatf("core read an L5 capture from unknown sample %0h", value[31:16]));
         end
         else begin
