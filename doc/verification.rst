@@ -857,6 +857,16 @@ Not checked
   leaves the L5 link down as the E1 case does, with ``l5_clk`` stopped since
   the L5 reset, but the E1 case takes its L5 domain down without the stop
   handshake.
+* An L5 pass started on a capture from before an L5 reset. The poller lets
+  the first core L5 read after an L5 reset show a capture that was complete
+  before the reset, with its full count, its checksum and the usual pairing,
+  because a pass that was running at the reset finishes on its buffer. From
+  the registers it cannot tell such a pass from one that the core started on
+  that capture after the reset. Where the core waited for its L5 capture at
+  the reset, the ``reset_each`` case in the L5 wait catches that fault by its
+  skip and pass counts. Where the core was still in its L1 passes, no check
+  is known to catch it. With one L5 pass a dwell, the same case does not test
+  that no further L5 pass runs after the reset.
 * The saturation of the counters in ``CORE_PASSES``, ``CORE_REPORTS`` and
   ``CORE_CAPTURES``, which no run of this length reaches.
 * The saturated noise scale in release 1.0. When the noise sum of a sweep is
