@@ -166,7 +166,14 @@ reset_each      Each reset alone at 125 ns: L5 reset in the capture a list dwell
                 in an L1 pass, a restart of six cycles and a second stop of two
                 epochs: the pass in flight must read its capture whole
                 (``CORE_L1_READ``, ``CORE_L1_CHECKSUM``) and ``L1_CAPTURE`` must
-                stay at 0.
+                stay at 0. The same case follows with four ``core_clk`` cycles
+                between the two stops, all inside one stop request with
+                ``stop_core_ack`` held high, so the core has just seen the L1 reset
+                when it stops again. The aborted acquisition must not arm the L1
+                domain, so ``L1_CAPTURE`` must again read 0. With the core's L1
+                link stepping from DROP straight to RISE (mutant 8 of the CI draw)
+                the L1 domain takes the arming during the second stop and
+                ``L1_CAPTURE`` reads ``00400001``.
                 Then an L5 reset in L1 epoch 6, while dwell 0 of a two-dwell acquisition      P3, D13
                 waits for its L1 capture of epoch 7. No L5 capture may start before the L1
                 pass of dwell 0 has read epoch 7 (``CORE_L1_READ``), and the first one must

@@ -3828,6 +3828,57 @@ module karajo_tb;
     end
   endtask
 
+  // L1 reset while core_clk is stopped in an L1 pass, then four core_clk
+  // cycles inside the same stop request before a stop of two epochs. The
+  // acknowledge stays high throughout, so the core may be stopped again at any
+  // edge. The aborted acquisition must arm nothing and capture nothing more,
+  // and the pass in flight must still read its capture whole.
+  task automatic l1_reset_before_core_burst();
+    logic [31:0] status;
+    int epoch;
+    ring_write(REG_CONTROL, CLEAR);
+    configure(window_word(200, 64), 32'h0, test_word(12, -40, 1, 0, 0), capture_word(64, 1, 255), l5_word(1'b1, 0));
+    start_acquisition();
+    epoch = l1_index / epoch_len + 1;
+    wait_l1_sample((epoch + 1) * epoch_len + 30);
+    halt(CORE);
+    pulse_reset(L1, RESET_MIN);
+    wait_l1_sample(8);
+
+    // four rising edges with stop_core_req still high
+    set_gap(CORE, random_gap(CORE));
+    clock_run[CORE] = 1'b1;
+    repeat (4) @(posedge core_clk);
+    clock_run[CORE] = 1'b0;
+    while (!clock_halted(CORE)) begin
+      @(negedge core_clk);
+    end
+    if (!stop_ack[CORE]) begin
+      fail("stop_core_ack fell during four core_clk cycles with stop_core_req high");
+    end
+
+    wait_l1_sample(2 * epoch_len + epoch_len / 2);
+    resume(CORE, random_gap(CORE), 1'b1);
+    wait_idle(50000.0, status);
+    expect_reg(REG_STATUS, 32'h0000_007F, 32'h0000_0008,
+               "L1 reset before four core_clk cycles in one stop aborts with L1_RESET_ABORT");
+    expect_reg(REG_L1_CAPTURE, 32'h0000_03FF, 32'h0,
+               "no capture after an L1 reset before four core_clk cycles in one stop");
+    expect_reg(REG_CORE_L1_READ, 32'hFFFF_03FF, {16'(epoch), 16'(cap_words)},
+               "L1 pass that met an L1 reset before four core_clk cycles in one stop");
+    expect_reg(REG_CORE_L1_CHECKSUM, 32'hFFFF_FFFF, l1_checksum(epoch),
+               "words read by the L1 pass that met an L1 reset before four core_clk cycles in one stop");
+
+    // Epochs back on the bench's grid
+    ring_write(REG_CONTROL, CLEAR);
+    pulse_reset(L1, RESET_MIN);
+    start_acquisition();
+    #(20000.0);
+    ring_write(REG_CONTROL, ABORT);
+    wait_idle(50000.0, status);
+    expect_reg(REG_STATUS, 32'h0000_007F, 32'h0000_0004, "abort of the start that puts the L1 epochs back on the grid");
+  endtask
+
   // Each reset alone in mid-traffic, at its minimum length
   task automatic run_reset_each();
     logic [31:0] status;
@@ -3980,6 +4031,7 @@ module karajo_tb;
     ring_write(REG_CONTROL, ABORT);
     wait_idle(50000.0, status);
     expect_reg(REG_STATUS, 32'h0000_007F, 32'h0000_0004, "abort of the start that puts the L1 epochs on the grid");
+    l1_reset_before_core_burst();
 
     // L5 reset in epoch 6 before dwell 0 has its L1 capture, then an L5
     // reset in dwell 1 of the next acquisition after its L1 pass
