@@ -372,7 +372,9 @@ and acknowledge of a domain are synchronous to its own clock.
    written at the next rising edge, after the restart if the clock stops at
    once. From the cycle in which the acknowledge is high the domain takes no
    sample and no ring byte.
-3. The controller may then stop the clock for any time, and restarts it.
+3. The controller may then stop the clock for any time, and restarts it. It
+   may stop and restart it again, any number of times, while the request
+   stays high.
 4. The controller lowers ``stop_X_req``. The domain lowers ``stop_X_ack`` at the
    second rising edge after it sees the request low, and takes data again in
    that same cycle, within four of its own cycles of the restart.
