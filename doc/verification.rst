@@ -691,22 +691,26 @@ the tool proved none of them, and these reasons come from reading the RTL:
 The run record Survivors of the CI mutant draw gives the table of all ten and
 the failing lines of the two that are now caught.
 
-The fixes of D7 and D12 to D17 change the draw again. On the RTL and bench of
-d5393cc, ``--only coverage,mutants -j 2`` gives 98.99% of lines, 97.84% of
-branches, 25 of 30 mutants over all modules and 15 of 20 in control logic, so
-the bar over all modules is missed by one. Survivors 0, 13, 22 and 24 are the
-four above. The fifth, 8, lets the core's L1 link step from DROP straight to
-RISE, past its hold while a pass still reads ``u_l1_buf``. The L1 reset with
-``core_clk`` stopped in ``reset_each`` caught it while the arm level stayed
-high through the drain. Now that the arm levels fall when an acquisition
-stops, the L1 domain takes no arming after its reset until a START, which only
-an idle core takes, after the hold has ended, so we found no input that
-reaches it. In control logic 91, 92, 103 and 108 are the four above (108 was
-107), and 109 sets ``end_done`` in the ring node also for an end that comes in
-while the node reads idle, where the status bit is set at once and
-``end_done`` is read only with ``end_pending``. The list case that dismisses
-every cell in dwell 0 was added for survivor 22, but the drawn form, set only
-between cells, still survives. The miss stands in ``tb/pending``.
+The fixes of D7 and D12 to D18 change the draw again. On the RTL and bench of
+121c663, ``--only lock,design,bench,coverage,mutants -j 3`` gives 98.99% of
+lines, 97.84% of branches, 26 of 30 mutants over all modules and 15 of 20 in
+control logic, so both bars are met. Survivors 0, 13, 22 and 24 are the four
+above. Mutant 8, which lets the core's L1 link step from DROP straight to
+RISE, past its hold while a pass still reads ``u_l1_buf``, is caught by the
+``reset_each`` case that gives ``core_clk`` four edges between two stops of
+one request, right after an L1 reset inside the first stop. The core sees
+that reset at the third and fourth edge, its L1 arm level falls only at the
+fifth, and with the mutant the link comes up in the second stop, so the L1
+domain captures for the aborted acquisition (``L1_CAPTURE`` 00400001). The
+interface specification allows several stops under one request (Stop
+handshake, step 3). With a single stop a request takes at least five edges
+to be lowered and raised again, and the arm level is low by then. In
+control logic 91, 92, 103 and 108 are the four above (108 was 107), and 109
+sets ``end_done`` in the ring node also for an end that comes in while the
+node reads idle, where the status bit is set at once and ``end_done`` is read
+only with ``end_pending``. The list case that dismisses every cell in dwell 0
+was added for survivor 22, but the drawn form, set only between cells, still
+survives.
 
 With ``--seed 2`` the command draws other mutants. On commit f02fdd8 the
 bench catches 23 of 30 of them over all modules, under the 85% bar, and 17 of
