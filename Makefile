@@ -47,7 +47,8 @@ $(FLOW_BUILD)/cts.inputs: $(SETUP) flow/scripts/cts.tcl flow/scripts/clock_ports
 $(FLOW_BUILD)/port_hold.inputs: $(SETUP) flow/scripts/port_hold.tcl $(CONSTRAINTS)
 $(FLOW_BUILD)/grt.inputs: $(SETUP) flow/scripts/grt.tcl $(CONSTRAINTS)
 $(FLOW_BUILD)/drt.inputs: $(SETUP) flow/scripts/drt.tcl
-$(FLOW_BUILD)/eco.inputs: $(SETUP) flow/scripts/extract.tcl flow/scripts/eco.tcl flow/scripts/clock_rebalance.tcl $(CONSTRAINTS)
+$(FLOW_BUILD)/eco.inputs: $(SETUP) flow/scripts/extract.tcl flow/scripts/eco.tcl flow/scripts/eco_repair.tcl \
+  flow/scripts/eco_ports.tcl flow/scripts/clock_rebalance.tcl $(CONSTRAINTS)
 $(FLOW_BUILD)/checks.inputs: $(SETUP) flow/scripts/checks.tcl flow/scripts/timing.tcl \
   scripts/check_floorplan.tcl $(CONSTRAINTS)
 
@@ -93,16 +94,20 @@ $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/grt.odb $(FLOW_BUILD)/drt.inputs
 	$(call RUN_STAGE,drt)
 
 # Last repair on extracted parasitics, from the routed database to the final
-# database, DEF and netlist, in two rounds, each on the extraction of the
+# database, DEF and netlist, in three rounds, each on the extraction of the
 # database before it. The typical corner is loaded too, because the SRAM
 # input slew limit is tightest there.
 $(FLOW_BUILD)/eco1.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/eco.inputs
 	export FLOW_CORNERS="slow typ fast" EXTRACT_STAGE=route; $(call RUN_STAGE,extract,extract_route)
 	export FLOW_CORNERS="slow typ fast" ECO_ROUND=1; $(call RUN_STAGE,eco,eco1)
 
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/eco1.odb
+$(FLOW_BUILD)/eco2.odb: $(FLOW_BUILD)/eco1.odb
 	export FLOW_CORNERS="slow typ fast" EXTRACT_STAGE=eco1; $(call RUN_STAGE,extract,extract_eco1)
 	export FLOW_CORNERS="slow typ fast" ECO_ROUND=2; $(call RUN_STAGE,eco,eco2)
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/eco2.odb
+	export FLOW_CORNERS="slow typ fast" EXTRACT_STAGE=eco2; $(call RUN_STAGE,extract,extract_eco2)
+	export FLOW_CORNERS="slow typ fast" ECO_ROUND=3; $(call RUN_STAGE,eco,eco3)
 
 eco: $(FLOW_BUILD)/final.odb
 

@@ -3,14 +3,15 @@
 # last slew, capacitance and hold misses show only after routing. They are
 # repaired here on parasitics extracted as sign-off extracts them, with the
 # routed cells locked, and only the nets that the repair touches are routed
-# again. The stage runs twice (ECO_ROUND 1 and 2), the second time on the
-# extraction of the first one's result, because the reroute of the touched
-# nets moved three of them over their limits on the release layout.
+# again. The stage runs three times (ECO_ROUND 1 to 3), each on the
+# extraction of the one before, because the reroute of the touched nets moved
+# three of them over their limits on the release layout. The third round
+# reads shift alone, with the trees' reference pins (see eco_ports.tcl).
 source [file join [file dirname [info script]] setup.tcl]
 
 set eco_round $::env(ECO_ROUND)
-set spef_stage [dict get {1 route 2 eco1} $eco_round]
-set result_stage [dict get {1 eco1 2 final} $eco_round]
+set spef_stage [dict get {1 route 2 eco1 3 eco2} $eco_round]
+set result_stage [dict get {1 eco1 2 eco2 3 final} $eco_round]
 read_db $build_dir/$spef_stage.odb
 
 # Fill is taken out first, to leave room for new cells. Taken out after the
@@ -27,13 +28,18 @@ set_global_routing_layer_adjustment Metal5 0.15
 global_route -start_incremental
 
 # Modes
-# The session reads func, then shift, then func again. A port delay with a
-# reference pin can't be replaced once it is set, so the first two are
-# read without the trees' reference pins, as in the tree stage, and only
-# the last one, for the timing repair, with them.
-set ::clock_tree_built 0
-read_constraints func
-set_propagated_clock [all_clocks]
+# Rounds 1 and 2 read func, then shift, then func again. A port delay with a
+# reference pin can't be replaced once it is set, so the first two are read
+# without the trees' reference pins, as in the tree stage, and only the last
+# one, for the timing repair, with them. Round 3 reads shift with them.
+if {$eco_round < 3} {
+  set ::clock_tree_built 0
+  read_constraints func
+  set_propagated_clock [all_clocks]
+} else {
+  set ::clock_tree_built 1
+  read_constraints shift
+}
 
 # Parasitics extracted from the input database by extract.tcl, in a
 # session of its own: after extract_parasitics the resizer stops on any
@@ -107,188 +113,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# trees, judged in func and then in shift, which stays loaded
-source [file join [file dirname [info script]] clock_rebalance.tcl]
-eco_parasitics
-
-# Clock sinks far from their leaf driver
-# The tree builder can put a flop into a leaf whose other sinks lie hundreds
-# of um away. On run 38 two lane flops hung 430 um from their leaf buffer and
-# saw 190 ps of clock slew at typical, over the limit of 150 ps, while every
-# other register clock pin stayed under 120 ps. A clock net with a register
-# pin over 0.16 ns at the slow corner (about 0.13 ns at typical) gets a
-# sg13g2_buf_8 at the centre of its loads that lie over 150 um from the
-# driver, and those loads move to it. Timing repair below accounts for the
-# added delay.
-set far_slew 0.16
-set far_distance 150.0
-set far_buffers 0
-set far_nets {}
-foreach pin [all_registers -clock_pins] {
-  if {[get_property $pin slew_max] > $far_slew} {
-    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-    dict set far_nets [$net getName] $net
-  }
+# Rounds 1 and 2 repair the trees, slew, capacitance and timing; the last
+# round only the misses that they leave by design.
+if {$eco_round < 3} {
+  source [file join [file dirname [info script]] eco_repair.tcl]
+} else {
+  source [file join [file dirname [info script]] eco_ports.tcl]
 }
-dict for {name net} $far_nets {
-  set output [$net getFirstOutput]
-  if {$output eq "NULL"} {
-    puts "eco: clock net $name over $far_slew ns has no driving cell"
-    continue
-  }
-  lassign [$output getAvgXY] found driver_x driver_y
-  set far {}
-  set sum_x 0
-  set sum_y 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    lassign [$iterm getAvgXY] found x y
-    set distance [ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
-    if {$distance > $far_distance} {
-      lappend far $iterm
-      incr sum_x $x
-      incr sum_y $y
-    }
-  }
-  if {![llength $far]} {
-    puts "eco: clock net $name over $far_slew ns with no load over $far_distance um away"
-    continue
-  }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] eco${eco_round}_far_clock_$far_buffers]
-  set branch [odb::dbNet_create $block eco${eco_round}_far_clock_net_$far_buffers]
-  $branch setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $branch
-  foreach iterm $far {
-    $iterm disconnect
-    $iterm connect $branch
-  }
-  $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-  $buffer setPlacementStatus PLACED
-  incr far_buffers
-  puts "eco: clock net $name, [llength $far] loads over $far_distance um moved behind [$buffer getName]"
-}
-puts "eco: $far_buffers buffers for far clock loads"
-eco_parasitics
-
-# Slew and capacitance on the extracted parasitics
-# repair_design is not used here. It judges a fix on the placement estimate
-# of the net, which reads long nets light, so it left the misses of run 17 as
-# they were (SRAM data inputs at 0.94 ns behind a sg13g2_buf_4 1.2 mm away);
-# and the timer counts antenna diodes as fanout, which sign-off does not, so
-# on run 18 it split diode nets with weak buffers into paths that had met
-# timing (a sg13g2_buf_1 that it added took 0.45 ns of a path that then
-# failed by 0.14 ns). Instead every net over its limit on the extracted
-# figures, and every SRAM input above 0.5 ns of its slow-corner limit of
-# 0.595 ns, gets the strongest size of its driver's kind, or a
-# sg13g2_buf_16 beside a driver that has none. The SRAM margin covers the
-# reroute after this stage, which left an SRAM input at 0.598 ns on run 19.
-# The first round also takes nets above 90% of a limit, the second those
-# above 97%, since a reroute added up to 15% to a net's capacitance on the
-# release layout. Clock nets are left to the tree stage.
-set limit_margin [dict get {1 0.90 2 0.97} $eco_round]
-proc limit_violators {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -max_count 20000
-  set text [sta::redirect_string_end]
-  set pins {}
-  set parsed 0
-  foreach line [split $text \n] {
-    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+) \((VIOLATED|MET)\)} $line -> pin limit value]} {
-      incr parsed
-      if {$value > $::limit_margin * $limit} {
-        lappend pins $pin
-      }
-    }
-  }
-  if {$parsed == 0} {
-    error "eco: no slew or capacitance check parsed"
-  }
-  foreach inst [$::block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-      set name "[$inst getName]/[[$iterm getMTerm] getName]"
-      set pin [get_pins -quiet $name]
-      if {$pin ne "" && [get_property $pin slew_max] > 0.5} {
-        lappend pins $name
-      }
-    }
-  }
-  return [lsort -unique $pins]
-}
-
-# insert_buffer crashes on this flat netlist (makeNewInstName), so buffers
-# and swaps are made in the database.
-set strengthened {}
-set eco_buffers 0
-foreach name [limit_violators] {
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    error "eco: violating pin $name not found"
-  }
-  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-  if {[dict exists $strengthened [$net getName]] || [$net isDoNotTouch] || [$net getSigType] eq "CLOCK"} continue
-  set driver [[$net getFirstOutput] getInst]
-  set master [[$driver getMaster] getName]
-  if {[regexp {^sg13g2_(buf|inv)_16$} $master]} {
-    puts "eco: $name left as it is, behind a $master"
-    continue
-  }
-  if {[regexp {^sg13g2_(buf|inv)_[0-9]+$} $master -> kind] && $master ne "sg13g2_${kind}_16"} {
-    $driver swapMaster [[ord::get_db] findMaster sg13g2_${kind}_16]
-    $driver setPlacementStatus PLACED
-    dict set strengthened [$net getName] "$master to sg13g2_${kind}_16"
-  } else {
-    # The loads keep their net, so that its extracted figure still holds
-    # behind the buffer, which sits at the driver's pin.
-    set output [$net getFirstOutput]
-    lassign [$output getAvgXY] found x y
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] eco${eco_round}_buffer_$eco_buffers]
-    set stub [odb::dbNet_create $block eco${eco_round}_net_$eco_buffers]
-    $output disconnect
-    $output connect $stub
-    [$buffer findITerm A] connect $stub
-    [$buffer findITerm X] connect $net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    incr eco_buffers
-    dict set strengthened [$net getName] "sg13g2_buf_16 after $master"
-  }
-}
-dict for {name change} $strengthened {
-  puts "eco: $name $change"
-}
-puts "eco: [dict size $strengthened] nets strengthened on the extracted parasitics"
-
-# Timing, after every change of cells
-# The cells changed in the database behind the estimator's back, so the
-# parasitics are set up again as at the start (else EST-0104). The
-# strengthened nets keep their names and their extracted figures; the stubs
-# are estimated. Shift hold comes first, since the trees and the scan_clk
-# paths to the muxes may have changed above. Its port paths are left out,
-# as in the global-route stage.
-eco_parasitics
-set_false_path -hold -from [all_inputs]
-set_false_path -hold -to [all_outputs]
-report_worst_slack -min -digits 3
-repair_timing -hold -hold_margin 0.05
-report_worst_slack -min -digits 3
-
-# func with the trees' reference pins, and shift hold through the SCD pins
-# as in the tree stage
-sta::clear_sta
-set ::clock_tree_built 1
-read_constraints func
-unset_disable_timing -from CLK -to SCD [get_lib_cells */sg13g2_sdfrbpq_*]
-set_false_path -setup -to [get_pins */SCD]
-eco_parasitics
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.05
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
 
 # resized cells may move, the others stay where they are routed
 set locked [lmap name $locked {
@@ -344,7 +175,7 @@ filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 
-# result database, and after the second round the final DEF and netlist
+# result database, and after the last round the final DEF and netlist
 save_stage $result_stage
 if {$result_stage eq "final"} {
   write_def $build_dir/final.def
