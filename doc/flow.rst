@@ -24,7 +24,9 @@ route      ``grt.tcl``            global route, repair, antennas, fill
 eco        ``extract.tcl``        parasitics of ``route.odb``
            ``eco.tcl``            first round, trees, repair, ``eco1.odb``
            ``extract.tcl``        parasitics of ``eco1.odb``
-           ``eco.tcl``            second round, ``final.odb``, DEF, netlist
+           ``eco.tcl``            second round, ``eco2.odb``
+           ``extract.tcl``        parasitics of ``eco2.odb``
+           ``eco.tcl``            third round, ``final.odb``, DEF, netlist
 gds        KLayout                ``final.gds``
 views      ``views.tcl``          LEF, SPEF, SDC, Liberty by corner
 =========  =====================  ===========================================
@@ -382,9 +384,10 @@ resizer stops on any estimate (``EST-0104``). ``eco.tcl`` loads all three
 corners, since the SRAM input slew limit is tightest at typical, takes the
 fill out, opens incremental global routing and reads those parasitics.
 
-The stage runs twice. The first round reads the extraction of ``route.odb``
-and writes ``eco1.odb``; the second reads the extraction of ``eco1.odb`` and
-writes ``final.odb``. A single round left three pins over capacitance in the
+The stage runs three times. The first round reads the extraction of
+``route.odb`` and writes ``eco1.odb``, the second reads the extraction of
+``eco1.odb`` and writes ``eco2.odb``, and the third reads the extraction of
+``eco2.odb`` and writes ``final.odb``. A single round left three pins over capacitance in the
 release run, none of them over before it, because its reroute of 128 nets
 changed their wire (``u_llr_bank1.rd_data[11]`` went from 54.4 to 62.5 fF of
 wire). The session reads func, then shift, then func again. A port delay
@@ -409,6 +412,20 @@ only them new guides, and detailed routing follows, with up to three rounds
 of antenna repair. The run record "Slew and capacitance at sign-off" has the
 steps, and the DRT-1231 stop of an earlier version that ran a full global
 route.
+
+The third round (``eco_ports.tcl``) reads shift alone, with the trees'
+reference pins, and repairs two kinds of miss that the first two leave. An
+SRAM input above 90% of its slew limit at any corner gets a ``sg13g2_buf_4``
+of its own in front of the pin, just past the halo, which takes the pin off
+its long net. The first two rounds leave a net that is already behind a
+``sg13g2_buf_16`` as it is, and in run 48 one such net, bit 52 of the write
+data that the four LLR banks share, reached the two lower banks at 0.494 ns
+at typical, against a limit of 0.476 ns. Shift hold is then repaired on the
+port paths, with a margin of 0.05 ns. The tree balance of the first two rounds
+moves ``scan_clk``'s mean arrival at the tester ports' registers, and in run
+48 the 0.12 ns that the port-hold stage had left on the path from
+``stop_l5_req`` came out 0.2 ps short. Paths between registers are left
+alone in this round, since func is not loaded to guard their setup.
 
 In run 22, extraction took about a minute, the first round 24 minutes and
 the second 12, with eight threads.
