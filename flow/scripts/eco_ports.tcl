@@ -54,15 +54,96 @@ foreach name [lsort -unique $slow_inputs] {
 }
 puts "eco: $sram_buffers SRAM inputs buffered"
 
-# Shift hold of the port paths
+# scan_clk insertion
+# scan_clk reaches each tree's mux over a route of its own, and in run 49 the
+# route to the l5 mux was the longest (1.087 ns, against 0.70 to 0.77 ns at
+# the other muxes). The root buffers that balance a short tree against the
+# core tree in func sit behind the mux, so scan_clk passes them as well, and
+# the latest flop saw it at 2.736 ns, over the limit of 2.7 ns. While the
+# latest flop in shift lies above the limit less the clock report's room of
+# 0.15 ns, the first root buffer behind that flop's mux moves ahead of the
+# mux's functional input. It keeps its delay in func, and scan_clk skips it.
+set scan_target [expr {2.7 - 0.15}]
+
+proc scan_latest {} {
+  set latest ""
+  set value 0.0
+  dict for {clock pins} [::clock_arrival::latencies] {
+    dict for {pin corners} $pins {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {[[$inst getMaster] isBlock]} continue
+      set arrival [expr {[dict get $corners slow] * 1e9}]
+      if {$arrival > $value} {
+        set value $arrival
+        set latest $inst
+      }
+    }
+  }
+  return [list $latest $value]
+}
+
+proc scan_mux {inst} {
+  set input [expr {[string match sg13g2_buf_* [[$inst getMaster] getName]] ? "A" : "CLK"}]
+  set net [[$inst findITerm $input] getNet]
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set cell [[$net getFirstOutput] getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match sg13g2_mux2* $master]} {
+      return $cell
+    }
+    set net [[$cell findITerm [expr {[string match sg13g2_slgcp* $master] ? "CLK" : "A"}]] getNet]
+  }
+  error "eco: no clock mux above [$inst getName]"
+}
+
+set moved_roots 0
+for {set round 0} {$round < 4} {incr round} {
+  lassign [scan_latest] latest value
+  set mux [scan_mux $latest]
+  puts [format "eco: scan_clk latest at %.3f ns, %s behind %s" $value [$latest getName] [$mux getName]]
+  if {$value <= $scan_target} break
+  set root_net [[$mux findITerm X] getNet]
+  set loads {}
+  foreach iterm [$root_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set root [[lindex $loads 0] getInst]
+  if {[llength $loads] != 1 || ![regexp {^(clock_balance_|eco[0-9]_clock_)} [$root getName]]} {
+    puts "eco: no root buffer left behind [$mux getName]"
+    break
+  }
+  set root_out [[$root findITerm X] getNet]
+  foreach iterm [$root_out getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+  set func_input [$mux findITerm A0]
+  set func_net [$func_input getNet]
+  [$root findITerm A] disconnect
+  [$root findITerm A] connect $func_net
+  $func_input disconnect
+  $func_input connect $root_out
+  puts "eco: [$root getName] moved ahead of [$mux getName]/A0"
+  incr moved_roots
+  eco_parasitics
+}
+puts "eco: $moved_roots root buffers moved ahead of a mux"
+
+# Shift hold
 # The earlier rounds read shift without the trees' reference pins and leave
-# these paths out. Their tree balance moves scan_clk's mean arrival at the
+# the port paths out. Their tree balance moves scan_clk's mean arrival at the
 # tester ports' registers, so on run 48 the port-hold stage's +0.12 ns from
-# stop_l5_req came out at -0.2 ps. Paths between registers were repaired in
-# round 2 and are left alone, because func is not loaded here to guard their
-# setup.
+# stop_l5_req came out at -0.2 ps. A moved root buffer makes the tree behind
+# it early in shift, which shortens hold on the paths that leave it. All
+# shift hold is repaired here with the margin of round 2, so that only such
+# paths change, and port paths once more with 0.1 ns, because this session
+# read them 0.05 ns better than sign-off did in run 48.
 eco_parasitics
-set_false_path -hold -from [all_registers] -to [all_registers]
 report_worst_slack -min -digits 3
 repair_timing -hold -hold_margin 0.05
+set_false_path -hold -from [all_registers] -to [all_registers]
+repair_timing -hold -hold_margin 0.1
 report_worst_slack -min -digits 3
