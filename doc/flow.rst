@@ -420,12 +420,22 @@ of its own in front of the pin, just past the halo, which takes the pin off
 its long net. The first two rounds leave a net that is already behind a
 ``sg13g2_buf_16`` as it is, and in run 48 one such net, bit 52 of the write
 data that the four LLR banks share, reached the two lower banks at 0.494 ns
-at typical, against a limit of 0.476 ns. Shift hold is then repaired on the
-port paths, with a margin of 0.05 ns. The tree balance of the first two rounds
-moves ``scan_clk``'s mean arrival at the tester ports' registers, and in run
-48 the 0.12 ns that the port-hold stage had left on the path from
-``stop_l5_req`` came out 0.2 ps short. Paths between registers are left
-alone in this round, since func is not loaded to guard their setup.
+at typical, against a limit of 0.476 ns. Next comes ``scan_clk`` insertion. The root buffers that
+balance a short tree against the core tree in func sit behind the tree's mux,
+so ``scan_clk`` passes them too, and its route to the l5 mux is the longest
+(1.087 ns, against 0.70 to 0.77 ns at the other muxes in run 49). Run 49's
+clock report found its latest flop at 2.736 ns, behind the six root buffers of
+the l5 tree, against a limit of 2.7 ns. While the latest flop in shift lies
+above the limit less the clock report's room of 0.15 ns, the first root buffer
+behind that flop's mux moves ahead of the mux's functional input, where it
+keeps its delay in func and ``scan_clk`` skips it. Shift hold is then
+repaired on every path with a margin of 0.05 ns, which changes only the paths
+that leave a tree made early in shift, and on the port paths once more with
+0.1 ns. The tree balance of the first two rounds moves ``scan_clk``'s mean
+arrival at the tester ports' registers, and in run 48 the 0.12 ns that the
+port-hold stage had left on the path from ``stop_l5_req`` came out 0.2 ps
+short. This session read that path 0.05 ns better than sign-off did, hence
+the larger margin there.
 
 In run 22, extraction took about a minute, the first round 24 minutes and
 the second 12, with eight threads.
