@@ -10,13 +10,10 @@ on a valid/ready link. The chip clock controller can stop each of its four
 functional clocks through a request and acknowledge. These notes give what the
 chip needs to place, feed, clock and test the block.
 
-Every figure comes from run 39, the layout of the main line with the repairs
-of faults D1 to D5, E6 and E8 of the design review: ``make signoff THREADS=8``
-in a fresh clone with an empty ``build/`` (runs table and record "Defect
-repairs and their layout"). That layout is not signed off, because the bench
-misses the mutant bar by one (README). The last signed-off layout is release
-1.0 (run 23, commit b9a2de4). The commands in each section give the figures
-again.
+Every figure comes from run 50, the layout of release 1.2, the main line with
+the repairs of faults D1 to D18, E6 and E8 of the design review (runs table
+and record "Layout of every repair"). The commands in each section give the
+figures again.
 
 Outline
 =======
@@ -89,9 +86,9 @@ The chip grid must land on these straps from TopMetal2 straps that run across
 them every 151.2 um, starting at y = 75.6 um, with a via stack at every
 crossing. That makes 384 feed points on VDD and 392 on VSS.
 ``scripts/power_sources.tcl`` writes them from the power-grid stage into
-``signoff/karajo_acq.sources.toml``, and the IR-drop check of run 39 was fed
-at exactly those 776 points. It gave a static drop of 0.019% (0.226 mV) on VSS
-and 0.018% (0.211 mV) on VDD against the specification's 3%. The figure holds only with this
+``signoff/karajo_acq.sources.toml``, and the IR-drop check of run 50 was fed
+at exactly those 776 points. It gave a static drop of 0.033% (0.397 mV) on VSS
+and 0.027% (0.329 mV) on VDD against the specification's 3%. The figure holds only with this
 feed: a chip grid with wider TopMetal2 spacing, or one that lands on fewer
 straps, raises it. The chip's own drop up to the feed points comes on top of
 the block's, so the chip's share of the drop limit must leave the block its
@@ -132,23 +129,23 @@ which selects ``scan_clk`` while ``scan_mode`` is high. Setup uncertainty is 3%
 of the period and hold uncertainty 50 ps.
 
 The chip's clock trees must allow for the block's insertion delays. The clock
-report of run 39 (``scripts/clock_report.tcl`` on the final layout, slow
+report of run 50 (``scripts/clock_report.tcl`` on the final layout, slow
 corner, the parasitics that sign-off extracted) gives:
 
 =============  ==========  =================  ===============  ==========================
 clock          period      insertion, port    skew             limits (insertion, skew)
                            to flops
 =============  ==========  =================  ===============  ==========================
-``core_clk``   8.333 ns    2.328 ns           0.425 ns         3.0 ns, 0.6 ns
-``l1_clk``     61.095 ns   1.967 ns           0.099 ns         2.7 ns, 0.8 ns
-``l5_clk``     48.876 ns   2.000 ns           0.091 ns         2.7 ns, 0.8 ns
-``ring_clk``   40.0 ns     1.948 ns           0.100 ns         2.7 ns, 0.8 ns
-``scan_clk``   40.0 ns     2.463 ns           0.522 ns         2.7 ns, 0.8 ns, over all trees
+``core_clk``   8.333 ns    2.449 ns           0.449 ns         3.0 ns, 0.6 ns
+``l1_clk``     61.095 ns   1.903 ns           0.070 ns         2.7 ns, 0.8 ns
+``l5_clk``     48.876 ns   2.085 ns           0.246 ns         2.7 ns, 0.8 ns
+``ring_clk``   40.0 ns     2.050 ns           0.218 ns         2.7 ns, 0.8 ns
+``scan_clk``   40.0 ns     2.625 ns           0.464 ns         2.7 ns, 0.8 ns, over all trees
 =============  ==========  =================  ===============  ==========================
 
-Timing of both modes met at every corner in run 39 with these trees: the
-worst setup slack was +0.170 ns (func, slow) and the worst hold slack +0.013
-ns (shift, fast).
+Timing of both modes met at every corner in run 50 with these trees: the
+worst setup slack was +0.326 ns (func, slow) and the worst hold slack +0.050
+ns (shift and func, fast).
 
 Stops and restarts
 ==================
@@ -157,8 +154,9 @@ Each functional clock can be stopped by the chip clock controller through
 ``stop_X_req`` and ``stop_X_ack``, which are synchronous to clock X. The
 Karajo-ACQ interface specification, section "Stop handshake", gives the four
 steps. In short, the controller raises the request and keeps the clock
-running until the acknowledge is high, may then stop the clock for any time,
-restarts it and lowers the request. The domain takes data again at the second
+running until the acknowledge is high, may then stop the clock for any time
+(and more than once while the request stays high), restarts it and lowers
+the request. The domain takes data again at the second
 rising edge after it sees the request low.
 
 =============  ======================  ================================
@@ -230,23 +228,23 @@ Scan
 The block has eight scan chains. Chains never cross domains, so there are no
 lockup latches, and each chain shifts on the tree of its own domain, which
 carries ``scan_clk`` in shift. The lengths are from the scan shift simulation
-of the routed netlist of run 39 (``bash scripts/scan_flush.sh
-build/flow/final.v``, all chains passed, 1,586 cycles):
+of the routed netlist of run 50 (``bash scripts/scan_flush.sh
+build/flow/final.v``, all chains passed, 1,591 cycles):
 
 =====  =====================================  ======  ======
 chain  ports                                  domain  flops
 =====  =====================================  ======  ======
-0      ``scan_in[0]``, ``scan_out[0]``        core    1,522
-1      ``scan_in[1]``, ``scan_out[1]``        core    1,522
-2      ``scan_in[2]``, ``scan_out[2]``        core    1,522
-3      ``scan_in[3]``, ``scan_out[3]``        core    1,522
-4      ``scan_in[4]``, ``scan_out[4]``        core    1,520
-5      ``scan_in[5]``, ``scan_out[5]``        l1      489
-6      ``scan_in[6]``, ``scan_out[6]``        l5      628
-7      ``scan_in[7]``, ``scan_out[7]``        ring    917
+0      ``scan_in[0]``, ``scan_out[0]``        core    1,527
+1      ``scan_in[1]``, ``scan_out[1]``        core    1,527
+2      ``scan_in[2]``, ``scan_out[2]``        core    1,527
+3      ``scan_in[3]``, ``scan_out[3]``        core    1,527
+4      ``scan_in[4]``, ``scan_out[4]``        core    1,524
+5      ``scan_in[5]``, ``scan_out[5]``        l1      494
+6      ``scan_in[6]``, ``scan_out[6]``        l5      633
+7      ``scan_in[7]``, ``scan_out[7]``        ring    919
 =====  =====================================  ======  ======
 
-The chains hold 9,642 flops in all. They are stitched by placement, so their
+The chains hold 9,678 flops in all. They are stitched by placement, so their
 order comes from the routed netlist, and the flush script traces it.
 
 ``scan_mode`` high selects ``scan_clk`` on all four trees and holds every reset
@@ -263,7 +261,7 @@ test ports (tied off inside the block) are not.
 Power
 =====
 
-Run 39 gave 15.63 mW at the typical corner, 6.08 mW of it in the clock
+Run 50 gave 15.74 mW at the typical corner, 6.12 mW of it in the clock
 network, on the activity of the workload run (a whole acquisition of both bands, simulated on the routed netlist, with
 activity on every pin). The bench stops ``core_clk`` while the core is idle
 between captures, as the clock controller would, so the figure is an average
@@ -287,7 +285,7 @@ Views
 ``build/flow/views/``, each timing view in a session of its own, and
 ``make views-check`` reads every one of them back in a fresh session and
 fails on any miss (run record "Hand-off views of run 16, each read back";
-run 39 wrote and read them back again):
+run 50 wrote and read them back again):
 
 =====================================  =====================================================
 file                                   contents
@@ -315,18 +313,13 @@ SPEF and netlist, or allow that margin. The scan ports carry no arcs.
 Sign-off
 ========
 
-Run 39, the layout of the main line, ended in ``SIGNOFF OPEN`` in ``make
-signoff``: every check passed but the mutant bar, which the bench misses by
-one and which is listed as open. The clock report, the scan shift simulation,
-the floorplan check, the supply feed points, the read-back of every view and
-the four-state run passed on it. The main line's views are therefore not
-signed off. The last signed-off layout is release 1.0 (run 23, commit
-b9a2de4), whose ``make signoff`` and ``signoff run --release`` both ended in
-``SIGNOFF PASS``. Release 1.1 (commit a4b5a96) passed every layout check and
-missed the same mutant bar.
+Run 50, the layout of release 1.2, ended in ``SIGNOFF PASS`` in ``make
+signoff`` with ``signoff run --release``. The clock report, the scan shift
+simulation, the floorplan check, the supply feed points, the read-back of
+every view and the four-state run passed on it. The project's own goal of
+0.15 ns of room under every clock limit is missed (README, Open items).
 
 DRC does not check density, the clock trunks have no wide rule, and the
-abstract and timing views were not used in a chip-level run. The main line
-repairs faults D1 to D5, E6 and E8 of the design review. Its open faults, D6
-to D10, are listed there and in the README. The interface specification
-describes the main line.
+abstract and timing views were not used in a chip-level run. Every fault of
+the design review is mended in 1.2, and the interface specification
+describes it.

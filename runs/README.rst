@@ -59,6 +59,10 @@ run  record                stage  WNS       TNS       hold      overflow  DRC  c
 46   30_second_repairs     grt    stopped   \-        \-        \-        \-   \-
 47   30_second_repairs     grt    +0.274    0.000     +0.038    0         \-   \-
 47   30_second_repairs     eco    +0.102 s  0.000 s   -0.005 s  0         \-   1,100,400
+48   31_every_repair       grt    +0.300    0.000     +0.051    0         \-   \-
+48   31_every_repair       eco    +0.327 s  0.000 s   -0.000 s  0         \-   1,103,961
+49   31_every_repair       eco    +0.327 s  0.000 s   +0.033 s  0         0    1,104,021
+50   31_every_repair       eco    +0.326 s  0.000 s   +0.050 s  0         0    1,104,151
 ===  ====================  =====  ========  ========  ========  ========  ===  ===============
 
 Runs 1 to 6 are on earlier netlists, as the RTL changed between them; the cell
@@ -162,3 +166,16 @@ Run 46 (14e6bf2) was stopped at global routing when the fix of D17 changed
 the RTL. Run 47 is ``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` of the
 repaired RTL (d5393cc), whose ECO stage ran again at 3b25f5f after a flow
 change failed there.
+
+Runs 48 to 50 are in the record "Layout of every repair". Run 48 is ``make
+gds THREADS=12`` of the RTL with the fix of D18 in a clone of 734977f, with
+SRAM output buffers and the port-hold stage, from synthesis (its first
+attempt at ace789e was stopped in the ECO stage and run again from
+placement); its sign-off row is from ``signoff run --only`` on the checks
+that give figures, and its hold of -0.000 s is -0.2 ps in shift. Run 49 is the
+same build carried through the third ECO round by ``make gds`` at 4f21a56,
+recorded by ``signoff run --record --only`` at 1d501e6, and signed off by
+``make signoff THREADS=12 SIGNOFF_FLAGS=--release`` at 1d501e6 on that build:
+``SIGNOFF PASS``, but the clock report found ``scan_clk`` at 2.736 ns. Run 50
+is ``make gds`` at a5a8c7b on the same build, whose third ECO round moves two
+l5 root buffers ahead of their mux, and the release run of 1.2 on it.
