@@ -107,10 +107,15 @@ module ring_node
   logic        end_aborted;
   logic        end_l1_reset;
   logic [1:0]  updates_left;
+  logic        start_take;
+  logic        abort_send;
+  logic [1:0]  start_take_before;
+  logic [1:0]  abort_send_before;
 
   // core crossing
   logic        clear;
   logic        clear_seen;
+  logic        restart;
   logic        linked;
   logic        core_rst_held_n;
   logic        busy_sync;
@@ -468,6 +473,30 @@ module ring_node
   // that BUSY shows.
   assign end_stale = start_unlinked & linked;
 
+  // first cycle that sees a core reset
+  assign restart = clear & ~clear_seen;
+
+  // Requests of this cycle that go to the core: a START taken while idle and
+  // an ABORT sent while busy.
+  assign start_take = write_now & (address == 8'h01) & write_data[0] & ~write_data[1] & ~busy;
+  assign abort_send = write_now & (address == 8'h01) & write_data[1] & busy & ~abort_wait;
+
+  // The clear comes two edges after a core reset reaches us, or after ring_clk
+  // restarts, so the requests of those two edges and of the clearing edge were
+  // made after the reset. The clear ends the acquisition that the core was
+  // running and restarts the request toggles with those requests only, which
+  // reach the core once the link is up again; an older request that the core
+  // had not taken is dropped with its acquisition.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_take_before <= '0;
+      abort_send_before <= '0;
+    end else begin
+      start_take_before <= {start_take_before[0], start_take};
+      abort_send_before <= {abort_send_before[0], abort_send};
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy_flag <= 1'b0;
@@ -487,92 +516,94 @@ module ring_node
       abort_toggle <= 1'b0;
       start_unlinked <= 1'b0;
     end else begin
-      if (clear && !clear_seen) begin
-        // core reset: the acquisition ends without a status bit
-        busy_flag <= 1'b0;
-        end_pending <= 1'b0;
-        abort_wait <= 1'b0;
-        start_toggle <= 1'b0;
-        abort_toggle <= 1'b0;
+      if (linked) begin
         start_unlinked <= 1'b0;
-      end else begin
-        if (linked) begin
-          start_unlinked <= 1'b0;
-        end
+      end
 
-        if (end_change != 3'd0 && !end_stale) begin
-          busy_flag <= 1'b0;
-          if (busy_flag || busy_seen || busy_held || abort_wait) begin
-            end_pending <= 1'b1;
-            end_done <= end_change[0];
-            end_aborted <= end_change[1];
-            end_l1_reset <= end_change[2];
-            updates_left <= 2'd2;
+      if (end_change != 3'd0 && !end_stale) begin
+        busy_flag <= 1'b0;
+        if (busy_flag || busy_seen || busy_held || abort_wait) begin
+          end_pending <= 1'b1;
+          end_done <= end_change[0];
+          end_aborted <= end_change[1];
+          end_l1_reset <= end_change[2];
+          updates_left <= 2'd2;
+        end else begin
+          // An end that the core made just before it saw a ring reset comes
+          // in once the link is up, when BUSY already reads the core idle.
+          // Its bit is set at once, so that BUSY does not rise again.
+          done <= done | end_change[0];
+          aborted <= aborted | end_change[1];
+          l1_reset_abort <= l1_reset_abort | end_change[2];
+        end
+      end else if (end_pending && core_status_update && (updates_left != 2'd1 || !abort_wait) && !restart) begin
+        updates_left <= updates_left - 2'd1;
+        if (updates_left == 2'd1) begin
+          end_pending <= 1'b0;
+          done <= done | end_done;
+          aborted <= aborted | end_aborted;
+          l1_reset_abort <= l1_reset_abort | end_l1_reset;
+        end
+      end
+
+      if (((end_change[1] || end_change[2]) && !end_stale) || dropped_change[1]) begin
+        abort_wait <= 1'b0;
+      end
+
+      if (write_now && address == 8'h01) begin
+        if (write_data[2]) begin
+          done <= 1'b0;
+          aborted <= 1'b0;
+          l1_reset_abort <= 1'b0;
+          cfg_dropped <= 1'b0;
+          start_dropped <= 1'b0;
+          abort_dropped <= 1'b0;
+        end
+        if (write_data[1]) begin
+          // A second toggle before the answer would cancel the first in the
+          // core's view, so an abort already on its way takes this one too.
+          if (busy && !abort_wait) begin
+            abort_toggle <= ~abort_toggle;
+            abort_wait <= 1'b1;
           end else begin
-            // An end that the core made just before it saw a ring reset comes
-            // in once the link is up, when BUSY already reads the core idle.
-            // Its bit is set at once, so that BUSY does not rise again.
-            done <= done | end_change[0];
-            aborted <= aborted | end_change[1];
-            l1_reset_abort <= l1_reset_abort | end_change[2];
+            abort_dropped <= 1'b1;
           end
-        end else if (end_pending && core_status_update && (updates_left != 2'd1 || !abort_wait)) begin
-          updates_left <= updates_left - 2'd1;
-          if (updates_left == 2'd1) begin
-            end_pending <= 1'b0;
-            done <= done | end_done;
-            aborted <= aborted | end_aborted;
-            l1_reset_abort <= l1_reset_abort | end_l1_reset;
-          end
-        end
-
-        if (((end_change[1] || end_change[2]) && !end_stale) || dropped_change[1]) begin
-          abort_wait <= 1'b0;
-        end
-
-        if (write_now && address == 8'h01) begin
-          if (write_data[2]) begin
+        end else if (write_data[0]) begin
+          if (busy) begin
+            start_dropped <= 1'b1;
+          end else begin
+            start_toggle <= ~start_toggle;
+            busy_flag <= 1'b1;
+            start_unlinked <= ~linked;
             done <= 1'b0;
             aborted <= 1'b0;
             l1_reset_abort <= 1'b0;
-            cfg_dropped <= 1'b0;
-            start_dropped <= 1'b0;
-            abort_dropped <= 1'b0;
-          end
-          if (write_data[1]) begin
-            // A second toggle before the answer would cancel the first in the
-            // core's view, so an abort already on its way takes this one too.
-            if (busy && !abort_wait) begin
-              abort_toggle <= ~abort_toggle;
-              abort_wait <= 1'b1;
-            end else begin
-              abort_dropped <= 1'b1;
-            end
-          end else if (write_data[0]) begin
-            if (busy) begin
-              start_dropped <= 1'b1;
-            end else begin
-              start_toggle <= ~start_toggle;
-              busy_flag <= 1'b1;
-              start_unlinked <= ~linked;
-              done <= 1'b0;
-              aborted <= 1'b0;
-              l1_reset_abort <= 1'b0;
-            end
           end
         end
+      end
 
-        if (write_now && busy && address >= 8'h03 && address <= 8'h08) begin
-          cfg_dropped <= 1'b1;
-        end
+      if (write_now && busy && address >= 8'h03 && address <= 8'h08) begin
+        cfg_dropped <= 1'b1;
+      end
 
-        // requests that the core dropped
-        if (dropped_change[0]) begin
-          start_dropped <= 1'b1;
-        end
-        if (dropped_change[1]) begin
-          abort_dropped <= 1'b1;
-        end
+      // requests that the core dropped
+      if (dropped_change[0]) begin
+        start_dropped <= 1'b1;
+      end
+      if (dropped_change[1]) begin
+        abort_dropped <= 1'b1;
+      end
+
+      // Core reset: the acquisition ends without a status bit, and only the
+      // requests made since the reset stay, to be taken when the core leaves
+      // reset. A CONTROL write of this cycle has been handled above.
+      if (restart) begin
+        end_pending <= 1'b0;
+        busy_flag <= start_take | (|start_take_before);
+        start_unlinked <= start_take | (|start_take_before);
+        start_toggle <= start_take ^ start_take_before[0] ^ start_take_before[1];
+        abort_wait <= abort_send | (|abort_send_before);
+        abort_toggle <= abort_send ^ abort_send_before[0] ^ abort_send_before[1];
       end
     end
   end
