@@ -220,14 +220,14 @@ E10   The plan put the patch on the frozen RTL of 614baba,   low       Text only
 Found by port-level simulation after release 1.1
 ================================================
 
-Simulations of the main line at 24 and 32 lanes, driven only through the
-ports, found D1 to D5 in the RTL of 341a4b6 and its constraints, and D14 and
-D15 in the RTL of 0cd0edd. D6, D7 and D16 were found by reasoning about a fix,
-and D8 to D13, D17 and D18 by reviews of the fixes on the same terms as the
-plan's, with the interface specification. Every fault is mended. Each fix has
-a bench check that fails on the RTL before it and passes after it, except D5,
-whose order no zero-delay simulation can reverse, so its cover is the timing
-report.
+Simulations of the main line at 24 and 32 lanes, driven only through the ports,
+found D1 to D5 in the RTL of 341a4b6 and its constraints, D14 and D15 in the
+RTL of 0cd0edd, and D19 in the RTL of release 1.2 (42e7d02). D6, D7 and D16
+were found by reasoning about a fix, and D8 to D13, D17 and D18 by reviews of
+the fixes on the same terms as the plan's, with the interface specification.
+Every fault is mended. Each fix has a bench check that fails on the RTL before
+it and passes after it, except D5, whose order no zero-delay simulation can
+reverse, so its cover is the timing report.
 
 ====  =====================================================  ========  ===================================================  ======================================
 id    failing case                                           severity  fix                                                  covered by
@@ -363,4 +363,15 @@ D18   A ring reset and an L1 reset together during an        medium    The ring 
       acquisition runs, and ``ABORTED`` with
       ``L1_RESET_ABORT`` after an ABORT. By reasoning, the
       RTL of 0cd0edd does the same.
+D19   A START, CLEAR or ABORT that takes effect in the       medium    At the clearing edge the ring node ends the core's   ``reset_cross``: START, CLEAR and
+      first three ring cycles after ``core_rst_n`` falls,              acquisition as before, but restarts its start and    ABORT taking effect at each ring edge
+      with the core idle after a DONE. The ring node sees              abort toggles, ``BUSY`` and the abort wait with the  from three before to eight after
+      the core reset through its synchronizer two edges                requests taken at the two edges before it and at     ``core_rst_n`` falls, with the core
+      late and, at the third edge, zeroed its request                  that edge, whose CONTROL write is handled as in any  idle and with an acquisition running
+      toggles and ``BUSY`` and skipped that edge's CONTROL             other cycle. They reach the core when its link is
+      write. A START at the first or second edge was taken             up again, as D15 does for the core's end toggles (4
+      and then erased, so no acquisition ran and ``STATUS``            flops).
+      read 00000000. At the third edge a START was neither
+      taken nor dropped, a CLEAR left ``DONE`` set and an
+      ABORT set no ``ABORT_DROPPED``.
 ====  =====================================================  ========  ===================================================  ======================================

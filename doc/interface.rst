@@ -436,7 +436,11 @@ reset              effect
                    clears the core status, the report queue and the list, and
                    releases both capture buffers; the L1 and L5 domains drop a
                    capture in progress or waiting and capture again at the next
-                   boundary once armed
+                   boundary once armed; a START or ABORT that the ring node
+                   takes after ``core_rst_n`` falls is kept and reaches the core
+                   when it leaves reset, so such a START runs an acquisition,
+                   and such an ABORT finds the core idle and is dropped with
+                   ``ABORT_DROPPED``
 ``l1_rst_n``       clears the L1 domain, its epoch count and its status;
                    an acquisition in progress ends as after an ``ABORT``, with
                    ``L1_RESET_ABORT``, because the epochs restart; the L1

@@ -707,7 +707,9 @@ the link is down before a cleared pointer or toggle can look like an event.
 The core's ring link sees a ring reset two edges after it arrives, or two edges
 after ``core_clk`` restarts, and it restarts its end and drop toggles with the
 events of those two edges and of the edge at which it clears them, so that an
-end made after the reset is still reported.
+end made after the reset is still reported. The ring node does the same with
+its start and abort toggles at a core reset, so that a START or ABORT taken
+after the reset reaches the core when it leaves reset.
 The ring node's copy of the core's busy level is cleared only by the core
 reset, so a read in the first frame after a ring reset finds that level.
 This holds when the reset reaches the partner-reset synchronizer within one
