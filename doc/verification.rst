@@ -221,6 +221,18 @@ reset_cross     Core reset while ``core_clk`` is stopped with START written befo
                 written while the link to the core is down after a ring reset. The
                 end must be ``ABORTED``, with ``ABORT_DROPPED`` for two or three,
                 and ``BUSY`` must fall within 60 us of the restart.
+                Last, a CONTROL write against a core reset of 125 to 500 ns that
+                falls at a random point of a ``ring_clk`` cycle. START, CLEAR and
+                ABORT each act at every ``ring_clk`` edge from three before the
+                fall to eight after it, and STATUS is read 3 us after the release.
+                With the core idle after ``DONE``, a START after the fall must run
+                to ``DONE``, and one before it may instead end with no status bit.
+                A CLEAR must clear ``DONE`` and an ABORT must set ``ABORT_DROPPED``.
+                With an acquisition running, a START must end as ``START_DROPPED``
+                or run (the bench aborts it and expects ``ABORTED``), a CLEAR must
+                clear ``CFG_DROPPED`` and an ABORT must end as ``ABORTED`` or
+                ``ABORT_DROPPED``. ``BUSY`` must read low then, unless a START
+                runs.
 backpressure    ``rpt_ready`` low from the start, so the eight-entry queue fills in dwell
                 0, then ready at random. Checks that accepts were deferred and counted,
                 that the first eight reports are those of dwell 0, no repeated cell,
@@ -380,6 +392,28 @@ ABORT, START with 64 words, ABORT and START inside the stop, and stops
 ``core_clk`` before ``l1_clk`` restarts. Dwell 0 must read a 64-word capture
 begun after the START, not the flagged 128-word capture of the first
 acquisition.
+
+The ring node of 42e7d02 cleared its request toggles and ``BUSY`` at the third
+``ring_clk`` edge after the fall of ``core_rst_n`` and skipped the write of
+that edge. Built with that file, the CONTROL sweep against a core reset fails
+at the same offsets with seeds 1 to 4. A START at the first or second edge
+after the fall is erased, every write at the third edge is lost, and an ABORT
+while busy ends with no status bit from three edges before the fall to two
+after it. For example, with seed 1::
+
+  ERROR 6147520.900 ns: idle START at offset 1 of a core reset held 198 ns: STATUS 00000000, expected BUSY
+  ERROR 7140801.200 ns: idle START at offset 3 of a core reset held 329 ns: STATUS 00000002, so the START was neither taken nor dropped and DONE of the earlier acquisition is still set
+  ERROR 9765847.900 ns: busy CLEAR at offset 3 of a core reset held 176 ns: outcome STATUS 00000010 (00000011 before), expected BUSY low and no status bit
+
+With the ring node of a43ed62 the idle cases and the busy START and CLEAR
+cases pass with seeds 1 to 4. An ABORT while busy that acts at offsets -3 to 0
+still ends with no status bit, so ``reset_cross`` fails there::
+
+  ERROR 9889525.500 ns: busy ABORT at offset -3 of a core reset held 295 ns: outcome STATUS 00000000 (00000001 before), expected BUSY low with ABORTED or ABORT_DROPPED
+
+At offset -3 the core has taken the ABORT and ended the acquisition before the
+reset falls, but the node drops that end at the clearing edge while it waits
+for the status copies that go with it.
 
 The review findings R3, R11, R12, R13 and R16 concern scan, clock trees, the
 floorplan and the cell count and are covered outside this bench.
@@ -804,8 +838,8 @@ ring            5.3 s         10 ms
 l5off           5.9 s         5 ms
 stale           5.9 s         6 ms
 reset_each      3.7 s         4 ms
-reset_cross     4.7 s         4 ms
-total           53.1 s
+reset_cross     6.4 s         10 ms
+total           54.8 s
 ==============  ============  ==============
 
 The times are the simulator's own wall times in the bench check of run 39
@@ -822,6 +856,14 @@ other simulations, and on 83c19af (``build/b3``) 52 s with a layout run
 beside it. The five rearming cases at the end of ``stale`` add about 2.5 ms of
 simulated time and 1.5 to 3.5 s of wall time, and the ABORT cases of
 ``reset_cross`` about 0.04 ms.
+
+The ``reset_cross`` figure is from the bench check of ``signoff run ...
+--only design,bench`` with the CONTROL sweep against a core reset, which
+counted 70 s for the twelve runs. The sweep adds 6 ms of simulated time, most
+of it with ``core_clk`` stopped while one-dwell acquisitions wait for their
+capture. Run in turn with the binary of the bench without it, three times on
+the shared machine, ``reset_cross`` took 2.8 to 4.1 s without the sweep and
+4.3 to 6.0 s with it.
 
 The last phases of ``ring``, ``reset_cross`` and ``l5off`` (the ABORT sweep
 over the end, the START after a ring reset and the case of fault E6) add
@@ -847,6 +889,8 @@ Not checked
   the millisecond toggle to the L5 domain are not swept at all. The L1 and L5
   resets meet them only at the points of ``reset_each``, and the L5 crossing
   meets a second L5 reset during its link-up in ``reset_cross``.
+* CONTROL writes against a core reset outside offsets -3 to +8, and an
+  acquisition that ends on its own just before a core reset.
 * A report taken in the first cycle after a core reset. ``rpt_ready`` is high
   throughout, so a report is taken in the first cycle it is offered, but no
   report can be offered that early.

@@ -4650,6 +4650,7 @@ module karajo_tb;
 
     start_after_ring_reset();
     aborts_in_core_stop();
+    control_sweep_at_core_reset();
   endtask
 
   // Ring reset while core_clk is stopped in dwell 0, a START in the first
@@ -4831,6 +4832,235 @@ module karajo_tb;
                $realtime - restarted, status);
     end
     ring_write(REG_CONTROL, CLEAR);
+  endtask
+
+  // A CONTROL write placed by hand against a core reset. core_rst_n falls at
+  // a random point after ring_clk edge 11 of the case, and the write of offset
+  // k acts at edge 11 + k, so offset 0 is the last edge before the fall and
+  // offset 1 the first after it. A frame that ring_send_at aims at edge N has
+  // its last byte taken at edge N + 7 and acts in the next cycle, at N + 8.
+  task automatic control_at_core_reset(input logic [31:0] control, input int offset, output logic [31:0] status,
+                                       output real hold);
+    logic [47:0] frame;
+    realtime released;
+    int now;
+    hold = 125.0 + real'($urandom_range(0, 375));
+    ring_take();
+    now = 0;
+    fork
+      begin
+        repeat (11) @(posedge ring_clk);
+        #(1.0 + real'($urandom_range(0, 380)) / 10.0);
+        core_rst_n = 1'b0;
+        #(hold);
+        core_rst_n = 1'b1;
+        released = $realtime;
+      end
+      begin
+        ring_send_at(now, 3 + offset, make_frame(2'd1, NODE, REG_CONTROL, control));
+        ring_collect(frame);
+      end
+    join
+    ring_give();
+    if (frame !== make_frame(2'd3, NODE, REG_CONTROL, control)) begin
+      fail($sformatf("CONTROL %0h at offset %0d of a core reset came back as frame %012h", control, offset, frame));
+    end
+    if ($realtime < released + 3000.0) begin
+      #(released + 3000.0 - $realtime);
+    end
+    reg_read(REG_STATUS, status);
+  endtask
+
+  // Waits out a boundary that is less than margin samples ahead
+  task automatic clear_of_boundary(input int margin);
+    int next;
+    next = (l1_index / epoch_len + 1) * epoch_len;
+    if (next - l1_index < margin) begin
+      wait_l1_sample(next + 50);
+    end
+  endtask
+
+  // Ends a one-dwell acquisition that the core took less than 3 us ago and
+  // that waits for the next boundary. core_clk stops until its capture ends.
+  task automatic finish_to_done(input string situation, output logic [31:0] status);
+    #(3000.0);
+    halt(CORE);
+    wait_l1_sample((l1_index / epoch_len + 2) * epoch_len - 100);
+    resume(CORE, random_gap(CORE), 1'b1);
+    wait_idle(50000.0, status);
+    if (status[6:0] != 7'h02) begin
+      fail($sformatf("%s: status %08h at the end, expected DONE alone", situation, status));
+    end
+  endtask
+
+  task automatic acquisition_to_done(output logic [31:0] status);
+    ring_write(REG_CONTROL, CLEAR);
+    clear_of_boundary(300);
+    start_acquisition();
+    finish_to_done("bench: acquisition ahead of a CONTROL write at a core reset", status);
+  endtask
+
+  // Ends anything still busy, so that one failed case does not spoil the next
+  task automatic settle(inout logic [31:0] status);
+    if (status[0]) begin
+      ring_write(REG_CONTROL, ABORT);
+      wait_idle(60000.0, status);
+    end
+  endtask
+
+  // START, CLEAR and ABORT acting at each ring_clk edge from three before the
+  // fall of core_rst_n to eight after it, first with the core idle after DONE,
+  // then with an acquisition running. l5_clk stays stopped, as the
+  // acquisitions have L5 off, to keep the run short. The outcome strings hold
+  // one letter per offset: R a START that ran (to DONE when idle, aborted by
+  // the bench when busy), E a START ended by the reset, S START_DROPPED,
+  // C cleared, A ABORTED, D ABORT_DROPPED, x failed.
+  task automatic control_sweep_at_core_reset();
+    logic [31:0] status;
+    logic [31:0] busy_status;
+    logic [31:0] control;
+    real hold;
+    string kind;
+    string idle_start;
+    string idle_clear;
+    string idle_abort;
+    string busy_start;
+    string busy_clear;
+    string busy_abort;
+    string letter;
+    string expected;
+    ring_write(REG_CONTROL, CLEAR);
+    configure(window_word(0, 16), 32'h0, test_word(127, -128, 0, 0, 0), capture_word(64, 0, 1), l5_word(1'b0, 0));
+    halt(L5);
+
+    // Core idle after DONE
+    status = '0;
+    for (int offset = -3; offset <= 8; offset++) begin
+      if (status[6:0] != 7'h02) begin
+        acquisition_to_done(status);
+      end
+      control_at_core_reset(ABORT, offset, status, hold);
+      if (status[6:0] != 7'h42) begin
+        fail($sformatf("idle ABORT at offset %0d of a core reset held %0.0f ns: STATUS %08h, expected DONE and ABORT_DROPPED",
+                       offset, hold, status));
+        idle_abort = {idle_abort, "x"};
+      end
+      else begin
+        idle_abort = {idle_abort, "D"};
+      end
+      settle(status);
+
+      if (!status[1] || status[0]) begin
+        acquisition_to_done(status);
+      end
+      control_at_core_reset(CLEAR, offset, status, hold);
+      if (status[6:0] != 7'h00) begin
+        fail($sformatf("idle CLEAR at offset %0d of a core reset held %0.0f ns: STATUS %08h, expected DONE cleared and no status bit",
+                       offset, hold, status));
+        idle_clear = {idle_clear, "x"};
+      end
+      else begin
+        idle_clear = {idle_clear, "C"};
+      end
+      settle(status);
+
+      // A START taken must run at once, so it goes in well ahead of a boundary
+      acquisition_to_done(status);
+      clear_of_boundary(800);
+      latch_configuration();
+      control_at_core_reset(START, offset, status, hold);
+      if (status[0] && status[6:1] == 0) begin
+        finish_to_done($sformatf("idle START at offset %0d of a core reset held %0.0f ns", offset, hold), status);
+        letter = status[6:0] == 7'h02 ? "R" : "x";
+      end
+      else if (!status[0] && status[6:0] == 7'h00 && offset <= 0) begin
+        letter = "E";
+      end
+      else begin
+        if (!status[0] && status[1]) begin
+          fail($sformatf("idle START at offset %0d of a core reset held %0.0f ns: STATUS %08h, so the START was neither taken nor dropped and DONE of the earlier acquisition is still set",
+                         offset, hold, status));
+        end
+        else if (offset <= 0) begin
+          fail($sformatf("idle START at offset %0d of a core reset held %0.0f ns: STATUS %08h, expected BUSY or no status bit",
+                         offset, hold, status));
+        end
+        else begin
+          fail($sformatf("idle START at offset %0d of a core reset held %0.0f ns: STATUS %08h, expected BUSY",
+                         offset, hold, status));
+        end
+        letter = "x";
+        settle(status);
+      end
+      idle_start = {idle_start, letter};
+    end
+
+    // Acquisition running. The CLEAR case first has a configuration write
+    // dropped, so that CFG_DROPPED shows whether the CLEAR acted.
+    for (int offset = -3; offset <= 8; offset++) begin
+      for (int k = 0; k < 3; k++) begin
+        case (k)
+          0: begin
+            control = START;
+            kind = "START";
+            expected = "START_DROPPED, or BUSY and then ABORTED after an ABORT";
+          end
+          1: begin
+            control = CLEAR;
+            kind = "CLEAR";
+            expected = "BUSY low and no status bit";
+          end
+          default: begin
+            control = ABORT;
+            kind = "ABORT";
+            expected = "BUSY low with ABORTED or ABORT_DROPPED";
+          end
+        endcase
+        ring_write(REG_CONTROL, CLEAR);
+        start_acquisition();
+        #(2000.0);
+        if (k == 1) begin
+          ring_write(REG_CAPTURE, reg_capture);
+        end
+        reg_read(REG_STATUS, busy_status);
+        if (!busy_status[0] || (k == 1 && !busy_status[4])) begin
+          fail($sformatf("bench: STATUS %08h before the busy %s at offset %0d of a core reset", busy_status, kind, offset));
+        end
+        if (k == 0) begin
+          latch_configuration();
+        end
+        control_at_core_reset(control, offset, status, hold);
+        letter = "x";
+        if (k == 0 && status[0] && status[6:1] == 0) begin
+          ring_write(REG_CONTROL, ABORT);
+          wait_idle(60000.0, status);
+          if (status[6:0] == 7'h04) begin
+            letter = "R";
+          end
+        end
+        else if (!status[0]) begin
+          case (k)
+            0: letter = status[6:0] == 7'h20 ? "S" : "x";
+            1: letter = status[6:0] == 7'h00 ? "C" : "x";
+            default: letter = status[6:0] == 7'h04 ? "A" : (status[6:0] == 7'h40 ? "D" : "x");
+          endcase
+        end
+        if (letter == "x") begin
+          fail($sformatf("busy %s at offset %0d of a core reset held %0.0f ns: outcome STATUS %08h (%08h before), expected %s",
+                         kind, offset, hold, status, busy_status, expected));
+          settle(status);
+        end
+        case (k)
+          0: busy_start = {busy_start, letter};
+          1: busy_clear = {busy_clear, letter};
+          default: busy_abort = {busy_abort, letter};
+        endcase
+      end
+    end
+    ring_write(REG_CONTROL, CLEAR);
+    resume(L5, random_gap(L5), 1'b1);
+    $display("reset_cross: CONTROL at offsets -3 to +8 of a core reset, idle START %s CLEAR %s ABORT %s, busy START %s CLEAR %s ABORT %s",
+             idle_start, idle_clear, idle_abort, busy_start, busy_clear, busy_abort);
   endtask
 
   // L5 increments by the definition (block plan, Doppler power and L5
