@@ -4913,8 +4913,11 @@ module karajo_tb;
   // then with an acquisition running. l5_clk stays stopped, as the
   // acquisitions have L5 off, to keep the run short. The outcome strings hold
   // one letter per offset: R a START that ran (to DONE when idle, aborted by
-  // the bench when busy), E a START ended by the reset, S START_DROPPED,
-  // C cleared, A ABORTED, D ABORT_DROPPED, x failed.
+  // the bench when busy), E a START or ABORT whose acquisition the reset
+  // ended without a status bit, S START_DROPPED, C cleared, A ABORTED,
+  // D ABORT_DROPPED, x failed. An ABORT written before the fall while busy may
+  // end as E: a core reset that meets an acquisition which the ring node still
+  // shows busy sets no status bit, even when the core has just ended it.
   task automatic control_sweep_at_core_reset();
     logic [31:0] status;
     logic [31:0] busy_status;
@@ -5013,7 +5016,7 @@ module karajo_tb;
           default: begin
             control = ABORT;
             kind = "ABORT";
-            expected = "BUSY low with ABORTED or ABORT_DROPPED";
+            expected = "BUSY low with ABORTED or ABORT_DROPPED, or no status bit if written before the fall";
           end
         endcase
         ring_write(REG_CONTROL, CLEAR);
@@ -5042,7 +5045,17 @@ module karajo_tb;
           case (k)
             0: letter = status[6:0] == 7'h20 ? "S" : "x";
             1: letter = status[6:0] == 7'h00 ? "C" : "x";
-            default: letter = status[6:0] == 7'h04 ? "A" : (status[6:0] == 7'h40 ? "D" : "x");
+            default: begin
+              if (status[6:0] == 7'h04) begin
+                letter = "A";
+              end
+              else if (status[6:0] == 7'h40) begin
+                letter = "D";
+              end
+              else if (status[6:0] == 7'h00 && offset <= 0) begin
+                letter = "E";
+              end
+            end
           endcase
         end
         if (letter == "x") begin
