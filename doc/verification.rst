@@ -724,6 +724,17 @@ only with ``end_pending``. The list case that dismisses every cell in dwell 0
 was added for survivor 22, but the drawn form, set only between cells, still
 survives.
 
+The fix of D19 changes the draw once more. On the RTL and bench of f7c61ad,
+``--only lock,coverage,mutants -j 3`` gives 98.99% of lines, 97.84% of
+branches, 26 of 30 mutants over all modules and 14 of 20 in control logic, so
+both bars are met, the control bar exactly. Survivors 0, 13, 22 and 24 are
+again the four above. In control logic 91, 92, 103, 107 (the occupancy bit)
+and 108 (``end_done`` set for an end that comes in while the node reads idle)
+are the forms above, and 104 is new. It forces the DFT start of a pass with
+no valid lane, which is decided only at a start in ``IDLE``, and the
+sequencer issues a pass only while phases remain, the reason for which that
+arm is excluded from coverage. The tool proved none of the six.
+
 With ``--seed 2`` the command draws other mutants. On commit f02fdd8 the
 bench catches 23 of 30 of them over all modules, under the 85% bar, and 17 of
 20 in control logic. The run record lists the ten survivors of that draw,
