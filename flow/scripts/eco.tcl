@@ -63,7 +63,8 @@ proc eco_pins {net} {
   return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
 }
 
-# A net whose pins changed since the snapshot below keeps a stale extracted
+# A net whose pins changed since the snapshot below, or whose driver the
+# repair moved, keeps a stale extracted
 # figure after read_spef, where OpenSTA drops the pins that it can't find
 # and gives a load new to the net no wire at all (a scan mux input moved to
 # the port buffer's net read the buffer's own output arrival, and sign-off
@@ -71,11 +72,22 @@ proc eco_pins {net} {
 # Every such net is estimated from placement again.
 proc eco_estimate_changed {} {
   global block nets_before
+  set moved {}
+  if {[info exists ::moved_clock_drivers]} {
+    foreach name $::moved_clock_drivers {
+      foreach iterm [[$block findInst $name] getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          dict set moved [[$iterm getNet] getName] 1
+        }
+      }
+    }
+  }
   set count 0
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
-    if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [eco_pins $net]} continue
+    if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [eco_pins $net]
+        && ![dict exists $moved $name]} continue
     set found [get_nets -quiet $name]
     if {[llength $found] != 1} {
       error "eco: changed net $name not found by the timer"

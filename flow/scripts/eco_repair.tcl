@@ -1,4 +1,107 @@
 # ECO rounds 1 and 2: trees, far clock loads, slew and capacitance, timing
+
+# Clock buffers routed around an SRAM
+# The tree builder can leave a buffer on the far side of an SRAM from its
+# loads. On run 51 it put clkbuf_4_15 of the test clock below LLR bank 3 and
+# its five leaf buffers above it, so the net ran 1.9 mm round the west end of
+# the bank for 457 um of HPWL. That took 0.24 ns of wire and a slow edge into
+# the leaves, made the core tree's latest flop 2.69 ns in func, and put
+# scan_clk's latest flop at 2.89 ns, over its limit of 2.7 ns. The driver of
+# a tree net routed over 2.5 times its HPWL and over 1 mm moves to the median
+# of its loads, when that spot is 100 um away and clear of every macro and
+# its halo. The detour then lies on the driver's input, which its parent, a
+# sg13g2_buf_16, drives over a net that already reaches past the SRAM.
+proc eco_route_length {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0.0
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set total 0
+  set last {}
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} break
+    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
+      set last {}
+    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      set point [$decoder getPoint]
+      if {$last ne {}} {
+        incr total [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+      }
+      set last $point
+    }
+  }
+  return [ord::dbu_to_microns $total]
+}
+
+proc eco_median {values} {
+  set sorted [lsort -integer $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+set keep_out {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set halo [ord::microns_to_dbu $macro_halo]
+    lappend keep_out [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+set ::moved_clock_drivers {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] < 3} continue
+  set hpwl [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+  set length [eco_route_length $net]
+  if {$length <= 1000.0 || $length <= 2.5 * $hpwl} continue
+  set load_xs {}
+  set load_ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend load_xs $x
+    lappend load_ys $y
+  }
+  set x [eco_median $load_xs]
+  set y [eco_median $load_ys]
+  lassign [$inst getLocation] old_x old_y
+  set distance [ord::dbu_to_microns [expr {abs($x - $old_x) + abs($y - $old_y)}]]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set blocked 0
+  foreach box $keep_out {
+    lassign $box x0 y0 x1 y1
+    if {$x + $width > $x0 && $x < $x1 && $y + $height > $y0 && $y < $y1} {
+      set blocked 1
+    }
+  }
+  set text [format "eco: clock net %s routed %.0f um for %.0f um of HPWL" [$net getName] $length $hpwl]
+  if {$distance < 100.0 || $blocked} {
+    puts "$text, driver left in place"
+    continue
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  lappend ::moved_clock_drivers [$inst getName]
+  puts [format "%s, %s moved %.0f um to its loads" $text [$inst getName] $distance]
+}
+eco_parasitics
+
 # trees, judged in func and then in shift, which stays loaded
 source [file join [file dirname [info script]] clock_rebalance.tcl]
 eco_parasitics
