@@ -95,8 +95,8 @@ foreach net [$block getNets] {
     puts "$text, driver left in place"
     continue
   }
-  $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+  $inst setLocation $x $y
   lappend ::moved_clock_drivers [$inst getName]
   puts [format "%s, %s moved %.0f um to its loads" $text [$inst getName] $distance]
 }
