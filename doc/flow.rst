@@ -193,6 +193,16 @@ the stage, but only because the moved mux input had no wire in the stale
 extracted figure. Extracted, the mux arrival rose from 0.744 to 1.000 ns and
 ``scan_clk`` insertion to 2.915 ns (run 21), so the move was dropped.
 
+The builder can also leave a tree buffer on the far side of an SRAM from its
+loads. In run 51 it put one buffer of the test clock below LLR bank 3 and its
+five leaves above it, and their net ran 1.9 mm round the bank for 457 um of
+HPWL, which put ``scan_clk``'s latest flop at 2.893 ns. Before the balance,
+each of the first two ECO rounds moves the driver of a tree net routed over
+2.5 times its HPWL and over 1 mm to the median of its loads, when that spot
+lies 100 um away and clear of the macros and their halos. The detour then
+lies on the driver's input, whose parent already reaches past the SRAM, and
+both nets are estimated from placement until the next extraction.
+
 Read data leave an SRAM 6.56 ns after its clock at the slow corner, so each
 read port is clocked ahead of the flops that take its data. The builder hangs
 the SRAM clock pins on leaves of its macro tree, up to 1.1 mm away, and they
