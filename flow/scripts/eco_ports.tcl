@@ -132,6 +132,77 @@ for {set round 0} {$round < 4} {incr round} {
 }
 puts "eco: $moved_roots root buffers moved ahead of a mux"
 
+# scan_clk route into a mux without a root buffer to move
+# The core tree is the deepest and has no root buffer, and scan_clk reaches
+# its mux over 1.3 mm from one repeater at the port. In run 52 that wire
+# took 0.19 ns and left a slow edge that cost the mux 0.33 ns, so the latest
+# flop saw scan_clk at 2.702 ns. While the latest flop still lies above the
+# target, its mux's scan route gets a sg13g2_buf_16 halfway along, on the
+# path that the tree stage lays (across, then up or down), drawn back toward
+# the port while the spot lies in a macro or its halo. A trial on run 52's
+# extraction took 0.09 ns off the mux output.
+lassign [scan_latest] latest value
+if {$value > $scan_target} {
+  set mux [scan_mux $latest]
+  set input [$mux findITerm A1]
+  set net [$input getNet]
+  set driver [[$net getFirstOutput] getInst]
+  lassign [$driver getLocation] from_x from_y
+  lassign [$mux getLocation] to_x to_y
+  set master [[ord::get_db] findMaster sg13g2_buf_16]
+  set halo [ord::microns_to_dbu $macro_halo]
+  set keep_out {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend keep_out [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  set run_x [expr {$to_x - $from_x}]
+  set run_y [expr {$to_y - $from_y}]
+  set length [expr {abs($run_x) + abs($run_y)}]
+  set step [ord::microns_to_dbu 10.0]
+  set placed 0
+  for {set along [expr {$length / 2}]} {$along > 0} {incr along -$step} {
+    if {$along <= abs($run_x)} {
+      set x [expr {$from_x + ($run_x < 0 ? -$along : $along)}]
+      set y $from_y
+    } else {
+      set x $to_x
+      set y [expr {$from_y + ($run_y < 0 ? -($along - abs($run_x)) : ($along - abs($run_x)))}]
+    }
+    set clear 1
+    foreach box $keep_out {
+      lassign $box x0 y0 x1 y1
+      if {$x + [$master getWidth] > $x0 && $x < $x1 && $y + [$master getHeight] > $y0 && $y < $y1} {
+        set clear 0
+      }
+    }
+    if {$clear} {
+      set placed 1
+      break
+    }
+  }
+  if {!$placed} {
+    error "eco: no clear spot on the scan_clk route into [$mux getName]"
+  }
+  set repeater [odb::dbInst_create $block $master eco3_scan_clk_repeater]
+  set branch [odb::dbNet_create $block eco3_scan_clk_net]
+  $branch setSigType CLOCK
+  $input disconnect
+  $input connect $branch
+  [$repeater findITerm A] connect $net
+  [$repeater findITerm X] connect $branch
+  $repeater setLocation $x $y
+  $repeater setPlacementStatus PLACED
+  puts [format "eco: scan_clk repeater %.0f um along the %.0f um route into %s" \
+    [ord::dbu_to_microns $along] [ord::dbu_to_microns $length] [$mux getName]]
+  eco_parasitics
+  lassign [scan_latest] latest value
+  puts [format "eco: scan_clk latest at %.3f ns, %s" $value [$latest getName]]
+}
+
 # Shift hold
 # The earlier rounds read shift without the trees' reference pins and leave
 # the port paths out. Their tree balance moves scan_clk's mean arrival at the
