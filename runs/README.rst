@@ -63,6 +63,9 @@ run  record                stage  WNS       TNS       hold      overflow  DRC  c
 48   31_every_repair       eco    +0.327 s  0.000 s   -0.000 s  0         \-   1,103,961
 49   31_every_repair       eco    +0.327 s  0.000 s   +0.033 s  0         0    1,104,021
 50   31_every_repair       eco    +0.326 s  0.000 s   +0.050 s  0         0    1,104,151
+51   32_reset_requests     eco    -0.002 s  -0.002 s  +0.032 s  0         \-   1,105,675
+52   32_reset_requests     eco    +0.227 s  0.000 s   +0.040 s  0         \-   1,105,298
+53   32_reset_requests     eco    +0.258 s  0.000 s   +0.056 s  0         \-   1,105,447
 ===  ====================  =====  ========  ========  ========  ========  ===  ===============
 
 Runs 1 to 6 are on earlier netlists, as the RTL changed between them; the cell
@@ -179,3 +182,12 @@ recorded by ``signoff run --record --only`` at 1d501e6, and signed off by
 ``SIGNOFF PASS``, but the clock report found ``scan_clk`` at 2.736 ns. Run 50
 is ``make gds`` at a5a8c7b on the same build, whose third ECO round moves two
 l5 root buffers ahead of their mux, and the release run of 1.2 on it.
+
+Runs 51 to 53 are in the record "Requests at a core reset". Run 51 is ``make
+gds THREADS=12`` of the RTL with the fix of D19 at a43ed62, from synthesis;
+its row is from ``signoff run --only`` on the figure checks, which found one
+setup miss, and its clock report failed ``scan_clk`` at 2.893 ns. Runs 52
+and 53 ran the ECO rounds again on its routed database, at 6c59228 with the
+move of a clock driver routed round an SRAM, and at 90bc22c with the
+``scan_clk`` repeater into the core mux. Run 52's clock report read
+``scan_clk`` at 2.702 ns, and run 53 passed it at 2.652 ns.
