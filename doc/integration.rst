@@ -10,9 +10,9 @@ on a valid/ready link. The chip clock controller can stop each of its four
 functional clocks through a request and acknowledge. These notes give what the
 chip needs to place, feed, clock and test the block.
 
-Every figure comes from run 50, the layout of release 1.2, the main line with
-the repairs of faults D1 to D18, E6 and E8 of the design review (runs table
-and record "Layout of every repair"). The commands in each section give the
+Every figure comes from run 53, the layout of release 1.3, the main line with
+the repairs of faults D1 to D19, E6 and E8 of the design review (runs table
+and record "Requests at a core reset"). The commands in each section give the
 figures again.
 
 Outline
@@ -86,9 +86,9 @@ The chip grid must land on these straps from TopMetal2 straps that run across
 them every 151.2 um, starting at y = 75.6 um, with a via stack at every
 crossing. That makes 384 feed points on VDD and 392 on VSS.
 ``scripts/power_sources.tcl`` writes them from the power-grid stage into
-``signoff/karajo_acq.sources.toml``, and the IR-drop check of run 50 was fed
-at exactly those 776 points. It gave a static drop of 0.033% (0.397 mV) on VSS
-and 0.027% (0.329 mV) on VDD against the specification's 3%. The figure holds only with this
+``signoff/karajo_acq.sources.toml``, and the IR-drop check of run 53 was fed
+at exactly those 776 points. It gave a static drop of 0.024% (0.285 mV) on VSS
+and 0.019% (0.233 mV) on VDD against the specification's 3%. The figure holds only with this
 feed: a chip grid with wider TopMetal2 spacing, or one that lands on fewer
 straps, raises it. The chip's own drop up to the feed points comes on top of
 the block's, so the chip's share of the drop limit must leave the block its
@@ -129,22 +129,22 @@ which selects ``scan_clk`` while ``scan_mode`` is high. Setup uncertainty is 3%
 of the period and hold uncertainty 50 ps.
 
 The chip's clock trees must allow for the block's insertion delays. The clock
-report of run 50 (``scripts/clock_report.tcl`` on the final layout, slow
+report of run 53 (``scripts/clock_report.tcl`` on the final layout, slow
 corner, the parasitics that sign-off extracted) gives:
 
 =============  ==========  =================  ===============  ==========================
 clock          period      insertion, port    skew             limits (insertion, skew)
                            to flops
 =============  ==========  =================  ===============  ==========================
-``core_clk``   8.333 ns    2.449 ns           0.449 ns         3.0 ns, 0.6 ns
-``l1_clk``     61.095 ns   1.903 ns           0.070 ns         2.7 ns, 0.8 ns
-``l5_clk``     48.876 ns   2.085 ns           0.246 ns         2.7 ns, 0.8 ns
-``ring_clk``   40.0 ns     2.050 ns           0.218 ns         2.7 ns, 0.8 ns
-``scan_clk``   40.0 ns     2.625 ns           0.464 ns         2.7 ns, 0.8 ns, over all trees
+``core_clk``   8.333 ns    2.501 ns           0.447 ns         3.0 ns, 0.6 ns
+``l1_clk``     61.095 ns   1.995 ns           0.190 ns         2.7 ns, 0.8 ns
+``l5_clk``     48.876 ns   2.244 ns           0.220 ns         2.7 ns, 0.8 ns
+``ring_clk``   40.0 ns     2.078 ns           0.206 ns         2.7 ns, 0.8 ns
+``scan_clk``   40.0 ns     2.652 ns           0.479 ns         2.7 ns, 0.8 ns, over all trees
 =============  ==========  =================  ===============  ==========================
 
-Timing of both modes met at every corner in run 50 with these trees: the
-worst setup slack was +0.326 ns (func, slow) and the worst hold slack +0.050
+Timing of both modes met at every corner in run 53 with these trees: the
+worst setup slack was +0.258 ns (func, slow) and the worst hold slack +0.056
 ns (shift and func, fast).
 
 Stops and restarts
@@ -228,7 +228,7 @@ Scan
 The block has eight scan chains. Chains never cross domains, so there are no
 lockup latches, and each chain shifts on the tree of its own domain, which
 carries ``scan_clk`` in shift. The lengths are from the scan shift simulation
-of the routed netlist of run 50 (``bash scripts/scan_flush.sh
+of the routed netlist of run 53 (``bash scripts/scan_flush.sh
 build/flow/final.v``, all chains passed, 1,591 cycles):
 
 =====  =====================================  ======  ======
@@ -241,10 +241,10 @@ chain  ports                                  domain  flops
 4      ``scan_in[4]``, ``scan_out[4]``        core    1,524
 5      ``scan_in[5]``, ``scan_out[5]``        l1      494
 6      ``scan_in[6]``, ``scan_out[6]``        l5      633
-7      ``scan_in[7]``, ``scan_out[7]``        ring    919
+7      ``scan_in[7]``, ``scan_out[7]``        ring    923
 =====  =====================================  ======  ======
 
-The chains hold 9,678 flops in all. They are stitched by placement, so their
+The chains hold 9,682 flops in all. They are stitched by placement, so their
 order comes from the routed netlist, and the flush script traces it.
 
 ``scan_mode`` high selects ``scan_clk`` on all four trees and holds every reset
@@ -261,7 +261,7 @@ test ports (tied off inside the block) are not.
 Power
 =====
 
-Run 50 gave 15.74 mW at the typical corner, 6.12 mW of it in the clock
+Run 53 gave 15.73 mW at the typical corner, 6.10 mW of it in the clock
 network, on the activity of the workload run (a whole acquisition of both bands, simulated on the routed netlist, with
 activity on every pin). The bench stops ``core_clk`` while the core is idle
 between captures, as the clock controller would, so the figure is an average
@@ -285,7 +285,7 @@ Views
 ``build/flow/views/``, each timing view in a session of its own, and
 ``make views-check`` reads every one of them back in a fresh session and
 fails on any miss (run record "Hand-off views of run 16, each read back";
-run 50 wrote and read them back again):
+run 53 wrote and read them back again):
 
 =====================================  =====================================================
 file                                   contents
@@ -313,7 +313,7 @@ SPEF and netlist, or allow that margin. The scan ports carry no arcs.
 Sign-off
 ========
 
-Run 50, the layout of release 1.2, ended in ``SIGNOFF PASS`` in ``make
+Run 53, the layout of release 1.3, ended in ``SIGNOFF PASS`` in ``make
 signoff`` with ``signoff run --release``. The clock report, the scan shift
 simulation, the floorplan check, the supply feed points, the read-back of
 every view and the four-state run passed on it. The project's own goal of
@@ -321,5 +321,5 @@ every view and the four-state run passed on it. The project's own goal of
 
 DRC does not check density, the clock trunks have no wide rule, and the
 abstract and timing views were not used in a chip-level run. Every fault of
-the design review is mended in 1.2, and the interface specification
+the design review is mended in 1.3, and the interface specification
 describes it.

@@ -152,3 +152,25 @@ wire length                        3.80 m              3.83 m              3.83 
 The least room under a clock limit is 0.048 ns, under ``scan_clk``
 insertion, so the project's goal of 0.15 ns stays open (``clock_room`` in
 ``tb/pending``). Every limit of the specification is met.
+
+Release 1.3
+===========
+
+``make signoff THREADS=12 SIGNOFF_FLAGS=--release`` at 51de9fc, on the build
+of run 53 (make found every flow stage current), passed every step::
+
+  check_floorplan: outline, notch, utilization, macros, halos, pins, layers and scan clean
+  SCAN FLUSH PASS (1591 cycles, reset inputs at 0)
+  lanes32: 0 of 8 acquisitions with cells that differ from the definition, 4224 cells compared
+  SIGNOFF PASS karajo_acq: 31 passed; not applicable: frozen, rebuilt, levels
+  scan_clk    9706       -     2.652         -     0.479     2.428  ok
+  PASS  hold_cells: 433 hold delay cells (at most 3792)
+  OPEN  clock_room: least room 0.048 ns under the scan_clk insertion limit (at least 0.15)
+  GOALS PASS
+  VIEWS CHECK PASS
+  XCHECK PASS
+
+Its sign-off read recovery +3.020 ns, removal +0.186 ns, a static drop of
+0.024% on VSS and 0.019% on VDD, no DRC violation, LVS clean, 98.99% of
+lines, 97.84% of branches and 26 of 30 and 14 of 20 mutants. The
+``signoff run`` took about 27 minutes and the whole ``make signoff`` 49.

@@ -65,7 +65,7 @@ run  record                stage  WNS       TNS       hold      overflow  DRC  c
 50   31_every_repair       eco    +0.326 s  0.000 s   +0.050 s  0         0    1,104,151
 51   32_reset_requests     eco    -0.002 s  -0.002 s  +0.032 s  0         \-   1,105,675
 52   32_reset_requests     eco    +0.227 s  0.000 s   +0.040 s  0         \-   1,105,298
-53   32_reset_requests     eco    +0.258 s  0.000 s   +0.056 s  0         \-   1,105,447
+53   32_reset_requests     eco    +0.258 s  0.000 s   +0.056 s  0         0    1,105,447
 ===  ====================  =====  ========  ========  ========  ========  ===  ===============
 
 Runs 1 to 6 are on earlier netlists, as the RTL changed between them; the cell
@@ -190,4 +190,6 @@ setup miss, and its clock report failed ``scan_clk`` at 2.893 ns. Runs 52
 and 53 ran the ECO rounds again on its routed database, at 6c59228 with the
 move of a clock driver routed round an SRAM, and at 90bc22c with the
 ``scan_clk`` repeater into the core mux. Run 52's clock report read
-``scan_clk`` at 2.702 ns, and run 53 passed it at 2.652 ns.
+``scan_clk`` at 2.702 ns, and run 53 passed it at 2.652 ns. Release 1.3 is
+``make signoff THREADS=12 SIGNOFF_FLAGS=--release`` at 51de9fc on run 53's
+build.
