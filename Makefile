@@ -240,14 +240,22 @@ lanes32:
 ring-node-end:
 	cd $(CURDIR) && BUILD=$(BUILD) bash scripts/ring_node_end.sh
 
+# antenna ratios on the GDS with the SRAMs' own metal and gates, which
+# check_antennas does not see; the kit's deck takes half an hour or more
+.PHONY: antenna-strict
+antenna-strict: $(FLOW_BUILD)/final.gds
+	cd $(CURDIR) && BUILD=$(BUILD) THREADS=$(THREADS) bash scripts/antenna_strict.sh $(FLOW_BUILD)/final.gds
+
 # whole sign-off from the routed layout; takes hours, so it runs outside CI.
 # Every step runs, and the target fails at the end if any of them failed.
+# The strict antenna run, the longest, goes alongside the others.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff: $(FLOW_BUILD)/final.gds
 	status=0; \
+	$(MAKE) antenna-strict > $(FLOW_BUILD)/antenna_strict.log 2>&1 & antenna=$$!; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) scan-flush || status=1; \
 	$(MAKE) lanes32 || status=1; \
@@ -259,4 +267,6 @@ signoff: $(FLOW_BUILD)/final.gds
 	python3 scripts/goals.py --netlist $(FLOW_BUILD)/final.v --clock-report $(FLOW_BUILD)/clock_report.rpt || status=1; \
 	$(MAKE) views-check || status=1; \
 	bash scripts/xcheck.sh || status=1; \
+	wait $$antenna || status=1; \
+	cat $(FLOW_BUILD)/antenna_strict.log; \
 	exit $$status

@@ -328,7 +328,21 @@ hold slack was -0.007 ns, yet 7,608 endpoints lay under the margin, and the
 repair gave them 6,862 of the layout's 7,584 hold delay cells, most on scan
 hops (run record "Power of release 1.1 by class").
 
-Antennas are then fixed with ``sg13g2_antennanp`` diodes, port nets included:
+Every SRAM input then gets an ``sg13g2_antennanp`` diode of its own, placed
+in front of its pin just past the halo, and every gate that an SRAM output
+drives (the output buffers) gets one beside it, 3,456 in all. The macro's
+LEF gives each input its gate area, so ``check_antennas`` counts the top
+level's wire against it, but not the macro's own wire to that gate, which
+the LEF gives as up to 82 of the 200 allowed. A driver protects a gate only
+from the layer on which its metal joins the gate, so a route that climbs to
+Metal4 or Metal5 and comes back down leaves the lower layers unprotected. A
+diode 42 um in front of the pin is joined to the gate by the pin's own stub
+instead. The diodes go in
+after timing repair, because the timer counts them as fanout. The ratios on
+the GDS, SRAM metal and gates included, are measured by ``make
+antenna-strict`` (section Antennas on the GDS).
+
+Other antennas are then fixed with ``sg13g2_antennanp`` diodes, port nets included:
 the place stage keeps them from timing repair, and ``repair_antennas`` stops
 on a kept net (ODB-0373 on ``scan_en`` in run 41), so they are freed around it.
 Filler cells
@@ -461,6 +475,22 @@ kit's pin datatype (2), with their labels on the text datatype (25).
 ``make views`` writes the LEF abstract, the SPEF from the kit's extraction
 rules, the constraints of both modes and one Liberty view per corner, each in
 a session of its own, with the ports' driving cells taken off.
+
+Antennas on the GDS
+===================
+
+``make antenna-strict`` runs the kit's KLayout antenna deck on
+``final.gds``, which holds the SRAM layouts, so the macros' own wires and
+gates count. ``scripts/antenna_strict.sh`` writes a copy of the deck into
+``build/`` with three edits. The kit's deck lets a junction (a driver or a
+diode) protect every layer of a net once any metal joins it to the gate, so a
+driver that only Metal5 reaches also clears the Metal2 below. The copy
+counts each layer's metal unless a junction of more than 0.16 um2 is joined
+on that layer or below it, and never applies the higher ratio that a diode
+allows. ``scripts/antenna_strict.py`` then lists every gate over a rule with
+the instance that holds it, and fails on any gate over its rule or on an
+item that it cannot read. ``make signoff`` runs it alongside its other
+steps.
 
 ECO 1.1
 =======

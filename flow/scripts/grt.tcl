@@ -109,6 +109,71 @@ report_worst_slack -min -digits 3
 repair_setup
 report_worst_slack -min -digits 3
 
+# SRAM pin diodes
+# check_antennas counts an SRAM input's gate area but not the macro's own
+# wire to that gate, which takes up to 41% of the limit, and a driver
+# protects a gate only from the layer whose metal joins the two, so a route
+# that climbs to Metal5 can leave an SRAM input over the limit on the GDS.
+# Every SRAM input therefore gets a sg13g2_antennanp of its own in front of
+# its pin just past the halo, and every gate that an SRAM output drives gets
+# one beside it. They go in after timing repair, which would count them as
+# fanout.
+proc halo_spot {iterm gap} {
+  lassign [$iterm getAvgXY] found x y
+  set box [[$iterm getInst] getBBox]
+  set edges [list \
+    [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $gap}] $y] \
+    [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $gap}] $y] \
+    [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $gap}]] \
+    [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $gap}]]]
+  return [lrange [lindex [lsort -integer -index 0 $edges] 0] 1 2]
+}
+
+proc add_diode {net x y} {
+  global diode_count
+  set block [ord::get_db_block]
+  set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] sram_diode_$diode_count]
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  [$diode findITerm A] connect $net
+  $net setDoNotTouch $kept
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  incr diode_count
+}
+
+global_route -start_incremental
+set diode_count 0
+set input_diodes 0
+set output_diodes 0
+set gap [ord::microns_to_dbu [expr {$macro_halo + 2.0}]]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[$iterm isInputSignal]} {
+      add_diode $net {*}[halo_spot $iterm $gap]
+      incr input_diodes
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[$load getInst] eq $inst || ![$load isInputSignal]} continue
+        add_diode $net {*}[[$load getInst] getLocation]
+        incr output_diodes
+      }
+    }
+  }
+}
+puts "grt: $input_diodes diodes at SRAM inputs, $output_diodes at gates behind SRAM outputs"
+if {$input_diodes == 0 || $output_diodes == 0} {
+  error "grt: no SRAM pin diode placed"
+}
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/grt_congestion_diodes.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
 # antennas
 repair_antennas_all sg13g2_antennanp -iterations 5 -ratio_margin 10
 check_placement -verbose
