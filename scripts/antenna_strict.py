@@ -55,11 +55,12 @@ for item in root.find("items").findall("item"):
     if limit is None and ratio is not None:
         problems.append(f"no rule value for {category}")
         continue
-    entry = gates.setdefault((polygon, category[:5]), {"ratio": ratio, "layer": layer, "limit": limit,
-                                                       "category": category})
-    if ratio is not None and (ratio > entry["ratio"] or LAYERS.index(layer) < LAYERS.index(entry["layer"])):
-        entry.update(ratio=max(ratio, entry["ratio"]), layer=min(layer, entry["layer"], key=LAYERS.index),
-                     category=category)
+    # one entry a gate and rule: the worst ratio and the lowest layer over it
+    rule = category.split("_")[0]
+    entry = gates.setdefault((polygon, rule), {"ratio": ratio, "layer": layer, "limit": limit, "rule": rule})
+    if ratio is not None:
+        entry["ratio"] = max(ratio, entry["ratio"])
+        entry["layer"] = min(layer, entry["layer"], key=LAYERS.index)
 
 database = odb.dbDatabase.create()
 odb.read_db(database, odb_path)
@@ -73,10 +74,16 @@ def owner(polygon):
     x = round(sum(point[0] for point in points) / len(points) * units)
     y = round(sum(point[1] for point in points) / len(points) * units)
     for inst, box in boxes:
-        if box.xMin() <= x <= box.xMax() and box.yMin() <= y <= box.yMax():
-            nets = sorted({iterm.getNet().getName() for iterm in inst.getITerms()
-                           if iterm.isInputSignal() and iterm.getNet() is not None})
-            return x / units, y / units, f"{inst.getName()} ({inst.getMaster().getName()}), inputs {' '.join(nets[:4])}"
+        if not (box.xMin() <= x <= box.xMax() and box.yMin() <= y <= box.yMax()):
+            continue
+        where = f"{inst.getName()} ({inst.getMaster().getName()})"
+        if inst.getMaster().isBlock():
+            where += ", a gate inside the macro"
+        else:
+            nets = sorted(iterm.getNet().getName() for iterm in inst.getITerms()
+                          if iterm.isInputSignal() and iterm.getNet() is not None)
+            where += ", inputs " + " ".join(nets)
+        return x / units, y / units, where
     return x / units, y / units, "no instance"
 
 
@@ -86,7 +93,7 @@ for (polygon, _), entry in sorted(gates.items(), key=lambda pair: -(pair[1]["rat
     failed += 1
     x, y, where = owner(polygon)
     figure = "" if entry["ratio"] is None else f"{entry['ratio']:.1f} from {entry['layer']}, rule {entry['limit']:g}, "
-    lines.append(f"FAIL {entry['category']}: {figure}"
+    lines.append(f"FAIL {entry['rule']}: {figure}"
                  f"gate at ({x:.2f}, {y:.2f}) in {where}")
 
 with open(report_path, "w") as report:
