@@ -19,19 +19,19 @@ karajo_acq,bench_resume_cycles_core,4
 karajo_acq,bench_resume_cycles_l1,4
 karajo_acq,bench_resume_cycles_l5,4
 karajo_acq,bench_resume_cycles_ring,4
-karajo_acq,cell_area_um2,1.10545e+06
+karajo_acq,cell_area_um2,1.12422e+06
 karajo_acq,core_area_um2,5.98447e+06
 karajo_acq,die_area_um2,6.17711e+06
 karajo_acq,excepted_endpoints,1656
 karajo_acq,exceptions,52
-karajo_acq,hold_slack_ns,0.056441
+karajo_acq,hold_slack_ns,0.038407
 karajo_acq,max_delays_ns,188.304
 karajo_acq,period_ns,8.333
-karajo_acq,power_mw,15.7342
-karajo_acq,setup_slack_ns,0.257996
+karajo_acq,power_mw,15.7444
+karajo_acq,setup_slack_ns,0.28889
 karajo_acq,synth_cells,94234
 karajo_acq,timed_endpoints,33608
-karajo_acq,wire_length_um,3.83233e+06
+karajo_acq,wire_length_um,3.88406e+06
 karajo_acq_eco,bench_compaction_cycles,516
 karajo_acq_eco,bench_pass_cycles,2069
 karajo_acq_eco,bench_restart_cycles,47607

@@ -7,6 +7,9 @@ odb=$(dirname "$gds")/final.odb
 out=${BUILD:-build}/flow/antenna
 threads=${THREADS:-4}
 mkdir -p "$out"
+
+# The deck reads its report path relative to the GDS's folder.
+out=$(realpath "$out")
 rm -f "$out/strict.lyrdb" "$out/antenna_strict.rpt"
 test -f "$gds" || { echo "ANTENNA STRICT FAIL: no $gds"; exit 1; }
 test -f "$odb" || { echo "ANTENNA STRICT FAIL: no $odb"; exit 1; }
@@ -30,6 +33,7 @@ klayout -b -r "$out/strict.drc" -rd input="$gds" -rd topcell=karajo_acq -rd repo
   exit 1
 }
 grep -q "Executing rule Ant.i" "$out/klayout.log" || { echo "ANTENNA STRICT FAIL: deck did not finish"; exit 1; }
+test -s "$out/strict.lyrdb" || { echo "ANTENNA STRICT FAIL: no report written"; exit 1; }
 for layer in activ_drw gatpoly_drw cont_drw metal1_drw; do
   grep -q "$layer has [1-9]" "$out/klayout.log" || { echo "ANTENNA STRICT FAIL: no $layer shapes read"; exit 1; }
 done
