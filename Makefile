@@ -249,14 +249,17 @@ antenna-strict: $(FLOW_BUILD)/final.gds
 # whole sign-off from the routed layout; takes hours, so it runs outside CI.
 # Every step runs, and the target fails at the end if any of them failed.
 # The strict antenna run, the longest, goes alongside the others on two
-# threads.
+# threads. It calls the script rather than make, since two makes that check
+# the same stamps at once can each see the other's half-written one and
+# rebuild the layout.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff: $(FLOW_BUILD)/final.gds
 	status=0; \
-	$(MAKE) antenna-strict THREADS=2 > $(FLOW_BUILD)/antenna_strict.log 2>&1 & antenna=$$!; \
+	BUILD=$(BUILD) THREADS=2 bash scripts/antenna_strict.sh $(FLOW_BUILD)/final.gds > $(FLOW_BUILD)/antenna_strict.log 2>&1 & \
+	antenna=$$!; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) scan-flush || status=1; \
 	$(MAKE) lanes32 || status=1; \
