@@ -19,7 +19,8 @@ floorplan  ``floorplan.tcl``      L-shaped die and core, tracks
 place      ``place.tcl``          placement, chains, ties, repair
 cts        ``cts.tcl``            clock trees, balance, timing repair
            ``port_hold.tcl``      shift hold of port paths
-route      ``grt.tcl``            global route, repair, antennas, fill
+route      ``grt.tcl``            global route, repair, SRAM pin diodes,
+                                  antennas, fill
            ``drt.tcl``            detailed route, ``route.odb``
 eco        ``extract.tcl``        parasitics of ``route.odb``
            ``eco.tcl``            first round, trees, repair, ``eco1.odb``

@@ -10,9 +10,10 @@ on a valid/ready link. The chip clock controller can stop each of its four
 functional clocks through a request and acknowledge. These notes give what the
 chip needs to place, feed, clock and test the block.
 
-Every figure comes from run 53, the layout of release 1.3, the main line with
-the repairs of faults D1 to D19, E6 and E8 of the design review (runs table
-and record "Requests at a core reset"). The commands in each section give the
+Every figure comes from run 55, the layout of release 1.4, the main line with
+the repairs of faults D1 to D19, E6 and E8 of the design review and an
+antenna diode at every SRAM pin (runs table and record "Antennas at the SRAM
+pins"). The commands in each section give the
 figures again.
 
 Outline
@@ -86,9 +87,9 @@ The chip grid must land on these straps from TopMetal2 straps that run across
 them every 151.2 um, starting at y = 75.6 um, with a via stack at every
 crossing. That makes 384 feed points on VDD and 392 on VSS.
 ``scripts/power_sources.tcl`` writes them from the power-grid stage into
-``signoff/karajo_acq.sources.toml``, and the IR-drop check of run 53 was fed
-at exactly those 776 points. It gave a static drop of 0.024% (0.285 mV) on VSS
-and 0.019% (0.233 mV) on VDD against the specification's 3%. The figure holds only with this
+``signoff/karajo_acq.sources.toml``, and the IR-drop check of run 55 was fed
+at exactly those 776 points. It gave a static drop of 0.024% (0.286 mV) on VSS
+and 0.019% (0.232 mV) on VDD against the specification's 3%. The figure holds only with this
 feed: a chip grid with wider TopMetal2 spacing, or one that lands on fewer
 straps, raises it. The chip's own drop up to the feed points comes on top of
 the block's, so the chip's share of the drop limit must leave the block its
@@ -129,23 +130,23 @@ which selects ``scan_clk`` while ``scan_mode`` is high. Setup uncertainty is 3%
 of the period and hold uncertainty 50 ps.
 
 The chip's clock trees must allow for the block's insertion delays. The clock
-report of run 53 (``scripts/clock_report.tcl`` on the final layout, slow
+report of run 55 (``scripts/clock_report.tcl`` on the final layout, slow
 corner, the parasitics that sign-off extracted) gives:
 
 =============  ==========  =================  ===============  ==========================
 clock          period      insertion, port    skew             limits (insertion, skew)
                            to flops
 =============  ==========  =================  ===============  ==========================
-``core_clk``   8.333 ns    2.501 ns           0.447 ns         3.0 ns, 0.6 ns
-``l1_clk``     61.095 ns   1.995 ns           0.190 ns         2.7 ns, 0.8 ns
-``l5_clk``     48.876 ns   2.244 ns           0.220 ns         2.7 ns, 0.8 ns
-``ring_clk``   40.0 ns     2.078 ns           0.206 ns         2.7 ns, 0.8 ns
-``scan_clk``   40.0 ns     2.652 ns           0.479 ns         2.7 ns, 0.8 ns, over all trees
+``core_clk``   8.333 ns    2.503 ns           0.454 ns         3.0 ns, 0.6 ns
+``l1_clk``     61.095 ns   2.005 ns           0.191 ns         2.7 ns, 0.8 ns
+``l5_clk``     48.876 ns   2.226 ns           0.223 ns         2.7 ns, 0.8 ns
+``ring_clk``   40.0 ns     2.086 ns           0.209 ns         2.7 ns, 0.8 ns
+``scan_clk``   40.0 ns     2.668 ns           0.497 ns         2.7 ns, 0.8 ns, over all trees
 =============  ==========  =================  ===============  ==========================
 
-Timing of both modes met at every corner in run 53 with these trees: the
-worst setup slack was +0.258 ns (func, slow) and the worst hold slack +0.056
-ns (shift and func, fast).
+Timing of both modes met at every corner in run 55 with these trees: the
+worst setup slack was +0.289 ns (func, slow) and the worst hold slack +0.038
+ns (func, fast; shift also +0.038 ns).
 
 Stops and restarts
 ==================
@@ -228,7 +229,7 @@ Scan
 The block has eight scan chains. Chains never cross domains, so there are no
 lockup latches, and each chain shifts on the tree of its own domain, which
 carries ``scan_clk`` in shift. The lengths are from the scan shift simulation
-of the routed netlist of run 53 (``bash scripts/scan_flush.sh
+of the routed netlist of run 55 (``bash scripts/scan_flush.sh
 build/flow/final.v``, all chains passed, 1,591 cycles):
 
 =====  =====================================  ======  ======
@@ -261,7 +262,7 @@ test ports (tied off inside the block) are not.
 Power
 =====
 
-Run 53 gave 15.73 mW at the typical corner, 6.10 mW of it in the clock
+Run 55 gave 15.74 mW at the typical corner, 6.11 mW of it in the clock
 network, on the activity of the workload run (a whole acquisition of both bands, simulated on the routed netlist, with
 activity on every pin). The bench stops ``core_clk`` while the core is idle
 between captures, as the clock controller would, so the figure is an average
@@ -285,7 +286,7 @@ Views
 ``build/flow/views/``, each timing view in a session of its own, and
 ``make views-check`` reads every one of them back in a fresh session and
 fails on any miss (run record "Hand-off views of run 16, each read back";
-run 53 wrote and read them back again):
+run 55 wrote and read them back again):
 
 =====================================  =====================================================
 file                                   contents
@@ -313,13 +314,16 @@ SPEF and netlist, or allow that margin. The scan ports carry no arcs.
 Sign-off
 ========
 
-Run 53, the layout of release 1.3, ended in ``SIGNOFF PASS`` in ``make
+Run 55, the layout of release 1.4, ended in ``SIGNOFF PASS`` in ``make
 signoff`` with ``signoff run --release``. The clock report, the scan shift
 simulation, the floorplan check, the supply feed points, the read-back of
-every view and the four-state run passed on it. The project's own goal of
+every view, the four-state run and the strict antenna check of the GDS
+passed on it. That check runs the kit's antenna deck with the SRAMs' own
+wire and gates counted, which sign-off does not see, and every SRAM pin
+carries a diode for it. The project's own goal of
 0.15 ns of room under every clock limit is missed (README, Open items).
 
 DRC does not check density, the clock trunks have no wide rule, and the
 abstract and timing views were not used in a chip-level run. Every fault of
-the design review is mended in 1.3, and the interface specification
+the design review is mended in 1.4, and the interface specification
 describes it.

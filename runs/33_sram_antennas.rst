@@ -119,3 +119,39 @@ fell from 0.048 to 0.032 ns, under ``scan_clk`` insertion, and the
 ``core_clk`` skew now keeps 0.146 ns, so the project's goal of 0.15 ns stays
 open (``clock_room`` in ``tb/pending``). Every limit of the specification
 is met.
+
+Release 1.4
+===========
+
+The first ``make signoff THREADS=12 SIGNOFF_FLAGS=--release``, at 5b2c721,
+started the strict antenna check as a second make in the background. The two
+makes checked the same content stamps at once, one of them saw the
+floorplan stamp half written (``floorplan inputs changed``), and both began
+to rebuild the layout from the floorplan. The run was stopped in the place
+stage, before either wrote a placed database. The floorplan to grid
+databases that they had rewritten have the md5 sums of run 54's, so they
+were given back their old dates with ``touch -r``, and make then found every
+stage current. ``make signoff`` now starts the antenna script itself
+(4888214).
+
+``make signoff THREADS=12 SIGNOFF_FLAGS=--release`` at 4888214 then passed
+every step in 37 minutes::
+
+  check_floorplan: outline, notch, utilization, macros, halos, pins, layers and scan clean
+  SCAN FLUSH PASS (1591 cycles, reset inputs at 0)
+  lanes32: 0 of 8 acquisitions with cells that differ from the definition, 4224 cells compared
+  SIGNOFF PASS karajo_acq: 31 passed; not applicable: frozen, rebuilt, levels
+  scan_clk    9706       -     2.668         -     0.497     2.442  ok
+  PASS  hold_cells: 434 hold delay cells (at most 3792)
+  OPEN  clock_room: least room 0.032 ns under the scan_clk insertion limit (at least 0.15), short: core_clk skew 0.146, scan_clk insertion 0.032
+  GOALS PASS
+  VIEWS CHECK PASS
+  XCHECK PASS
+  ANTENNA STRICT PASS: no gate over a rule
+
+Its sign-off read setup +0.289 ns, hold +0.038 ns in func and in shift,
+recovery +2.970 ns, removal +0.186 ns, a static drop of 0.024% on VSS and
+0.019% on VDD, no DRC violation, LVS clean, 98.99% of lines, 97.84% of
+branches and 26 of 30 and 14 of 20 mutants, and 15.74 mW on the workload
+(6.11 mW in the clock groups).
+

@@ -67,7 +67,7 @@ run  record                stage  WNS       TNS       hold      overflow  DRC  c
 52   32_reset_requests     eco    +0.227 s  0.000 s   +0.040 s  0         \-   1,105,298
 53   32_reset_requests     eco    +0.258 s  0.000 s   +0.056 s  0         0    1,105,447
 54   33_sram_antennas      eco    \-        \-        \-        0         \-   1,105,447
-55   33_sram_antennas      eco    +0.289 s  0.000 s   +0.038 s  0         \-   1,124,220
+55   33_sram_antennas      eco    +0.289 s  0.000 s   +0.038 s  0         0    1,124,220
 ===  ====================  =====  ========  ========  ========  ========  ===  ===============
 
 Runs 1 to 6 are on earlier netlists, as the RTL changed between them; the cell
@@ -202,4 +202,5 @@ rebuilt the 1.3 layout (59,449 standard cells and the same cell area as run
 53); only the strict antenna deck was run on it. Run 55 is ``make gds
 THREADS=8`` at 05c42e0 from run 54's port-hold database, with a diode at
 every SRAM pin, and its row is from ``signoff run --record --only`` on the
-figure checks.
+figure checks. Release 1.4 is ``make signoff THREADS=12
+SIGNOFF_FLAGS=--release`` at 4888214 on run 55's build.
