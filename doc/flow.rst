@@ -331,17 +331,17 @@ hops (run record "Power of release 1.1 by class").
 
 Every SRAM input then gets an ``sg13g2_antennanp`` diode of its own, placed
 in front of its pin just past the halo, and every gate that an SRAM output
-drives (the output buffers) gets one beside it, 3,456 in all. The macro's
-LEF gives each input its gate area, so ``check_antennas`` counts the top
-level's wire against it, but not the macro's own wire to that gate, which
-the LEF gives as up to 82 of the 200 allowed. A driver protects a gate only
-from the layer on which its metal joins the gate, so a route that climbs to
-Metal4 or Metal5 and comes back down leaves the lower layers unprotected. A
-diode 42 um in front of the pin is joined to the gate by the pin's own stub
-instead. The diodes go in
-after timing repair, because the timer counts them as fanout. The ratios on
-the GDS, SRAM metal and gates included, are measured by ``make
-antenna-strict`` (section Antennas on the GDS).
+drives (the output buffers) gets one beside it, 3,456 in all in run 55.
+The macro's LEF gives each input its gate area, so ``check_antennas`` counts
+the top level's wire against it, but by our reading not the macro's own wire
+to that gate, which the LEF gives as up to 82 of the 200 allowed. A driver
+protects a gate only from the layer on which its metal joins the gate, so a
+route that climbs to Metal4 or Metal5 and comes back down leaves the lower
+layers unprotected. A diode 42 um in front of the pin is joined to the gate
+by the pin's own stub instead. The diodes go in after timing repair, because
+the timer counts them as fanout. The ratios on the GDS, SRAM metal and gates
+included, are measured by ``make antenna-strict`` (section Antennas on the
+GDS).
 
 Other antennas are then fixed with ``sg13g2_antennanp`` diodes, port nets included:
 the place stage keeps them from timing repair, and ``repair_antennas`` stops
@@ -491,7 +491,7 @@ on that layer or below it, and never applies the higher ratio that a diode
 allows. ``scripts/antenna_strict.py`` then lists every gate over a rule with
 the instance that holds it, and fails on any gate over its rule or on an
 item that it cannot read. ``make signoff`` runs it alongside its other
-steps.
+steps, on two threads, and on run 55 it took about 20 minutes.
 
 ECO 1.1
 =======
